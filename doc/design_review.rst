@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and worked from the requirements and the plan alone. Each finding below has
+the case that fails, its severity, the fix now in the specification, and the
+simulation run or flow stage that covers it. Bench runs are named by their
+``+test`` plusarg; "due" marks a check that belongs to a later stage of the
+flow and has not run yet.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``ld r1`` in EX at cycle e, ``add`` at e+1, ``recv r2`` at e+2: the
+       load and the receive both write through W1 at e+4 and one write is
+       lost.
+     - high
+     - Received words leave EX on the result path and write through W0. W1
+       carries load returns only. An assertion in the register file allows
+       one W1 writer per cycle and never W0 and W1 on one register.
+     - ``test=isa``: ``ld; add; recv`` and receives 0 to 5 words after a
+       load, against the reference model.
+   * - R2
+     - A two-line input buffer at a width of 512 lets row r+1 advance only
+       one column per loop of the PE that owns the current stripe, so the
+       stripes run one after another (16 to 29 cycles per pixel).
+     - high
+     - The input feeder keeps three lines of up to 340 pixels in its stream
+       buffer and serves all four stripes at once, sending each stripe's edge
+       columns to both PEs that need them.
+     - ``test=workload`` at WIDTH = 340: ``FIGURE cycles_per_pixel`` and each
+       PE's busy share.
+   * - R3
+     - Without a multiply-accumulate one output pixel costs about 25 words, 29
+       of 32 cycles, and three sums and three pixels fill all six registers at
+       ``NUM_REGS`` = 6. A switch costs 4 slots, not 3.
+     - high
+     - MACI and MULI with a signed immediate coefficient; one pixel per router
+       word; three sums and one pixel register; 18 words and 21 cycles per
+       column (interface specification, Streamed 3x3 filter). Switch cost
+       stated as 4.
+     - ``test=workload`` at ``NUM_REGS`` = 8, and the same program at 6
+       (``make bench-regs6``).
+   * - R4
+     - A configuration reset clears the request's address flops within skew
+       of the core edge that captures the request; a core reset alone leaves
+       an accepted AXI4-Lite write hanging.
+     - high
+     - Both resets are asserted and released through their own domain's
+       synchronizer, so every register that drives the other domain changes
+       at a timed edge. Each domain sees a timed "other in reset" bit. The
+       slave refuses core accesses while the core is in reset and ends an
+       accepted one with SLVERR; the core ignores requests while the
+       configuration domain is in reset.
+     - ``test=reset_core``, ``test=reset_cfg``, ``test=reset_min``; the
+       sign-off crossings check (due, after layout).
+   * - R5
+     - Metal1 rails and Metal5 straps both run horizontally, so most rails of
+       a tile float; the SRAMs' supply pins are vertical Metal4, parallel to
+       TopMetal1.
+     - high
+     - Tile grid of Metal1 rails, vertical Metal4 straps and horizontal Metal5
+       straps (the tile's pins). Horizontal Metal5 straps over every SRAM at
+       the top, under vertical TopMetal1 straps.
+     - ``check_power_grid`` in each level's floorplan stage and the CI
+       unconnected-supply check; LVS of the tile (due).
+   * - R6
+     - With the clock pin at the tile's inner corner, tree latency of 1.0 to
+       1.3 ns leaves ``imem_addr`` 0.4 to 0.7 ns short of a 1.5 ns allowance.
+     - high
+     - Tile port budgets count from the mean clock arrival at the tile's
+       registers; the top's tree reaches the tile clock pins earlier by the
+       tile's insertion delay; the uncertainty is taken once, in the tile.
+     - Tile constraints (1.5 ns inside each registered port); flat timing at
+       both corners after the clock trees (due).
+   * - R7
+     - ``send tx_v,r1; send tx_v,r2`` with no credit: the second word sees the
+       registered flag still empty and overwrites the first.
+     - medium
+     - RD judges a communication register by its state after the word in EX.
+     - The Murphi pipeline model; ``test=comm`` with back-to-back SEND and
+       back-to-back RECV on one register.
+   * - R8
+     - A credit registered in the stall cycle empties the register on the
+       same edge at which the thread is marked waiting; a wake on a change
+       never comes.
+     - medium
+     - Readiness is the register's needed state, evaluated in every cycle
+       including the stall cycle.
+     - The Murphi pipeline model; ``test=comm`` with the credit or word
+       arriving in the stall cycle.
+   * - R9
+     - A host write to a data SRAM while a load is in EX: the tile learns of
+       the held slot after the load has left RD, and both meet on one port.
+     - medium
+     - ``mem_hold`` reaches the tile's register four edges before the SRAM
+       samples in the host's slot (see the case below); a load or store in RD
+       stalls, and TS skips its fetch one cycle later.
+     - ``test=hostmem``: host accesses at every cycle offset against fetches,
+       loads and stores.
+   * - R10
+     - A configuration reset alone clears a cluster index held in the
+       configuration domain, so link flits are misdelivered.
+     - medium
+     - The index and every core setting are core-domain registers cleared
+       only by ``rst_n``.
+     - ``test=link`` with ``cfg_rst_n`` pulsed in mid-traffic.
+   * - R11
+     - At S = 2,040 um the north arm has 67 um left for five halos and two
+       channels; a larger tile shrinks the router column to 38 um.
+     - medium
+     - S is set from the measured tile and an explicit north-arm stack, and
+       frozen with the RTL.
+     - The cluster floorplan stage and its floorplan check in CI.
+   * - R12
+     - A result pixel for the output stream has only destination bits, all of
+       which name PEs, so the router cannot deliver it to the output feeder.
+     - medium
+     - A 2-bit kind travels with every router word inside the cluster (38-bit
+       tile router ports).
+     - ``test=workload`` (every output pixel checked at ``m_axis``) and
+       ``test=link`` (each kind).
+   * - R13
+     - ``rtr_rx_credit`` was an input, so a tile had no way to return a
+       router credit.
+     - low
+     - ``rtr_rx_credit`` is a tile output; every link signal has its
+       direction in the specification's tables.
+     - ``test=comm``: a two-word router-to-PE transfer.
+
+Cases from a second reading
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``mem_hold`` raised three edges before the host slot reaches the tile's
+       register two edges before it: a store already in EX is sampled in the
+       host's slot and is lost, as there is no refusal or retry.
+     - high
+     - The memory unit raises ``mem_hold`` four edges before the SRAM samples
+       the host's access. RD acts on the registered bit at once and TS one
+       cycle later. The tile asserts that it never requests in a host slot.
+     - ``test=hostmem``: a load or store in RD exactly when the slot is
+       announced, with the assertions in the tile and the memory unit.
+   * - S2
+     - With asynchronous reset assertion the configuration flops clear
+       mid-cycle at different times, while the request registers that drive
+       ``clk`` still sample; the core can take a request with a damaged
+       address. ``rst_n`` likewise changes link and SRAM inputs mid-cycle.
+     - high
+     - Assertion is synchronized too: the raw reset feeds the data input of
+       each domain's two-flop synchronizer, so every register of a domain
+       enters reset at a clock edge and the paths that leave it are timed.
+       The added cycles are in the minimum reset lengths.
+     - ``test=reset_cfg`` in each cycle of a configuration transfer;
+       recovery, removal and crossing paths in sign-off timing (due).

@@ -1,0 +1,239 @@
+Eriskay-PEC design plan
+=======================
+
+Eriskay-PEC is one cluster of a machine-vision array processor. Four
+processing elements (PEs), each a hardened tile with eight hardware threads,
+sit in a 2x2 grid with ten SRAMs, a router to the chip's inter-cluster router,
+two AXI4-Stream pixel feeders and an AXI4-Lite configuration slave. The
+cluster is a hard macro in IHP SG13G2, closed at 133 MHz (7.518 ns) at the
+slow corner (1.08 V, 125 C). The chip places four clusters around the
+inter-cluster router, which sits in the notch of our outline.
+
+What is seen at the ports, the control words and every collision rule are in
+the interface specification. This document explains how the design is built
+and where its sizes and margins come from.
+
+Levels
+------
+
+=============== ============ =============================================== ==========
+Level           Module       Instances                                       Hardened
+=============== ============ =============================================== ==========
+Tile            pec_tile     u_tile_sw, u_tile_se, u_tile_nw, u_tile_ne      yes, one
+                                                                             layout
+Cluster         pec_cluster  top                                             top
+=============== ============ =============================================== ==========
+
+Both levels have two modes, ``func`` and ``shift``. The clocks are ``clk``
+and ``cfg_clk``, the resets ``rst_n`` and ``cfg_rst_n``.
+
+Tile
+----
+
+A tile holds one PE. Its units are the scheduler (``pec_sched``: threads, PCs,
+loop counters and the one-cycle thread-select loop), fetch (``pec_fetch``),
+decode (``pec_decode``), the register file (``pec_regfile``), the ALU
+(``pec_alu``), the two-stage multiplier (``pec_mul``), the communication
+registers (``pec_comm``), the load/store unit (``pec_lsu``) and the clock-gate
+wrapper (``pec_clock_gate``).
+
+Pipeline
+~~~~~~~~
+
+========= ======================================================================
+Stage     Work
+========= ======================================================================
+TS        pick the thread, form its PC, register the fetch address at the
+          tile's output
+F1        the address crosses to the program SRAM at the top, which samples it
+F2        SRAM read, registered beside the SRAM
+F3        the word crosses back and is registered in the tile's instruction
+          queue, where its stall causes are predecoded
+RD        decode, three register reads, bypass, full/empty check, stall
+          detect, branch resolution
+EX        ALU, address generation, first multiplier stage, communication
+          register access
+MW        second multiplier stage: round, saturate, accumulate
+WB        W0 writes ALU, multiplier and received results, W1 writes load returns
+========= ======================================================================
+
+The program SRAM is at the top, so a fetch takes three cycles of wire and
+SRAM between TS and RD. The scheduler's loop from a stall in RD to the next
+thread's fetch address is one cycle and cannot be pipelined, so RD only
+combines registered bits: the stall causes are decoded when the word enters
+the queue, and the full/empty flags are registers. The new thread's first word
+reaches RD four cycles later, so a switch costs four issue slots; a taken
+branch costs three.
+
+RD can hold a word for a multiplier, load or branch-condition interlock while
+three fetches are in flight. A four-entry instruction queue after F3 absorbs
+them, and TS issues a fetch only when the queue and the fetches in flight
+leave room, so the peak rate stays at one word per cycle.
+
+Register file
+~~~~~~~~~~~~~
+
+8 threads x ``NUM_REGS`` x 16 bits of scan flops, 1,024 bits at
+``NUM_REGS`` = 8, with three read ports (64-to-1 trees ending at EX's operand
+registers) and two write ports. An ALU result feeds the next word of the same
+thread without a bubble through a bypass into RD's operand selection, so the
+register file must sit between the instruction queue and the ALU. Each 16-bit
+register has its own clock gate (``sg13g2_slgcp_1`` in ``pec_clock_gate``),
+enabled by a write hit from either port, with ``scan_en`` as test enable, so
+every register-file flop is gated against the target of at least 90%.
+
+W0 takes ALU, multiplier, LI and received results; W1 takes load returns
+only, one per cycle in issue order. A scoreboard bit per register marks a
+pending load, and a word whose source or destination has one waits, so W0 and
+W1 never write one register in the same cycle.
+
+Memory timing
+~~~~~~~~~~~~~
+
+A load in EX in cycle e is registered at the tile's output at e+1, sampled by
+the data SRAM at e+2, registered beside the SRAM at e+3 and in the tile's input
+register at e+4, from which RD bypasses it to a consumer that executes at e+5:
+a load-to-use of five cycles. A host access takes a slot that the memory unit
+announces on ``mem_hold`` four edges before the SRAM samples it. The tile
+registers the bit, RD stalls a load or store at once and TS skips its fetch
+one cycle later, so the tile never requests in a host slot.
+
+Top
+---
+
+=================== =========================== ========= ======================================
+Unit                Instance                    Domain    Work
+=================== =========================== ========= ======================================
+pec_axil_slave      u_axil                      cfg_clk   AXI4-Lite: program and data loading,
+                                                          thread control, status, settings
+pec_pe_mem          u_mem_sw, _se, _nw, _ne     clk       a PE's program and data SRAMs, their
+                                                          read registers, slot arbitration
+pec_stream_in       u_stream_in                 clk       AXI4-Stream input, three-line buffer,
+                                                          columns to the PEs
+pec_stream_out      u_stream_out                clk       results into the output buffer,
+                                                          raster AXI4-Stream output
+pec_router          u_router                    clk       four PE ports, both feeders and the
+                                                          36-bit link
+pec_reset_sync      u_rst_core, u_rst_cfg       own       reset assertion and release at the
+                                                          domain's clock edges
+=================== =========================== ========= ======================================
+
+Every cluster port is registered inside the cluster, and no path runs from an
+input port to an output port without a register.
+
+Memories
+~~~~~~~~
+
+All ten SRAMs are at the top, behind wrappers that tie the BIST pins off and
+``A_DLY``/``B_DLY`` to 1. Each read is registered beside the SRAM in the next
+cycle.
+
+=================================== ===== ================================== ============== ======================================
+Use                                 Count Macro                              Size (um)      Instances
+=================================== ===== ================================== ============== ======================================
+Program, 32 words per thread        4     RM_IHPSG13_1P_256x32_c2_bm_bist    416.6 x 118.8  u_mem_*.u_imem
+Data partitions                     4     RM_IHPSG13_1P_256x16_c2_bm_bist    236.8 x 118.8  u_mem_*.u_dmem
+Stream buffers                      2     RM_IHPSG13_2P_256x32_c2_bm_bist    702.8 x 137.0  u_stream_in.u_sbuf, u_stream_out.u_sbuf
+=================================== ===== ================================== ============== ======================================
+
+Every pin of these macros is on one long edge, which faces the logic that
+uses it. The read access at the slow corner is 5.0 to 5.4 ns of the 7.518 ns
+period, which is why the read register stands at the pins.
+
+Clocks and resets
+-----------------
+
+``cfg_clk`` is ``clk`` divided by two at the chip level and arrives
+edge-aligned, so paths between the domains are synchronous and timed, with no
+synchronizer. A configuration access crosses by a four-phase request and
+acknowledge: the configuration side holds request, address and data in
+registers until the acknowledge, and the core side takes the request once.
+
+Each reset is synchronized in its own domain, assertion as well as release,
+so every register of a domain enters and leaves reset at a clock edge and the
+paths that leave it are timed. This answers the case in which a configuration
+reset, asserted mid-cycle, would clear the request's address flops while the
+core still samples them. The cluster index and every other setting that the
+core uses are core-domain registers that only ``rst_n`` clears, so a
+configuration reset alone leaves routing and running threads alone.
+
+In ``shift`` both clocks run at 25 MHz from the tester, edge-aligned. A chain
+that passes from ``cfg_clk`` registers to ``clk`` registers gets a lockup
+latch.
+
+Timing budgets
+--------------
+
+========================================= =========================================
+Item                                      Budget
+========================================= =========================================
+Period                                    7.518 ns (``cfg_clk`` 15.036 ns)
+Setup and hold uncertainty                225 ps and 50 ps
+On-chip variation                         5% derates, early and late
+SRAM read to its register                 5.4 ns access, about 0.6 ns of wire and
+                                          setup, about 1 ns of slack
+Tile output register to SRAM pins         one cycle, up to about 2 mm of
+                                          buffered wire
+SRAM read register to tile input register one cycle, as above
+Tile ports                                1.5 ns inside the tile, the rest at the
+                                          top, counted from the mean clock arrival
+                                          at the tile's registers
+Router link                               3.0 ns outside the cluster
+AXI4-Stream                               3.8 ns outside
+AXI4-Lite                                 6.8 ns outside, of 15.036 ns
+========================================= =========================================
+
+The tile port budget takes the setup uncertainty once, inside the tile, so a
+tile input has 1.5 - 0.225 = 1.275 ns from its pin to the first register. The
+top's clock tree reaches the tile clock pins earlier by the tile's measured
+insertion delay, so that both levels count from the same mean arrival. A flat
+timing run across the hierarchy checks the real paths at both corners.
+
+Size
+----
+
+``NUM_REGS`` (registers per thread, 6 to 8) is the size parameter. It is set
+after the first synthesis so that the total comes nearest 72,000 cells,
+4 x 15,500 in the tiles and 10,000 at the top. The throughput of the filter
+workload does not depend on it, since its loop uses four registers.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is a square sized for 52% utilization, routes Metal1 to Metal4 and
+carries its power grid on Metal1 rails, sparse vertical Metal4 straps and
+horizontal Metal5 straps, which are its supply pins and leave most of Metal5
+to the top. Metal1 rails and Metal5 straps both run horizontally in this kit,
+so the vertical Metal4 straps are what joins them.
+
+Pins follow the data flow of the unmirrored (southwest) tile: memory, router,
+control and scan on the south edge toward the SRAMs and the top's logic, the
+horizontal neighbor link on the east edge, the vertical one on the north
+edge, and the clock and reset at the northeast corner, the centre of the 2x2
+grid. The four copies are mirrored about the grid's centre (SW R0, SE MY,
+NW MX, NE R180), so neighbor pins face each other across the channels and the
+clock pins meet at the centre.
+
+Cluster
+~~~~~~~
+
+The outline is a square of side S with its northeast corner, 0.3S by 0.3S,
+notched out for the inter-cluster router. The tile grid sits against the west
+edge above a south band, with channels of at most 30 um between tiles, and
+west of the notch with a column between the NE tile and the notch. The south
+band holds the SW and SE tiles' SRAM pairs, pins up toward their tiles, with
+the read registers and arbiters between, and the AXI4-Lite slave near the
+clock, reset and scan pins in its eastern part. The north arm holds the NW and
+NE tiles' SRAM pairs, pins down, and both stream buffers with the feeders at
+its western end by the AXI4-Stream pins. The router sits at the notch's inner
+corner with the link pins on the notch's two inner edges.
+
+The top routes Metal1 to Metal5 and TopMetal1; TopMetal2 belongs to the chip
+and holds no shape of ours. The cluster's supply pins are vertical TopMetal1
+straps, which land on the tiles' horizontal Metal5 straps and on horizontal
+Metal5 straps over every SRAM, crossing the SRAMs' vertical Metal4 supply
+pins. The static IR-drop limit of 3% per rail is shared, 1.5% in the tile and
+1.5% at the top, because the drops of the two levels add.
