@@ -182,12 +182,22 @@ link finds it empty. A stalled thread becomes waiting on that register (or on
 the SRAM) and the scheduler selects, in the same cycle, the next thread in
 round-robin order after the stalled one that is ready. A thread is ready if it
 is running, or if it is waiting and its register is in the state it needs in
-that cycle (transmit empty, receive full, no host slot). Readiness is a level,
-so a credit or word that arrives in the stall cycle itself is never lost. The
-selected thread continues from its saved PC; a waiting thread replays the word
-that stalled, which is judged again. If no thread is ready the PE issues
-nothing until one is. The stalled thread may be selected again at once if it
-is the only ready thread.
+that cycle (transmit empty, receive full, no host slot), judged by the
+registered flags alone. Readiness is a level, so a credit or word that
+arrives in the stall cycle itself is never lost. The stalled thread is not a
+candidate in its own stall cycle; from the next cycle on it is ready by the
+same rule, since a replay started in the stall cycle would reach RD before
+its register could change. Round-robin order starts after the thread selected
+last. A ready waiting thread does not preempt the running thread: it runs at
+the next stall, halt or stop, or when the PE is idle. The selected thread
+continues from its saved PC; a waiting thread replays the word that stalled,
+which is judged again and may stall again. If no thread is ready the PE
+issues nothing until one is.
+
+A word held in RD by an interlock is judged against the communication
+registers in every cycle of the hold, and a stall takes precedence over the
+hold. A RECV with ``keep`` waits like any RECV and returns no credit; it does
+not empty the register, so a RECV may follow it directly.
 
 Two threads of one PE that use the same communication register are served in
 the order in which their words execute; that order is free. No word is lost,
