@@ -293,9 +293,11 @@ register and passed it on.
 
 The receive loop to a PE is part of the throughput budget: after
 ``rtr_rx_credit`` is 1 in cycle k, a word that the router already holds for
-that PE appears on ``rtr_rx_valid`` in cycle k+2 at the latest. With the
-tile's registers this lets a RECV in EX in cycle d be followed by the next
-word's RECV in EX in cycle d+5.
+that PE appears on ``rtr_rx_valid`` in cycle k+1. With the tile's registers
+this lets a RECV in EX in cycle d be followed by the next word's RECV in EX
+in cycle d+4, which is the spacing of the RECVs in the filter program. The
+router therefore takes the tile's credit output straight into its send
+enable, through the tile's output register alone.
 
 
 Cluster ports
@@ -429,10 +431,9 @@ pS to pS+S-1. For each output line y, PE p receives, for each column x from
 pS-1 to pS+S (S+2 columns), three router words of kind 0 whose payload bits
 7:0 are the pixels at (y-1, x), (y, x) and (y+1, x), zero where the position
 is outside the image, and payload bits 31:8 zero. The output feeder expects
-from each PE, per frame, one word that it drops (the first SEND of the
-filter program carries no result) and then S+2 results per output line, kind
-1, payload bits 7:0 the output pixel; it drops the first two of each line
-(the priming columns) and places the rest at columns pS to pS+S-1. A word that arrives at the output feeder
+from each PE S+2 results per output line, kind 1, payload bits 7:0 the output
+pixel; it drops the first two of each line (the priming columns) and places
+the rest at columns pS to pS+S-1. A word that arrives at the output feeder
 with tuser framing out of step is not possible by construction; the order of
 words between PEs is free.
 
@@ -537,10 +538,8 @@ the same order, so results are bit-exact.
 
 Each PE runs the same program on thread 0, with ``N = (S+2) * HEIGHT - 1``.
 Register allocation: r0 holds the pixel just received, r1, r2 and r3 the
-partial sums of output columns x-1, x and x+1 while column x arrives, and r4
-the finished output of the previous pass, which is clamped and sent while the
-next column arrives. It uses five registers, so it runs at every ``NUM_REGS``
-from 6 to 8.
+partial sums of output columns x-1, x and x+1 while column x arrives. It uses
+four registers, so it runs at every ``NUM_REGS`` from 6 to 8.
 
 === ====================== ====================================================
 PC  Word                   Work
@@ -550,36 +549,29 @@ PC  Word                   Work
 2   MACI r1, r0, k02, r1   r1 += k[0][2] * p
 3   MACI r2, r0, k01, r2   r2 += k[0][1] * p
 4   MULI r3, r0, k00       r3 = k[0][0] * p
-5   MINI r4, r4, 255       clamp the previous output above
-6   RECV r0, R             pixel (y, x)
-7   MACI r1, r0, k12, r1
-8   MACI r2, r0, k11, r2
-9   MACI r3, r0, k10, r3
-10  SEND R, r4, kind 1     previous output to the output feeder
-11  RECV r0, R             pixel (y+1, x)
-12  MACI r1, r0, k22, r1
-13  MACI r2, r0, k21, r2
-14  MACI r3, r0, k20, r3
-15  MAXI r4, r1, 0         output (y, x-1), clamped below
+5   RECV r0, R             pixel (y, x)
+6   MACI r1, r0, k12, r1
+7   MACI r2, r0, k11, r2
+8   MACI r3, r0, k10, r3
+9   RECV r0, R             pixel (y+1, x)
+10  MACI r1, r0, k22, r1
+11  MACI r2, r0, k21, r2
+12  MACI r3, r0, k20, r3
+13  MAXI r1, r1, 0         clamp below
+14  MINI r1, r1, 255       clamp above
+15  SEND R, r1, kind 1     output pixel (y, x-1) to the output feeder
 16  ADDI r1, r2, 0         rotate the sums
 17  ADDI r2, r3, 0
 18  LOOP 1
-19  MINI r4, r4, 255       the last output
-20  SEND R, r4, kind 1
-21  HALT
+19  HALT
 === ====================== ====================================================
 
 One pass is 18 words and the 3 slots of the taken LOOP, 21 cycles, with no
 interlock: every operand comes from the ALU bypass or from a word at least two
-ahead. The receive register holds one word, and its credit takes five cycles
-from one RECV in EX to the next word being ready for a RECV in EX (see
-`Router`_), so the three RECVs stand five words apart and the clamp and send
-of each output are moved into the next pass. The first SEND of a frame
-therefore carries no result (r4 is 0), and the epilogue sends the last one: a
-PE sends ``(S+2) * HEIGHT + 1`` words per frame.
-
-A PE makes S+2 passes per line for S output pixels, so with all four PEs busy
-the cluster needs ``21 * (S+2) / (4 * S)`` cycles per pixel, 5.37 at
+ahead. The three RECVs stand four words apart, which is exactly the
+receive loop of the router port (see `Router`_), so the one-word receive
+register never stalls the loop while the feeder keeps up. A PE makes S+2 passes per line for S output pixels, so with all four
+PEs busy the cluster needs ``21 * (S+2) / (4 * S)`` cycles per pixel, 5.37 at
 WIDTH = 340, against the limit of 8. The difference covers feeder latency,
 line turns in the input buffer and thread switches while a PE waits for
 pixels.
