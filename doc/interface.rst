@@ -570,8 +570,9 @@ One pass is 18 words and the 3 slots of the taken LOOP, 21 cycles, with no
 interlock: every operand comes from the ALU bypass or from a word at least two
 ahead. The three RECVs stand four words apart, which is exactly the
 receive loop of the router port (see `Router`_), so the one-word receive
-register never stalls the loop while the feeder keeps up. A PE makes S+2 passes per line for S output pixels, so with all four
-PEs busy the cluster needs ``21 * (S+2) / (4 * S)`` cycles per pixel, 5.37 at
+register never stalls the loop while the feeder keeps up.
+
+A PE makes S+2 passes per line for S output pixels, so with all four PEs busy the cluster needs ``21 * (S+2) / (4 * S)`` cycles per pixel, 5.37 at
 WIDTH = 340, against the limit of 8. The difference covers feeder latency,
 line turns in the input buffer and thread switches while a PE waits for
 pixels.
