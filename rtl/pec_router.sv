@@ -1,0 +1,368 @@
+// Cluster router between the four PEs, both stream feeders and the link.
+// Every source word waits in an input register (the input feeder has one
+// small lane per PE, so a slow PE never blocks the others) and goes to the
+// one sink that its kind and destination name. Each sink serves its
+// requesting sources in round-robin order. A PE sink stages one word and
+// sends it when the PE holds a free receive register; the credit that the
+// PE returns is used in the same cycle, so a stream of receives runs
+// without a stall.
+module pec_router #(
+  parameter int LANE_DEPTH = 2
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [1:0]       cluster_id,
+
+  // PE ports
+  input  logic [3:0]       pe_tx_valid,
+  input  logic [3:0][1:0]  pe_tx_kind,
+  input  logic [3:0][35:0] pe_tx_data,
+  output logic [3:0]       pe_tx_credit,
+  output logic [3:0]       pe_rx_valid,
+  output logic [3:0][35:0] pe_rx_data,
+  input  logic [3:0]       pe_rx_credit,
+
+  // input feeder
+  input  logic             feed_valid,
+  input  logic [1:0]       feed_pe,
+  input  logic [7:0]       feed_pixel,
+  output logic [3:0]       feed_credit,
+
+  // output feeder
+  output logic             result_valid,
+  output logic [1:0]       result_pe,
+  output logic [7:0]       result_pixel,
+  input  logic [3:0]       result_ready,
+
+  // link to the inter-cluster router
+  input  logic [35:0]      link_in_data,
+  input  logic             link_in_valid,
+  output logic             link_in_ready,
+  output logic [35:0]      link_out_data,
+  output logic             link_out_valid,
+  input  logic             link_out_ready,
+
+  // sticky errors, bit 0 route_err and bit 1 link_err
+  input  logic [1:0]       status_clear,
+  output logic [1:0]       status
+);
+
+  localparam logic [1:0] KIND_PE     = 2'd0;
+  localparam logic [1:0] KIND_STREAM = 2'd1;
+  localparam logic [1:0] KIND_LINK   = 2'd2;
+
+  localparam int SRC_FEED = 4;
+  localparam int SRC_LINK = 5;
+  localparam int LANE_BITS = $clog2(LANE_DEPTH + 1);
+
+  // round-robin pick after the last grant
+  function automatic logic [5:0] pick(input logic [5:0] request, input logic [2:0] last);
+    int index;
+    pick = 6'd0;
+    for (int step = 5; step >= 0; step--) begin
+      index = (int'(last) + step + 1) % 6;
+      if (request[index]) begin
+        pick = 6'd1 << index;
+      end
+    end
+  endfunction
+
+  function automatic logic [2:0] encode(input logic [5:0] onehot);
+    encode = 3'd0;
+    for (int i = 0; i < 6; i++) begin
+      if (onehot[i]) begin
+        encode = 3'(i);
+      end
+    end
+  endfunction
+
+  // PE input registers
+  logic [3:0]       src_valid;
+  logic [3:0][1:0]  src_kind;
+  logic [3:0][35:0] src_data;
+  logic [3:0]       src_local;
+  logic [3:0]       src_to_link;
+  logic [3:0]       src_to_stream;
+  logic [3:0]       src_drop;
+  logic [3:0]       src_taken;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      src_valid <= 4'd0;
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        if (pe_tx_valid[q]) begin
+          src_valid[q] <= 1'b1;
+        end else if (src_taken[q]) begin
+          src_valid[q] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      if (pe_tx_valid[q]) begin
+        src_kind[q] <= pe_tx_kind[q];
+        src_data[q] <= pe_tx_data[q];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      src_local[q]     = src_data[q][35:34] == cluster_id;
+      src_to_stream[q] = src_valid[q] && src_kind[q] == KIND_STREAM;
+      src_to_link[q]   = src_valid[q] && (src_kind[q] == KIND_LINK || (src_kind[q] == KIND_PE && !src_local[q]));
+      src_drop[q]      = src_valid[q] && src_kind[q] == 2'd3;
+    end
+  end
+
+  // input feeder lanes, one per PE
+  logic [3:0][LANE_DEPTH-1:0][7:0] lane_pixel;
+  logic [3:0][LANE_BITS-1:0]       lane_count;
+  logic [3:0]                      lane_taken;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_count  <= '0;
+      feed_credit <= 4'd0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        lane_count[p] <= lane_count[p] + LANE_BITS'(feed_valid && feed_pe == 2'(p)) - LANE_BITS'(lane_taken[p]);
+      end
+      feed_credit <= lane_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      for (int e = 0; e < LANE_DEPTH; e++) begin
+        if (lane_taken[p]) begin
+          if (e + 1 < LANE_DEPTH) begin
+            lane_pixel[p][e] <= lane_pixel[p][e + 1];
+          end
+          if (feed_valid && feed_pe == 2'(p) && int'(lane_count[p]) == e + 1) begin
+            lane_pixel[p][e] <= feed_pixel;
+          end
+        end else if (feed_valid && feed_pe == 2'(p) && int'(lane_count[p]) == e) begin
+          lane_pixel[p][e] <= feed_pixel;
+        end
+      end
+    end
+  end
+
+  // link input, two entries so that the registered ready allows full rate
+  logic        link_valid;
+  logic [35:0] link_data;
+  logic        link_spare_valid;
+  logic [35:0] link_spare_data;
+  logic        link_push;
+  logic        link_advance;
+  logic        link_spare_next;
+  logic        link_local;
+  logic        link_drop;
+  logic        link_taken;
+
+  assign link_push       = link_in_valid && link_in_ready;
+  assign link_advance    = !link_valid || link_taken;
+  assign link_spare_next = link_advance ? (link_spare_valid && link_push) : (link_spare_valid || link_push);
+  assign link_local      = link_data[35:34] == cluster_id;
+  assign link_drop       = link_valid && !link_local;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_valid       <= 1'b0;
+      link_spare_valid <= 1'b0;
+      link_in_ready    <= 1'b0;
+    end else begin
+      if (link_advance) begin
+        link_valid <= link_spare_valid || link_push;
+      end
+      link_spare_valid <= link_spare_next;
+      link_in_ready    <= !link_spare_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_advance) begin
+      link_data <= link_spare_valid ? link_spare_data : link_in_data;
+    end
+    if (link_push && (link_spare_valid || !link_advance)) begin
+      link_spare_data <= link_in_data;
+    end
+  end
+
+  // PE sinks: stage, then send on a credit
+  logic [3:0]       stage_valid;
+  logic [3:0][35:0] stage_data;
+  logic [3:0]       rx_credit;
+  logic [3:0]       rx_send;
+  logic [3:0][5:0]  pe_request;
+  logic [3:0][5:0]  pe_grant;
+  logic [3:0][2:0]  pe_last;
+  logic [3:0][35:0] pe_word;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int q = 0; q < 4; q++) begin
+        pe_request[p][q] = src_valid[q] && src_kind[q] == KIND_PE && src_local[q] && src_data[q][33:32] == 2'(p);
+      end
+      pe_request[p][SRC_FEED] = lane_count[p] != '0;
+      pe_request[p][SRC_LINK] = link_valid && link_local && link_data[33:32] == 2'(p);
+      pe_grant[p] = stage_valid[p] ? 6'd0 : pick(pe_request[p], pe_last[p]);
+      rx_send[p]  = stage_valid[p] && (rx_credit[p] || pe_rx_credit[p]);
+      lane_taken[p] = pe_grant[p][SRC_FEED];
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      pe_word[p] = 36'd0;
+      for (int q = 0; q < 4; q++) begin
+        if (pe_grant[p][q]) begin
+          pe_word[p] = src_data[q];
+        end
+      end
+      if (pe_grant[p][SRC_FEED]) begin
+        pe_word[p] = {cluster_id, 2'(p), 24'd0, lane_pixel[p][0]};
+      end
+      if (pe_grant[p][SRC_LINK]) begin
+        pe_word[p] = link_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 4'd0;
+      rx_credit   <= 4'b1111;
+      pe_rx_valid <= 4'd0;
+      pe_last     <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (pe_grant[p] != 6'd0) begin
+          stage_valid[p] <= 1'b1;
+          pe_last[p]     <= encode(pe_grant[p]);
+        end else if (rx_send[p]) begin
+          stage_valid[p] <= 1'b0;
+        end
+        rx_credit[p]   <= (rx_credit[p] || pe_rx_credit[p]) && !rx_send[p];
+        pe_rx_valid[p] <= rx_send[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (pe_grant[p] != 6'd0) begin
+        stage_data[p] <= pe_word[p];
+      end
+      if (rx_send[p]) begin
+        pe_rx_data[p] <= stage_data[p];
+      end
+    end
+  end
+
+  // output feeder sink
+  logic [5:0] stream_grant;
+  logic [2:0] stream_source;
+  logic [2:0] stream_last;
+
+  assign stream_grant  = pick({2'b00, src_to_stream & result_ready}, stream_last);
+  assign stream_source = encode(stream_grant);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+      stream_last  <= 3'd0;
+    end else begin
+      result_valid <= stream_grant != 6'd0;
+      if (stream_grant != 6'd0) begin
+        stream_last <= stream_source;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream_grant != 6'd0) begin
+      result_pe    <= stream_source[1:0];
+      result_pixel <= src_data[stream_source[1:0]][7:0];
+    end
+  end
+
+  // link output, two entries with the head at the port
+  logic [5:0]  out_grant;
+  logic [2:0]  out_source;
+  logic [2:0]  out_last;
+  logic        out_spare_valid;
+  logic [35:0] out_spare_data;
+  logic        out_push;
+  logic        out_advance;
+  logic [35:0] out_word;
+
+  assign out_grant   = out_spare_valid ? 6'd0 : pick({2'b00, src_to_link}, out_last);
+  assign out_source  = encode(out_grant);
+  assign out_push    = out_grant != 6'd0;
+  assign out_advance = !link_out_valid || link_out_ready;
+  assign out_word    = src_data[out_source[1:0]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_out_valid  <= 1'b0;
+      out_spare_valid <= 1'b0;
+      out_last        <= 3'd0;
+    end else begin
+      if (out_advance) begin
+        link_out_valid  <= out_spare_valid || out_push;
+        out_spare_valid <= 1'b0;
+      end else if (out_push) begin
+        out_spare_valid <= 1'b1;
+      end
+      if (out_push) begin
+        out_last <= out_source;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_advance) begin
+      link_out_data <= out_spare_valid ? out_spare_data : out_word;
+    end
+    if (out_push && !out_advance) begin
+      out_spare_data <= out_word;
+    end
+  end
+
+  // source release and credits
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      src_taken[q] = src_drop[q] || stream_grant[q] || out_grant[q] ||
+                     pe_grant[0][q] || pe_grant[1][q] || pe_grant[2][q] || pe_grant[3][q];
+    end
+    link_taken = link_drop || pe_grant[0][SRC_LINK] || pe_grant[1][SRC_LINK] ||
+                 pe_grant[2][SRC_LINK] || pe_grant[3][SRC_LINK];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pe_tx_credit <= 4'd0;
+      status       <= 2'd0;
+    end else begin
+      pe_tx_credit <= src_taken;
+      status[0]    <= (status[0] && !status_clear[0]) || (src_drop != 4'd0);
+      status[1]    <= (status[1] && !status_clear[1]) || link_drop;
+    end
+  end
+
+  // a PE sends only with a credit in hand
+  always @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      if (rst_n && pe_tx_valid[q]) begin
+        assert (!src_valid[q] || src_taken[q])
+          else $error("router input %0d overrun", q);
+      end
+    end
+  end
+
+endmodule
