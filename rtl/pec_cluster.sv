@@ -1,8 +1,6 @@
 // Eriskay-PEC cluster: four PE tiles, their memories, the router, the stream
 // feeders and the configuration slave.
-module pec_cluster #(
-  parameter int NUM_REGS = 8
-) (
+module pec_cluster (
   input  logic        clk,
   input  logic        cfg_clk,
   input  logic        rst_n,
@@ -226,9 +224,7 @@ module pec_cluster #(
     .host_rdata  (host_rdata[0])
   );
 
-  pec_tile #(
-    .NUM_REGS (NUM_REGS)
-  ) u_tile_sw (
+  pec_tile u_tile_sw (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .imem_req        (imem_req[0]),
@@ -299,9 +295,7 @@ module pec_cluster #(
     .host_rdata  (host_rdata[1])
   );
 
-  pec_tile #(
-    .NUM_REGS (NUM_REGS)
-  ) u_tile_se (
+  pec_tile u_tile_se (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .imem_req        (imem_req[1]),
@@ -372,9 +366,7 @@ module pec_cluster #(
     .host_rdata  (host_rdata[2])
   );
 
-  pec_tile #(
-    .NUM_REGS (NUM_REGS)
-  ) u_tile_nw (
+  pec_tile u_tile_nw (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .imem_req        (imem_req[2]),
@@ -445,9 +437,7 @@ module pec_cluster #(
     .host_rdata  (host_rdata[3])
   );
 
-  pec_tile #(
-    .NUM_REGS (NUM_REGS)
-  ) u_tile_ne (
+  pec_tile u_tile_ne (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .imem_req        (imem_req[3]),
