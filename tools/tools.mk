@@ -1,0 +1,146 @@
+# Team tools and the tile's synthesis, layout and equivalence targets.
+# The cluster adds its own targets in its own fragment, with the variables and macros defined here.
+
+SYNTH := gatesyn
+PNR := laypnr
+EQCHECK := eqcheck
+TOOL_THREADS ?= 4
+
+# Kit
+IHP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SLOW_LIB := $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FAST_LIB := $(IHP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TECH_LEF := $(IHP_PLATFORM)/lef/sg13g2_tech.lef
+SC_LEF := $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef
+
+# Scan twins, latches and clock gates come from the RTL or the layout scripts, never from synthesis.
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* sg13g2_antennanp
+
+.PHONY: FORCE
+FORCE:
+
+# $(call content_signature,FILE,INPUTS,SETTINGS) writes FILE only when the content of INPUTS or the
+# settings change, so that a stage behind it is redone on a real change and not on a new time stamp.
+define content_signature
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(3)'; md5sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# $(call synthesize,TOP,FILELIST,SDC,OUT,PARAMETERS,BLACKBOXES,MACRO_LIBS,RESETS)
+synthesize = mkdir -p $(4) && \
+	env SYNTH_TOP=$(1) SYNTH_FILELIST=$(2) SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYNTH_PARAMETERS='$(5)' \
+	SYNTH_BLACKBOXES='$(6)' SYNTH_MACRO_LIBS='$(7)' SYNTH_RESETS='$(8)' SYNTH_THREADS=$(TOOL_THREADS) \
+	SLOW_LIB=$(SLOW_LIB) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	$(SYNTH) tools/synth.tcl > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
+
+# $(call layout,CONFIG,WORK,NETLIST) runs OpenROAD-flow-scripts with the router in OpenROAD's place
+layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
+	WORK_HOME=$(abspath $(2)) FLOW_VARIANT=base OPENROAD_EXE=$(shell command -v $(PNR)) \
+	NUM_CORES=$(TOOL_THREADS) SYNTH_NETLIST_FILES=$(abspath $(3))
+
+# $(call layout_script,SCRIPT,LOG,SETTINGS)
+layout_script = env $(3) $(PNR) -no_init -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+# $(call write_defs,RESULTS,STAGES) keeps a DEF beside each stage's database
+write_defs = $(foreach stage,$(2),$(call layout_script,flow/common/write_def.tcl,$(1)/$(stage).def.log,\
+	DATABASE=$(1)/$(stage).odb DEF=$(1)/$(stage).def) &&) true
+
+# Tile
+NUM_REGS ?= 8
+TILE_FILELIST ?= rtl/files_tile.f
+TILE_BUILD := build/flow/pec_tile
+TILE_CONFIG := flow/pec_tile/config.mk
+TILE_SDC := constraints/pec_tile/func.sdc
+TILE_SYNTH := $(TILE_BUILD)/synth/regs$(NUM_REGS)
+TILE_WORK := $(TILE_BUILD)/orfs
+TILE_RESULTS := $(TILE_WORK)/results/ihp-sg13g2/pec_tile/base
+TILE_REPORTS := $(TILE_BUILD)/reports
+TILE_VIEWS := $(TILE_BUILD)/views
+TILE_RTL = $(foreach file,$(shell sed -e 's,//.*,,' -e 's,#.*,,' $(TILE_FILELIST)),\
+	$(or $(wildcard $(file)),$(dir $(TILE_FILELIST))$(file)))
+
+.PHONY: tile-synth tile-place tile-views tile-equiv tile-check-floorplan
+
+# Tile synthesis
+tile-synth: $(TILE_SYNTH)/pec_tile.v
+	@cat $(TILE_SYNTH)/counts.txt
+
+$(eval $(call content_signature,$(TILE_SYNTH)/inputs.md5,$(TILE_FILELIST) $(TILE_RTL) $(TILE_SDC) tools/synth.tcl,\
+	NUM_REGS=$(NUM_REGS) $(SYNTH_DONT_USE)))
+
+$(TILE_SYNTH)/pec_tile.v: $(TILE_SYNTH)/inputs.md5
+	$(call synthesize,pec_tile,$(TILE_FILELIST),$(TILE_SDC),$(TILE_SYNTH),NUM_REGS=$(NUM_REGS),,,rst_n)
+	@grep -h "FLOW-040" $(TILE_SYNTH)/synth.log
+
+# Tile layout through placement
+TILE_FLOORPLAN_INPUTS := $(TILE_SYNTH)/pec_tile.v $(TILE_CONFIG) $(TILE_SDC) flow/pec_tile/floorplan.tcl \
+	flow/pec_tile/pdn.tcl flow/common/check_grid.tcl flow/common/scan_cells.tcl flow/common/scan_swap.tcl
+TILE_PLACE_INPUTS := $(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc $(TILE_CONFIG) flow/pec_tile/pins.tcl \
+	flow/pec_tile/place.tcl flow/common/scan_stitch.tcl
+
+$(eval $(call content_signature,$(TILE_BUILD)/stamps/floorplan.md5,$(TILE_FLOORPLAN_INPUTS),$(TOOL_THREADS)))
+$(eval $(call content_signature,$(TILE_BUILD)/stamps/place.md5,$(TILE_PLACE_INPUTS),$(TOOL_THREADS)))
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_BUILD)/stamps/floorplan.md5
+	$(call layout,$(TILE_CONFIG),$(TILE_WORK),$(TILE_SYNTH)/pec_tile.v) \
+		do-yosys-canonicalize do-yosys do-1_synth do-floorplan
+	@$(call write_defs,$(TILE_RESULTS),2_1_floorplan 2_3_floorplan_tapcell 2_floorplan)
+
+$(TILE_RESULTS)/2_floorplan.sdc: $(TILE_RESULTS)/2_floorplan.odb
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_BUILD)/stamps/place.md5
+	$(call layout,$(TILE_CONFIG),$(TILE_WORK),$(TILE_SYNTH)/pec_tile.v) do-place
+	@$(call write_defs,$(TILE_RESULTS),3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_place)
+
+$(TILE_REPORTS)/place_timing.rpt: $(TILE_RESULTS)/3_place.odb $(TILE_SDC) flow/common/report_timing.tcl
+	@mkdir -p $(@D)
+	$(call layout_script,flow/common/report_timing.tcl,$@.log,\
+		DATABASE=$< SDC=$(abspath $(TILE_SDC)) LIBERTY=$(SLOW_LIB) RC=$(IHP_PLATFORM)/setRC.tcl REPORT=$@)
+	@grep -E "^(wns|tns|worst)" $@
+
+tile-place: $(TILE_REPORTS)/place_timing.rpt
+
+# Tile views for the cluster, one corner a session
+$(TILE_VIEWS)/views.sdc: $(TILE_SDC)
+	@mkdir -p $(@D)
+	grep -v "^set_driving_cell" $< > $@
+
+$(TILE_VIEWS)/pec_tile_%.lib: $(TILE_RESULTS)/3_place.odb $(TILE_VIEWS)/views.sdc flow/common/views.tcl
+	$(call layout_script,flow/common/views.tcl,$(TILE_VIEWS)/views_$*.log,\
+		DATABASE=$< SDC=$(abspath $(TILE_VIEWS)/views.sdc) LIBERTY=$(if $(filter slow,$*),$(SLOW_LIB),$(FAST_LIB)) \
+		RC=$(IHP_PLATFORM)/setRC.tcl CORNER=$* SUPPLY_LAYER=Metal5 LIB_OUT=$@ LEF_OUT=$(if $(filter slow,$*),$(TILE_VIEWS)/pec_tile.lef))
+
+tile-views: $(TILE_VIEWS)/pec_tile_slow.lib $(TILE_VIEWS)/pec_tile_fast.lib
+
+# Tile equivalence of the placed netlist with the RTL
+# The scan outputs come off both sides and scan_en is held at 0, so the chains take no part.
+TILE_EQ := $(TILE_BUILD)/eqcheck
+
+$(TILE_EQ)/in/netlist.v: $(TILE_RESULTS)/3_place.odb flow/common/write_netlist.tcl
+	@mkdir -p $(@D)
+	$(call layout_script,flow/common/write_netlist.tcl,$(TILE_EQ)/netlist.log,\
+		DATABASE=$< NETLIST=$@ REMOVE_PORTS=scan_out)
+
+$(TILE_EQ)/in/reference.v: $(TILE_RTL) $(TILE_FILELIST)
+	@mkdir -p $(@D)
+	$(SYNTH) ref --top pec_tile --lib $(SLOW_LIB) -G NUM_REGS=$(NUM_REGS) --remove-port scan_out \
+		--findings $(TILE_EQ)/in/findings.txt -o $@ -f $(TILE_FILELIST) > $(TILE_EQ)/reference.log 2>&1 \
+		|| { tail -20 $(TILE_EQ)/reference.log; exit 1; }
+
+$(TILE_EQ)/job.yaml: $(TILE_EQ)/in/netlist.v $(TILE_EQ)/in/reference.v $(TILE_SYNTH)/pec_tile.v
+	rm -rf $(TILE_EQ)/in/stages && cp -r $(TILE_SYNTH)/stages $(TILE_EQ)/in/stages
+	printf '%s\n' \
+		"input_paths:" "  - ['in/reference.v', 'in/reference.v.boxes']" "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+		"verilog_design1_top: pec_tile" "verilog_design2_top: pec_tile" \
+		"liberty_files: ['$(SLOW_LIB)']" "mode: replace" "golden_x: free" "coarse_cells: true" \
+		"clock: ['clk']" "constants: {scan_en: 0}" "hints: ['in/stages']" \
+		"report_json: 'report.json'" "log_file: 'eqcheck.log'" "threads: $(TOOL_THREADS)" "budget_wall_s: 1800" > $@
+
+tile-equiv: $(TILE_EQ)/job.yaml
+	cd $(realpath $(TILE_EQ)) && $(EQCHECK) --config job.yaml
+
+# Tile floorplan and scan targets
+tile-check-floorplan: $(TILE_RESULTS)/3_place.odb
+	env DATABASE=$< CONFIG=$(TILE_CONFIG) $(PNR) -no_init -exit checks/floorplan_check.tcl
