@@ -1,0 +1,3 @@
+# DEF copy of a stage's database
+read_db $::env(DATABASE)
+write_def $::env(DEF)

@@ -1,0 +1,45 @@
+# Processing-element tile: sign-off configuration
+include = "signoff/pec_tile.limits.toml"
+design = "designs/pec_tile.json"
+
+[files]
+synth = "build/flow/pec_tile/synth/regs8/pec_tile.v"
+def = "build/flow/pec_tile/orfs/results/ihp-sg13g2/pec_tile/base/3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pec_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pec_tile/shift.sdc"]
+
+# Port budgets: 1.5 ns of each registered tile port is inside the tile
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_8"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 6.018]
+output_ns = [0.0, 6.018]
+driver = "sg13g2_buf_4"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 38.5]
+output_ns = [0.0, 38.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+against = "mean"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the four chains are stitched after the first placement"
