@@ -1,0 +1,73 @@
+# Cluster synthesis with the tile as a black box, layout through placement, and the floorplan check.
+# Uses the variables and macros of tools/tools.mk.
+
+CLUSTER_FILELIST ?= rtl/files_top.f
+CLUSTER_BUILD := build/flow/pec_cluster
+CLUSTER_CONFIG := flow/pec_cluster/config.mk
+CLUSTER_SDC := constraints/pec_cluster/func.sdc
+CLUSTER_SYNTH := $(CLUSTER_BUILD)/synth
+CLUSTER_WORK := $(CLUSTER_BUILD)/orfs
+CLUSTER_RESULTS := $(CLUSTER_WORK)/results/ihp-sg13g2/pec_cluster/base
+CLUSTER_REPORTS := $(CLUSTER_BUILD)/reports
+CLUSTER_TILE_VIEWS ?= $(TILE_VIEWS)
+CLUSTER_RTL = $(foreach file,$(shell sed -e 's,//.*,,' -e 's,#.*,,' $(CLUSTER_FILELIST)),\
+	$(or $(wildcard $(file)),$(dir $(CLUSTER_FILELIST))$(file)))
+
+# SRAM and tile views
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+CLUSTER_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+CLUSTER_MACRO_LIBS = $(foreach macro,$(CLUSTER_SRAMS),$(SRAM_VIEWS)/$(macro)_slow_1p08V_125C.lib) \
+	$(CLUSTER_TILE_VIEWS)/pec_tile_slow.lib
+
+.PHONY: cluster-synth cluster-place cluster-check-floorplan
+
+# Cluster synthesis
+# The tile's RTL is read so that its ports are known, and its body is left out for the timing view.
+cluster-synth: $(CLUSTER_SYNTH)/pec_cluster.v
+	@cat $(CLUSTER_SYNTH)/counts.txt
+
+$(eval $(call content_signature,$(CLUSTER_SYNTH)/inputs.md5,$(TILE_FILELIST) $(TILE_RTL) $(CLUSTER_FILELIST) \
+	$(CLUSTER_RTL) $(CLUSTER_SDC) $(CLUSTER_MACRO_LIBS) tools/synth.tcl,$(SYNTH_DONT_USE)))
+
+$(CLUSTER_SYNTH)/pec_cluster.v: $(CLUSTER_SYNTH)/inputs.md5
+	@mkdir -p $(CLUSTER_SYNTH)
+	printf '%s\n' $(abspath $(TILE_RTL) $(CLUSTER_RTL)) | awk '!seen[$$0]++' > $(CLUSTER_SYNTH)/files.f
+	$(call synthesize,pec_cluster,$(CLUSTER_SYNTH)/files.f,$(CLUSTER_SDC),$(CLUSTER_SYNTH),,pec_tile,\
+		$(CLUSTER_MACRO_LIBS),rst_n cfg_rst_n)
+	@grep -h "FLOW-040" $(CLUSTER_SYNTH)/synth.log
+
+# Cluster layout through placement
+CLUSTER_LAYOUT_VARS = CLUSTER_TILE_VIEWS=$(abspath $(CLUSTER_TILE_VIEWS))
+CLUSTER_FLOORPLAN_INPUTS = $(CLUSTER_SYNTH)/pec_cluster.v $(CLUSTER_CONFIG) $(CLUSTER_SDC) \
+	$(CLUSTER_TILE_VIEWS)/pec_tile.lef \
+	$(addprefix flow/pec_cluster/,tracks.tcl fastroute.tcl floorplan.tcl pins.tcl macros.tcl rows.tcl pdn.tcl grid_check.tcl)
+CLUSTER_PLACE_INPUTS = $(CLUSTER_RESULTS)/2_floorplan.odb $(CLUSTER_CONFIG) flow/pec_cluster/place.tcl \
+	flow/pec_cluster/repair.tcl $(CLUSTER_TILE_VIEWS)/pec_tile_fast.lib
+
+$(eval $(call content_signature,$(CLUSTER_BUILD)/stamps/floorplan.md5,$(CLUSTER_FLOORPLAN_INPUTS),\
+	$(TOOL_THREADS) $(CLUSTER_TILE_VIEWS)))
+$(eval $(call content_signature,$(CLUSTER_BUILD)/stamps/place.md5,$(CLUSTER_PLACE_INPUTS),$(TOOL_THREADS)))
+
+$(CLUSTER_RESULTS)/2_floorplan.odb: $(CLUSTER_BUILD)/stamps/floorplan.md5
+	$(call layout,$(CLUSTER_CONFIG),$(CLUSTER_WORK),$(CLUSTER_SYNTH)/pec_cluster.v) $(CLUSTER_LAYOUT_VARS) \
+		do-yosys-canonicalize do-yosys do-1_synth do-floorplan
+	$(call write_defs,$(CLUSTER_RESULTS),2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 2_floorplan)
+
+$(CLUSTER_RESULTS)/3_place.odb: $(CLUSTER_BUILD)/stamps/place.md5
+	$(call layout,$(CLUSTER_CONFIG),$(CLUSTER_WORK),$(CLUSTER_SYNTH)/pec_cluster.v) $(CLUSTER_LAYOUT_VARS) do-place
+	$(call write_defs,$(CLUSTER_RESULTS),3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place)
+
+# Placed timing at the slow corner, macros by their Liberty
+$(CLUSTER_REPORTS)/place_timing.rpt: $(CLUSTER_RESULTS)/3_place.odb $(CLUSTER_SDC) flow/pec_cluster/report_timing.tcl
+	@mkdir -p $(@D)
+	$(call layout_script,flow/pec_cluster/report_timing.tcl,$@.log,\
+		DATABASE=$< SDC=$(abspath $(CLUSTER_SDC)) LIBERTY='$(SLOW_LIB) $(CLUSTER_MACRO_LIBS)' \
+		RC=$(IHP_PLATFORM)/setRC.tcl REPORT=$@)
+	@grep -E "^(wns|tns|worst)" $@
+
+cluster-place: $(CLUSTER_REPORTS)/place_timing.rpt
+	@awk '/^worst slack max/ { if ($$4 < -0.38) { print "placed setup slack below -0.38 ns"; exit 1 } }' $<
+
+# Cluster floorplan targets
+cluster-check-floorplan: $(CLUSTER_RESULTS)/3_place.odb
+	env DATABASE=$< CONFIG=$(CLUSTER_CONFIG) $(PNR) -no_init -exit checks/cluster_floorplan_check.tcl
