@@ -1,0 +1,62 @@
+# pec_cluster layout settings for OpenROAD-flow-scripts
+
+PEC_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+CLUSTER_FLOW := $(PEC_ROOT)/flow/pec_cluster
+
+export DESIGN_NAME = pec_cluster
+export DESIGN_NICKNAME = pec_cluster
+export PLATFORM = ihp-sg13g2
+export NUM_CORES = 4
+
+# Macros
+# The tile's abstract and timing views come from its own placed layout.
+CLUSTER_TILE_VIEWS ?= $(PEC_ROOT)/build/flow/pec_tile/views
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef) $(CLUSTER_TILE_VIEWS)/pec_tile.lef
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export LOAD_ADDITIONAL_FILES = 0
+
+# Timing
+export SDC_FILE = $(PEC_ROOT)/constraints/pec_cluster/func.sdc
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) \
+	$(CLUSTER_TILE_VIEWS)/pec_tile_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib) \
+	$(CLUSTER_TILE_VIEWS)/pec_tile_fast.lib
+export HOLD_SLACK_MARGIN = 0.1
+
+# Outline and pins
+# A square of side 2,130 um with its northeast 30% by 30% cut out as a notch. At a 662 um tile, both the
+# tile grid with the router column west of the notch and the south band, tile grid and north-arm stack
+# need about 2,100 um; a tile of more than 673 um needs a larger side.
+# The outline hook cuts the notch and places every pin, partly on the notch's inner edges, which the pin
+# placer can't reach. Given as the footprint script, it also keeps the pin placer off them.
+export DIE_AREA = 0 0 2130 2130
+export CORE_AREA = 4.8 3.78 2124.96 2124.36
+export MAKE_TRACKS = $(CLUSTER_FLOW)/tracks.tcl
+export FOOTPRINT_TCL = $(CLUSTER_FLOW)/floorplan.tcl
+export REMOVE_ABC_BUFFERS = 0
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(CLUSTER_FLOW)/macros.tcl
+export TAPCELL_TCL = $(CLUSTER_FLOW)/rows.tcl
+
+# Power grid
+export PDN_TCL = $(CLUSTER_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(CLUSTER_FLOW)/grid_check.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/place.tcl
+export POST_RESIZE_TCL = $(CLUSTER_FLOW)/repair.tcl
+
+# Routing layers
+# TopMetal2 belongs to the chip.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FASTROUTE_TCL = $(CLUSTER_FLOW)/fastroute.tcl

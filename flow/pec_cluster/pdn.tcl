@@ -1,0 +1,54 @@
+# Cluster power grid
+# The supply pins are vertical TopMetal1 straps over the whole outline but the notch. They join the cells'
+# Metal1 rails directly, land on the tiles' horizontal Metal5 straps, and land on horizontal Metal5 straps laid
+# over every SRAM, which cross the SRAMs' vertical Metal4 supply pins.
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Strap offset
+# A strap pair over the channel between the western and eastern tiles would stack vias down to every rail
+# there and take the tracks that the channel's vertical wires need, so the first offset from 20 um that
+# keeps every pair clear of that channel is taken.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "pec_tile"} continue
+    if {[string match *tile_sw [$inst getName]]} { set channel_west [expr {double([[$inst getBBox] xMax]) / $dbu}] }
+    if {[string match *tile_se [$inst getName]]} { set channel_east [expr {double([[$inst getBBox] xMin]) / $dbu}] }
+}
+set pitch 75.6
+set pair 16.0
+for {set offset 20.0} {$offset < 20.0 + $pitch} {set offset [expr {$offset + 0.48}]} {
+    set start [expr {$offset + $pitch * floor(($channel_west - $offset - $pair) / $pitch)}]
+    set clear 1
+    for {set x $start} {$x < $channel_east} {set x [expr {$x + $pitch}]} {
+        if {$x + $pair > $channel_west} { set clear 0 }
+    }
+    if {$clear} break
+}
+puts [format "Grid: TopMetal1 pairs from %.2f um, clear of the channel from %.2f to %.2f um" $offset $channel_west $channel_east]
+
+# Rails and straps
+define_pdn_grid -name cluster -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid cluster -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid cluster -layer TopMetal1 -width 4.0 -pitch $pitch -offset $offset -spacing 8.0
+add_pdn_connect -grid cluster -layers {Metal1 TopMetal1}
+
+# SRAMs
+# A Metal5 pair every 30 um crosses both the periphery's VDD! pins (the lower 39 um of the SRAM) and the
+# array's VDDARRAY! pins (the upper 73 um) in either orientation, and leaves most of Metal5 to the signals.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 30.0 -offset 4.0 -spacing 2.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# Tiles
+define_pdn_grid -name tile -macro -cells {pec_tile} -voltage_domains CORE
+add_pdn_connect -grid tile -layers {Metal5 TopMetal1}
