@@ -385,8 +385,13 @@ Address         Name    Access   Contents
 0x2010          STATUS  R, W1C   bit 0 route_err, bit 1 link_err (sticky;
                                  writing 1 clears)
 0x2014          CYCLES  R, W     32-bit cycle counter; any write clears it and
-                                 every ISSUED counter
-0x2020 + 4p     ISSUEDp R        32-bit count of words PE p issued
+                                 every ISSUED counter. When the clearing
+                                 write's AW and W handshake completes at edge
+                                 w and a read's AR handshake at edge r, the
+                                 read returns r - w - 2
+0x2020 + 4p     ISSUEDp R        32-bit count of words PE p issued. A read as
+                                 for CYCLES returns the words issued in cycles
+                                 w+2 to r-1, the cycles that CYCLES counts
 0x2100 + 0x10p  TCTLp   W        thread control of PE p: bits 15:0 data,
                                  bits 18:16 thread, bits 21:20 operation
 0x2104 + 0x10p  TSTSp   R        bits 7:0 running threads, bits 15:8 waiting
@@ -464,10 +469,13 @@ cfg_rst_n  4 cycles    the AXI4-Lite slave       everything in the core domain:
                                                  core registers
 ========== =========== ========================= ===============================
 
-The minimum lengths cover two synchronizer stages, the other domain's view of
-the reset and the handshakes that it clears. The domain is in reset from the
-second or third of its edges after the reset input falls until the second or
-third after it rises.
+The minimum lengths cover the other domain's view of the reset and the
+handshakes that it clears. A synchronizer stage delays a reset but does not
+shorten it. The core domain's synchronizer has three stages, so the core
+domain is in reset from the third or fourth clk edge after ``rst_n`` falls
+until the third or fourth after it rises. The configuration domain's has two,
+so it is in reset from the second or third ``cfg_clk`` edge after
+``cfg_rst_n`` falls until the second or third after it rises.
 
 While the core domain is in reset the AXI4-Lite slave accepts no access to a
 core address (the ready outputs stay 0 for it), still serves CFGSTS, and ends

@@ -3,7 +3,9 @@
 // register access or as an SRAM slot in one PE's memory unit, and answered
 // with data and an acknowledge held until the request falls. Requests are
 // ignored while the configuration domain is in reset; one already taken
-// completes. Every setting here is cleared by the core reset alone.
+// completes. Every setting here is cleared by the core reset alone. The
+// performance counters count in two halves, so a register read takes a second
+// cycle to collect the upper halves.
 module pec_cfg_xfer (
   input  logic             clk,
   input  logic             rst_n,
@@ -48,27 +50,40 @@ module pec_cfg_xfer (
 
   typedef enum logic [1:0] {
     ST_IDLE,
+    ST_REG,
     ST_MEM,
     ST_ACK
   } state_t;
 
-  state_t             state;
-  logic [1:0]         mem_pe;
-  logic [15:0]        byte_addr;
-  logic               is_mem;
-  logic [1:0]         pe;
-  logic [31:0]        cycles;
-  logic [3:0][31:0]   issued;
-  logic               counter_clear;
-  logic [31:0]        read_value;
+  // counter 0 is CYCLES, counter 1+p is ISSUEDp
+  localparam int COUNTERS = 5;
+
+  state_t                       state;
+  logic [1:0]                   mem_pe;
+  logic [15:0]                  byte_addr;
+  logic                         is_mem;
+  logic [1:0]                   pe;
+  logic [3:0]                   issue;
+  logic [COUNTERS-1:0]          count_step;
+  logic [COUNTERS-1:0][15:0]    count_low;
+  logic [COUNTERS-1:0]          count_carry;
+  logic [COUNTERS-1:0][15:0]    count_high;
+  logic                         counter_clear;
+  logic [COUNTERS-1:0]          read_counter;
+  logic [COUNTERS-1:0]          high_select;
+  logic [15:0]                  read_high;
+  logic [31:0]                  read_value;
 
   assign byte_addr = {req_addr, 2'b00};
   assign is_mem    = (byte_addr[15:13] == 3'b000);
   assign pe        = is_mem ? byte_addr[11:10] : byte_addr[5:4];
 
   // register read mux
+  // A counter gives its lower half here and its upper half a cycle later,
+  // from high_select.
   always_comb begin
-    read_value = 32'd0;
+    read_value   = 32'd0;
+    read_counter = '0;
     case (byte_addr[15:8])
       8'h20: begin
         case (byte_addr[7:0])
@@ -77,13 +92,18 @@ module pec_cfg_xfer (
           8'h08:   read_value = {16'd0, height};
           8'h0c:   read_value = {31'd0, stream_enable};
           8'h10:   read_value = {30'd0, status};
-          8'h14:   read_value = cycles;
-          8'h20:   read_value = issued[0];
-          8'h24:   read_value = issued[1];
-          8'h28:   read_value = issued[2];
-          8'h2c:   read_value = issued[3];
+          8'h14:   read_counter[0] = 1'b1;
+          8'h20:   read_counter[1] = 1'b1;
+          8'h24:   read_counter[2] = 1'b1;
+          8'h28:   read_counter[3] = 1'b1;
+          8'h2c:   read_counter[4] = 1'b1;
           default: read_value = 32'd0;
         endcase
+        for (int i = 0; i < COUNTERS; i++) begin
+          if (read_counter[i]) begin
+            read_value = {16'd0, count_low[i]};
+          end
+        end
       end
       8'h21: begin
         if (byte_addr[2]) begin
@@ -100,6 +120,7 @@ module pec_cfg_xfer (
       state         <= ST_IDLE;
       ack           <= 1'b0;
       ack_rdata     <= 32'd0;
+      high_select   <= '0;
       mem_req       <= 4'd0;
       mem_pe        <= 2'd0;
       mem_dmem      <= 1'b0;
@@ -136,9 +157,9 @@ module pec_cfg_xfer (
               mem_wdata   <= req_wdata;
               mem_wstrb   <= req_wstrb;
             end else begin
-              state     <= ST_ACK;
-              ack       <= 1'b1;
-              ack_rdata <= req_we ? 32'd0 : read_value;
+              state       <= ST_REG;
+              ack_rdata   <= req_we ? 32'd0 : read_value;
+              high_select <= req_we ? '0 : read_counter;
               if (req_we && byte_addr[15:8] == 8'h20) begin
                 case (byte_addr[7:0])
                   8'h00:   cluster_id    <= req_wdata[1:0];
@@ -158,6 +179,12 @@ module pec_cfg_xfer (
               end
             end
           end
+        end
+
+        ST_REG: begin
+          state            <= ST_ACK;
+          ack              <= 1'b1;
+          ack_rdata[31:16] <= read_high;
         end
 
         ST_MEM: begin
@@ -184,17 +211,42 @@ module pec_cfg_xfer (
   end
 
   // performance counters
+  // The carry out of the lower half is registered, so the upper half lags by
+  // one cycle. Taking the lower half at the request and the upper half in
+  // ST_REG returns each counter exactly as it stood before the request.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cycles <= 32'd0;
-      issued <= '0;
-    end else if (counter_clear) begin
-      cycles <= 32'd0;
-      issued <= '0;
+      issue <= 4'd0;
     end else begin
-      cycles <= cycles + 32'd1;
-      for (int p = 0; p < 4; p++) begin
-        issued[p] <= issued[p] + 32'(sts_issue[p]);
+      issue <= sts_issue;
+    end
+  end
+
+  assign count_step = {issue, 1'b1};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_low   <= '0;
+      count_carry <= '0;
+      count_high  <= '0;
+    end else if (counter_clear) begin
+      count_low   <= '0;
+      count_carry <= '0;
+      count_high  <= '0;
+    end else begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        count_low[i]   <= count_low[i] + 16'(count_step[i]);
+        count_carry[i] <= count_step[i] && count_low[i] == 16'hffff;
+        count_high[i]  <= count_high[i] + 16'(count_carry[i]);
+      end
+    end
+  end
+
+  always_comb begin
+    read_high = 16'd0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (high_select[i]) begin
+        read_high = count_high[i];
       end
     end
   end

@@ -58,24 +58,34 @@ module pec_cluster (
   logic core_rst_n;
   logic cfg_domain_rst_n;
   /* verilator lint_on SYNCASYNCNET */
+  logic tile_rst_n;
   logic cfg_in_reset;
   logic core_in_reset;
 
-  pec_reset_sync u_rst_core (
+  // The tiles take the core reset one stage early and register it once inside,
+  // so that their own reset trees start at a flop and their registers still
+  // enter and leave reset at the same edge as the top's.
+  pec_reset_sync #(
+    .STAGES (3)
+  ) u_rst_core (
     .clk           (clk),
     .rst_in_n      (rst_n),
     .peer_rst_n    (cfg_domain_rst_n),
     .rst_n         (core_rst_n),
+    .rst_early_n   (tile_rst_n),
     .peer_in_reset (cfg_in_reset)
   );
 
+  /* verilator lint_off PINCONNECTEMPTY */
   pec_reset_sync u_rst_cfg (
     .clk           (cfg_clk),
     .rst_in_n      (cfg_rst_n),
     .peer_rst_n    (core_rst_n),
     .rst_n         (cfg_domain_rst_n),
+    .rst_early_n   (),
     .peer_in_reset (core_in_reset)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // configuration access
   logic        cfg_req;
@@ -226,7 +236,7 @@ module pec_cluster (
 
   pec_tile u_tile_sw (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (tile_rst_n),
     .imem_req        (imem_req[0]),
     .imem_addr       (imem_addr[0]),
     .imem_rdata      (imem_rdata[0]),
@@ -297,7 +307,7 @@ module pec_cluster (
 
   pec_tile u_tile_se (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (tile_rst_n),
     .imem_req        (imem_req[1]),
     .imem_addr       (imem_addr[1]),
     .imem_rdata      (imem_rdata[1]),
@@ -368,7 +378,7 @@ module pec_cluster (
 
   pec_tile u_tile_nw (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (tile_rst_n),
     .imem_req        (imem_req[2]),
     .imem_addr       (imem_addr[2]),
     .imem_rdata      (imem_rdata[2]),
@@ -439,7 +449,7 @@ module pec_cluster (
 
   pec_tile u_tile_ne (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (tile_rst_n),
     .imem_req        (imem_req[3]),
     .imem_addr       (imem_addr[3]),
     .imem_rdata      (imem_rdata[3]),

@@ -2,7 +2,8 @@
 // The tile's registered requests pass through a mux to the SRAM pins, and a
 // host access is given a slot announced on mem_hold four edges ahead, so the
 // tile leaves that slot free and never sees a refused request. Every read is
-// registered at the macro in the following cycle.
+// registered at the macro in the following cycle, and a host read is
+// registered once more here before it travels to the configuration logic.
 module pec_pe_mem (
   input  logic        clk,
   input  logic        rst_n,
@@ -39,6 +40,7 @@ module pec_pe_mem (
   logic [2:0]  hold_pipe;
   logic        host_slot;
   logic        host_sampled;
+  logic        host_returned;
 
   logic        imem_en;
   logic        imem_we;
@@ -67,15 +69,17 @@ module pec_pe_mem (
   // slot announcement: mem_hold in cycle h, host on the pins in cycle h+3
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mem_hold     <= 1'b0;
-      hold_pipe    <= 3'b000;
-      host_sampled <= 1'b0;
-      host_done    <= 1'b0;
+      mem_hold      <= 1'b0;
+      hold_pipe     <= 3'b000;
+      host_sampled  <= 1'b0;
+      host_returned <= 1'b0;
+      host_done     <= 1'b0;
     end else begin
-      mem_hold     <= host_req;
-      hold_pipe    <= {hold_pipe[1:0], mem_hold};
-      host_sampled <= host_slot;
-      host_done    <= host_sampled;
+      mem_hold      <= host_req;
+      hold_pipe     <= {hold_pipe[1:0], mem_hold};
+      host_sampled  <= host_slot;
+      host_returned <= host_sampled;
+      host_done     <= host_returned;
     end
   end
 
@@ -134,7 +138,12 @@ module pec_pe_mem (
     end
   end
 
-  assign host_rdata = slot_dmem ? {16'd0, dmem_rdata} : imem_rdata;
+  // host read data, held for the gather across the cluster
+  always_ff @(posedge clk) begin
+    if (host_returned) begin
+      host_rdata <= slot_dmem ? {16'd0, dmem_rdata} : imem_rdata;
+    end
+  end
 
   // the tile keeps out of the host slot
   always @(posedge clk) begin

@@ -1,10 +1,11 @@
 // Cluster router between the four PEs, both stream feeders and the link.
 // Every source word waits in an input register (the input feeder has one
 // small lane per PE, so a slow PE never blocks the others) and goes to the
-// one sink that its kind and destination name. Each sink serves its
-// requesting sources in round-robin order. A PE sink stages one word and
-// sends it when the PE holds a free receive register; the credit that the
-// PE returns is used in the same cycle, so a stream of receives runs
+// one sink that its kind and destination name. The sink is decided as the
+// word enters that register, so the arbiters start from registered bits. Each
+// sink serves its requesting sources in round-robin order. A PE sink stages
+// one word and sends it when the PE holds a free receive register; the credit
+// that the PE returns is used in the same cycle, so a stream of receives runs
 // without a stall.
 module pec_router #(
   parameter int LANE_DEPTH = 2
@@ -55,15 +56,50 @@ module pec_router #(
   localparam int SRC_LINK = 5;
   localparam int LANE_BITS = $clog2(LANE_DEPTH + 1);
 
+  // sinks of a source word: PE 0 to 3, then these
+  localparam int SINK_STREAM = 4;
+  localparam int SINK_LINK   = 5;
+  localparam int SINK_DROP   = 6;
+
   // round-robin pick after the last grant
+  // The search starts at (last + 1) % 6, and every index into request is a
+  // constant, so no read can pass the end of the vector.
   function automatic logic [5:0] pick(input logic [5:0] request, input logic [2:0] last);
-    int index;
     pick = 6'd0;
-    for (int step = 5; step >= 0; step--) begin
-      index = (int'(last) + step + 1) % 6;
-      if (request[index]) begin
-        pick = 6'd1 << index;
+    for (int first = 0; first < 6; first++) begin
+      if ((int'(last) + 1) % 6 == first) begin
+        for (int step = 5; step >= 0; step--) begin
+          if (request[(first + step) % 6]) begin
+            pick = 6'd1 << ((first + step) % 6);
+          end
+        end
       end
+    end
+  endfunction
+
+  // sink of a PE's word
+  function automatic logic [6:0] word_sink(input logic [1:0] kind, input logic [3:0] dest, input logic [1:0] cluster);
+    word_sink = 7'd0;
+    case (kind)
+      KIND_PE: begin
+        if (dest[3:2] == cluster) begin
+          word_sink[3:0] = 4'd1 << dest[1:0];
+        end else begin
+          word_sink[SINK_LINK] = 1'b1;
+        end
+      end
+      KIND_STREAM: word_sink[SINK_STREAM] = 1'b1;
+      KIND_LINK:   word_sink[SINK_LINK] = 1'b1;
+      default:     word_sink[SINK_DROP] = 1'b1;
+    endcase
+  endfunction
+
+  // sink of a link flit: PE 0 to 3, or bit 4 to drop it
+  function automatic logic [4:0] flit_sink(input logic [3:0] dest, input logic [1:0] cluster);
+    if (dest[3:2] == cluster) begin
+      flit_sink = {1'b0, 4'd1 << dest[1:0]};
+    end else begin
+      flit_sink = 5'b10000;
     end
   endfunction
 
@@ -78,9 +114,8 @@ module pec_router #(
 
   // PE input registers
   logic [3:0]       src_valid;
-  logic [3:0][1:0]  src_kind;
+  logic [3:0][6:0]  src_sink;
   logic [3:0][35:0] src_data;
-  logic [3:0]       src_local;
   logic [3:0]       src_to_link;
   logic [3:0]       src_to_stream;
   logic [3:0]       src_drop;
@@ -103,7 +138,7 @@ module pec_router #(
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
       if (pe_tx_valid[q]) begin
-        src_kind[q] <= pe_tx_kind[q];
+        src_sink[q] <= word_sink(pe_tx_kind[q], pe_tx_data[q][35:32], cluster_id);
         src_data[q] <= pe_tx_data[q];
       end
     end
@@ -111,10 +146,9 @@ module pec_router #(
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      src_local[q]     = src_data[q][35:34] == cluster_id;
-      src_to_stream[q] = src_valid[q] && src_kind[q] == KIND_STREAM;
-      src_to_link[q]   = src_valid[q] && (src_kind[q] == KIND_LINK || (src_kind[q] == KIND_PE && !src_local[q]));
-      src_drop[q]      = src_valid[q] && src_kind[q] == 2'd3;
+      src_to_stream[q] = src_valid[q] && src_sink[q][SINK_STREAM];
+      src_to_link[q]   = src_valid[q] && src_sink[q][SINK_LINK];
+      src_drop[q]      = src_valid[q] && src_sink[q][SINK_DROP];
     end
   end
 
@@ -155,20 +189,22 @@ module pec_router #(
   // link input, two entries so that the registered ready allows full rate
   logic        link_valid;
   logic [35:0] link_data;
+  logic [4:0]  link_sink;
   logic        link_spare_valid;
   logic [35:0] link_spare_data;
+  logic [4:0]  link_spare_sink;
+  logic [4:0]  link_in_sink;
   logic        link_push;
   logic        link_advance;
   logic        link_spare_next;
-  logic        link_local;
   logic        link_drop;
   logic        link_taken;
 
   assign link_push       = link_in_valid && link_in_ready;
   assign link_advance    = !link_valid || link_taken;
   assign link_spare_next = link_advance ? (link_spare_valid && link_push) : (link_spare_valid || link_push);
-  assign link_local      = link_data[35:34] == cluster_id;
-  assign link_drop       = link_valid && !link_local;
+  assign link_in_sink    = flit_sink(link_in_data[35:32], cluster_id);
+  assign link_drop       = link_valid && link_sink[4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -187,9 +223,11 @@ module pec_router #(
   always_ff @(posedge clk) begin
     if (link_advance) begin
       link_data <= link_spare_valid ? link_spare_data : link_in_data;
+      link_sink <= link_spare_valid ? link_spare_sink : link_in_sink;
     end
     if (link_push && (link_spare_valid || !link_advance)) begin
       link_spare_data <= link_in_data;
+      link_spare_sink <= link_in_sink;
     end
   end
 
@@ -206,10 +244,10 @@ module pec_router #(
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       for (int q = 0; q < 4; q++) begin
-        pe_request[p][q] = src_valid[q] && src_kind[q] == KIND_PE && src_local[q] && src_data[q][33:32] == 2'(p);
+        pe_request[p][q] = src_valid[q] && src_sink[q][p];
       end
       pe_request[p][SRC_FEED] = lane_count[p] != '0;
-      pe_request[p][SRC_LINK] = link_valid && link_local && link_data[33:32] == 2'(p);
+      pe_request[p][SRC_LINK] = link_valid && link_sink[p];
       pe_grant[p] = stage_valid[p] ? 6'd0 : pick(pe_request[p], pe_last[p]);
       rx_send[p]  = stage_valid[p] && (rx_credit[p] || pe_rx_credit[p]);
       lane_taken[p] = pe_grant[p][SRC_FEED];

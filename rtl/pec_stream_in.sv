@@ -220,13 +220,16 @@ module pec_stream_in #(
   end
 
   // round-robin pick after the last grant
+  // The search starts at last + 1 and every index into request is a constant.
   function automatic logic [3:0] rotate_pick(input logic [3:0] request, input logic [1:0] last);
-    logic [1:0] index;
     rotate_pick = 4'd0;
-    for (int step = 4; step >= 1; step--) begin
-      index = last + 2'(step);
-      if (request[index]) begin
-        rotate_pick = 4'd1 << index;
+    for (int first = 0; first < 4; first++) begin
+      if (last + 2'd1 == 2'(first)) begin
+        for (int step = 3; step >= 0; step--) begin
+          if (request[(first + step) % 4]) begin
+            rotate_pick = 4'd1 << ((first + step) % 4);
+          end
+        end
       end
     end
   endfunction

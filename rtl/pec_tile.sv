@@ -70,6 +70,16 @@ module pec_tile #(
   // chains are stitched in the layout flow
   assign scan_out = '0;
 
+  // reset tree root
+  // The top sends the core reset one synchronizer stage early and this flop is
+  // the last stage, so rst_n is an ordinary registered input and the reset
+  // tree starts inside the tile.
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // scheduler and fetch
   logic       hold_issue;
   logic       hold_fetch;
@@ -98,7 +108,7 @@ module pec_tile #(
 
   pec_sched u_sched (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (local_rst_n),
     .ctl_valid   (ctl_valid),
     .ctl_op      (ctl_op),
     .ctl_thread  (ctl_thread),
@@ -128,7 +138,7 @@ module pec_tile #(
 
   pec_fetch u_fetch (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (local_rst_n),
     .run        (run),
     .thread     (fetch_thread),
     .load_pc    (load_pc),
@@ -188,7 +198,7 @@ module pec_tile #(
     .NUM_REGS(NUM_REGS)
   ) u_decode (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (local_rst_n),
     .rd_valid     (rd_valid),
     .rd_word      (rd_word),
     .rd_pre       (rd_pre),
@@ -247,7 +257,7 @@ module pec_tile #(
     .NUM_REGS(NUM_REGS)
   ) u_regfile (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (local_rst_n),
     .scan_en     (scan_en),
     .read_thread (cur_thread),
     .read_index_a(index_a),
@@ -279,7 +289,7 @@ module pec_tile #(
 
   pec_comm u_comm (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (local_rst_n),
     .send           (ex_send),
     .recv           (ex_recv),
     .link           (ex_imm[LINK_MSB:LINK_LSB]),
@@ -313,7 +323,7 @@ module pec_tile #(
 
   pec_lsu u_lsu (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (local_rst_n),
     .mem_hold     (mem_hold),
     .hold_issue   (hold_issue),
     .hold_fetch   (hold_fetch),
@@ -345,7 +355,7 @@ module pec_tile #(
 
   pec_mul u_mul (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (local_rst_n),
     .enable     (ex_mul),
     .a          (ex_a),
     .b          (ex_b),
@@ -354,8 +364,8 @@ module pec_tile #(
     .result     (mul_result)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       mw_we <= 1'b0;
       mw_mul <= 1'b0;
       mw_dest <= '0;
@@ -375,8 +385,8 @@ module pec_tile #(
   assign mw_result = mw_mul ? mul_result : mw_value;
 
   // WB
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       wb_we <= 1'b0;
       wb_dest <= '0;
       wb_thread <= '0;
