@@ -10,6 +10,7 @@ TOOL_THREADS ?= 4
 IHP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SLOW_LIB := $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 FAST_LIB := $(IHP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TYP_LIB := $(IHP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 TECH_LEF := $(IHP_PLATFORM)/lef/sg13g2_tech.lef
 SC_LEF := $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef
 
@@ -109,10 +110,10 @@ $(TILE_VIEWS)/views.sdc: $(TILE_SDC)
 
 $(TILE_VIEWS)/pec_tile_%.lib: $(TILE_RESULTS)/3_place.odb $(TILE_VIEWS)/views.sdc flow/common/views.tcl
 	$(call layout_script,flow/common/views.tcl,$(TILE_VIEWS)/views_$*.log,\
-		DATABASE=$< SDC=$(abspath $(TILE_VIEWS)/views.sdc) LIBERTY=$(if $(filter slow,$*),$(SLOW_LIB),$(FAST_LIB)) \
+		DATABASE=$< SDC=$(abspath $(TILE_VIEWS)/views.sdc) LIBERTY=$(if $(filter slow,$*),$(SLOW_LIB),$(if $(filter fast,$*),$(FAST_LIB),$(TYP_LIB))) \
 		RC=$(IHP_PLATFORM)/setRC.tcl CORNER=$* SUPPLY_LAYER=Metal5 LIB_OUT=$@ LEF_OUT=$(if $(filter slow,$*),$(TILE_VIEWS)/pec_tile.lef))
 
-tile-views: $(TILE_VIEWS)/pec_tile_slow.lib $(TILE_VIEWS)/pec_tile_fast.lib
+tile-views: $(TILE_VIEWS)/pec_tile_slow.lib $(TILE_VIEWS)/pec_tile_typ.lib $(TILE_VIEWS)/pec_tile_fast.lib
 
 # Tile equivalence of the placed netlist with the RTL
 # The scan outputs come off both sides and scan_en is held at 0, so the chains take no part.
@@ -144,3 +145,10 @@ tile-equiv: $(TILE_EQ)/job.yaml
 # Tile floorplan and scan targets
 tile-check-floorplan: $(TILE_RESULTS)/3_place.odb
 	env DATABASE=$< CONFIG=$(TILE_CONFIG) $(PNR) -no_init -exit checks/floorplan_check.tcl
+
+# Every team tool is installed
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH) $(PNR) $(EQCHECK) poppy; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; \
+	  echo "found $$tool"; done
