@@ -167,7 +167,8 @@ Cases from a second reading
        address. ``rst_n`` likewise changes link and SRAM inputs mid-cycle.
      - high
      - Assertion is synchronized too: the raw reset feeds the data input of
-       each domain's two-flop synchronizer, so every register of a domain
+       each domain's synchronizer (three stages for the core, two for the
+       configuration domain), so every register of a domain
        enters reset at a clock edge and the paths that leave it are timed.
        The added cycles are in the minimum reset lengths.
      - ``test=reset_cfg`` in each cycle of a configuration transfer;

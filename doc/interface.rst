@@ -222,23 +222,25 @@ Tile link ports
 
 Each direction has a data bus, a valid pulse and a credit pulse:
 
-=================================== ===== =====================================
-Port                                Dir   Meaning
-=================================== ===== =====================================
-``nbr_h_tx_data[15:0]``             out   word sent on H
-``nbr_h_tx_valid``                  out   1 for one cycle per word sent
-``nbr_h_rx_credit``                 out   1 for one cycle per word taken by RECV
-``nbr_h_rx_data[15:0]``             in    word arriving on H
-``nbr_h_rx_valid``                  in    1 for one cycle per arriving word
-``nbr_h_tx_credit``                 in    1 for one cycle per credit returned
-``nbr_v_*``                         ..    the same for V
-``rtr_tx_kind[1:0]``                out   router word kind
-``rtr_tx_data[35:0]``               out   router word: destination and payload
-``rtr_tx_valid``                    out   1 for one cycle per word sent
-``rtr_rx_credit``                   out   1 for one cycle per word taken
-``rtr_tx_credit``                   in    credit for the tile's transmit
-``rtr_rx_kind[1:0]``, ``rtr_rx_data[35:0]``, ``rtr_rx_valid`` in  word arriving
-=================================== ===== =====================================
+======================= ==== ======================================
+Port                    Dir  Meaning
+======================= ==== ======================================
+``nbr_h_tx_data[15:0]`` out  word sent on H
+``nbr_h_tx_valid``      out  1 for one cycle per word sent
+``nbr_h_rx_credit``     out  1 for one cycle per word taken by RECV
+``nbr_h_rx_data[15:0]`` in   word arriving on H
+``nbr_h_rx_valid``      in   1 for one cycle per arriving word
+``nbr_h_tx_credit``     in   1 for one cycle per credit returned
+``nbr_v_*``             both the same for V
+``rtr_tx_kind[1:0]``    out  router word kind
+``rtr_tx_data[35:0]``   out  router word: destination and payload
+``rtr_tx_valid``        out  1 for one cycle per word sent
+``rtr_rx_credit``       out  1 for one cycle per word taken
+``rtr_tx_credit``       in   credit for the tile's transmit
+``rtr_rx_kind[1:0]``    in   kind of the arriving word
+``rtr_rx_data[35:0]``   in   arriving word
+``rtr_rx_valid``        in   1 for one cycle per arriving word
+======================= ==== ======================================
 
 Every tile port is registered inside the tile. A SEND that executes in cycle
 c drives ``*_tx_valid`` in cycle c+1. An arriving ``*_rx_valid`` in cycle k
@@ -308,48 +310,38 @@ input port to an output port without a register. While the logic behind a
 port is in reset the port accepts nothing: its ready output is 0 and no
 valid output is 1.
 
-================================ ===== ========== =============================
-Port                             Dir   Clock      Meaning
-================================ ===== ========== =============================
-``clk``                          in    .          core clock
-``cfg_clk``                      in    .          configuration clock
-``rst_n``                        in    async      core reset, active low
-``cfg_rst_n``                    in    async      configuration reset
-``s_axis_tdata[31:0]``           in    clk        four 8-bit pixels, pixel 0 in
-                                                  bits 7:0
-``s_axis_tvalid``, ``s_axis_tready`` in/out clk   AXI4-Stream handshake
-``s_axis_tuser``                 in    clk        first word of a frame
-``s_axis_tlast``                 in    clk        last word of a line
-``m_axis_*``                     out   clk        the same for the output
-``link_in_data[35:0]``           in    clk        flit from the inter-cluster
-                                                  router
-``link_in_valid``, ``link_in_ready`` in/out clk   valid/ready handshake
-``link_out_data[35:0]``,
-``link_out_valid``,
-``link_out_ready``               o/o/i clk        flit to the inter-cluster
-                                                  router
-``s_axil_awaddr[15:0]``,
-``s_axil_awvalid``,
-``s_axil_awready``               i/i/o cfg_clk    AXI4-Lite write address
-``s_axil_wdata[31:0]``,
-``s_axil_wstrb[3:0]``,
-``s_axil_wvalid``,
-``s_axil_wready``                i/i/i/o cfg_clk  write data
-``s_axil_bresp[1:0]``,
-``s_axil_bvalid``,
-``s_axil_bready``                o/o/i cfg_clk    write response
-``s_axil_araddr[15:0]``,
-``s_axil_arvalid``,
-``s_axil_arready``               i/i/o cfg_clk    read address
-``s_axil_rdata[31:0]``,
-``s_axil_rresp[1:0]``,
-``s_axil_rvalid``,
-``s_axil_rready``                o/o/o/i cfg_clk  read data
-``scan_en``                      in    .          scan shift enable
-``scan_in[21:0]``,
-``scan_out[21:0]``               in/out .         scan chains; chains 4i to 4i+3
-                                                  are PE i's, 16 to 21 the top's
-================================ ===== ========== =============================
+============================================================================= === ======= ===================================================================
+Port                                                                          Dir Clock   Meaning
+============================================================================= === ======= ===================================================================
+``clk``                                                                       in  .       core clock
+``cfg_clk``                                                                   in  .       configuration clock
+``rst_n``                                                                     in  async   core reset, active low
+``cfg_rst_n``                                                                 in  async   configuration reset, active low
+``s_axis_tdata[31:0]``                                                        in  clk     four 8-bit pixels, pixel 0 in bits 7:0
+``s_axis_tvalid``                                                             in  clk     AXI4-Stream valid
+``s_axis_tready``                                                             out clk     AXI4-Stream ready
+``s_axis_tuser``                                                              in  clk     first word of a frame
+``s_axis_tlast``                                                              in  clk     last word of a line
+``m_axis_tdata[31:0]``, ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast`` out clk     the same for the output
+``m_axis_tready``                                                             in  clk     output ready
+``link_in_data[35:0]``, ``link_in_valid``                                     in  clk     flit from the inter-cluster router
+``link_in_ready``                                                             out clk     ready for a flit
+``link_out_data[35:0]``, ``link_out_valid``                                   out clk     flit to the inter-cluster router
+``link_out_ready``                                                            in  clk     the inter-cluster router takes the flit
+``s_axil_awaddr[15:0]``, ``s_axil_awvalid``                                   in  cfg_clk write address
+``s_axil_awready``                                                            out cfg_clk write address ready
+``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``, ``s_axil_wvalid``              in  cfg_clk write data
+``s_axil_wready``                                                             out cfg_clk write data ready
+``s_axil_bresp[1:0]``, ``s_axil_bvalid``                                      out cfg_clk write response
+``s_axil_bready``                                                             in  cfg_clk write response ready
+``s_axil_araddr[15:0]``, ``s_axil_arvalid``                                   in  cfg_clk read address
+``s_axil_arready``                                                            out cfg_clk read address ready
+``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``, ``s_axil_rvalid``              out cfg_clk read data
+``s_axil_rready``                                                             in  cfg_clk read data ready
+``scan_en``                                                                   in  .       scan shift enable
+``scan_in[21:0]``                                                             in  .       scan chain inputs; chains 4i to 4i+3 are PE i's, 16 to 21 the top's
+``scan_out[21:0]``                                                            out .       scan chain outputs
+============================================================================= === ======= ===================================================================
 
 The scan ports take no part in the function. Until the chains are stitched
 ``scan_out`` is 0, and ``scan_en`` must be 0 in functional use.
@@ -580,7 +572,8 @@ ahead. The three RECVs stand four words apart, which is exactly the
 receive loop of the router port (see `Router`_), so the one-word receive
 register never stalls the loop while the feeder keeps up.
 
-A PE makes S+2 passes per line for S output pixels, so with all four PEs busy the cluster needs ``21 * (S+2) / (4 * S)`` cycles per pixel, 5.37 at
+A PE makes S+2 passes per line for S output pixels, so with all four PEs
+busy the cluster needs ``21 * (S+2) / (4 * S)`` cycles per pixel, 5.37 at
 WIDTH = 340, against the limit of 8. The difference covers feeder latency,
 line turns in the input buffer and thread switches while a PE waits for
 pixels.

@@ -64,7 +64,7 @@ set_output_delay {*}$core -max $outside [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # Resets
-# rst_n and cfg_rst_n are asynchronous and enter only two-flop synchronizers of their own
+# rst_n and cfg_rst_n are asynchronous and enter only the synchronizers of their own
 # domain, which take both edges. The wire from each pin to its synchronizer is bounded
 # instead of timed to a clock edge, and has no hold check.
 set_input_delay {*}$core 0.0 [get_ports rst_n]
