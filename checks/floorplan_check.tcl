@@ -205,6 +205,25 @@ figure "scan chain lengths" [join $lengths ,] "within 10%" [expr {$spread <= 10.
 figure "scan flip-flops in chains" "[tcl::mathop::+ {*}$lengths] of $scan_flops" "all" \
     [expr {[tcl::mathop::+ {*}$lengths] == $scan_flops && $scan_flops > 0}]
 
+# Flip-flops outside the chains
+# Only those that SCAN_EXCLUDE names may stay plain, and each of its patterns must still match one.
+set excluded [expr {[dict exists $settings SCAN_EXCLUDE] ? [dict get $settings SCAN_EXCLUDE] : {}}]
+set plain {}
+set unlisted {}
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_df} [[$inst getMaster] getName]]} continue
+    lappend plain [$inst getName]
+    set listed 0
+    foreach pattern $excluded { if {[string match $pattern [$inst getName]]} { set listed 1 } }
+    if {!$listed} { lappend unlisted [$inst getName] }
+}
+set unmatched {}
+foreach pattern $excluded {
+    if {![llength [lsearch -all -glob $plain $pattern]]} { lappend unmatched $pattern }
+}
+figure "flip-flops kept out" [expr {[llength $plain] ? [join $plain ,] : "none"}] "SCAN_EXCLUDE: [join $excluded ,]" \
+    [expr {![llength $unlisted] && ![llength $unmatched]}]
+
 # Clock gates and scan enables
 proc from_port {net} {
     set inverted 0

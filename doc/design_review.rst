@@ -62,7 +62,7 @@ Findings on the plan
        slave refuses core accesses while the core is in reset and ends an
        accepted one with SLVERR; the core ignores requests while the
        configuration domain is in reset.
-     - ``test=reset_core``, ``test=reset_cfg``, ``test=reset_min``; the
+     - ``test=core_reset``, ``test=cfg_reset``, ``test=min_reset``; the
        sign-off crossings check (due, after layout).
    * - R5
      - Metal1 rails and Metal5 straps both run horizontally, so most rails of
@@ -106,7 +106,7 @@ Findings on the plan
      - ``mem_hold`` reaches the tile's register four edges before the SRAM
        samples in the host's slot (see the case below); a load or store in RD
        stalls, and TS skips its fetch one cycle later.
-     - ``test=hostmem``: host accesses at every cycle offset against fetches,
+     - ``test=host``: host accesses at every cycle offset against fetches,
        loads and stores.
    * - R10
      - A configuration reset alone clears a cluster index held in the
@@ -158,7 +158,7 @@ Cases from a second reading
      - The memory unit raises ``mem_hold`` four edges before the SRAM samples
        the host's access. RD acts on the registered bit at once and TS one
        cycle later. The tile asserts that it never requests in a host slot.
-     - ``test=hostmem``: a load or store in RD exactly when the slot is
+     - ``test=host``: a load or store in RD exactly when the slot is
        announced, with the assertions in the tile and the memory unit.
    * - S2
      - With asynchronous reset assertion the configuration flops clear
@@ -171,5 +171,5 @@ Cases from a second reading
        configuration domain), so every register of a domain
        enters reset at a clock edge and the paths that leave it are timed.
        The added cycles are in the minimum reset lengths.
-     - ``test=reset_cfg`` in each cycle of a configuration transfer;
+     - ``test=cfg_reset`` in each cycle of a configuration transfer;
        recovery, removal and crossing paths in sign-off timing (due).

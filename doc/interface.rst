@@ -434,6 +434,12 @@ the rest at columns pS to pS+S-1. A word that arrives at the output feeder
 with tuser framing out of step is not possible by construction; the order of
 words between PEs is free.
 
+Words that hold only padding do not wait for the frame: once STREAM.enable is
+set, and again after each frame, the input feeder may send a PE the words of
+line -1 before the frame's first pixel arrives. Clearing STREAM.enable stops
+the feeders but does not recall words already sent, which a PE then receives
+first.
+
 The two ports of each stream buffer never address one word in the same
 cycle: the input feeder writes a line's word only after every reader has
 passed it, and the output feeder reads a line only after all four PEs have

@@ -4,7 +4,8 @@ design = "designs/pec_tile.json"
 
 [files]
 synth = "build/flow/pec_tile/synth/regs8/pec_tile.v"
-def = "build/flow/pec_tile/orfs/results/ihp-sg13g2/pec_tile/base/3_place.def"
+def = "build/flow/pec_tile/orfs/results/ihp-sg13g2/pec_tile/base/6_final.def"
+gds = "build/flow/pec_tile/orfs/results/ihp-sg13g2/pec_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -43,3 +44,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the four chains are stitched after the first placement"
+
+# SRAMs of the cluster's testbench, in which the tile is tested where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -9,6 +9,7 @@ CLUSTER_SYNTH := $(CLUSTER_BUILD)/synth
 CLUSTER_WORK := $(CLUSTER_BUILD)/orfs
 CLUSTER_RESULTS := $(CLUSTER_WORK)/results/ihp-sg13g2/pec_cluster/base
 CLUSTER_REPORTS := $(CLUSTER_BUILD)/reports
+CLUSTER_REPORTS_ORFS := $(CLUSTER_WORK)/reports/ihp-sg13g2/pec_cluster/base
 CLUSTER_TILE_VIEWS ?= $(TILE_VIEWS)
 CLUSTER_RTL = $(foreach file,$(shell sed -e 's,//.*,,' -e 's,#.*,,' $(CLUSTER_FILELIST)),\
 	$(or $(wildcard $(file)),$(dir $(CLUSTER_FILELIST))$(file)))
@@ -19,7 +20,8 @@ CLUSTER_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 CLUSTER_MACRO_LIBS = $(foreach macro,$(CLUSTER_SRAMS),$(SRAM_VIEWS)/$(macro)_slow_1p08V_125C.lib) \
 	$(CLUSTER_TILE_VIEWS)/pec_tile_slow.lib
 
-.PHONY: cluster-synth cluster-place cluster-check-floorplan
+.PHONY: cluster-synth cluster-place cluster-cts cluster-route cluster-gds cluster-views cluster-signoff \
+	cluster-check-floorplan
 
 # Cluster synthesis
 # The tile's RTL is read so that its ports are known, and its body is left out for the timing view.
@@ -39,10 +41,11 @@ $(CLUSTER_SYNTH)/pec_cluster.v: $(CLUSTER_SYNTH)/inputs.md5
 # Cluster layout through placement
 CLUSTER_LAYOUT_VARS = CLUSTER_TILE_VIEWS=$(abspath $(CLUSTER_TILE_VIEWS))
 CLUSTER_FLOORPLAN_INPUTS = $(CLUSTER_SYNTH)/pec_cluster.v $(CLUSTER_CONFIG) $(CLUSTER_SDC) \
-	$(CLUSTER_TILE_VIEWS)/pec_tile.lef \
-	$(addprefix flow/pec_cluster/,tracks.tcl fastroute.tcl floorplan.tcl pins.tcl macros.tcl rows.tcl pdn.tcl grid_check.tcl)
+	constraints/pec_cluster/flow.sdc $(CLUSTER_TILE_VIEWS)/pec_tile.lef flow/common/scan_cells.tcl \
+	$(addprefix flow/pec_cluster/,tracks.tcl fastroute.tcl floorplan.tcl pins.tcl macros.tcl rows.tcl pdn.tcl \
+	grid_check.tcl scan_swap.tcl)
 CLUSTER_PLACE_INPUTS = $(CLUSTER_RESULTS)/2_floorplan.odb $(CLUSTER_CONFIG) flow/pec_cluster/place.tcl \
-	flow/pec_cluster/repair.tcl $(CLUSTER_TILE_VIEWS)/pec_tile_fast.lib
+	flow/pec_cluster/scan_stitch.tcl flow/pec_cluster/repair.tcl $(CLUSTER_TILE_VIEWS)/pec_tile_fast.lib
 
 $(eval $(call content_signature,$(CLUSTER_BUILD)/stamps/floorplan.md5,$(CLUSTER_FLOORPLAN_INPUTS),\
 	$(TOOL_THREADS) $(CLUSTER_TILE_VIEWS)))
@@ -67,6 +70,35 @@ $(CLUSTER_REPORTS)/place_timing.rpt: $(CLUSTER_RESULTS)/3_place.odb $(CLUSTER_SD
 
 cluster-place: $(CLUSTER_REPORTS)/place_timing.rpt
 	@awk '/^worst slack max/ { if ($$4 < -0.38) { print "placed setup slack below -0.38 ns"; exit 1 } }' $<
+
+# Clock tree, with timing repair behind it at both corners
+CLUSTER_CTS_INPUTS = $(CLUSTER_RESULTS)/3_place.odb $(CLUSTER_CONFIG) constraints/pec_cluster/flow.sdc \
+	$(addprefix flow/pec_cluster/,cts.tcl clock_balance.tcl clock_report.tcl)
+$(eval $(call content_signature,$(CLUSTER_BUILD)/stamps/cts.md5,$(CLUSTER_CTS_INPUTS),$(TOOL_THREADS)))
+
+$(CLUSTER_RESULTS)/4_cts.odb: $(CLUSTER_BUILD)/stamps/cts.md5
+	$(call layout,$(CLUSTER_CONFIG),$(CLUSTER_WORK),$(CLUSTER_SYNTH)/pec_cluster.v) $(CLUSTER_LAYOUT_VARS) do-cts
+	$(call write_defs,$(CLUSTER_RESULTS),4_cts)
+
+cluster-cts: $(CLUSTER_RESULTS)/4_cts.odb
+	@cat $(CLUSTER_REPORTS_ORFS)/clock_tree.txt
+
+# Global and detailed routing, with the tiles' antenna diodes and fill
+CLUSTER_ROUTE_INPUTS = $(CLUSTER_RESULTS)/4_cts.odb $(CLUSTER_CONFIG) $(addprefix flow/pec_cluster/,antennas.tcl route_entry.tcl route_exit.tcl)
+$(eval $(call content_signature,$(CLUSTER_BUILD)/stamps/route.md5,$(CLUSTER_ROUTE_INPUTS),$(TOOL_THREADS)))
+
+$(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_BUILD)/stamps/route.md5
+	$(call layout,$(CLUSTER_CONFIG),$(CLUSTER_WORK),$(CLUSTER_SYNTH)/pec_cluster.v) $(CLUSTER_LAYOUT_VARS) do-route
+	$(call write_defs,$(CLUSTER_RESULTS),5_1_grt 5_route)
+
+cluster-route: $(CLUSTER_RESULTS)/5_route.odb
+
+# Final database, netlist and DEF, and the GDS merged with the tile's and the SRAMs'
+$(CLUSTER_RESULTS)/6_final.def: $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_TILE_VIEWS)/pec_tile.gds
+	$(call layout,$(CLUSTER_CONFIG),$(CLUSTER_WORK),$(CLUSTER_SYNTH)/pec_cluster.v) $(CLUSTER_LAYOUT_VARS) do-finish
+	$(call layout,$(CLUSTER_CONFIG),$(CLUSTER_WORK),$(CLUSTER_SYNTH)/pec_cluster.v) $(CLUSTER_LAYOUT_VARS) do-gds
+
+cluster-gds: $(CLUSTER_RESULTS)/6_final.def
 
 # Cluster floorplan targets
 cluster-check-floorplan: $(CLUSTER_RESULTS)/3_place.odb

@@ -54,6 +54,7 @@ TILE_FILELIST ?= rtl/files_tile.f
 TILE_BUILD := build/flow/pec_tile
 TILE_CONFIG := flow/pec_tile/config.mk
 TILE_SDC := constraints/pec_tile/func.sdc
+TILE_FLOW_SDC := constraints/pec_tile/flow.sdc
 TILE_SYNTH := $(TILE_BUILD)/synth/regs$(NUM_REGS)
 TILE_WORK := $(TILE_BUILD)/orfs
 TILE_RESULTS := $(TILE_WORK)/results/ihp-sg13g2/pec_tile/base
@@ -62,7 +63,7 @@ TILE_VIEWS := $(TILE_BUILD)/views
 TILE_RTL = $(foreach file,$(shell sed -e 's,//.*,,' -e 's,#.*,,' $(TILE_FILELIST)),\
 	$(or $(wildcard $(file)),$(dir $(TILE_FILELIST))$(file)))
 
-.PHONY: tile-synth tile-place tile-views tile-equiv tile-check-floorplan
+.PHONY: tile-synth tile-place tile-cts tile-grt tile-route tile-gds tile-views tile-signoff tile-equiv tile-check-floorplan
 
 # Tile synthesis
 tile-synth: $(TILE_SYNTH)/pec_tile.v
@@ -76,8 +77,9 @@ $(TILE_SYNTH)/pec_tile.v: $(TILE_SYNTH)/inputs.md5
 	@grep -h "FLOW-040" $(TILE_SYNTH)/synth.log
 
 # Tile layout through placement
-TILE_FLOORPLAN_INPUTS := $(TILE_SYNTH)/pec_tile.v $(TILE_CONFIG) $(TILE_SDC) flow/pec_tile/floorplan.tcl \
-	flow/pec_tile/pdn.tcl flow/common/check_grid.tcl flow/common/scan_cells.tcl flow/common/scan_swap.tcl
+TILE_FLOORPLAN_INPUTS := $(TILE_SYNTH)/pec_tile.v $(TILE_CONFIG) $(TILE_SDC) $(TILE_FLOW_SDC) flow/pec_tile/floorplan.tcl \
+	flow/pec_tile/tracks.tcl flow/pec_tile/pdn.tcl flow/common/check_grid.tcl flow/common/scan_cells.tcl \
+	flow/common/scan_swap.tcl
 TILE_PLACE_INPUTS := $(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc $(TILE_CONFIG) flow/pec_tile/pins.tcl \
 	flow/pec_tile/place.tcl flow/common/scan_stitch.tcl
 
@@ -103,17 +105,92 @@ $(TILE_REPORTS)/place_timing.rpt: $(TILE_RESULTS)/3_place.odb $(TILE_SDC) flow/c
 
 tile-place: $(TILE_REPORTS)/place_timing.rpt
 
-# Tile views for the cluster, one corner a session
+# Tile clock tree, with setup and hold repair against the built tree
+TILE_CTS_INPUTS := $(TILE_RESULTS)/3_place.odb $(TILE_CONFIG) $(TILE_SDC) $(TILE_FLOW_SDC) flow/pec_tile/cts.tcl
+$(eval $(call content_signature,$(TILE_BUILD)/stamps/cts.md5,$(TILE_CTS_INPUTS),$(TOOL_THREADS)))
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_BUILD)/stamps/cts.md5
+	$(call layout,$(TILE_CONFIG),$(TILE_WORK),$(TILE_SYNTH)/pec_tile.v) do-cts
+	@$(call write_defs,$(TILE_RESULTS),4_cts)
+	@grep -A3 -E "^(Clock clk|worst slack)" $(TILE_WORK)/logs/ihp-sg13g2/pec_tile/base/4_1_cts.log
+
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+
+# Tile global route, with repair on its wires and antenna repair
+TILE_GRT_INPUTS := $(TILE_RESULTS)/4_cts.odb $(TILE_CONFIG) flow/pec_tile/fastroute.tcl
+$(eval $(call content_signature,$(TILE_BUILD)/stamps/grt.md5,$(TILE_GRT_INPUTS),$(TOOL_THREADS)))
+
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_BUILD)/stamps/grt.md5
+	$(call layout,$(TILE_CONFIG),$(TILE_WORK),$(TILE_SYNTH)/pec_tile.v) do-5_1_grt
+	@$(call write_defs,$(TILE_RESULTS),5_1_grt)
+
+tile-grt: $(TILE_RESULTS)/5_1_grt.odb
+
+# Tile detailed route and fill cells
+$(eval $(call content_signature,$(TILE_BUILD)/stamps/route.md5,$(TILE_RESULTS)/5_1_grt.odb $(TILE_CONFIG),$(TOOL_THREADS)))
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_BUILD)/stamps/route.md5
+	$(call layout,$(TILE_CONFIG),$(TILE_WORK),$(TILE_SYNTH)/pec_tile.v) \
+		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@$(call write_defs,$(TILE_RESULTS),5_2_route 5_route)
+
+tile-route: $(TILE_RESULTS)/5_route.odb
+
+# Tile final database, DEF, netlist and GDS
+$(eval $(call content_signature,$(TILE_BUILD)/stamps/final.md5,$(TILE_RESULTS)/5_route.odb $(TILE_CONFIG),$(TOOL_THREADS)))
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_BUILD)/stamps/final.md5
+	$(call layout,$(TILE_CONFIG),$(TILE_WORK),$(TILE_SYNTH)/pec_tile.v) do-finish do-gds
+
+$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.v: $(TILE_RESULTS)/6_final.gds
+
+# Extraction at a corner: nominal rules, with the kit's spread of capacitance at slow and fast
+EXTRACTION_RULES := $(IHP_PLATFORM)/IHP_rcx_patterns.rules
+capacitance_scale = $(if $(filter slow,$(1)),1.12,$(if $(filter fast,$(1)),0.88,1))
+corner_liberty = $(if $(filter slow,$(1)),$(SLOW_LIB),$(if $(filter fast,$(1)),$(FAST_LIB),$(TYP_LIB)))
+
+# Routed timing from extracted wires, one mode and corner a session (final_timing_MODE_CORNER.rpt)
+$(TILE_REPORTS)/final_timing_%.rpt: $(TILE_RESULTS)/6_final.odb constraints/pec_tile/func.sdc \
+		constraints/pec_tile/shift.sdc flow/common/routed_timing.tcl flow/common/parasitics.tcl
+	@mkdir -p $(@D)
+	$(call layout_script,flow/common/routed_timing.tcl,$@.log,\
+		DATABASE=$< SDC=$(abspath constraints/pec_tile/$(word 1,$(subst _, ,$*)).sdc) \
+		LIBERTY=$(call corner_liberty,$(word 2,$(subst _, ,$*))) CORNER=$(word 2,$(subst _, ,$*)) \
+		RC=$(IHP_PLATFORM)/setRC.tcl EXTRACTION_RULES=$(EXTRACTION_RULES) \
+		CAPACITANCE_SCALE=$(call capacitance_scale,$(word 2,$(subst _, ,$*))) REPORT=$@)
+	@grep -E "^(worst|tns|clock insertion)" $@
+
+TILE_FINAL_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(TILE_REPORTS)/final_timing_$(mode)_$(corner).rpt))
+
+tile-gds: $(TILE_RESULTS)/6_final.gds $(TILE_FINAL_TIMING)
+
+# Tile views for the cluster, from the routed database, one corner a session
 $(TILE_VIEWS)/views.sdc: $(TILE_SDC)
 	@mkdir -p $(@D)
 	grep -v "^set_driving_cell" $< > $@
 
-$(TILE_VIEWS)/pec_tile_%.lib: $(TILE_RESULTS)/3_place.odb $(TILE_VIEWS)/views.sdc flow/common/views.tcl
+$(TILE_VIEWS)/pec_tile_%.lib: $(TILE_RESULTS)/6_final.odb $(TILE_VIEWS)/views.sdc flow/common/views.tcl \
+		flow/common/parasitics.tcl
 	$(call layout_script,flow/common/views.tcl,$(TILE_VIEWS)/views_$*.log,\
-		DATABASE=$< SDC=$(abspath $(TILE_VIEWS)/views.sdc) LIBERTY=$(if $(filter slow,$*),$(SLOW_LIB),$(if $(filter fast,$*),$(FAST_LIB),$(TYP_LIB))) \
-		RC=$(IHP_PLATFORM)/setRC.tcl CORNER=$* SUPPLY_LAYER=Metal5 LIB_OUT=$@ LEF_OUT=$(if $(filter slow,$*),$(TILE_VIEWS)/pec_tile.lef))
+		DATABASE=$< SDC=$(abspath $(TILE_VIEWS)/views.sdc) LIBERTY=$(call corner_liberty,$*) \
+		RC=$(IHP_PLATFORM)/setRC.tcl EXTRACTION_RULES=$(EXTRACTION_RULES) CAPACITANCE_SCALE=$(call capacitance_scale,$*) \
+		CLOCK_TREE_BUILT=1 CORNER=$* SUPPLY_LAYER=Metal5 LIB_OUT=$@ LEF_OUT=$(if $(filter slow,$*),$(TILE_VIEWS)/pec_tile.lef))
+	@grep -h "clock insertion" $(TILE_VIEWS)/views_$*.log
 
-tile-views: $(TILE_VIEWS)/pec_tile_slow.lib $(TILE_VIEWS)/pec_tile_typ.lib $(TILE_VIEWS)/pec_tile_fast.lib
+$(TILE_VIEWS)/pec_tile.lef: $(TILE_VIEWS)/pec_tile_slow.lib
+
+$(TILE_VIEWS)/pec_tile.gds: $(TILE_RESULTS)/6_final.gds
+	cp $< $@
+
+$(TILE_VIEWS)/pec_tile.v: $(TILE_RESULTS)/6_final.v
+	cp $< $@
+
+tile-views: $(TILE_VIEWS)/pec_tile_slow.lib $(TILE_VIEWS)/pec_tile_typ.lib $(TILE_VIEWS)/pec_tile_fast.lib \
+	$(TILE_VIEWS)/pec_tile.lef $(TILE_VIEWS)/pec_tile.gds $(TILE_VIEWS)/pec_tile.v
+
+# Tile sign-off, every check in both modes at every corner
+tile-signoff: $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.def
+	signoff run signoff/pec_tile.toml
 
 # Tile equivalence of the placed netlist with the RTL
 # The scan outputs come off both sides and scan_en is held at 0, so the chains take no part.

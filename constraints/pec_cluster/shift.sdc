@@ -66,8 +66,9 @@ set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 # Resets
 # rst_n and cfg_rst_n are asynchronous and enter only the synchronizers of their own
 # domain, which take both edges. The wire from each pin to its synchronizer is bounded
-# instead of timed to a clock edge, and has no hold check.
-set_input_delay {*}$core 0.0 [get_ports rst_n]
-set_input_delay {*}$config 0.0 [get_ports cfg_rst_n]
+# instead of timed to a clock edge, and has no hold check. Their input delays name the clock
+# alone, without the tree's reference pin, whose latency would otherwise count against the bound.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock cfg_clk 0.0 [get_ports cfg_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}] 2.0
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

@@ -12,12 +12,31 @@ if {$scan_enable eq "NULL"} {
     [$block findBTerm scan_en] connect $scan_enable
 }
 
+# Flip-flops left out of the chains
+# SCAN_EXCLUDE names instance patterns that stay plain flip-flops, such as a register whose output drives a
+# reset tree: shifting through it would pulse every reset behind it. Each pattern must match a flip-flop.
+set excluded {}
+if {[info exists ::env(SCAN_EXCLUDE)]} { set excluded $::env(SCAN_EXCLUDE) }
+set kept {}
+foreach pattern $excluded {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $scan_twins [[$inst getMaster] getName]] && [string match $pattern [$inst getName]]} {
+            lappend kept [$inst getName]
+            incr found
+        }
+    }
+    if {!$found} { utl::error FLW 904 "SCAN_EXCLUDE pattern $pattern matches no flip-flop" }
+}
+if {[llength $kept]} { puts "Scan: kept out of the chains: [join $kept {, }]" }
+
 # The twin has more pins, which swapMaster refuses, so each flip-flop is built anew under its own name.
 set swapped 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {![dict exists $scan_twins $name]} continue
     set instance_name [$inst getName]
+    if {$instance_name in $kept} continue
     set nets {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

@@ -1,11 +1,29 @@
-# Abstract views of a placed block at one corner
+# Abstract views of a placed or routed block at one corner
 # Each corner is written in a session of its own, because a session that holds several corners gives the
 # fast view the slow corner's clock-to-output times.
 read_liberty $::env(LIBERTY)
 read_db $::env(DATABASE)
+
+# Clocks and wires
+# Behind a clock tree (CLOCK_TREE_BUILT) the clocks are propagated, so that the arcs carry the tree's delay,
+# and a routed block (EXTRACTION_RULES) is timed on extracted wires.
+set tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
+if {$tree_built} { set ::clock_tree_built 1 }
 read_sdc $::env(SDC)
 source $::env(RC)
-estimate_parasitics -placement
+if {[info exists ::env(EXTRACTION_RULES)] && $::env(EXTRACTION_RULES) ne ""} {
+    source [file join [file dirname [info script]] parasitics.tcl]
+    read_extracted_parasitics $::env(EXTRACTION_RULES) [file rootname $::env(LIB_OUT)].spef $::env(CAPACITANCE_SCALE)
+} else {
+    estimate_parasitics -placement
+}
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+    foreach clock [all_clocks] {
+        set name [get_full_name $clock]
+        puts [format "clock insertion %s %s mean %.3f ns" $name $::env(CORNER) [mean_clock_arrival $name]]
+    }
+}
 
 # The timing model includes the clock's source latency, which belongs to the cluster.
 set_clock_latency -source 0 [all_clocks]

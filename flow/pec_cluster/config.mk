@@ -1,7 +1,7 @@
 # pec_cluster layout settings for OpenROAD-flow-scripts
 
 PEC_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
-CLUSTER_FLOW := $(PEC_ROOT)/flow/pec_cluster
+export CLUSTER_FLOW := $(PEC_ROOT)/flow/pec_cluster
 
 export DESIGN_NAME = pec_cluster
 export DESIGN_NICKNAME = pec_cluster
@@ -10,15 +10,18 @@ export NUM_CORES = 4
 
 # Macros
 # The tile's abstract and timing views come from its own placed layout.
-CLUSTER_TILE_VIEWS ?= $(PEC_ROOT)/build/flow/pec_tile/views
+export CLUSTER_TILE_VIEWS ?= $(PEC_ROOT)/build/flow/pec_tile/views
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef) $(CLUSTER_TILE_VIEWS)/pec_tile.lef
-export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds) $(CLUSTER_TILE_VIEWS)/pec_tile.gds
 export LOAD_ADDITIONAL_FILES = 0
 
 # Timing
-export SDC_FILE = $(PEC_ROOT)/constraints/pec_cluster/func.sdc
+# The flow's constraints leave scan_en free; CLUSTER_FLOW_SDC names them for the hooks, which outlive SDC_FILE.
+export CLUSTER_CONSTRAINTS = $(PEC_ROOT)/constraints/pec_cluster
+export SDC_FILE = $(CLUSTER_CONSTRAINTS)/flow.sdc
+export CLUSTER_FLOW_SDC = $(SDC_FILE)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) \
@@ -44,6 +47,17 @@ export REMOVE_ABC_BUFFERS = 0
 export MACRO_PLACEMENT_TCL = $(CLUSTER_FLOW)/macros.tcl
 export TAPCELL_TCL = $(CLUSTER_FLOW)/rows.tcl
 
+# Scan
+# The reset synchronizers' seven flip-flops stay out of the chains.
+export SCAN_CHAINS = 6
+export SCAN_FIRST_CHAIN = 16
+export SCAN_EXCLUDE = u_rst_core* u_rst_cfg*
+export SCAN_EXCLUDED_COUNT = 7
+export SCAN_DOMAIN_ORDER = cfg_clk clk
+export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
+export POST_FLOORPLAN_TCL = $(CLUSTER_FLOW)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/scan_stitch.tcl
+
 # Power grid
 export PDN_TCL = $(CLUSTER_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(CLUSTER_FLOW)/grid_check.tcl
@@ -55,8 +69,27 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/place.tcl
 export POST_RESIZE_TCL = $(CLUSTER_FLOW)/repair.tcl
 
+# Clock tree
+# Liberty's fanout limit of 8 holds on the tree too. Repair waits for the tree's own hook, which reads the
+# constraints again so that the port budgets follow the tree.
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CLUSTER_FLOW)/cts.tcl
+
 # Routing layers
 # TopMetal2 belongs to the chip.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(CLUSTER_FLOW)/fastroute.tcl
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/antennas.tcl
+export CLUSTER_DIODE_CELL = sg13g2_antennanp
+
+# Detailed routing
+# Fill goes in ahead of the router, so the flow's own fill step after it has nothing to add.
+export PRE_DETAIL_ROUTE_TCL = $(CLUSTER_FLOW)/route_entry.tcl
+export POST_DETAIL_ROUTE_TCL = $(CLUSTER_FLOW)/route_exit.tcl
+export ROUTE_SETUP_FLOOR = -0.2
+export CLUSTER_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export FILL_CELLS =

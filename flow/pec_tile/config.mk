@@ -9,7 +9,10 @@ export DESIGN_NICKNAME = pec_tile
 export PLATFORM = ihp-sg13g2
 
 # Timing
-export SDC_FILE = $(PEC_ROOT)/constraints/pec_tile/func.sdc
+# The flow's constraints leave scan_en free; the POST_CTS hook reads them again once the tree stands.
+export TILE_CONSTRAINTS = $(PEC_ROOT)/constraints/pec_tile
+export TILE_FLOW_SDC = $(TILE_CONSTRAINTS)/flow.sdc
+export SDC_FILE = $(TILE_FLOW_SDC)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -20,6 +23,7 @@ export TILE_UTILIZATION = 52
 export TILE_REPAIR_GROWTH = 0.06
 export TILE_CORE_MARGIN = 6.0
 export PRE_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl
+export MAKE_TRACKS = $(TILE_FLOW)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 
 # Power grid
@@ -27,7 +31,9 @@ export PDN_TCL = $(TILE_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(COMMON_FLOW)/check_grid.tcl
 
 # Scan
+# The local reset register drives the tile's reset tree, so it stays a plain flip-flop outside the chains.
 export SCAN_CHAINS = 4
+export SCAN_EXCLUDE = local_rst_n*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 
 # Pins
@@ -41,7 +47,21 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(TILE_FLOW)/place.tcl
 
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree's leaves too. Its own repair is left to the hook, which reads the
+# port budgets against the built tree first.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_FLOW)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
 # Routing layers
 # Metal5 carries only the grid and its pins, and belongs to the cluster otherwise.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal4
+export FASTROUTE_TCL = $(TILE_FLOW)/fastroute.tcl
+
+# Fill
+# Decap cells break the kit's Metal1 spacing rule (M1.b), so only plain fill cells go into the rows.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
