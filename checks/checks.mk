@@ -271,3 +271,29 @@ check-channels-fault:
 	@$(call check_script,checks/fault_layout.tcl,$(FAULTS)/spread_tiles.log,\
 		DATABASE=$(FAULT_CLUSTER_DATABASE) OUT=$(FAULTS)/spread_tiles.odb FAULT=spread_tiles)
 	@$(call expect_failure,channels,$(call channels,$(FAULTS)/spread_tiles.odb,$(FAULTS)/channels.txt),FAIL tile:channel)
+
+# Placed design, for CI: constraints that bind, a clean check_setup, legal macros, connected supplies
+# How it was seen to fail: check-placed-fault reads the tile with an SDC line that names a missing port, and
+# the cluster with one SRAM unplaced and one cell's ground pin cut.
+CLUSTER_PLACED_LIBS = $(SLOW_LIB) $(CLUSTER_MACRO_LIBS)
+
+.PHONY: check-placed check-placed-tile check-placed-cluster check-placed-fault
+check-placed: check-placed-tile check-placed-cluster
+
+check-placed-tile: $(TILE_RESULTS)/3_place.odb
+	@$(call check_script,checks/placed_design.tcl,$(CHECK_BUILD)/placed_tile.log,\
+		LIBERTY='$(SLOW_LIB)' DATABASE=$< SDC=$(TILE_SDC))
+
+check-placed-cluster: $(CLUSTER_RESULTS)/3_place.odb
+	@$(call check_script,checks/placed_design.tcl,$(CHECK_BUILD)/placed_cluster.log,\
+		LIBERTY='$(CLUSTER_PLACED_LIBS)' DATABASE=$< SDC=$(CLUSTER_SDC))
+
+check-placed-fault: $(TILE_RESULTS)/3_place.odb $(CLUSTER_RESULTS)/3_place.odb
+	@mkdir -p $(CHECK_BUILD)/faults
+	@{ cat $(TILE_SDC); echo 'set_input_delay 1.0 -clock clk [get_ports no_such_port]'; } > $(CHECK_BUILD)/faults/placed_tile.sdc
+	@$(call expect_failure,placed_tile,$(call check_script,checks/placed_design.tcl,$(CHECK_BUILD)/faults/placed_tile_run.log,\
+		LIBERTY='$(SLOW_LIB)' DATABASE=$(TILE_RESULTS)/3_place.odb SDC=$(CHECK_BUILD)/faults/placed_tile.sdc),FAIL constraints match)
+	@$(call check_step,checks/fault_placed.tcl,$(CHECK_BUILD)/faults/placed_cluster_make.log,\
+		DATABASE=$(CLUSTER_RESULTS)/3_place.odb OUT=$(CHECK_BUILD)/faults/placed_cluster.odb)
+	@$(call expect_failure,placed_cluster,$(call check_script,checks/placed_design.tcl,$(CHECK_BUILD)/faults/placed_cluster_run.log,\
+		LIBERTY='$(CLUSTER_PLACED_LIBS)' DATABASE=$(CHECK_BUILD)/faults/placed_cluster.odb SDC=$(CLUSTER_SDC)),FAIL macros legal)
