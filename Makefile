@@ -1,0 +1,53 @@
+# Eriskay-PEC: build, checks and hand-off views
+#
+#   make bench           testbench runs in Verilator, as sign-off runs them
+#   make model           Murphi models of the communication registers
+#   make tile-place      tile from synthesis through placement
+#   make cluster-place   cluster from synthesis through placement
+#   make early           sign-off's early checks on both levels
+#   make ci              what CI runs on every landing
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+include tools/tools.mk
+include tools/cluster.mk
+include tb/bench.mk
+include tools/sim.mk
+include model/model.mk
+include checks/checks.mk
+
+.PHONY: help early early-tile early-cluster signoff-function ci
+
+help:
+	@sed -n 's/^#   //p' Makefile
+
+# Sign-off's early checks: constraints and taps in every mode and corner
+early: early-tile early-cluster
+
+early-tile: $(TILE_RESULTS)/3_place.odb
+	signoff run signoff/pec_tile.toml --early $(TILE_RESULTS)/3_place.def
+
+early-cluster: $(CLUSTER_RESULTS)/3_place.odb
+	signoff run signoff/pec_cluster.toml --early $(CLUSTER_RESULTS)/3_place.def
+
+# Sign-off's function group on the sources alone
+signoff-function:
+	signoff run signoff/pec_cluster.toml --only lock,design,bench,mutants
+
+ci: signoff-function tile-place tile-equiv tile-check-floorplan cluster-place cluster-check-floorplan check-placed early
+
+# Layout picture for the README, made from the latest cluster DEF
+CLUSTER_PICTURE_DEF ?= $(CLUSTER_RESULTS)/3_place.def
+PICTURE_LEFS = $(TECH_LEF) $(SC_LEF) \
+	$(foreach macro,$(CLUSTER_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \
+	$(TILE_VIEWS)/pec_tile.lef
+
+.PHONY: pictures
+pictures: $(CLUSTER_PICTURE_DEF)
+	@mkdir -p doc/images
+	env QT_QPA_PLATFORM=offscreen LEFS='$(PICTURE_LEFS)' DEF=$< PNG=doc/images/pec_cluster.png WIDTH=480 \
+		openroad -no_init -exit flow/common/picture.tcl > build/pictures.log 2>&1 || { tail build/pictures.log; exit 1; }
