@@ -189,10 +189,17 @@ module pec_comm (
     endcase
   end
 
+  // The checks start once the reset has been seen, because the state before it
+  // is arbitrary.
+  bit armed = 1'b0;
+
   // A word into a full register, or a credit for an empty one, breaks the
   // link protocol.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+    if (armed && rst_n) begin
       assert ((rx_valid_in & rx_full) == '0)
         else $error("word arrives at a full receive register");
       assert ((tx_credit_in & ~tx_full) == '0)

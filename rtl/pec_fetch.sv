@@ -159,8 +159,15 @@ module pec_fetch (
     end
   end
 
+  // The checks start once the reset has been seen, because the state before it
+  // is arbitrary.
+  bit armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+    if (armed && rst_n) begin
       assert (!(hold_fetch && issue))
         else $error("fetch issued into a host slot");
       assert (!(live_3 && kept_valid[DEPTH-1]))

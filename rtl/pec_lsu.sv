@@ -130,8 +130,15 @@ module pec_lsu (
     end
   end
 
+  // The checks start once the reset has been seen, because the state before it
+  // is arbitrary.
+  bit armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+    if (armed && rst_n) begin
       assert (!(hold_fetch && (load || store)))
         else $error("load or store issued into a host slot");
       assert (dmem_rvalid == valid_3)

@@ -145,9 +145,16 @@ module pec_pe_mem (
     end
   end
 
+  // The checks start once the reset has been seen, because the state before it
+  // is arbitrary.
+  bit armed = 1'b0;
+
   // the tile keeps out of the host slot
   always @(posedge clk) begin
-    if (rst_n && host_slot) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+    if (armed && rst_n && host_slot) begin
       assert (!imem_req && !dmem_req)
         else $error("tile request in the host slot");
     end

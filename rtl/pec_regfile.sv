@@ -76,9 +76,16 @@ module pec_regfile #(
   assign read_value_b = file_value[{read_thread, read_index_b}];
   assign read_value_c = file_value[{read_thread, read_index_c}];
 
+  // The checks start once the reset has been seen, because the state before it
+  // is arbitrary.
+  bit armed = 1'b0;
+
   // The scoreboard keeps W0 and W1 off one register in a cycle.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+    if (armed && rst_n) begin
       assert ((w0_hit & w1_hit) == '0)
         else $error("W0 and W1 write one register in the same cycle");
     end

@@ -393,10 +393,17 @@ module pec_router #(
     end
   end
 
+  // The checks start once the reset has been seen, because the state before it
+  // is arbitrary.
+  bit armed = 1'b0;
+
   // a PE sends only with a credit in hand
   always @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
     for (int q = 0; q < 4; q++) begin
-      if (rst_n && pe_tx_valid[q]) begin
+      if (armed && rst_n && pe_tx_valid[q]) begin
         assert (!src_valid[q] || src_taken[q])
           else $error("router input %0d overrun", q);
       end

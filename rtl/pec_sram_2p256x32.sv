@@ -50,9 +50,16 @@ module pec_sram_2p256x32 (
     .B_BIST_BM   (32'd0)
   );
 
+  // The checks start once the reset has been seen, because the state before it
+  // is arbitrary.
+  bit armed = 1'b0;
+
   // ports never meet on one word
   always @(posedge clk) begin
-    if (rst_n && a_en && b_en) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+    if (armed && rst_n && a_en && b_en) begin
       assert (a_addr != b_addr)
         else $error("stream buffer ports address word %0d together", a_addr);
     end
