@@ -48,10 +48,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(TILE_FLOW)/place.tcl
 
 # Clock tree
-# Liberty's fanout limit of 8 binds the tree's leaves too. Its own repair is left to the hook, which reads the
+# Liberty's fanout limit of 8 binds the tree's leaves too. The tree is built of inverters, one stage a level:
+# a buffer tree of the same 13 levels reached the registers 0.6 ns later at the slow corner, all of which the
+# cluster's tree must make up and which sees the derates. Its own repair is left to the hook, which reads the
 # port budgets against the built tree first.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
+export CTS_BUF_LIST = sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
