@@ -72,7 +72,8 @@
       "+test=cfg_reset",
       "+test=min_reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=tall"
     ]
   },
   "spec": "doc/interface.rst",

@@ -52,7 +52,17 @@
     "seconds": 40,
     "instance": "dut.u_tile_sw",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=isa",
+      "+test=comm",
+      "+test=link",
+      "+test=host",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=min_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=tall"
     ]
   },
   "spec": "doc/interface.rst",
