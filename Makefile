@@ -36,7 +36,7 @@ early-cluster: $(CLUSTER_RESULTS)/3_place.odb
 
 # Sign-off's function group on the sources alone
 signoff-function:
-	signoff run signoff/pec_cluster.toml --only lock,design,bench,mutants
+	signoff run signoff/pec_cluster.toml --only lock,design,bench,coverage,mutants
 
 ci: signoff-function tile-place tile-equiv tile-check-floorplan cluster-place cluster-check-floorplan check-placed early
 
