@@ -22,6 +22,8 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export TILE_UTILIZATION = 52
 export TILE_REPAIR_GROWTH = 0.06
 export TILE_CORE_MARGIN = 6.0
+# Frozen outline: 170 rows, a die of 658.08 x 657.72 um
+export TILE_ROWS = 170
 export PRE_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl
 export MAKE_TRACKS = $(TILE_FLOW)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl

@@ -34,6 +34,13 @@ foreach lib [$db getLibs] {
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set rows [expr {int(ceil(sqrt($placed_area / $utilization) / $row_height))}]
+
+# The outline is frozen with the RTL: TILE_ROWS holds it, and the sizing above only reports how far the
+# netlist has moved from it.
+if {[info exists ::env(TILE_ROWS)] && $::env(TILE_ROWS) ne ""} {
+    puts [format "Tile sizing: the netlist asks for %d rows, the frozen outline has %d" $rows $::env(TILE_ROWS)]
+    set rows $::env(TILE_ROWS)
+}
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {round($core_height / $site_width) * $site_width}]
 

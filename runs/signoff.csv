@@ -1,0 +1,14 @@
+name,figure,value
+pec_tile,bench_cycles_per_pixel,5.565
+pec_tile,cell_area_um2,219328
+pec_tile,core_area_um2,413012
+pec_tile,die_area_um2,432832
+pec_tile,excepted_endpoints,0
+pec_tile,exceptions,2
+pec_tile,hold_slack_ns,0.059964
+pec_tile,period_ns,7.518
+pec_tile,power_mw,10.3183
+pec_tile,setup_slack_ns,0.042927
+pec_tile,synth_cells,11256
+pec_tile,timed_endpoints,11284
+pec_tile,wire_length_um,667725
