@@ -145,13 +145,20 @@ module pec_pe_mem (
     end
   end
 
-  // The checks start once the reset has been seen, because the state before it
-  // is arbitrary.
+  // The checks start once the reset has been low for four edges, because the
+  // state before it is arbitrary and the reset synchronizer needs three edges
+  // to bring the whole domain into reset.
+  int unsigned reset_edges = 0;
   bit armed = 1'b0;
 
   // the tile keeps out of the host slot
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_edges <= 0;
+    end else begin
+      reset_edges <= reset_edges + 1;
+    end
+    if (reset_edges >= 3 && !rst_n) begin
       armed <= 1'b1;
     end
     if (armed && rst_n && host_slot) begin

@@ -76,13 +76,20 @@ module pec_regfile #(
   assign read_value_b = file_value[{read_thread, read_index_b}];
   assign read_value_c = file_value[{read_thread, read_index_c}];
 
-  // The checks start once the reset has been seen, because the state before it
-  // is arbitrary.
+  // The checks start once the reset has been low for four edges, because the
+  // state before it is arbitrary and the reset synchronizer needs three edges
+  // to bring the whole domain into reset.
+  int unsigned reset_edges = 0;
   bit armed = 1'b0;
 
   // The scoreboard keeps W0 and W1 off one register in a cycle.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_edges <= 0;
+    end else begin
+      reset_edges <= reset_edges + 1;
+    end
+    if (reset_edges >= 3 && !rst_n) begin
       armed <= 1'b1;
     end
     if (armed && rst_n) begin
