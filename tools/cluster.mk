@@ -1,4 +1,4 @@
-# Cluster synthesis with the tile as a black box, layout through placement, and the floorplan check.
+# Cluster synthesis with the tile as a black box, layout to GDS, hand-off views, sign-off and the floorplan check.
 # Uses the variables and macros of tools/tools.mk.
 
 CLUSTER_FILELIST ?= rtl/files_top.f
@@ -19,9 +19,11 @@ SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 CLUSTER_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 CLUSTER_MACRO_LIBS = $(foreach macro,$(CLUSTER_SRAMS),$(SRAM_VIEWS)/$(macro)_slow_1p08V_125C.lib) \
 	$(CLUSTER_TILE_VIEWS)/pec_tile_slow.lib
+CLUSTER_MACRO_LIBS_FAST = $(foreach macro,$(CLUSTER_SRAMS),$(SRAM_VIEWS)/$(macro)_fast_1p32V_m55C.lib) \
+	$(CLUSTER_TILE_VIEWS)/pec_tile_fast.lib
 
 .PHONY: cluster-synth cluster-place cluster-cts cluster-route cluster-gds cluster-views cluster-signoff \
-	cluster-check-floorplan
+	cluster-antennas-strict cluster-check-floorplan
 
 # Cluster synthesis
 # The tile's RTL is read so that its ports are known, and its body is left out for the timing view.
@@ -99,6 +101,49 @@ $(CLUSTER_RESULTS)/6_final.def: $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_TILE_VI
 	$(call layout,$(CLUSTER_CONFIG),$(CLUSTER_WORK),$(CLUSTER_SYNTH)/pec_cluster.v) $(CLUSTER_LAYOUT_VARS) do-gds
 
 cluster-gds: $(CLUSTER_RESULTS)/6_final.def
+
+# Hand-off views: the abstract with the notch, Liberty and parasitics at the slow and fast corners, each
+# corner in a session of its own, and the GDS, netlist and constraints beside them
+CLUSTER_VIEWS := $(CLUSTER_BUILD)/views
+
+$(CLUSTER_VIEWS)/views.sdc: $(CLUSTER_SDC)
+	@mkdir -p $(@D)
+	grep -v "^set_driving_cell" $< > $@
+
+$(CLUSTER_VIEWS)/pec_cluster_%.lib: $(CLUSTER_RESULTS)/6_final.def $(CLUSTER_VIEWS)/views.sdc flow/pec_cluster/views.tcl
+	$(call layout_script,flow/pec_cluster/views.tcl,$(CLUSTER_VIEWS)/views_$*.log,\
+		LIBERTY='$(if $(filter slow,$*),$(SLOW_LIB) $(CLUSTER_MACRO_LIBS),$(FAST_LIB) $(CLUSTER_MACRO_LIBS_FAST))' \
+		DATABASE=$(CLUSTER_RESULTS)/6_final.odb SDC=$(abspath $(CLUSTER_VIEWS)/views.sdc) RC=$(IHP_PLATFORM)/setRC.tcl \
+		RCX=$(IHP_PLATFORM)/rcx_patterns.rules CORNER=$* LIB_OUT=$@ SPEF_OUT=$(CLUSTER_VIEWS)/pec_cluster_$*.spef \
+		LEF_OUT=$(if $(filter slow,$*),$(CLUSTER_VIEWS)/pec_cluster.lef))
+
+cluster-views: $(CLUSTER_VIEWS)/pec_cluster_slow.lib $(CLUSTER_VIEWS)/pec_cluster_fast.lib
+	cp $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_VIEWS)/pec_cluster.gds
+	cp $(CLUSTER_RESULTS)/6_final.v $(CLUSTER_VIEWS)/pec_cluster.v
+	cp $(CLUSTER_SDC) $(CLUSTER_VIEWS)/pec_cluster.sdc
+
+# Sign-off of the routed cluster; the tile's own whole run must have passed drc and lvs on the same GDS
+cluster-signoff: $(CLUSTER_RESULTS)/6_final.def
+	signoff run signoff/pec_cluster.toml -j $(TOOL_THREADS)
+
+# Antennas by a stricter copy of the kit's deck, which counts no diode that only a higher metal joins
+# It shows the nets into and out of the tiles that the router's check can't see. A ratio up to 220 may stand.
+CLUSTER_ANTENNA := $(CLUSTER_BUILD)/antenna
+KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+$(CLUSTER_ANTENNA)/strict.drc: $(KIT_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $< > $@
+
+$(CLUSTER_ANTENNA)/antenna.lyrdb: $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_ANTENNA)/strict.drc
+	klayout -b -r $(CLUSTER_ANTENNA)/strict.drc -rd input=$(abspath $<) -rd topcell=pec_cluster \
+		-rd report=$(abspath $@) > $(CLUSTER_ANTENNA)/antenna.log 2>&1 || { tail -20 $(CLUSTER_ANTENNA)/antenna.log; exit 1; }
+
+cluster-antennas-strict: $(CLUSTER_ANTENNA)/antenna.lyrdb
+	@python3 -c "import sys, xml.etree.ElementTree as tree; \
+		items = tree.parse(sys.argv[1]).getroot().find('items'); \
+		print(len(items) if items is not None else 0, 'antenna markers')" $<
 
 # Cluster floorplan targets
 cluster-check-floorplan: $(CLUSTER_RESULTS)/3_place.odb
