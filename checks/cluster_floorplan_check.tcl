@@ -236,8 +236,13 @@ set def_file [file join [file dirname $::env(DATABASE)] cluster_floorplan_check.
 write_def $def_file
 set stream [open $def_file]
 set hits 0
+set rules 0
 while {[gets $stream line] >= 0} {
     if {[regexp {^TRACKS } $line]} continue
+    # A non-default rule names every layer of the kit and draws nothing.
+    if {[regexp {^NONDEFAULTRULES } $line]} { set rules 1 }
+    if {[regexp {^END NONDEFAULTRULES} $line]} { set rules 0 }
+    if {$rules} continue
     if {[regexp {TopMetal2|TopVia2} $line]} { incr hits }
 }
 close $stream
@@ -278,6 +283,101 @@ foreach net {VDD VSS} {
     check [expr {!$status}] grid:$net "check_power_grid [expr {$status ? "fails: $message" : "is clean"}]"
 }
 check [expr {!$floating}] grid:pins "$floating supply pins on no net"
+
+# Scan chains
+# Each top chain runs from scan_in to scan_out through scan flip-flops, buffers and lockup latches. The chains
+# are balanced within 10%, hold every scan flip-flop of the top once, keep the reset synchronizers out, and
+# change clock only through a lockup latch.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver $pin } }
+        if {$driver eq ""} break
+        set inputs [lmap pin [[$driver getInst] getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+        if {[llength $inputs] != 1} break
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+
+# The next scan cell along a chain: a scan input or a latch behind NET, through buffers and inverter pairs
+# (repair shares and splits them), with an even count of inversions
+proc chain_step {net {depth 0} {inverted 0}} {
+    set further {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {!$inverted && $pin eq "SCD" && [string match sg13g2_sdf* $master]} { return [list flop $inst [[$inst findITerm Q] getNet]] }
+        if {!$inverted && $pin eq "D" && [string match sg13g2_dl* $master]} { return [list latch $inst [[$inst findITerm Q] getNet]] }
+        if {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master]} { lappend further [list $inst X $inverted] }
+        if {$pin eq "A" && [string match sg13g2_inv_* $master]} { lappend further [list $inst Y [expr {!$inverted}]] }
+    }
+    if {!$inverted && [lsearch -exact [$net getBTerms] $::chain_end] >= 0} { return [list end "" $net] }
+    if {$depth > 12} { return {} }
+    foreach item $further {
+        lassign $item inst pin parity
+        set next [[$inst findITerm $pin] getNet]
+        if {$next eq "NULL"} continue
+        set step [chain_step $next [expr {$depth + 1}] $parity]
+        if {[llength $step]} { return $step }
+    }
+    return {}
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] { if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops } }
+set lengths {}
+set chained 0
+for {set chain 16} {$chain <= 21} {incr chain} {
+    set in [$block findBTerm "scan_in\[$chain\]"]
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    if {$in eq "NULL" || $out eq "NULL" || [$in getNet] eq "NULL"} {
+        check 0 scan:chain$chain "no scan_in or scan_out port, or an unconnected one"
+        continue
+    }
+    set net [$in getNet]
+    set ::chain_end $out
+    set flops 0
+    set latches 0
+    set misses {}
+    set domain ""
+    set latched 0
+    set ended 0
+    for {set steps 0} {$steps < 5000} {incr steps} {
+        if {[lsearch -exact [$net getBTerms] $out] >= 0} { set ended 1; break }
+        set step [chain_step $net]
+        if {![llength $step]} break
+        lassign $step kind inst net
+        if {$kind eq "end"} { set ended 1; break }
+        if {$kind eq "flop"} {
+            incr flops
+            if {[string match u_rst_* [$inst getName]]} { lappend misses "synchronizer [$inst getName]" }
+            set clock [clock_port [$inst findITerm CLK]]
+            if {$domain ne "" && $clock ne $domain && !$latched} { lappend misses "$domain to $clock at [$inst getName] without a latch" }
+            set domain $clock
+            set latched 0
+        } elseif {$kind eq "latch"} {
+            incr latches
+            set latched 1
+        }
+        if {$net eq "NULL"} break
+    }
+    if {!$ended} { lappend misses "does not reach scan_out\[$chain\]" }
+    lappend lengths $flops
+    incr chained $flops
+    check [expr {![llength $misses]}] scan:chain$chain "$flops flip-flops, $latches lockup latches [lrange $misses 0 2]"
+}
+if {[llength $lengths]} {
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set mean [expr {double([tcl::mathop::+ {*}$lengths]) / [llength $lengths]}]
+    check [expr {($longest - $shortest) <= 0.1 * $mean}] scan:balance [format "chains of %d to %d flip-flops, mean %.1f (within 10%%)" $shortest $longest $mean]
+}
+check [expr {$chained == $scan_flops}] scan:coverage "$chained of $scan_flops scan flip-flops of the top on its chains"
 
 puts [expr {$failures ? "Cluster floorplan check: $failures misses" : "Cluster floorplan check: all targets met"}]
 exit [expr {$failures ? 1 : 0}]

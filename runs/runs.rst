@@ -64,3 +64,91 @@ the clock tree is not meaningful and is left out.
      - not run
      - not recorded
      - `P2 <p2_rtl_fixes.rst>`_
+   * - P3-tile
+     - 4c4bf70 and the routing flow
+     - pec_tile
+     - routed, GDS, whole sign-off
+     - +0.026
+     - 0
+     - +0.056 (fast)
+     - 0
+     - 0
+     - 223,857 (54.2%)
+     - `P3 <p3_tile_route.rst>`_
+   * - P4-tile
+     - 4c4bf70 and the routing flow
+     - pec_tile
+     - routed, GDS, whole sign-off
+     - +0.043
+     - 0
+     - +0.060 (fast)
+     - 0
+     - 0
+     - 219,328 (53.1%)
+     - `P4 <p4_tile_clock_tree.rst>`_
+   * - P3-cluster
+     - uncommitted
+     - pec_cluster
+     - scan chains stitched, detailed placement
+     - +1.03
+     - 0
+     - n/a
+     - not routed
+     - not run
+     - 2,513,431 with macros (56%)
+     - `C1 <c1_cluster_clock_tree.rst>`_
+   * - C1-cluster
+     - uncommitted
+     - pec_cluster
+     - clock tree, first as built
+     - -0.38
+     - not recorded
+     - +0.10
+     - not routed
+     - not run
+     - not recorded
+     - `C1 <c1_cluster_clock_tree.rst>`_
+   * - C2-cluster
+     - uncommitted
+     - pec_cluster
+     - clock tree, balanced
+     - +0.96
+     - 0
+     - +0.10
+     - not routed
+     - not run
+     - 2,522,172 with macros (56%)
+     - `C1 <c1_cluster_clock_tree.rst>`_
+   * - R1-cluster
+     - uncommitted
+     - pec_cluster
+     - routed, GDS
+     - +0.66
+     - 0
+     - not recorded
+     - 775 tracks over derated capacity, none over the tracks
+     - 0 (router)
+     - 2,529,381 with macros (56%)
+     - `R1 <r1_cluster_route.rst>`_
+   * - R2-cluster
+     - uncommitted
+     - pec_cluster
+     - routed, GDS
+     - +0.55
+     - 0
+     - +0.10 (flow, before extraction)
+     - 65 tracks over derated capacity, none over the tracks
+     - 0 (router)
+     - 2,529,379 with macros (56%)
+     - `R1 <r1_cluster_route.rst>`_
+   * - S1-cluster
+     - uncommitted
+     - pec_cluster
+     - sign-off of R2
+     - +0.055
+     - 0
+     - +0.032
+     - 65 tracks over derated capacity, none over the tracks
+     - 0 (main rules)
+     - 295,054 (cells), 2,234,325 (macros)
+     - `S1 <s1_cluster_signoff.rst>`_

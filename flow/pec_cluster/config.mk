@@ -55,6 +55,7 @@ export SCAN_EXCLUDE = u_rst_core* u_rst_cfg*
 export SCAN_EXCLUDED_COUNT = 7
 export SCAN_DOMAIN_ORDER = cfg_clk clk
 export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
+export SCAN_PORT_BUFFER = sg13g2_buf_2
 export POST_FLOORPLAN_TCL = $(CLUSTER_FLOW)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/scan_stitch.tcl
 

@@ -1,0 +1,13 @@
+# pec_cluster, layout flow: functional constraints with scan_en free
+
+# The flow copies this file into its results, so the functional constraints are found by the
+# folder that the flow's settings name.
+set constraints [expr {[info exists ::env(CLUSTER_CONSTRAINTS)] ? $::env(CLUSTER_CONSTRAINTS) : [file dirname [info script]]}]
+source [file join $constraints func.sdc]
+
+# Scan
+# The layout times shift paths too, at the functional clocks, so that hold repair covers the
+# chains and scan_en gets a buffer tree. Sign-off times each mode with its own constraints.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$core -max [expr {0.5 * $period}] [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]

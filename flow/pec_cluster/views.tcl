@@ -1,0 +1,68 @@
+# Hand-off views of the routed cluster at one corner
+
+# Each corner is written in a session of its own, because a session that holds several corners gives the
+# fast view the slow corner's clock-to-output times.
+foreach liberty $::env(LIBERTY) { read_liberty $liberty }
+read_db $::env(DATABASE)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(RC)
+extract_parasitics -ext_model_file $::env(RCX)
+write_spef $::env(SPEF_OUT)
+read_spef $::env(SPEF_OUT)
+
+# The timing model includes the clock's source latency, which belongs to the chip.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name "pec_cluster_$::env(CORNER)" $::env(LIB_OUT)
+
+# Abstract with the notch
+# Every layer that the cluster uses is closed over its L-shaped outline, and nothing of ours is left in the
+# notch, which the chip's router fills. The outline itself is an OVERLAP polygon, so that the router's
+# block may stand inside our bounding box.
+if {$::env(LEF_OUT) ne ""} {
+    write_abstract_lef -bloat_occupied_layers $::env(LEF_OUT)
+
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set side [expr {double([$die xMax] - [$die xMin]) / $dbu}]
+    set notch [expr {double([$die xMax] - int(round(0.3 * ([$die xMax] - [$die xMin])))) / $dbu}]
+    set outline [format "POLYGON 0 0 %.3f 0 %.3f %.3f %.3f %.3f %.3f %.3f 0 %.3f ;" \
+        $side $side $notch $notch $notch $notch $side $side]
+
+    set file [open $::env(LEF_OUT)]
+    set lines [split [read $file] "\n"]
+    close $file
+    set kept {}
+    set obstruction 0
+    set layer ""
+    foreach line $lines {
+        set words [string map {";" ""} $line]
+        set word [lindex $words 0]
+        if {$word eq "OBS"} {
+            set obstruction 1
+            lappend kept $line
+            lappend kept "    LAYER OVERLAP ;"
+            lappend kept "      $outline"
+            continue
+        }
+        if {$obstruction && $word eq "LAYER"} { set layer [lindex $words 1] }
+        if {$obstruction && $word eq "END"} { set obstruction 0 }
+        if {$obstruction && $word eq "RECT"} {
+            lassign [lrange $words 1 4] x1 y1 x2 y2
+            # A shape that covers the whole die becomes the L-shaped outline; one inside the notch goes.
+            if {$x1 <= 0.0 && $y1 <= 0.0 && $x2 >= $side && $y2 >= $side} {
+                lappend kept "      $outline"
+                continue
+            }
+            if {$x1 >= $notch && $y1 >= $notch} continue
+            if {$x2 > $notch && $y2 > $notch} {
+                utl::error FLW 961 "an obstruction on $layer reaches into the notch: $line"
+            }
+        }
+        lappend kept $line
+    }
+    set file [open $::env(LEF_OUT) w]
+    puts -nonewline $file [join $kept "\n"]
+    close $file
+}
