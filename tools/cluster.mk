@@ -43,7 +43,7 @@ $(CLUSTER_SYNTH)/pec_cluster.v: $(CLUSTER_SYNTH)/inputs.md5
 # Cluster layout through placement
 CLUSTER_LAYOUT_VARS = CLUSTER_TILE_VIEWS=$(abspath $(CLUSTER_TILE_VIEWS))
 CLUSTER_FLOORPLAN_INPUTS = $(CLUSTER_SYNTH)/pec_cluster.v $(CLUSTER_CONFIG) $(CLUSTER_SDC) \
-	constraints/pec_cluster/flow.sdc $(CLUSTER_TILE_VIEWS)/pec_tile.lef flow/common/scan_cells.tcl \
+	constraints/pec_cluster/flow.sdc $(CLUSTER_TILE_VIEWS)/pec_tile.lef $(CLUSTER_TILE_VIEWS)/pec_tile_fast.lib flow/common/scan_cells.tcl \
 	$(addprefix flow/pec_cluster/,tracks.tcl fastroute.tcl floorplan.tcl pins.tcl macros.tcl rows.tcl pdn.tcl \
 	grid_check.tcl scan_swap.tcl)
 CLUSTER_PLACE_INPUTS = $(CLUSTER_RESULTS)/2_floorplan.odb $(CLUSTER_CONFIG) flow/pec_cluster/place.tcl \
