@@ -281,10 +281,12 @@ CLUSTER_PLACED_LIBS = $(SLOW_LIB) $(CLUSTER_MACRO_LIBS)
 check-placed: check-placed-tile check-placed-cluster
 
 check-placed-tile: $(TILE_RESULTS)/3_place.odb
+	@mkdir -p $(CHECK_BUILD)
 	@$(call check_script,checks/placed_design.tcl,$(CHECK_BUILD)/placed_tile.log,\
 		LIBERTY='$(SLOW_LIB)' DATABASE=$< SDC=$(TILE_SDC))
 
 check-placed-cluster: $(CLUSTER_RESULTS)/3_place.odb
+	@mkdir -p $(CHECK_BUILD)
 	@$(call check_script,checks/placed_design.tcl,$(CHECK_BUILD)/placed_cluster.log,\
 		LIBERTY='$(CLUSTER_PLACED_LIBS)' DATABASE=$< SDC=$(CLUSTER_SDC))
 
