@@ -31,7 +31,7 @@ early: early-tile early-cluster
 early-tile: $(TILE_RESULTS)/3_place.odb
 	signoff run signoff/pec_tile.toml --early $(TILE_RESULTS)/3_place.def
 
-early-cluster: $(CLUSTER_RESULTS)/3_place.odb
+early-cluster: $(CLUSTER_RESULTS)/3_place.odb $(TILE_VIEWS)/pec_tile_typ.lib
 	signoff run signoff/pec_cluster.toml --early $(CLUSTER_RESULTS)/3_place.def
 
 # Sign-off's function group on the sources alone
