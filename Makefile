@@ -6,6 +6,8 @@
 #   make cluster-place   cluster from synthesis through placement
 #   make early           sign-off's early checks on both levels
 #   make ci              what CI runs on every landing
+#   make signoff         both levels to GDS, both sign-offs and the own checks
+#   make handoff         hand-off views of both levels in build/handoff
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
@@ -40,8 +42,8 @@ signoff-function:
 
 ci: signoff-function tile-place tile-equiv tile-check-floorplan cluster-place cluster-check-floorplan check-placed early
 
-# Layout picture for the README, made from the latest cluster DEF
-CLUSTER_PICTURE_DEF ?= $(CLUSTER_RESULTS)/3_place.def
+# Layout picture for the README, made from the routed cluster
+CLUSTER_PICTURE_DEF ?= $(CLUSTER_RESULTS)/6_final.def
 PICTURE_LEFS = $(TECH_LEF) $(SC_LEF) \
 	$(foreach macro,$(CLUSTER_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \
 	$(TILE_VIEWS)/pec_tile.lef
@@ -51,3 +53,25 @@ pictures: $(CLUSTER_PICTURE_DEF)
 	@mkdir -p doc/images
 	env QT_QPA_PLATFORM=offscreen LEFS='$(PICTURE_LEFS)' DEF=$< PNG=doc/images/pec_cluster.png WIDTH=480 \
 		openroad -no_init -exit flow/common/picture.tcl > build/pictures.log 2>&1 || { tail build/pictures.log; exit 1; }
+
+# Hand-off views of both levels: GDS, LEF, Liberty at slow and fast, netlist, SPEF and SDC
+HANDOFF := build/handoff
+
+.PHONY: handoff signoff
+handoff: tile-views cluster-views
+	@mkdir -p $(HANDOFF)
+	cp $(TILE_VIEWS)/pec_tile.gds $(TILE_VIEWS)/pec_tile.lef $(TILE_VIEWS)/pec_tile.v \
+		$(TILE_VIEWS)/pec_tile_slow.lib $(TILE_VIEWS)/pec_tile_fast.lib \
+		$(TILE_VIEWS)/pec_tile_slow.spef $(TILE_VIEWS)/pec_tile_fast.spef $(HANDOFF)/
+	cp $(TILE_SDC) $(HANDOFF)/pec_tile.sdc
+	cp $(CLUSTER_VIEWS)/pec_cluster.gds $(CLUSTER_VIEWS)/pec_cluster.lef $(CLUSTER_VIEWS)/pec_cluster.v \
+		$(CLUSTER_VIEWS)/pec_cluster_slow.lib $(CLUSTER_VIEWS)/pec_cluster_fast.lib \
+		$(CLUSTER_VIEWS)/pec_cluster_slow.spef $(CLUSTER_VIEWS)/pec_cluster_fast.spef \
+		$(CLUSTER_VIEWS)/pec_cluster.sdc $(HANDOFF)/
+	@ls $(HANDOFF)
+
+# Every level from its sources to GDS, both whole sign-off runs (one at a time) and the own checks
+signoff: tile-gds tile-views cluster-gds cluster-views
+	signoff run signoff/pec_tile.toml
+	signoff run signoff/pec_cluster.toml
+	$(MAKE) --no-print-directory checks

@@ -5,8 +5,7 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and worked from the requirements and the plan alone. Each finding below has
 the case that fails, its severity, the fix now in the specification, and the
 simulation run or flow stage that covers it. Bench runs are named by their
-``+test`` plusarg; "due" marks a check that belongs to a later stage of the
-flow and has not run yet.
+``+test`` plusarg, layout runs by their record in ``runs/``.
 
 Findings on the plan
 --------------------
@@ -63,7 +62,7 @@ Findings on the plan
        accepted one with SLVERR; the core ignores requests while the
        configuration domain is in reset.
      - ``test=core_reset``, ``test=cfg_reset``, ``test=min_reset``; the
-       sign-off crossings check (due, after layout).
+       sign-off crossings check, passed at both levels (runs S3).
    * - R5
      - Metal1 rails and Metal5 straps both run horizontally, so most rails of
        a tile float; the SRAMs' supply pins are vertical Metal4, parallel to
@@ -73,7 +72,8 @@ Findings on the plan
        straps (the tile's pins). Horizontal Metal5 straps over every SRAM at
        the top, under vertical TopMetal1 straps.
      - ``check_power_grid`` in each level's floorplan stage and the CI
-       unconnected-supply check; LVS of the tile (due).
+       supply check; sign-off's grid, IR-drop and LVS checks passed at both
+       levels (runs S3).
    * - R6
      - With the clock pin at the tile's inner corner, tree latency of 1.0 to
        1.3 ns leaves ``imem_addr`` 0.4 to 0.7 ns short of a 1.5 ns allowance.
@@ -81,8 +81,10 @@ Findings on the plan
      - Tile port budgets count from the mean clock arrival at the tile's
        registers; the top's tree reaches the tile clock pins earlier by the
        tile's insertion delay; the uncertainty is taken once, in the tile.
-     - Tile constraints (1.5 ns inside each registered port); flat timing at
-       both corners after the clock trees (due).
+     - Tile constraints (1.5 ns inside each registered port); the cluster's
+       tree reaches the tile clock pins early by the tile's insertion delay
+       (run C2); flat timing across both levels at both corners, setup
+       +0.051 ns and hold +0.040 ns (``make check-flat-timing``).
    * - R7
      - ``send tx_v,r1; send tx_v,r2`` with no credit: the second word sees the
        registered flag still empty and overwrites the first.
@@ -121,7 +123,8 @@ Findings on the plan
      - medium
      - S is set from the measured tile and an explicit north-arm stack, and
        frozen with the RTL.
-     - The cluster floorplan stage and its floorplan check in CI.
+     - The cluster floorplan stage and its floorplan check in CI; S = 2,130 um
+       from the measured tile and a 501.5 um north-arm stack (run P1).
    * - R12
      - A result pixel for the output stream has only destination bits, all of
        which name PEs, so the router cannot deliver it to the output feeder.
@@ -172,4 +175,5 @@ Cases from a second reading
        enters reset at a clock edge and the paths that leave it are timed.
        The added cycles are in the minimum reset lengths.
      - ``test=cfg_reset`` in each cycle of a configuration transfer;
-       recovery, removal and crossing paths in sign-off timing (due).
+       recovery, removal and crossing paths in sign-off timing and the
+       crossings check, passed (runs S3).

@@ -87,7 +87,7 @@ the clock tree is not meaningful and is left out.
      - 219,328 (53.1%)
      - `P4 <p4_tile_clock_tree.rst>`_
    * - P3-cluster
-     - uncommitted
+     - the scripts of 535cb7c
      - pec_cluster
      - scan chains stitched, detailed placement
      - +1.03
@@ -98,7 +98,7 @@ the clock tree is not meaningful and is left out.
      - 2,513,431 with macros (56%)
      - `C1 <c1_cluster_clock_tree.rst>`_
    * - C1-cluster
-     - uncommitted
+     - the scripts of 535cb7c
      - pec_cluster
      - clock tree, first as built
      - -0.38
@@ -109,7 +109,7 @@ the clock tree is not meaningful and is left out.
      - not recorded
      - `C1 <c1_cluster_clock_tree.rst>`_
    * - C2-cluster
-     - uncommitted
+     - the scripts of 535cb7c
      - pec_cluster
      - clock tree, balanced
      - +0.96
@@ -120,7 +120,7 @@ the clock tree is not meaningful and is left out.
      - 2,522,172 with macros (56%)
      - `C1 <c1_cluster_clock_tree.rst>`_
    * - R1-cluster
-     - uncommitted
+     - the scripts of 535cb7c
      - pec_cluster
      - routed, GDS
      - +0.66
@@ -131,7 +131,7 @@ the clock tree is not meaningful and is left out.
      - 2,529,381 with macros (56%)
      - `R1 <r1_cluster_route.rst>`_
    * - R2-cluster
-     - uncommitted
+     - the scripts of 535cb7c
      - pec_cluster
      - routed, GDS
      - +0.55
@@ -142,7 +142,7 @@ the clock tree is not meaningful and is left out.
      - 2,529,379 with macros (56%)
      - `R1 <r1_cluster_route.rst>`_
    * - S1-cluster
-     - uncommitted
+     - the scripts of 535cb7c
      - pec_cluster
      - sign-off of R2
      - +0.055
@@ -152,3 +152,36 @@ the clock tree is not meaningful and is left out.
      - 0 (main rules)
      - 295,054 (cells), 2,234,325 (macros)
      - `S1 <s1_cluster_signoff.rst>`_
+   * - S2-tile
+     - f341cad
+     - pec_tile
+     - whole sign-off, SIGNOFF PASS
+     - +0.043
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 219,328 (53.1%)
+     - `S2 <s2_tile_signoff.rst>`_
+   * - S3-tile
+     - f16c8f8
+     - pec_tile
+     - whole sign-off, SIGNOFF PASS
+     - +0.043
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 219,328 (53.1%)
+     - `S3 <s3_final_signoff.rst>`_
+   * - S3-cluster
+     - f16c8f8
+     - pec_cluster
+     - whole sign-off, SIGNOFF PASS
+     - +0.055
+     - 0
+     - +0.032
+     - 65 tracks over derated capacity, none over the tracks
+     - 0 (main rules)
+     - 295,054 (cells), 2,234,325 (macros)
+     - `S3 <s3_final_signoff.rst>`_

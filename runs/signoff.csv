@@ -1,4 +1,18 @@
 name,figure,value
+pec_cluster,bench_cycles_per_pixel,5.565
+pec_cluster,cell_area_um2,295054
+pec_cluster,core_area_um2,4.49597e+06
+pec_cluster,die_area_um2,4.5369e+06
+pec_cluster,excepted_endpoints,8
+pec_cluster,exceptions,6
+pec_cluster,hold_slack_ns,0.031624
+pec_cluster,max_delays_ns,2
+pec_cluster,period_ns,7.518
+pec_cluster,power_mw,74.8217
+pec_cluster,setup_slack_ns,0.055019
+pec_cluster,synth_cells,12021
+pec_cluster,timed_endpoints,14974
+pec_cluster,wire_length_um,2.18258e+06
 pec_tile,bench_cycles_per_pixel,5.565
 pec_tile,cell_area_um2,219328
 pec_tile,core_area_um2,413012
