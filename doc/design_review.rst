@@ -99,8 +99,10 @@ Findings on the plan
      - medium
      - Readiness is the register's needed state, evaluated in every cycle
        including the stall cycle.
-     - The Murphi pipeline model; ``test=comm`` with the credit or word
-       arriving in the stall cycle.
+     - The Murphi pipeline model, whose counterexample without the level
+       rule is a lost wake-up. ``test=comm`` sweeps the credit's and the
+       word's arrival across the stall cycle with varying delays, so that a
+       lost wake-up hangs the run; no run is aimed at one exact cycle.
    * - R9
      - A host write to a data SRAM while a load is in EX: the tile learns of
        the held slot after the load has left RD, and both meet on one port.
