@@ -237,3 +237,40 @@ straps, which land on the tiles' horizontal Metal5 straps and on horizontal
 Metal5 straps over every SRAM, crossing the SRAMs' vertical Metal4 supply
 pins. The static IR-drop limit of 3% per rail is shared, 1.5% in the tile and
 1.5% at the top, because the drops of the two levels add.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+The tile was sized from its first synthesis (run P1). Its cells took
+176,505 um2; the scan flops add 26,635 um2 over the plain ones, and 6% was
+allowed for repair, so the cells need 215,329 um2, and at 52% a square core of
+about 645 um. In whole rows of 3.78 um, with two rows of margin, the tile
+first came out at 661.92 x 661.50 um. After the RTL fixes of run P2 the
+netlist asked for 170 rows, and the outline was frozen there: a core of 170
+rows and a die of 658.08 x 657.72 um. The routed tile fills 53.1% of its core,
+because the clock tree and hold repair added more than the 6% allowed.
+
+The cluster's side S follows from the tile and the north arm:
+
+* Across, the tile grid with its west margin of 14.9 um, two tiles of
+  661.9 um, a 29.8 um channel and a 100 um column must fit west of the notch,
+  in 0.7S, so S is at least 2,098 um.
+* Up, the south band (249.5 um), two tiles (661.5 um each), a 26.5 um channel
+  and the north-arm stack must fit in S. The stack is a 50 um channel for the
+  read registers, the 118.8 um SRAM pair, a 13.8 um gap, two stream buffers of
+  137.0 um with at least 30 um of feeder logic between them, and a 15 um top
+  margin: 501.5 um. So S is at least 2,101 um.
+
+S = 2,130 um, the top of the first estimate, leaves a 122.5 um column
+beside the notch and a 59.6 um channel for the feeders, and holds for a tile
+of up to about 673 um. The notch is 639 x 639 um.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The routed tile's tree has a mean insertion delay of 0.952 ns at the slow
+corner and 0.418 ns at the fast one. The cluster's tree reaches the tile
+clock pins at 0.745 ns (slow), so that the tile's registers see the clock at
+about 1.63 ns, with the cluster's own registers at 1.67 ns and ``cfg_clk``'s
+at 1.73 ns. The SRAM clock pins are about 0.8 ns early at the slow corner,
+which meets their hold time of 0.85 to 1.03 ns with few delay cells.
