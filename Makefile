@@ -15,6 +15,10 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
+# Magic, which sign-off's LVS runs, crashed with signal 11 when HOME was unset
+HOME ?= /tmp
+export HOME
+
 include tools/tools.mk
 include tools/cluster.mk
 include tb/bench.mk
