@@ -122,3 +122,15 @@ flat timing across both levels with setup +0.051 ns at slow and hold
 
 Not run: the kit's extra DRC rules on the cluster (see above), and the
 stricter antenna deck on this exact GDS (it found no marker on run R2's).
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` in a fresh clone of commit c729755, with HOME unset, rebuilt
+both levels from their sources to GDS, ran both whole sign-offs and the own
+checks: SIGNOFF PASS for ``pec_tile`` (27 checks) and ``pec_cluster`` (30
+checks; lock is not applicable outside the project's folder), and "checks:
+all passed". The rebuilt tile's final DEF is byte-identical to the one signed
+off above. A first try at c729755's parent stopped at the tile's LVS, where
+Magic crashed with signal 11 because HOME was unset; the Makefile now sets
+one.
