@@ -47,7 +47,7 @@ CLUSTER_FLOORPLAN_INPUTS = $(CLUSTER_SYNTH)/pec_cluster.v $(CLUSTER_CONFIG) $(CL
 	$(addprefix flow/pec_cluster/,tracks.tcl fastroute.tcl floorplan.tcl pins.tcl macros.tcl rows.tcl pdn.tcl \
 	grid_check.tcl scan_swap.tcl)
 CLUSTER_PLACE_INPUTS = $(CLUSTER_RESULTS)/2_floorplan.odb $(CLUSTER_CONFIG) flow/pec_cluster/place.tcl \
-	flow/pec_cluster/scan_stitch.tcl flow/pec_cluster/repair.tcl $(CLUSTER_TILE_VIEWS)/pec_tile_fast.lib
+	flow/pec_cluster/scan_stitch.tcl flow/pec_cluster/repair.tcl $(CLUSTER_TILE_VIEWS)/pec_tile_fast.lib $(WIRE_ESTIMATES)
 
 $(eval $(call content_signature,$(CLUSTER_BUILD)/stamps/floorplan.md5,$(CLUSTER_FLOORPLAN_INPUTS),\
 	$(TOOL_THREADS) $(CLUSTER_TILE_VIEWS)))
@@ -67,7 +67,7 @@ $(CLUSTER_REPORTS)/place_timing.rpt: $(CLUSTER_RESULTS)/3_place.odb $(CLUSTER_SD
 	@mkdir -p $(@D)
 	$(call layout_script,flow/pec_cluster/report_timing.tcl,$@.log,\
 		DATABASE=$< SDC=$(abspath $(CLUSTER_SDC)) LIBERTY='$(SLOW_LIB) $(CLUSTER_MACRO_LIBS)' \
-		RC=$(IHP_PLATFORM)/setRC.tcl REPORT=$@)
+		RC=$(abspath $(WIRE_ESTIMATES)) PLATFORM_DIR=$(IHP_PLATFORM) REPORT=$@)
 	@grep -E "^(wns|tns|worst)" $@
 
 cluster-place: $(CLUSTER_REPORTS)/place_timing.rpt
@@ -110,11 +110,12 @@ $(CLUSTER_VIEWS)/views.sdc: $(CLUSTER_SDC)
 	@mkdir -p $(@D)
 	grep -v "^set_driving_cell" $< > $@
 
-$(CLUSTER_VIEWS)/pec_cluster_%.lib: $(CLUSTER_RESULTS)/6_final.def $(CLUSTER_VIEWS)/views.sdc flow/pec_cluster/views.tcl
+$(CLUSTER_VIEWS)/pec_cluster_%.lib: $(CLUSTER_RESULTS)/6_final.def $(CLUSTER_VIEWS)/views.sdc flow/pec_cluster/views.tcl \
+		flow/common/parasitics.tcl
 	$(call layout_script,flow/pec_cluster/views.tcl,$(CLUSTER_VIEWS)/views_$*.log,\
 		LIBERTY='$(if $(filter slow,$*),$(SLOW_LIB) $(CLUSTER_MACRO_LIBS),$(FAST_LIB) $(CLUSTER_MACRO_LIBS_FAST))' \
 		DATABASE=$(CLUSTER_RESULTS)/6_final.odb SDC=$(abspath $(CLUSTER_VIEWS)/views.sdc) RC=$(IHP_PLATFORM)/setRC.tcl \
-		RCX=$(IHP_PLATFORM)/rcx_patterns.rules CORNER=$* LIB_OUT=$@ SPEF_OUT=$(CLUSTER_VIEWS)/pec_cluster_$*.spef \
+		RCX=$(EXTRACTION_RULES) CAPACITANCE_SCALE=$(call capacitance_scale,$*) CORNER=$* LIB_OUT=$@ SPEF_OUT=$(CLUSTER_VIEWS)/pec_cluster_$*.spef \
 		LEF_OUT=$(if $(filter slow,$*),$(CLUSTER_VIEWS)/pec_cluster.lef))
 
 cluster-views: $(CLUSTER_VIEWS)/pec_cluster_slow.lib $(CLUSTER_VIEWS)/pec_cluster_fast.lib

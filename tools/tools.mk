@@ -37,8 +37,11 @@ synthesize = mkdir -p $(4) && \
 	$(SYNTH) tools/synth.tcl > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
 
 # $(call layout,CONFIG,WORK,NETLIST) runs OpenROAD-flow-scripts with the router in OpenROAD's place
+# Its wire estimates forecast extraction (tools/estimates.tcl).
+WIRE_ESTIMATES := tools/estimates.tcl
 layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
 	WORK_HOME=$(abspath $(2)) FLOW_VARIANT=base OPENROAD_EXE=$(shell command -v $(PNR)) \
+	LAYER_PARASITICS_FILE=$(abspath $(WIRE_ESTIMATES)) \
 	NUM_CORES=$(TOOL_THREADS) SYNTH_NETLIST_FILES=$(abspath $(3))
 
 # $(call layout_script,SCRIPT,LOG,SETTINGS)
@@ -81,7 +84,7 @@ TILE_FLOORPLAN_INPUTS := $(TILE_SYNTH)/pec_tile.v $(TILE_CONFIG) $(TILE_SDC) $(T
 	flow/pec_tile/tracks.tcl flow/pec_tile/pdn.tcl flow/common/check_grid.tcl flow/common/scan_cells.tcl \
 	flow/common/scan_swap.tcl
 TILE_PLACE_INPUTS := $(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc $(TILE_CONFIG) flow/pec_tile/pins.tcl \
-	flow/pec_tile/place.tcl flow/common/scan_stitch.tcl
+	flow/pec_tile/place.tcl flow/common/scan_stitch.tcl $(WIRE_ESTIMATES)
 
 $(eval $(call content_signature,$(TILE_BUILD)/stamps/floorplan.md5,$(TILE_FLOORPLAN_INPUTS),$(TOOL_THREADS)))
 $(eval $(call content_signature,$(TILE_BUILD)/stamps/place.md5,$(TILE_PLACE_INPUTS),$(TOOL_THREADS)))
@@ -100,7 +103,8 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_BUILD)/stamps/place.md5
 $(TILE_REPORTS)/place_timing.rpt: $(TILE_RESULTS)/3_place.odb $(TILE_SDC) flow/common/report_timing.tcl
 	@mkdir -p $(@D)
 	$(call layout_script,flow/common/report_timing.tcl,$@.log,\
-		DATABASE=$< SDC=$(abspath $(TILE_SDC)) LIBERTY=$(SLOW_LIB) RC=$(IHP_PLATFORM)/setRC.tcl REPORT=$@)
+		DATABASE=$< SDC=$(abspath $(TILE_SDC)) LIBERTY=$(SLOW_LIB) RC=$(abspath $(WIRE_ESTIMATES)) \
+		PLATFORM_DIR=$(IHP_PLATFORM) REPORT=$@)
 	@grep -E "^(wns|tns|worst)" $@
 
 tile-place: $(TILE_REPORTS)/place_timing.rpt
