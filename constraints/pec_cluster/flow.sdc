@@ -11,3 +11,8 @@ source [file join $constraints func.sdc]
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core -max [expr {0.5 * $period}] [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+
+# Data edges
+# Repair keeps every edge within a tenth of the cycle, so that no small gate is left driving a long wire,
+# where the edge and its delay grow fastest with the capacitance that the estimates miss.
+set_max_transition 0.75 [current_design]

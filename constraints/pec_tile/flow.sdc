@@ -11,3 +11,8 @@ unset_case_analysis [get_ports scan_en]
 # to settle instead of the 1.5 ns of a functional port. Hold stays at the launching edge.
 set_multicycle_path 5 -setup -from [get_ports scan_en]
 set_multicycle_path 4 -hold -from [get_ports scan_en]
+
+# Data edges
+# Repair keeps every edge within a tenth of the cycle, so that no small gate is left driving a long wire,
+# where the edge and its delay grow fastest with the capacitance that the estimates miss.
+set_max_transition 0.75 [current_design]

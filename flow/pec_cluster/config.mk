@@ -31,6 +31,12 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(CLUSTER_TILE_VIEWS)/pec_tile_fast.lib
 export HOLD_SLACK_MARGIN = 0.1
 
+# Setup repair aims 0.2 ns past the clock. On the routed layout of run S3, sign-off's extraction at the slow
+# corner read the 600 worst endpoints 0.16 ns later than the global route's estimates did (median), and three
+# quarters of them at most 0.20 ns later. Most of it is the slow corner's 12 % more capacitance, which the
+# nominal estimates leave out.
+export SETUP_SLACK_MARGIN = 0.2
+
 # Outline and pins
 # A square of side 2,130 um with its northeast 30% by 30% cut out as a notch. At a 662 um tile, both the
 # tile grid with the router column west of the notch and the south band, tile grid and north-arm stack

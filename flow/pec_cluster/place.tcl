@@ -80,3 +80,45 @@ set vertical [odb::dbBlockage_create $block [$south_west xMax] [$south_west yMin
 set horizontal [odb::dbBlockage_create $block [$south_west xMin] [$south_west yMax] [$north_east xMax] [$north_east yMin]]
 $vertical setSoft
 $horizontal setSoft
+
+# Host read-data gather
+# A host read takes its word from any of the four PE memory units, and the select that picks it is decoded once
+# for all 32 bits. Left to the placer, the multiplexers spread out towards their far sources, and the decoded
+# select became a long wire behind a two-input gate, with edges of up to 1.8 ns. The gather is kept in a box
+# beside the AXI4-Lite slave, east of the south-east tile, so that its selects stay short and the long wires
+# are the memory units' registered read words, which repair can buffer.
+proc gather_cone {inst depth} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [$inst getMaster]
+        if {[$master isSequential] && [[$iterm getMTerm] getName] ne "D"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set source [$driver getInst]
+            if {![string match u_cfg_xfer/* [$source getName]]} continue
+            if {[[$source getMaster] isSequential] || $depth == 0} continue
+            lappend found $source {*}[gather_cone $source [expr {$depth - 1}]]
+        }
+    }
+    return [lsort -unique $found]
+}
+
+set gather {}
+foreach inst [$block getInsts] {
+    if {[string match u_cfg_xfer/ack_rdata* [$inst getName]]} {
+        lappend gather $inst {*}[gather_cone $inst 8]
+    }
+}
+set gather [lsort -unique $gather]
+set gather_x [expr {[$south_east xMax] + int(20.0 * $dbu)}]
+set gather_y [expr {[$south_east yMin] - int(150.0 * $dbu)}]
+set region [odb::dbRegion_create $block host_gather]
+odb::dbBox_create $region $gather_x $gather_y [expr {$gather_x + int(160.0 * $dbu)}] [expr {$gather_y + int(240.0 * $dbu)}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region host_gather]
+foreach inst $gather { $group addInst $inst }
+puts [format "Host read gather: %d cells in a 160 x 240 um box at (%.0f, %.0f)" [llength $gather] \
+    [expr {double($gather_x) / $dbu}] [expr {double($gather_y) / $dbu}]]

@@ -7,9 +7,8 @@ read_db $::env(DATABASE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(RC)
-extract_parasitics -ext_model_file $::env(RCX)
-write_spef $::env(SPEF_OUT)
-read_spef $::env(SPEF_OUT)
+source [file join [file dirname [info script]] .. common parasitics.tcl]
+read_extracted_parasitics $::env(RCX) $::env(SPEF_OUT) $::env(CAPACITANCE_SCALE)
 
 # The timing model includes the clock's source latency, which belongs to the chip.
 set_clock_latency -source 0 [all_clocks]

@@ -61,6 +61,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
+# Setup repair aims 0.05 ns past the clock. The tile's wires are short, and on run S3's layout sign-off's
+# extraction at the slow corner read its 400 worst endpoints at most 0.02 ns later than the global route's
+# estimates did.
+export SETUP_SLACK_MARGIN = 0.05
+
 # Routing layers
 # Metal5 carries only the grid and its pins, and belongs to the cluster otherwise.
 export MIN_ROUTING_LAYER = Metal2
