@@ -8,6 +8,7 @@
 #   make ci              what CI runs on every landing
 #   make signoff         both levels to GDS, both sign-offs and the own checks
 #   make handoff         hand-off views of both levels in build/handoff
+#   make worst-paths     worst ten setup and hold paths of each level, mode and corner, after sign-off
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
@@ -57,6 +58,25 @@ pictures: $(CLUSTER_PICTURE_DEF)
 	@mkdir -p doc/images
 	env QT_QPA_PLATFORM=offscreen LEFS='$(PICTURE_LEFS)' DEF=$< PNG=doc/images/pec_cluster.png WIDTH=480 \
 		openroad -no_init -exit flow/common/picture.tcl > build/pictures.log 2>&1 || { tail build/pictures.log; exit 1; }
+
+# Worst paths on sign-off's parasitics, from the last whole sign-off of each level
+WORST_PATHS := build/reports/worst_paths
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+worst_paths_liberty = $(if $(filter pec_tile,$(1)),$(call corner_liberty,$(2)),\
+	$(if $(filter slow,$(2)),$(SLOW_LIB) $(CLUSTER_MACRO_LIBS),$(FAST_LIB) $(CLUSTER_MACRO_LIBS_FAST)))
+worst_paths_database = $(if $(filter pec_tile,$(1)),$(TILE_RESULTS),$(CLUSTER_RESULTS))/6_final.odb
+
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(WORST_PATHS)
+	@$(foreach level,pec_tile pec_cluster,$(foreach mode,func shift,$(foreach corner,slow fast,\
+	  $(call layout_script,flow/common/worst_paths.tcl,$(WORST_PATHS)/$(level)_$(mode)_$(corner).log,\
+	    LIBERTY='$(call worst_paths_liberty,$(level),$(corner))' DATABASE=$(call worst_paths_database,$(level)) \
+	    SDC=$(abspath constraints/$(level)/$(mode).sdc) COUNT=10 \
+	    SPEF=build/signoff/$(level)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
+	    REPORT=$(WORST_PATHS)/$(level)_$(mode)_$(corner).txt) &&))) true
+	@grep -H "largest" $(WORST_PATHS)/*_slow.txt
 
 # Hand-off views of both levels: GDS, LEF, Liberty at slow and fast, netlist, SPEF and SDC
 HANDOFF := build/handoff
