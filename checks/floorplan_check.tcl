@@ -1,11 +1,21 @@
 # Holds the placed tile and its flow settings to the floorplan and scan targets.
 # Run in OpenROAD on a placed database: DATABASE and CONFIG (the tile's config.mk) come from the environment.
 
+source [file join [file dirname [info script]] pending.tcl]
+
+# A miss whose key (PENDING_KEY) is listed in signoff/pending is reported as open and not counted.
 set failures 0
-proc figure {name value target ok} {
-    global failures
+set open 0
+proc figure {name value target ok {pending_key ""}} {
+    global failures open
     set verdict [expr {$ok ? "pass" : "FAIL"}]
-    if {!$ok} { incr failures }
+    set reason [expr {$pending_key eq "" ? "" : [pending_reason $pending_key]}]
+    if {!$ok && $reason ne ""} {
+        set verdict "OPEN (signoff/pending: $reason)"
+        incr open
+    } elseif {!$ok} {
+        incr failures
+    }
     puts [format "%-28s %-24s %-28s %s" $name $value $target $verdict]
 }
 
@@ -29,7 +39,8 @@ set dbu [$block getDbUnitsPerMicron]
 proc microns {value} { expr {double($value) / $::dbu} }
 
 # Outline and utilization
-# Placement repair is estimated when the core is sized, so utilization may stray 3 points from the target.
+# The core is a square of whole rows, so the nearest outline to any netlist lies within 52/N points of 52%,
+# N being the number of rows.
 set target [setting TILE_UTILIZATION]
 set core [$block getCoreArea]
 set core_width [microns [$core dx]]
@@ -44,7 +55,9 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $cell_area / $core_width / $core_height}]
 figure "utilization setting" "$target%" "52%" [expr {$target == 52}]
-figure "utilization placed" [format "%.1f%%" $utilization] "52% +- 3" [expr {abs($utilization - 52) <= 3}]
+set tolerance [expr {52.0 * $row_height / $core_height}]
+figure "utilization placed" [format "%.1f%%" $utilization] [format "52%% +- %.2f" $tolerance] \
+    [expr {abs($utilization - 52) <= $tolerance}] utilization
 figure "core square" [format "%.2f x %.2f um" $core_width $core_height] "sides within a row" \
     [expr {abs($core_width - $core_height) <= $row_height}]
 
@@ -256,4 +269,4 @@ if {$failures} {
     puts "floorplan check: $failures failed"
     exit 1
 }
-puts "floorplan check: all passed"
+puts [expr {$open ? "floorplan check: passed, $open open (signoff/pending)" : "floorplan check: all passed"}]

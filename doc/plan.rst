@@ -247,8 +247,17 @@ allowed for repair, so the cells need 215,329 um2, and at 52% a square core of
 about 645 um. In whole rows of 3.78 um, with two rows of margin, the tile
 first came out at 661.92 x 661.50 um. After the RTL fixes of run P2 the
 netlist asked for 170 rows, and the outline was frozen there: a core of 170
-rows and a die of 658.08 x 657.72 um. The routed tile fills 53.1% of its core,
-because the clock tree and hold repair added more than the 6% allowed.
+rows and a die of 658.08 x 657.72 um.
+
+Tile utilization is the standard-cell area of the placed tile (after
+placement repair, before the clock tree) over its core area. Because the core
+is a square of N whole rows, one row more or less changes its area by about
+2/N, so the nearest outline to any netlist lies within 52/N points of 52%:
+the target is 52% +- 0.31 at 170 rows. The frozen outline gave 51.8% with the
+6% allowed for repair, but placement repair added 4.9%, so the placed tile
+fills 51.3% of its core (run S4), just outside the tolerance. A core of 169
+rows would have given 51.9%, and the outline stays frozen. The routed tile,
+with its clock tree and hold repair, fills 53.4%.
 
 The cluster's side S follows from the tile and the north arm:
 
