@@ -146,6 +146,20 @@ cluster-antennas-strict: $(CLUSTER_ANTENNA)/antenna.lyrdb
 		items = tree.parse(sys.argv[1]).getroot().find('items'); \
 		print(len(items) if items is not None else 0, 'antenna markers')" $<
 
+# The same deck on the tile's GDS
+TILE_ANTENNA := $(TILE_BUILD)/antenna
+
+$(TILE_ANTENNA)/antenna.lyrdb: $(TILE_RESULTS)/6_final.gds $(CLUSTER_ANTENNA)/strict.drc
+	@mkdir -p $(@D)
+	klayout -b -r $(CLUSTER_ANTENNA)/strict.drc -rd input=$(abspath $<) -rd topcell=pec_tile \
+		-rd report=$(abspath $@) > $(TILE_ANTENNA)/antenna.log 2>&1 || { tail -20 $(TILE_ANTENNA)/antenna.log; exit 1; }
+
+.PHONY: tile-antennas-strict
+tile-antennas-strict: $(TILE_ANTENNA)/antenna.lyrdb
+	@python3 -c "import sys, xml.etree.ElementTree as tree; \
+		items = tree.parse(sys.argv[1]).getroot().find('items'); \
+		print(len(items) if items is not None else 0, 'antenna markers')" $<
+
 # Cluster floorplan targets
 cluster-check-floorplan: $(CLUSTER_RESULTS)/3_place.odb
 	env DATABASE=$< CONFIG=$(CLUSTER_CONFIG) $(PNR) -no_init -exit checks/cluster_floorplan_check.tcl
