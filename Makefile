@@ -47,17 +47,21 @@ signoff-function:
 
 ci: signoff-function tile-place tile-equiv tile-check-floorplan cluster-place cluster-check-floorplan check-placed early
 
-# Layout picture for the README, made from the routed cluster
+# Layout pictures for the documents: the cluster's floorplan and the routed tile
 CLUSTER_PICTURE_DEF ?= $(CLUSTER_RESULTS)/6_final.def
+TILE_PICTURE_DEF ?= $(TILE_RESULTS)/6_final.def
 PICTURE_LEFS = $(TECH_LEF) $(SC_LEF) \
 	$(foreach macro,$(CLUSTER_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \
 	$(TILE_VIEWS)/pec_tile.lef
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: pictures
-pictures: $(CLUSTER_PICTURE_DEF)
+pictures: $(CLUSTER_PICTURE_DEF) $(TILE_PICTURE_DEF)
 	@mkdir -p doc/images
-	env QT_QPA_PLATFORM=offscreen LEFS='$(PICTURE_LEFS)' DEF=$< PNG=doc/images/pec_cluster.png WIDTH=480 \
-		openroad -no_init -exit flow/common/picture.tcl > build/pictures.log 2>&1 || { tail build/pictures.log; exit 1; }
+	{ $(PICTURE_PYTHON) flow/common/picture.py --def $(CLUSTER_PICTURE_DEF) --lef $(PICTURE_LEFS) \
+		--png doc/images/pec_cluster.png --width 480 && \
+	  $(PICTURE_PYTHON) flow/common/picture.py --routing --def $(TILE_PICTURE_DEF) --lef $(TECH_LEF) $(SC_LEF) \
+		--png doc/images/pec_tile.png --width 400; } > build/pictures.log 2>&1 || { tail build/pictures.log; exit 1; }
 
 # Worst paths on sign-off's parasitics, from the last whole sign-off of each level
 WORST_PATHS := build/reports/worst_paths

@@ -217,6 +217,14 @@ grid. The four copies are mirrored about the grid's centre (SW R0, SE MY,
 NW MX, NE R180), so neighbor pins face each other across the channels and the
 clock pins meet at the centre.
 
+.. image:: images/pec_tile.png
+   :width: 400
+   :alt: The routed tile: signal wiring on Metal2 to Metal4 under the vertical
+         Metal4 and horizontal Metal5 supply straps, pins on the south, east
+         and north edges
+
+The routed tile, drawn from its final DEF by ``make pictures``.
+
 Cluster
 ~~~~~~~
 

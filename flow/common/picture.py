@@ -1,0 +1,215 @@
+"""Layout pictures for the documents, drawn from a DEF and its LEFs."""
+
+import argparse
+import re
+
+import klayout.db as db
+import klayout.lay as lay
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--lef", nargs="+", required=True)
+parser.add_argument("--png", required=True)
+parser.add_argument("--width", type=int, default=480)
+parser.add_argument("--routing", action="store_true")
+args = parser.parse_args()
+
+TEXT_COLOR = "#1a1a1a"
+
+
+def color(value):
+    return int(value.lstrip("#"), 16)
+
+
+def floorplan():
+    # Macro sizes and classes from the LEFs
+    masters = {}
+    for lef in args.lef:
+        name = None
+        for line in open(lef):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+                masters[name] = {"class": "", "size": (0.0, 0.0)}
+            elif name and words[:1] == ["CLASS"]:
+                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif name and words[:1] == ["SIZE"]:
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[:2] == ["END", name]:
+                name = None
+
+    # Die, placed instances and hard placement blockages from the DEF
+    text = open(args.def_file).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = db.Box(*(int(value) for value in re.search(
+        r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()))
+    components = re.search(r"^COMPONENTS .*?^END COMPONENTS", text, re.S | re.M).group(0)
+    placed = re.findall(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", components)
+    blockages = re.search(r"^BLOCKAGES .*?^END BLOCKAGES", text, re.S | re.M)
+    hard_blockages = re.findall(r"- PLACEMENT RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)",
+                                blockages.group(0) if blockages else "")
+
+    layout = db.Layout()
+    layout.dbu = 1.0 / units
+    top = layout.create_cell("floorplan")
+    styles = {
+        "core": ("#f4f4f4", "#f4f4f4"),
+        "stdcell": ("#c4c4c4", "#c4c4c4"),
+        "tile": ("#c9daf0", "#3c5f8f"),
+        "imem": ("#f5cf94", "#9a6a1c"),
+        "dmem": ("#cfe6b4", "#4f7a2a"),
+        "stream": ("#ddcdef", "#6a4c93"),
+        "notch": ("#f2d6d6", "#a05050"),
+        "die": ("#ffffff", "#404040"),
+        "label": (TEXT_COLOR, TEXT_COLOR),
+    }
+    layers = {kind: layout.layer(number, 0) for number, kind in enumerate(styles)}
+
+    def box_of(x, y, master, orient):
+        width, height = masters[master]["size"]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return db.Box(int(x), int(y), int(x) + round(width * units), int(y) + round(height * units))
+
+    def corner(instance):
+        return re.search(r"_(sw|se|nw|ne)\b", instance).group(1).upper()
+
+    # Blocks by master and instance name, logic cells without fill, decap and antenna cells
+    labels = []
+    for instance, master, x, y, orient in placed:
+        kind = masters.get(master, {}).get("class", "")
+        box = box_of(x, y, master, orient)
+        if master == "pec_tile":
+            top.shapes(layers["tile"]).insert(box)
+            labels.append((box, "tile " + corner(instance)))
+        elif master.startswith("RM_IHPSG13_") and "/u_imem/" in instance:
+            top.shapes(layers["imem"]).insert(box)
+            labels.append((box, "imem " + corner(instance)))
+        elif master.startswith("RM_IHPSG13_") and "/u_dmem/" in instance:
+            top.shapes(layers["dmem"]).insert(box)
+            labels.append((box, "dmem " + corner(instance)))
+        elif master.startswith("RM_IHPSG13_"):
+            top.shapes(layers["stream"]).insert(box)
+            direction = "in" if "u_stream_in/" in instance else "out"
+            labels.append((box, f"stream {direction} buffer"))
+        elif kind.startswith("CORE") and kind not in ("CORE SPACER", "CORE ANTENNACELL"):
+            top.shapes(layers["stdcell"]).insert(box)
+
+    # Die and notch
+    top.shapes(layers["core"]).insert(die)
+    top.shapes(layers["die"]).insert(die)
+    for x0, y0, x1, y1 in hard_blockages:
+        notch = db.Box(int(x0), int(y0), int(x1), int(y1))
+        if notch.right == die.right and notch.top == die.top:
+            top.shapes(layers["notch"]).insert(notch)
+            labels.append((notch, "notch\ninter-cluster\nrouter"))
+
+    for box, label in labels:
+        text = db.Text(label, db.Trans(box.center()))
+        text.halign = db.Text.HAlignCenter
+        text.valign = db.Text.VAlignCenter
+        top.shapes(layers["label"]).insert(text)
+
+    patterns = {"notch": 5, "die": 1}
+    order = [(layers[kind], fill, frame, patterns.get(kind, 0)) for kind, (fill, frame) in styles.items()]
+    return layout, order, die, 0
+
+
+def routing():
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.lef_files = args.lef
+    config.special_routing_suffix = ".SPECIAL"
+    config.special_routing_datatype = 5
+    config.produce_via_geometry = False
+    config.produce_obstructions = False
+    config.produce_lef_pins = False
+    config.produce_labels = False
+    config.produce_lef_labels = False
+    config.produce_blockages = False
+    config.produce_regions = False
+    config.cell_outline_layer = "OUTLINE"
+    config.pin_property_name = "pin"
+    layout = db.Layout()
+    layout.read(args.def_file, options)
+    top = layout.top_cell()
+    die = top.bbox_per_layer(layout.find_layer("OUTLINE"))
+    pixel = die.width() / args.width
+
+    # Signal pins are far below a pixel, so they are drawn as marks two pixels wide
+    supplies = set(re.findall(r"^ *- (\S+) \+ NET .*\+ USE (?:POWER|GROUND)", open(args.def_file).read(), re.M))
+    marks = layout.layer(100, 0)
+    for index in layout.layer_indexes():
+        if layout.get_info(index).name.endswith(".PIN"):
+            for shape in top.shapes(index).each():
+                if shape.property("pin") not in supplies:
+                    top.shapes(marks).insert(shape.bbox().enlarged(round(pixel)))
+
+    styles = [
+        ("Metal1", "#a8b0c0", "M1"),
+        ("Metal2", "#4a78c2", "M2"),
+        ("Metal3", "#3f9a4a", "M3"),
+        ("Metal4", "#e6a23c", "M4"),
+        ("Metal4.SPECIAL", "#9c4a00", "M4 SUPPLY"),
+        ("Metal5.SPECIAL", "#c0306a", "M5 SUPPLY"),
+    ]
+    order = [(layout.find_layer("OUTLINE"), "#fafafa", "#404040", 0)]
+    legend = []
+    for name, fill, title in styles:
+        index = layout.find_layer(name)
+        if index is not None and not top.bbox_per_layer(index).empty():
+            order.append((index, fill, fill, 0))
+            legend.append((title, fill))
+    order.append((marks, "#101010", "#101010", 0))
+    legend.append(("PINS", "#101010"))
+
+    # Legend below the die, its text as polygons because the routing is drawn at subpixel resolution
+    generator = db.TextGenerator.default_generator()
+    height = 9 * pixel
+    x = die.left
+    y = die.bottom - 18 * pixel
+    for title, fill in legend:
+        swatch = layout.layer(200 + len(order), 0)
+        top.shapes(swatch).insert(db.Box(x, y, x + round(height), y + round(height)))
+        order.append((swatch, fill, fill, 0))
+        glyphs = generator.text(title, layout.dbu, height * layout.dbu / generator.dheight(), False,
+                                0.04 * height * layout.dbu)
+        glyphs.move(x + round(1.4 * height) - glyphs.bbox().left, y - glyphs.bbox().bottom)
+        text = layout.layer(200 + len(order), 0)
+        top.shapes(text).insert(glyphs)
+        order.append((text, TEXT_COLOR, TEXT_COLOR, 0))
+        x = glyphs.bbox().right + round(1.8 * height)
+    return layout, order, db.Box(die.left, y, die.right, die.top), 1
+
+
+layout, order, area, resolution = routing() if args.routing else floorplan()
+
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("ghost-cells-visible", "false")
+view.set_config("text-color", TEXT_COLOR)
+view.show_layout(layout, False)
+view.max_hier()
+view.clear_layers()
+for index, fill, frame, pattern in order:
+    properties = lay.LayerPropertiesNode()
+    info = layout.get_info(index)
+    properties.source = f"{info.layer}/{info.datatype}@1"
+    properties.fill_color = color(fill)
+    properties.frame_color = color(frame)
+    properties.dither_pattern = pattern
+    view.insert_layer(view.end_layers(), properties)
+
+# Drawn three times oversampled. Lines of the routing get a third of a pixel, or the wires would
+# cover the whole die, and each channel is rounded to a multiple of 16 to keep the PNG small.
+margin = 2 * area.width() // args.width
+box = area.enlarged(margin, margin).to_dtype(layout.dbu)
+height = round(args.width * box.height() / box.width())
+pixels = view.get_pixels_with_options(args.width, height, 0, 3, resolution, box)
+for y in range(height):
+    for x in range(args.width):
+        value = pixels.pixel(x, y)
+        channels = [min(255, ((value >> shift & 255) + 8) // 16 * 16) for shift in (16, 8, 0)]
+        pixels.set_pixel(x, y, 0xff000000 | channels[0] << 16 | channels[1] << 8 | channels[2])
+pixels.write_png(args.png)
