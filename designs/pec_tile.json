@@ -55,6 +55,7 @@
       "+test=workload",
       "+test=isa",
       "+test=comm",
+      "+test=stall_edge",
       "+test=link",
       "+test=host",
       "+test=core_reset",
