@@ -100,9 +100,12 @@ Findings on the plan
      - Readiness is the register's needed state, evaluated in every cycle
        including the stall cycle.
      - The Murphi pipeline model, whose counterexample without the level
-       rule is a lost wake-up. ``test=comm`` sweeps the credit's and the
-       word's arrival across the stall cycle with varying delays, so that a
-       lost wake-up hangs the run; no run is aimed at one exact cycle.
+       rule is a lost wake-up. ``test=stall_edge`` aims the credit of a SEND
+       and the word of a RECV on H, V and R at each cycle from one before
+       the stall cycle to two after, checks the issue slots lost against the
+       specification and the data against the reference model, and fails
+       on a thread that never runs again. ``test=comm`` sweeps the arrival
+       with varying delays.
    * - R9
      - A host write to a data SRAM while a load is in EX: the tile learns of
        the held slot after the load has left RD, and both meet on one port.

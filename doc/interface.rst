@@ -192,7 +192,9 @@ last. A ready waiting thread does not preempt the running thread: it runs at
 the next stall, halt or stop, or when the PE is idle. The selected thread
 continues from its saved PC; a waiting thread replays the word that stalled,
 which is judged again and may stall again. If no thread is ready the PE
-issues nothing until one is.
+issues nothing until one is. It then selects a thread in the first cycle in
+which one is ready, and that thread's word issues four cycles later, as after
+a switch.
 
 A word held in RD by an interlock is judged against the communication
 registers in every cycle of the hold, and a stall takes precedence over the
