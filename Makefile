@@ -82,21 +82,10 @@ worst-paths:
 	    REPORT=$(WORST_PATHS)/$(level)_$(mode)_$(corner).txt) &&))) true
 	@grep -H "largest" $(WORST_PATHS)/*_slow.txt
 
-# Hand-off views of both levels: GDS, LEF, Liberty at slow and fast, netlist, SPEF and SDC
-HANDOFF := build/handoff
+# Hand-off views of both levels, their constraints and manifest, and the hand-off checks
+include flow/handoff/handoff.mk
 
-.PHONY: handoff signoff
-handoff: tile-views cluster-views
-	@mkdir -p $(HANDOFF)
-	cp $(TILE_VIEWS)/pec_tile.gds $(TILE_VIEWS)/pec_tile.lef $(TILE_VIEWS)/pec_tile.v \
-		$(TILE_VIEWS)/pec_tile_slow.lib $(TILE_VIEWS)/pec_tile_fast.lib \
-		$(TILE_VIEWS)/pec_tile_slow.spef $(TILE_VIEWS)/pec_tile_fast.spef $(HANDOFF)/
-	cp $(TILE_SDC) $(HANDOFF)/pec_tile.sdc
-	cp $(CLUSTER_VIEWS)/pec_cluster.gds $(CLUSTER_VIEWS)/pec_cluster.lef $(CLUSTER_VIEWS)/pec_cluster.v \
-		$(CLUSTER_VIEWS)/pec_cluster_slow.lib $(CLUSTER_VIEWS)/pec_cluster_fast.lib \
-		$(CLUSTER_VIEWS)/pec_cluster_slow.spef $(CLUSTER_VIEWS)/pec_cluster_fast.spef \
-		$(CLUSTER_VIEWS)/pec_cluster.sdc $(HANDOFF)/
-	@ls $(HANDOFF)
+.PHONY: signoff
 
 # Every level from its sources to GDS, both whole sign-off runs (one at a time) and the own checks
 signoff: tile-gds tile-views cluster-gds cluster-views

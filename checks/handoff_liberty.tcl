@@ -1,0 +1,126 @@
+# The cluster's Liberty model against the routed cluster with its parasitics, at one corner
+# Environment: ROLE, SDC, NETLIST, TABLE, TOLERANCE, and LIBERTY and SPEF (ROLE=layout) or MODEL (ROLE=model).
+# The layout session writes its figures to TABLE, and the model session compares its own with them. Both
+# have zero port delays, no uncertainty and the same slews and loads, so that each figure is what one of
+# the model's arcs should hold.
+
+# Pins of every interface, and the clock that the model relates them to
+set interfaces {
+    link       clk     {link_in_valid link_in_data[0] link_in_data[35] link_out_ready}
+                       {link_out_valid link_out_data[0] link_out_data[35] link_in_ready}
+    stream_in  clk     {s_axis_tvalid s_axis_tdata[0] s_axis_tdata[31] s_axis_tlast s_axis_tuser} {s_axis_tready}
+    stream_out clk     {m_axis_tready} {m_axis_tvalid m_axis_tdata[0] m_axis_tdata[31] m_axis_tlast}
+    axi_lite   cfg_clk {s_axil_awvalid s_axil_awaddr[2] s_axil_wdata[0] s_axil_wstrb[3] s_axil_rready}
+                       {s_axil_awready s_axil_wready s_axil_bvalid s_axil_rdata[0] s_axil_rdata[31] s_axil_rvalid}
+    scan       clk     {scan_in[0] scan_in[15] scan_in[16]} {scan_out[0] scan_out[16] scan_out[21]}
+    scan_cfg   cfg_clk {scan_in[21]} {}
+}
+set slew 0.1
+set load 0.02
+set tolerance $::env(TOLERANCE)
+
+# Design
+if {$::env(ROLE) eq "layout"} {
+    foreach liberty $::env(LIBERTY) { read_liberty $liberty }
+    read_verilog $::env(NETLIST)
+    link_design pec_cluster
+    read_spef $::env(SPEF)
+} else {
+    # The model stands alone in a wrapper with the netlist's ports.
+    read_liberty $::env(MODEL)
+    set file [open $::env(NETLIST)]
+    set header ""
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*(input|output|inout)\s} $line]} { append header $line "\n" }
+        if {[regexp {^\s*wire\s} $line]} break
+    }
+    close $file
+    set names [lmap {match name} [regexp -all -inline {\s(\w+);} $header] { set name }]
+    set connections [join [lmap name $names { string cat ".$name" "($name)" }] ", "]
+    set wrapper [file join [file dirname $::env(TABLE)] model_wrapper.v]
+    set file [open $wrapper w]
+    puts $file "module model_wrapper ([join $names {, }]);\n$header  pec_cluster model ($connections);\nendmodule"
+    close $file
+    read_verilog $wrapper
+    link_design model_wrapper
+}
+
+# Constraints
+# The model's setup and hold arcs hold the derated paths inside, and its delay arcs take the derates in the
+# session, as the chip will time it, so both sessions get the derates of the hand-off SDC.
+set file [open $::env(SDC)]
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^create_clock\s} $line]} { eval $line }
+    if {[regexp {^set_timing_derate\s} $line]} { eval $line }
+}
+close $file
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports scan_en]
+set_input_transition $slew [all_inputs]
+set_load $load [all_outputs]
+foreach {name clock inputs outputs} $interfaces {
+    if {[llength $inputs]} { set_input_delay -clock $clock 0 [get_ports $inputs] }
+    if {[llength $outputs]} { set_output_delay -clock $clock 0 [get_ports $outputs] }
+}
+
+proc slack {side args} {
+    set paths [find_timing_paths {*}$args -path_delay $side]
+    if {![llength $paths]} { return "" }
+    return [get_property [lindex $paths 0] slack]
+}
+
+# Setup and hold at inputs, clock to output at outputs, in ns
+set figures {}
+foreach {name clock inputs outputs} $interfaces {
+    set period [get_property [get_clocks $clock] period]
+    foreach pin $inputs {
+        set setup [slack max -from [get_ports $pin]]
+        set hold [slack min -from [get_ports $pin]]
+        dict set figures [list $pin setup] [expr {$setup eq "" ? "none" : $period - $setup}]
+        dict set figures [list $pin hold] [expr {$hold eq "" ? "none" : -$hold}]
+    }
+    foreach pin $outputs {
+        set late [slack max -to [get_ports $pin]]
+        set early [slack min -to [get_ports $pin]]
+        dict set figures [list $pin clock_to_output_max] [expr {$late eq "" ? "none" : $period - $late}]
+        dict set figures [list $pin clock_to_output_min] [expr {$early eq "" ? "none" : $early}]
+    }
+}
+
+if {$::env(ROLE) eq "layout"} {
+    set file [open $::env(TABLE) w]
+    dict for {key value} $figures { puts $file [list {*}$key $value] }
+    close $file
+    puts "wrote [dict size $figures] figures of the routed cluster to $::env(TABLE)"
+    exit 0
+}
+
+# Comparison
+set file [open $::env(TABLE)]
+set layout {}
+foreach line [split [read -nonewline $file] "\n"] { dict set layout [lrange $line 0 1] [lindex $line 2] }
+close $file
+
+set failures 0
+set worst 0.0
+puts [format "%-20s %-20s %9s %9s %9s" pin check layout model difference]
+dict for {key value} $layout {
+    lassign $key pin check
+    set model [dict get $figures $key]
+    if {$value eq "none" || $model eq "none"} {
+        puts [format "%-20s %-20s %9s %9s   FAIL, an arc is missing" $pin $check $value $model]
+        incr failures
+        continue
+    }
+    set difference [expr {$model - $value}]
+    set worst [expr {max($worst, abs($difference))}]
+    set verdict [expr {abs($difference) > $tolerance ? "FAIL" : ""}]
+    if {$verdict ne ""} { incr failures }
+    puts [format "%-20s %-20s %9.3f %9.3f %9.3f %s" $pin $check $value $model $difference $verdict]
+}
+puts [format "largest difference %.3f ns, tolerance %.3f ns" $worst $tolerance]
+if {$failures} {
+    puts "FAIL [file tail $::env(MODEL)]: $failures figures beyond the tolerance"
+    exit 1
+}
+puts "PASS [file tail $::env(MODEL)]"

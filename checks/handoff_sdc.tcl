@@ -1,0 +1,70 @@
+# A hand-off SDC in a fresh timing session with the hand-off views
+# Environment: LIBERTY, NETLIST, TOP, SPEF, SDC
+set failures 0
+
+proc step {label script} {
+    global failures
+    sta::redirect_string_begin
+    set failed [catch {uplevel #0 $script} message]
+    set text [sta::redirect_string_end]
+    if {$failed} { append text "Error: $message\n" }
+    set problems [lsearch -all -inline -regexp [split $text "\n"] {(?i)^\s*(\[?(warning|error))}]
+    if {[llength $problems]} {
+        incr failures [llength $problems]
+        puts "FAIL $label: [llength $problems] warnings or errors"
+        foreach line [lrange $problems 0 19] { puts "    $line" }
+    } else {
+        puts "ok   $label"
+    }
+    return $text
+}
+
+# Text of the SDC
+# Plain SDC only, and a comment in the block above every exception
+set file [open $::env(SDC)]
+set lines [split [read $file] "\n"]
+close $file
+set commented 0
+set number 0
+foreach line $lines {
+    incr number
+    set line [string trim $line]
+    if {$line eq ""} {
+        set commented 0
+    } elseif {[string index $line 0] eq "#"} {
+        set commented 1
+    } elseif {[regexp {^(source|set|proc|if|foreach)\s} $line word]} {
+        incr failures
+        puts "FAIL [file tail $::env(SDC)] line $number: '[lindex $word 0]' has no place in a hand-off SDC"
+    } elseif {[regexp {^(set_false_path|set_multicycle_path|set_max_delay|set_min_delay|set_case_analysis|set_disable_timing|set_clock_groups)\s} $line -> command] && !$commented} {
+        incr failures
+        puts "FAIL [file tail $::env(SDC)] line $number: $command without a reason in a comment above it"
+    }
+}
+
+# Session
+step "read Liberty" { foreach liberty $::env(LIBERTY) { read_liberty $liberty } }
+step "read netlist" {
+    read_verilog $::env(NETLIST)
+    link_design $::env(TOP)
+}
+step "read SPEF" { read_spef $::env(SPEF) }
+step "read [file tail $::env(SDC)]" { read_sdc $::env(SDC) }
+step "propagate clocks" { set_propagated_clock [all_clocks] }
+set report [step "check_setup" { check_setup -verbose }]
+if {[string trim $report] ne "" && ![regexp -nocase {warning|error} $report]} {
+    incr failures
+    puts "FAIL check_setup is not clean:"
+    foreach line [lrange [split [string trim $report] "\n"] 0 19] { puts "    $line" }
+}
+set report [step "timing" {
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+}]
+puts [string trim $report]
+
+if {$failures} {
+    puts "FAIL [file tail $::env(SDC)]: $failures problems"
+    exit 1
+}
+puts "PASS [file tail $::env(SDC)]"

@@ -1,0 +1,134 @@
+# Hand-off of both levels to chip integration, and its checks
+# Uses the variables and macros of tools/tools.mk, tools/cluster.mk and checks/checks.mk.
+#
+#   make handoff          views where missing, then build/handoff with its manifest, then the checks below
+#   make handoff-checks   the constraints, the cluster's Liberty model and the cluster's abstract
+#   make handoff-faults   each hand-off check on a bad copy of its input, where it must fail
+#
+# HANDOFF_RUN names the run in the manifest.
+
+HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_RUN ?= unnamed
+HANDOFF_LEVELS := pec_tile pec_cluster
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow fast
+
+# Largest difference between the cluster's Liberty model and the routed cluster, in ns
+HANDOFF_TOLERANCE := 0.020
+
+# OpenROAD's static timer reads the hand-off as a chip team will: netlist, Liberty and SPEF, no database.
+TIMER := sta
+
+# $(call timer_script,SCRIPT,LOG,SETTINGS) prints what the script printed, less its passing steps
+timer_script = env $(3) $(TIMER) -no_init -no_splash -exit $(1) > $(2) 2>&1; status=$$?; \
+	grep -v '^ok ' $(2); exit $$status
+
+# Views of a level and corner: the kit's cells, and at the cluster the SRAMs and the tile's hand-off model
+sram_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m55C)
+handoff_liberty = $(call corner_liberty,$(2)) $(if $(filter pec_cluster,$(1)),\
+	$(foreach macro,$(CLUSTER_SRAMS),$(SRAM_VIEWS)/$(macro)_$(call sram_corner,$(2)).lib) $(HANDOFF)/pec_tile_$(2).lib)
+level_results = $(if $(filter pec_tile,$(1)),$(TILE_RESULTS),$(CLUSTER_RESULTS))
+level_views = $(if $(filter pec_tile,$(1)),$(TILE_VIEWS),$(CLUSTER_VIEWS))
+handoff_views = $(addprefix $(call level_views,$(1))/$(1),.gds .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+
+.PHONY: handoff handoff-files handoff-checks handoff-check-sdc handoff-check-liberty handoff-check-lef handoff-faults
+
+handoff:
+	@for view in $(call handoff_views,pec_tile); do \
+	  test -e $$view || { $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) tile-views || exit 1; break; }; done
+	@for view in $(call handoff_views,pec_cluster); do \
+	  test -e $$view || { $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cluster-views || exit 1; break; }; done
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-files
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-checks
+
+# Hand-off files
+# The netlists are written afresh from the routed databases, because the flow's own leave out the antenna
+# diodes that the parasitics name. Each mode's constraints are resolved at each corner on that corner's
+# parasitics, so that the port budgets carry the mean clock arrival of this layout.
+# $(call handoff_sdc,LEVEL,MODE,CORNER)
+handoff_sdc = $(call layout_script,flow/handoff/sdc.tcl,$(HANDOFF_WORK)/$(1)_$(2)_$(3).sdc.log,\
+	LIBERTY='$(call handoff_liberty,$(1),$(3))' DATABASE=$(call level_results,$(1))/6_final.odb \
+	SPEF=$(HANDOFF)/$(1)_$(3).spef SDC=$(abspath constraints/$(1)/$(2).sdc) CORNER=$(3) \
+	OUT=$(HANDOFF)/$(1)_$(2)_$(3).sdc)
+
+handoff-files:
+	@$(foreach level,$(HANDOFF_LEVELS),$(foreach view,$(call handoff_views,$(level)) $(call level_results,$(level))/6_final.odb,\
+	  $(call require,$(view),hand-off) &&)) true
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	cp $(call handoff_views,pec_tile) $(call handoff_views,pec_cluster) $(HANDOFF)/
+	@$(foreach level,$(HANDOFF_LEVELS),echo "netlist $(level)" && $(call layout_script,flow/handoff/netlist.tcl,\
+	  $(HANDOFF_WORK)/$(level).v.log,DATABASE=$(call level_results,$(level))/6_final.odb NETLIST=$(HANDOFF)/$(level).v) &&) true
+	@$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  echo "constraints $(level) $(mode) $(corner)" && $(call handoff_sdc,$(level),$(mode),$(corner)) &&))) true
+	@grep "^# Resolved" $(HANDOFF)/*_func_*.sdc
+	@commit=$$(git describe --always --dirty) && cd $(HANDOFF) && \
+	  { echo "# run $(HANDOFF_RUN)"; echo "# commit $$commit"; sha256sum $$(ls | grep -v '^MANIFEST$$'); } > MANIFEST
+	@cat $(HANDOFF)/MANIFEST
+
+# Hand-off checks
+# How they were seen to fail: handoff-faults gives the constraints check a copy of the cluster's functional
+# SDC with a constraint on a port that does not exist, and one that sources the sign-off helper; the Liberty
+# check a copy of the slow model with 0.1 ns more on the setup arc of link_in_valid; and the abstract check
+# copies of the LEF with link_in_valid on the west edge, a TopMetal2 obstruction, an obstruction in the
+# notch, and no OVERLAP polygon.
+handoff-checks:
+	@failed=""; for check in handoff-check-sdc handoff-check-liberty handoff-check-lef; do \
+	  echo "== $$check"; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "hand-off checks failed:$$failed"; exit 1; fi; echo "hand-off checks: all passed"
+
+# $(call handoff_sdc_check,LEVEL,SDC,CORNER,LOG)
+handoff_sdc_check = $(call timer_script,checks/handoff_sdc.tcl,$(4),\
+	LIBERTY='$(call handoff_liberty,$(1),$(3))' NETLIST=$(HANDOFF)/$(1).v TOP=$(1) SPEF=$(HANDOFF)/$(1)_$(3).spef SDC=$(strip $(2)))
+
+handoff-check-sdc:
+	@$(call require,$(HANDOFF)/MANIFEST,hand-off constraints)
+	@mkdir -p $(HANDOFF_WORK)
+	@failed=0; $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  ( $(call handoff_sdc_check,$(level),$(HANDOFF)/$(level)_$(mode)_$(corner).sdc,$(corner),\
+	  $(HANDOFF_WORK)/check_sdc_$(level)_$(mode)_$(corner).log) ) || failed=1;))) exit $$failed
+
+# $(call handoff_liberty_check,CORNER,MODEL,TABLE)
+handoff_liberty_check = ( $(call timer_script,checks/handoff_liberty.tcl,$(strip $(3)).layout.log,ROLE=layout \
+	LIBERTY='$(call handoff_liberty,pec_cluster,$(1))' NETLIST=$(HANDOFF)/pec_cluster.v SPEF=$(HANDOFF)/pec_cluster_$(1).spef \
+	SDC=$(HANDOFF)/pec_cluster_func_$(1).sdc TABLE=$(strip $(3)) TOLERANCE=$(HANDOFF_TOLERANCE)) ) && \
+	( $(call timer_script,checks/handoff_liberty.tcl,$(strip $(3)).model.log,ROLE=model MODEL=$(strip $(2)) NETLIST=$(HANDOFF)/pec_cluster.v \
+	SDC=$(HANDOFF)/pec_cluster_func_$(1).sdc TABLE=$(strip $(3)) TOLERANCE=$(HANDOFF_TOLERANCE)) )
+
+handoff-check-liberty:
+	@$(call require,$(HANDOFF)/MANIFEST,hand-off Liberty)
+	@mkdir -p $(HANDOFF_WORK)
+	@failed=0; $(foreach corner,$(HANDOFF_CORNERS),echo "-- $(corner)"; ( $(call handoff_liberty_check,$(corner),\
+	  $(HANDOFF)/pec_cluster_$(corner).lib,$(HANDOFF_WORK)/liberty_$(corner).txt) ) || failed=1;) exit $$failed
+
+handoff-check-lef:
+	@$(call require,$(HANDOFF)/MANIFEST,hand-off abstract)
+	@env LEF=$(HANDOFF)/pec_cluster.lef MACRO=pec_cluster tclsh checks/handoff_lef.tcl
+
+# Bad copies, made from the hand-off files at run time
+HANDOFF_FAULTS := $(HANDOFF_WORK)/faults
+handoff_fault = env FAULT=$(strip $(1)) IN=$(strip $(2)) OUT=$(strip $(3)) tclsh checks/handoff_fault.tcl
+
+handoff-faults:
+	@test -e $(HANDOFF)/MANIFEST || $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-files
+	@mkdir -p $(HANDOFF_FAULTS) $(CHECK_BUILD)/faults
+	@$(foreach fault,sdc_port sdc_source,$(call handoff_fault,$(fault),$(HANDOFF)/pec_cluster_func_slow.sdc,\
+	  $(HANDOFF_FAULTS)/$(fault).sdc) &&) true
+	@$(call expect_failure,handoff_sdc_port,$(call handoff_sdc_check,pec_cluster,$(HANDOFF_FAULTS)/sdc_port.sdc,slow,\
+	  $(HANDOFF_FAULTS)/sdc_port.log),port .link_in_spare. not found)
+	@$(call expect_failure,handoff_sdc_source,$(call handoff_sdc_check,pec_cluster,$(HANDOFF_FAULTS)/sdc_source.sdc,slow,\
+	  $(HANDOFF_FAULTS)/sdc_source.log),source. has no place)
+	@$(call handoff_fault,liberty_arc,$(HANDOFF)/pec_cluster_slow.lib,$(HANDOFF_FAULTS)/pec_cluster_slow.lib)
+	@$(call expect_failure,handoff_liberty_arc,$(call handoff_liberty_check,slow,$(HANDOFF_FAULTS)/pec_cluster_slow.lib,\
+	  $(HANDOFF_FAULTS)/liberty_slow.txt),link_in_valid  *setup .*FAIL)
+	@$(foreach fault,lef_pin lef_topmetal2 lef_notch lef_overlap,$(call handoff_fault,$(fault),$(HANDOFF)/pec_cluster.lef,\
+	  $(HANDOFF_FAULTS)/$(fault).lef) &&) true
+	@$(call expect_failure,handoff_lef_pin,env LEF=$(HANDOFF_FAULTS)/lef_pin.lef MACRO=pec_cluster tclsh checks/handoff_lef.tcl,\
+	  pin link_in_valid is on the W edge)
+	@$(call expect_failure,handoff_lef_topmetal2,env LEF=$(HANDOFF_FAULTS)/lef_topmetal2.lef MACRO=pec_cluster \
+	  tclsh checks/handoff_lef.tcl,obstruction on TopMetal2)
+	@$(call expect_failure,handoff_lef_notch,env LEF=$(HANDOFF_FAULTS)/lef_notch.lef MACRO=pec_cluster \
+	  tclsh checks/handoff_lef.tcl,um2 of the notch)
+	@$(call expect_failure,handoff_lef_overlap,env LEF=$(HANDOFF_FAULTS)/lef_overlap.lef MACRO=pec_cluster \
+	  tclsh checks/handoff_lef.tcl,not one OVERLAP polygon)
+	@echo "hand-off faults: every check failed on its bad input"

@@ -1,0 +1,16 @@
+# Hand-off netlist of a routed block
+# The antenna diodes stay in, because the extracted parasitics name their pins. Only cells without a signal
+# pin (fill and decap) are left out.
+read_db $::env(DATABASE)
+
+set removed {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set signal 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} { set signal 1 }
+        }
+        if {!$signal} { lappend removed [$master getName] }
+    }
+}
+write_verilog -remove_cells $removed $::env(NETLIST)
