@@ -7,7 +7,8 @@
 #   make early           sign-off's early checks on both levels
 #   make ci              what CI runs on every landing
 #   make signoff         both levels to GDS, both sign-offs and the own checks
-#   make handoff         hand-off views of both levels in build/handoff
+#   make handoff         hand-off views of both levels in build/handoff, and their checks
+#   make handoff-faults  each hand-off check on a spoiled view, where it must fail
 #   make worst-paths     worst ten setup and hold paths of each level, mode and corner, after sign-off
 
 SHELL := /bin/bash

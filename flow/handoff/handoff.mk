@@ -1,7 +1,7 @@
 # Hand-off of both levels to chip integration, and its checks
 # Uses the variables and macros of tools/tools.mk, tools/cluster.mk and checks/checks.mk.
 #
-#   make handoff          views where missing, then build/handoff with its manifest, then the checks below
+#   make handoff          views of both levels, then build/handoff with its manifest, then the checks below
 #   make handoff-checks   the constraints, the cluster's Liberty model and the cluster's abstract
 #   make handoff-faults   each hand-off check on a bad copy of its input, where it must fail
 #
@@ -34,11 +34,7 @@ handoff_views = $(addprefix $(call level_views,$(1))/$(1),.gds .lef $(foreach co
 
 .PHONY: handoff handoff-files handoff-checks handoff-check-sdc handoff-check-liberty handoff-check-lef handoff-faults
 
-handoff:
-	@for view in $(call handoff_views,pec_tile); do \
-	  test -e $$view || { $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) tile-views || exit 1; break; }; done
-	@for view in $(call handoff_views,pec_cluster); do \
-	  test -e $$view || { $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cluster-views || exit 1; break; }; done
+handoff: tile-views cluster-views
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-files
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-checks
 
