@@ -14,10 +14,36 @@ read_extracted_parasitics $::env(RCX) $::env(SPEF_OUT) $::env(CAPACITANCE_SCALE)
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name "pec_cluster_$::env(CORNER)" $::env(LIB_OUT)
 
+# The L-shaped outline less the supply pins, as rectangles: the x edges of the pins cut the outline into
+# slabs, and each slab is covered where no pin runs through it.
+proc open_layer {side notch pins} {
+    set edges [list 0.0 $notch $side]
+    foreach pin $pins { lappend edges [lindex $pin 0] [lindex $pin 2] }
+    set edges [lsort -real -unique $edges]
+    set rects {}
+    foreach x1 [lrange $edges 0 end-1] x2 [lrange $edges 1 end] {
+        set top [expr {$x1 >= $notch ? $notch : $side}]
+        set spans {}
+        foreach pin $pins {
+            lassign $pin px1 py1 px2 py2
+            if {$px1 <= $x1 && $px2 >= $x2} { lappend spans [list $py1 $py2] }
+        }
+        set y 0.0
+        foreach span [lsort -real -index 0 $spans] {
+            lassign $span y1 y2
+            if {$y1 > $y} { lappend rects [list $x1 $y $x2 $y1] }
+            set y [expr {max($y, $y2)}]
+        }
+        if {$top > $y} { lappend rects [list $x1 $y $x2 $top] }
+    }
+    return $rects
+}
+
 # Abstract with the notch
 # Every layer that the cluster uses is closed over its L-shaped outline, and nothing of ours is left in the
 # notch, which the chip's router fills. The outline itself is an OVERLAP polygon, so that the router's
-# block may stand inside our bounding box.
+# block may stand inside our bounding box. TopMetal1 is closed except over the supply pins, where the chip's
+# grid lands from TopMetal2.
 if {$::env(LEF_OUT) ne ""} {
     write_abstract_lef -bloat_occupied_layers $::env(LEF_OUT)
 
@@ -32,6 +58,23 @@ if {$::env(LEF_OUT) ne ""} {
     set file [open $::env(LEF_OUT)]
     set lines [split [read $file] "\n"]
     close $file
+
+    # Supply pins on TopMetal1, which the obstruction of that layer leaves open
+    set supply_rects {}
+    set in_supply 0
+    set layer ""
+    foreach line $lines {
+        set words [string map {";" ""} $line]
+        switch -- [lindex $words 0] {
+            PIN { set in_supply 0 }
+            USE { if {[lindex $words 1] in {POWER GROUND}} { set in_supply 1 } }
+            LAYER { set layer [lindex $words 1] }
+            RECT { if {$in_supply && $layer eq "TopMetal1"} { lappend supply_rects [lrange $words 1 4] } }
+            OBS { break }
+        }
+    }
+    set open_rects [open_layer $side $notch $supply_rects]
+
     set kept {}
     set obstruction 0
     set layer ""
@@ -51,7 +94,11 @@ if {$::env(LEF_OUT) ne ""} {
             lassign [lrange $words 1 4] x1 y1 x2 y2
             # A shape that covers the whole die becomes the L-shaped outline; one inside the notch goes.
             if {$x1 <= 0.0 && $y1 <= 0.0 && $x2 >= $side && $y2 >= $side} {
-                lappend kept "      $outline"
+                if {$layer eq "TopMetal1"} {
+                    foreach rect $open_rects { lappend kept [format "      RECT %.3f %.3f %.3f %.3f ;" {*}$rect] }
+                } else {
+                    lappend kept "      $outline"
+                }
                 continue
             }
             if {$x1 >= $notch && $y1 >= $notch} continue
