@@ -1,68 +1,395 @@
-Integration notes
-=================
+Eriskay-PEC integration notes
+=============================
 
-These notes are for the chip team that places four Eriskay-PEC clusters
-around the inter-cluster router. The ports, registers and protocols are in
-the interface specification; this page covers what the chip must provide and
-what it must not do.
+Eriskay-PEC is one cluster of the machine-vision array processor. It holds
+four processing elements (PEs) in a 2x2 grid of hardened tiles
+(``pec_tile``), ten SRAMs, a router to the chip's inter-cluster router, two
+AXI4-Stream pixel feeders and an AXI4-Lite configuration slave. It is handed
+over as one hard macro, ``pec_cluster``, in IHP SG13G2, closed at 133 MHz
+(7.518 ns) at the slow corner (1.08 V, 125 C). The chip places four clusters
+around the inter-cluster router, which sits in the notch of each cluster's
+outline.
 
-Outline and pins
-----------------
+The ports, registers and protocols are given in the interface specification
+and are not repeated here. Layout and sign-off figures are from run S4, the
+whole sign-off of both levels on the layouts that are handed off, which gave
+SIGNOFF PASS at both levels. The hand-off views were written from the same
+layouts, and their GDS files are the ones that run S4 checked.
+
+Outline
+-------
 
 The cluster is a square of side 2,130 um with its northeast corner, 639 um by
-639 um, notched out for the inter-cluster router. The cluster draws nothing in
-the notch, which is free on every layer. The link pins (``link_in_*`` and
-``link_out_*``) sit on the notch's two inner edges, so the inter-cluster
-router reaches them without crossing the cluster. The AXI4-Stream pins are on
-the west edge; AXI4-Lite, clocks, resets and scan are on the south edge.
+639 um (30% of each side), notched out. In the LEF the macro has
+``SIZE 2130 BY 2130`` and origin (0, 0), so its bounding box is (0, 0) to
+(2,130, 2,130) um and the notch is the square from (1,491, 1,491) to the
+northeast corner. The outline is one ``OVERLAP`` polygon::
 
-The cluster routes on Metal1 to Metal5 and TopMetal1. TopMetal2 belongs to
-the chip: the cluster holds no TopMetal2 shape, and the chip's TopMetal2 may
-cross it freely. The cluster's supply pins are vertical TopMetal1 straps; the
-chip's grid joins them from TopMetal2.
+    POLYGON 0 0 2130 0 2130 1491 1491 1491 1491 2130 0 2130
 
-Clocks and resets
------------------
+The inter-cluster router can therefore stand inside our bounding box. The
+cluster draws nothing in the notch, and the LEF obstructs no layer there.
 
-``cfg_clk`` must be ``clk`` divided by two, synchronous and edge-aligned at
-the cluster's pins within the skew that the chip's clock tree allows, because
-the paths between the two domains are timed as synchronous and have no
-synchronizer. In scan shift both clocks run at 25 MHz from the tester,
-edge-aligned.
+The cluster routes Metal1 to Metal5 and TopMetal1. The LEF obstructs Metal1 to
+Metal5 over the L-shaped outline, and TopMetal1 over the same outline except
+the supply pins, which are left open for the chip's vias. TopMetal2 belongs to
+the chip. The cluster holds no TopMetal2 shape, and the chip's TopMetal2 may
+cross the cluster and the notch freely.
 
-``rst_n`` and ``cfg_rst_n`` are asynchronous; each is synchronized inside the
-cluster, assertion and release, so every register enters and leaves reset at
-a clock edge. Both clocks must run while a reset is applied. Hold ``rst_n``
-low for at least 8 ``clk`` cycles and ``cfg_rst_n`` for at least 4
-``cfg_clk`` cycles. A configuration reset alone leaves the core running; a
-core reset alone makes the AXI4-Lite slave refuse core accesses until it
-ends.
+Pins
+----
 
-Timing budgets at the pins
+Every signal pin is a 0.28 x 1.0 um shape at the outline, on Metal2 where the
+edge runs east-west and on Metal3 where it runs north-south. Edges are named
+in the cluster's own orientation (R0). Bits of a bus are in ascending order,
+bit 0 at the lowest coordinate. The table gives pin centres. The exact shapes
+are in the LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Position (um)
+   * - South, y = 0
+     - ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``scan_en``
+     - Metal2
+     - x = 1,411.20 to 1,426.56, in that order, 3.84 apart
+   * - South
+     - ``scan_in[21:0]``, then ``scan_out[21:0]``
+     - Metal2
+     - x = 1,430.40 to 1,511.04, and 1,514.88 to 1,595.52
+   * - South
+     - AXI4-Lite write address, write data and write response channels
+     - Metal2
+     - x = 1,599.36 to 1,825.92
+   * - South
+     - AXI4-Lite read address and read data channels
+     - Metal2
+     - x = 1,829.76 to 2,033.28
+   * - West, x = 0
+     - ``s_axis_tvalid``, ``tready``, ``tuser``, ``tlast``, ``tdata[31:0]``
+     - Metal3
+     - y = 1,790.04 to 1,937.04, 4.2 apart
+   * - West
+     - ``m_axis_tvalid``, ``tready``, ``tuser``, ``tlast``, ``tdata[31:0]``
+     - Metal3
+     - y = 1,941.24 to 2,088.24, 4.2 apart
+   * - Notch, west side, x = 1,491
+     - ``link_in_valid``, ``link_in_ready``, ``link_in_data[35:0]``
+     - Metal3
+     - y = 1,521.24 to 1,676.64, 4.2 apart
+   * - Notch, south side, y = 1,491
+     - ``link_out_valid``, ``link_out_ready``, ``link_out_data[35:0]``
+     - Metal2
+     - x = 1,521.12 to 1,698.72, 4.8 apart
+   * - Across the outline
+     - ``VDD``, ``VSS`` straps (see `Power`_)
+     - TopMetal1
+     - x = 25.2 to 2,082.4
+
+The router link is on the notch's two inner edges, so the inter-cluster router
+reaches it without crossing the cluster. The pixel streams enter and leave on
+the west edge beside the stream buffers. The clocks, resets, scan ports and
+the AXI4-Lite slave are on the south edge, with the clock pins at the west
+end of that group.
+
+Clocks
+------
+
+``clk`` is the core clock, 133 MHz. ``cfg_clk`` clocks the AXI4-Lite slave
+and must be ``clk`` divided by two at the chip level, synchronous and
+edge-aligned at the cluster's pins, so that its rising edges coincide with
+every other rising edge of ``clk``. The paths between the two domains are
+timed as synchronous and have no synchronizer, so the alignment is a
+condition of the timing.
+
+The cluster's own trees carry each clock from its pin to the registers. The
+hand-off constraints count the port budgets from the mean arrival at the
+cluster's registers, measured on the hand-off parasitics (see `Port
+timing`_). Sign-off extracts its own parasitics, and its means differ from
+the hand-off's by up to 0.034 ns. The last column gives how far the farthest
+register on a port path lies from the mean, as sign-off measured it.
+
+====== =========== ================ ============== ========================
+Corner Clock       Mean, hand-off   Mean, sign-off Port registers, farthest
+                   SDC (ns)         S4 (ns)        from the mean (ns)
+====== =========== ================ ============== ========================
+slow   ``clk``     1.564            1.543          0.099
+slow   ``cfg_clk`` 1.514            1.511          0.013
+fast   ``clk``     0.618            0.652          0.019
+fast   ``cfg_clk`` 0.627            0.634          0.007
+====== =========== ================ ============== ========================
+
+The chip's clock tree must do two things:
+
+* Bring ``clk`` and ``cfg_clk`` to the cluster's pins edge-aligned. Inside,
+  the two domains' registers are then within 0.05 ns of each other at every
+  corner. Sign-off timed the crossings with the pins aligned, with 225 ps of
+  setup and 50 ps of hold uncertainty. Timed register to register on the
+  hand-off views with the functional hand-off SDC, the worst crossing has
+  0.222 ns of hold slack at the fast corner from ``clk`` to ``cfg_clk`` and
+  0.229 ns from ``cfg_clk`` to ``clk`` (0.697 and 0.596 ns at the slow
+  corner), with setup slack above 2.5 ns. Any skew or jitter between
+  the two pins beyond those uncertainties comes out of these hold slacks, so
+  it must stay well under 0.2 ns.
+* Reach the cluster's ``clk`` pin early by the cluster's insertion delay, so
+  that the cluster's registers and the chip's registers at the other end of
+  each interface see the same edge together. The budgets below assume this.
+  A tree that reaches our pin at the same time as the chip's own registers
+  delays our registers by the mean arrival. That gives the cluster's inputs as
+  much more setup time, but takes it from their hold margin and from the
+  outputs' setup time.
+
+Both Liberty models carry, on each clock pin, ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables (the earliest and latest sink against the input
+slew) for a clock tree builder to balance against, and ``minimum_period`` and
+``min_pulse_width`` checks. The early end of ``clk`` is at the clock pins of
+the SRAMs and the tiles, which the cluster's tree reaches early, the SRAMs for
+their hold times and the tiles by their own insertion delay. The setup, hold
+and clock-to-output arcs of the ports are referred to the clock pins and
+already include the insertion delay.
+
+Resets
+------
+
+``rst_n`` (core) and ``cfg_rst_n`` (configuration) are active low and
+asynchronous at the pins. Each is asserted and released through a
+synchronizer of its own domain, so every register of a domain enters and
+leaves reset at a clock edge of that domain. The core domain's synchronizer
+has three stages, so the core is in reset from the third or fourth ``clk``
+edge after ``rst_n`` falls until the third or fourth after it rises. The
+configuration domain's has two, so that domain is in reset from the second or
+third ``cfg_clk`` edge after ``cfg_rst_n`` falls until the second or third
+after it rises. The interface specification gives the full behaviour in its
+section Resets.
+
+========== ================ ================================= ================================
+Reset      Minimum length   Clears                            Leaves alone
+========== ================ ================================= ================================
+rst_n      8 ``clk``        tiles, threads, register files,   the configuration domain
+           cycles           router, feeders, memory units,
+                            every core register (CLUSTER,
+                            WIDTH, HEIGHT, STREAM, counters)
+cfg_rst_n  4 ``cfg_clk``    the AXI4-Lite slave               everything in the core domain:
+           cycles                                             running threads, routing, core
+                                                              registers
+========== ================ ================================= ================================
+
+Both clocks must run while a reset is applied, because a reset takes effect
+only at its own domain's clock edges, and the minimum lengths cover the other
+domain's view of the reset and the handshakes that it clears. SRAM contents
+survive both resets.
+
+The order of the resets is free, and each may be applied alone or with the
+other. After power-up both must be applied, since each clears only its own
+domain. While the core domain is in reset, ``s_axis_tready``,
+``link_in_ready``, ``m_axis_tvalid`` and ``link_out_valid`` are 0, and the
+AXI4-Lite slave accepts no access to a core address (its ready outputs stay 0
+for it) but still serves CFGSTS. An access to a core address that the slave
+had already accepted when the core domain entered reset ends with SLVERR, and
+a write so ended may or may not have taken effect. A host that releases
+``cfg_rst_n`` first can poll CFGSTS bit 0 to see when the core domain leaves
+reset. While the configuration domain is in reset, the core ignores
+configuration requests and the slave's ready and valid outputs are 0. A
+configuration access that the core had already taken completes in the core.
+
+Port timing
+-----------
+
+Every cluster port is registered inside the cluster, and no path runs from an
+input to an output without a register. The chip may use the following share
+of each cycle outside the cluster. The budgets count from the mean clock
+arrival at the cluster's registers, and the outside's minimum is 0 ns at
+every port, so the chip covers its own hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional (``func``)
+     - Scan shift (``shift``)
+   * - Router link, ``link_in_*`` and ``link_out_*``
+     - ``clk``
+     - 3.0 ns of 7.518 ns
+     - 16.0 ns of 40 ns
+   * - AXI4-Stream, ``s_axis_*`` and ``m_axis_*``
+     - ``clk``
+     - 3.8 ns of 7.518 ns
+     - 16.0 ns of 40 ns
+   * - AXI4-Lite, ``s_axil_*``
+     - ``cfg_clk``
+     - 6.8 ns of 15.036 ns
+     - 16.0 ns of 40 ns
+   * - Scan, ``scan_in`` and ``scan_out``
+     - ``clk``
+     - 3.759 ns of 7.518 ns (chains idle)
+     - 16.0 ns of 40 ns
+   * - ``rst_n``, ``cfg_rst_n``
+     - none
+     - No budget. The wire from each pin to its synchronizer is bounded to
+       2.0 ns inside, with no hold check.
+     - as in ``func``
+   * - ``scan_en``
+     - none
+     - held at 0 by case analysis
+     - held at 1 by case analysis
+
+In shift the tester takes 40% of the 40 ns cycle at every port. The
+constraints drive every input with ``sg13g2_buf_4`` and each clock with
+``sg13g2_buf_8``, load every output with 20 fF (10 fF on the link outputs),
+and limit fanout to 8. A chip whose drivers or loads are worse must time the
+cluster with its own.
+
+The hand-off SDC files state each budget as a plain number. Each is the
+budget plus the mean arrival of its clock at that corner, marked
+``-network_latency_included``. An input delay grows by the mean arrival and an
+output delay shrinks by it. The router link's 3.0 ns, for example, becomes
+``-max 4.564`` at the inputs and ``-max 1.436`` at the outputs with the slow
+corner's 1.564 ns. The minimum delays become the mean arrival at the inputs
+and its negative at the outputs. The functional files of the layouts handed
+off hold:
+
+=========== =========================== ===========================
+Ports       Slow: input, output (ns)    Fast: input, output (ns)
+=========== =========================== ===========================
+Router link 4.564, 1.436                3.618, 2.382
+AXI4-Stream 5.364, 2.236                4.418, 3.182
+AXI4-Lite   8.314, 5.286                7.427, 6.173
+Scan        5.323, 2.195                4.377, 3.141
+=========== =========================== ===========================
+
+In the shift files every ``clk`` port has 17.564 and 14.436 ns at the slow
+corner and 16.618 and 15.382 ns at the fast one, and every ``cfg_clk`` port
+17.514 and 14.486 ns, and 16.627 and 15.373 ns. The figures follow each new
+layout, and each file's header gives its own mean arrivals.
+
+Sign-off counts the budgets differently. It takes the clock pin of one
+register near the mean as the reference and applies the 5% derates to that
+pin's latency as well. The hand-off files therefore show about half the
+derated spread more slack at the inputs than sign-off does, and as much less
+at the outputs, about 0.08 ns at the slow corner and 0.03 ns at the fast one.
+
+Power
+-----
+
+The cluster has one supply, ``VDD`` with ``VSS``, and no other domain. Its
+supply pins are vertical TopMetal1 straps, 4.0 um wide, in pairs with VSS to
+the west of VDD and 8.0 um between them. The pairs repeat every 75.6 um
+across the whole outline.
+
+====== ====== ============================= ====================================
+Net    Straps Left edge x (um)              Extent in y (um)
+====== ====== ============================= ====================================
+VSS    28     25.2 + 75.6 k, k = 0 to 27    from about 3.5 to 2,124.6 west of the
+                                            notch (x below 1,491), and to about
+                                            1,489.8 under it
+VDD    28     37.2 + 75.6 k, k = 0 to 27    the same
+====== ====== ============================= ====================================
+
+The pin list also holds shorter straps: VDD at x = 678.9 um and VSS at
+x = 692.58 um over the channel between the western and eastern tiles (y = 237.5
+to 1,603.4 um, each in two pieces), and VDD at x = 10.86 um by the west edge,
+beside the stream buffers (y = 1,761.3 to 2,125.0 um, in two pieces). The LEF
+has the exact shapes. The straps join the cells' Metal1 rails directly, and
+land on the tiles' Metal5 supply pins and on Metal5 straps over every SRAM.
+
+The chip's grid joins the straps from TopMetal2. Its straps run east-west,
+cross ours and land on them with TopVia2, which the TopMetal1 obstruction
+allows only over the supply pins. Since the cluster holds no TopMetal2, the
+chip's grid may cross the cluster and the notch at whatever pitch its own plan
+uses. The kit's TM2.bR rule (5 um between TopMetal2 lines where one is wider
+than 5 um and they run side by side for over 50 um) applies to the chip's own
+TopMetal2, its straps and rings included. No shape of ours takes part in it.
+
+Sign-off measured 73.75 mW for the cluster on the streamed 3x3 filter at
+WIDTH = 340 (the testbench's ``test=workload``, 71.4 us of activity) at the
+typical corner, 1.20 V and 25 C. That is an average current of 61.5 mA at
+1.20 V. The figure includes the four tiles at the 10.07 mW of the tile's own
+run each, and the SRAMs by the kit's typical models. The activity comes from
+a simulation without cell delays, so glitch power is left out. No power
+figure was made at the slow or fast corner.
+
+The specification's static IR-drop limit of 3% per rail is shared, 1.5% in
+the tile and 1.5% at the cluster's top level, because the drops of the two
+levels add. Sign-off analysed each level at the typical corner with the power
+above, and held that level's own pin shapes at the ideal supply. These are the
+cluster's 32 VDD and 30 VSS shapes on TopMetal1, and the tile's 33 VDD and 33
+VSS shapes on Metal5.
+
+=========== ====== ================== =======
+Level       Rail   Drop (run S4)      Limit
+=========== ====== ================== =======
+pec_tile    VDD    0.060% (0.722 mV)  1.5%
+pec_tile    VSS    0.059% (0.704 mV)  1.5%
+pec_cluster VDD    0.061% (0.736 mV)  1.5%
+pec_cluster VSS    0.041% (0.491 mV)  1.5%
+=========== ====== ================== =======
+
+The two levels together drop 0.12% on VDD and 0.10% on VSS. The drop in the
+chip's grid, and along our straps between the chip's vias, is not in these
+figures, because the analysis held the straps at the ideal voltage over their
+whole length.
+
+Programs and configuration
 --------------------------
 
-======================== ===================== ====================================
-Interface                Outside the cluster   Counted from
-======================== ===================== ====================================
-Router link              3.0 ns of 7.518 ns    the mean clock arrival at the
-                                               cluster's port registers
-AXI4-Stream              3.8 ns of 7.518 ns    the same
-AXI4-Lite                6.8 ns of 15.036 ns   the same, on ``cfg_clk``
-======================== ===================== ====================================
-
-Programs
---------
+Each cluster learns its place in the chip's 4x4 grid only from its CLUSTER
+register (address 0x2000), which ``rst_n`` clears to 0. The router delivers a
+word of kind PE locally only if the cluster index in its destination equals
+CLUSTER, and drops a link flit whose index differs. The host must therefore
+write CLUSTER in every cluster before any PE sends on the link.
 
 The router holds one word per source, and a PE's receive register holds one
 word. Programs in which PEs send to each other in a cycle, each sending
-before it receives, can therefore deadlock: every PE waits for a credit that
-only a receive in another blocked PE would return. Programs must receive
-before they send on such a cycle, or break it with a thread that only
+before it receives, can therefore deadlock, because every PE waits for a
+credit that only a receive in another blocked PE would return. Programs must
+receive before they send on such a cycle, or break it with a thread that only
 receives.
 
 A configuration access takes a slot of a PE's SRAMs and so never disturbs a
-running program, but a host write to a program word that a thread will fetch
-takes effect only for fetches in later slots.
+running program. A host write to a program word that a thread will fetch takes
+effect only for fetches in later slots.
+
+Scan
+----
+
+The cluster has 22 scan chains behind ``scan_en``, ``scan_in[21:0]`` and
+``scan_out[21:0]``. Chains 4i to 4i+3 run through tile i (0 SW, 1 SE, 2 NW,
+3 NE), and chains 16 to 21 through the top level. Every flip-flop is on a
+chain except the seven of the reset synchronizers at the top and the local
+reset register in each tile. The lengths below are those of the layouts
+handed off, from the flow's scan reports.
+
+=============== ========== ============ ===============================================
+Chains          Level      Flip-flops   Clocks
+=============== ========== ============ ===============================================
+4i, 4i+1, 4i+2  tile i     454          ``clk``
+4i+3            tile i     453          ``clk``
+16, 17, 18      top        448          ``clk``
+19, 20          top        447          ``clk``
+21              top        447          ``cfg_clk`` (99), then ``clk`` (348), with one
+                                        lockup latch between them
+=============== ========== ============ ===============================================
+
+The chains are balanced within 0.2% at each level, against the specification's
+10%. A full load takes 454 shift cycles.
+
+In shift, ``scan_en`` is 1 and both clocks run at 25 MHz from the tester,
+edge-aligned, with ``cfg_clk`` not divided. The chip's divider must therefore
+let the tester's clock through to ``cfg_clk`` in this mode. ``scan_en`` is
+also the test enable of every clock gate, so every gate is open while it is 1.
+Within a chain the ``cfg_clk`` flip-flops come before the ``clk`` ones, so a
+chain changes clock at most once. Where it does, a lockup latch that is open
+while the launching clock is low passes the bit on half a cycle after the
+launching edge, so the capturing flip-flop can take its clock up to half a
+cycle late without a hold miss.
+
+``scan_en`` must be 0 in functional use. Each mode holds it constant by case
+analysis, so no mode times a change of it, and it must settle before the
+clocks run in the new mode.
 
 Hand-off views
 --------------
@@ -75,6 +402,7 @@ because the cluster's netlist instantiates it four times.
 File                                     Contents
 ======================================== ========================================
 ``pec_cluster.gds``, ``pec_tile.gds``    layouts, the cluster's with the tiles
+                                         and the SRAMs merged in
 ``pec_cluster.lef``, ``pec_tile.lef``    abstracts
 ``pec_cluster.v``, ``pec_tile.v``        routed netlists with the antenna diodes
 ``LEVEL_slow.lib``, ``LEVEL_fast.lib``   timing models in functional mode
@@ -85,9 +413,37 @@ File                                     Contents
                                          file
 ======================================== ========================================
 
+The views serve the chip's tasks as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Views
+   * - GDS merge
+     - ``pec_cluster.gds`` alone, which holds the tiles, the SRAMs and the
+       cells
+   * - Placement and routing
+     - ``pec_cluster.lef``
+   * - Block-level timing of the chip
+     - ``pec_cluster_slow.lib`` and ``pec_cluster_fast.lib``
+   * - Chip-level simulation and the chip's netlist
+     - ``pec_cluster.v`` with ``pec_tile.v`` and the kit's cell and SRAM models
+   * - Flat timing with parasitics
+     - both netlists with ``pec_cluster_CORNER.spef`` and
+       ``pec_tile_CORNER.spef``
+   * - Timing the cluster alone, in either mode
+     - the netlists and SPEF with ``pec_cluster_MODE_CORNER.sdc``, the
+       tile's Liberty model and the SRAMs' Liberty
+   * - Checking a delivery
+     - ``MANIFEST``
+
 The netlists are written from the routed databases for the hand-off. They
-keep the antenna diodes, because the SPEF names their pins, and leave out only
-fill and decap cells, which have no signal pin.
+keep the antenna diodes, because the SPEF names their pins, and leave out
+only fill and decap cells, which have no signal pin. They have no supply
+ports, so they are not a netlist for a flat LVS. Sign-off has compared the
+cluster's layout with its own netlist, so the chip's LVS can take the cluster
+as a black box.
 
 Constraints
 ~~~~~~~~~~~
@@ -96,36 +452,15 @@ The project's constraints count every port budget from the mean clock arrival
 at the block's own registers, which only the routed layout fixes, and source a
 helper of our sign-off installation to find it. The hand-off SDC files are
 written from those constraints and the routed database, one for each mode and
-corner, with the helper's result turned into numbers. They source nothing and
-use only plain SDC commands, so any timer reads them.
-
-Each budget is the specification's figure plus the mean arrival of its clock
-at that corner, and is marked ``-network_latency_included``. An input delay
-grows by the mean arrival and an output delay shrinks by it, so the router
-link's 3.0 ns becomes ``-max 4.564`` at the inputs and ``-max 1.436`` at the
-outputs with the slow corner's 1.564 ns. The figures follow each new layout,
-and each file's header gives its own. On the layouts checked when these notes
-were written they were:
-
-=========== ====== ========= =============
-Block       Corner ``clk``   ``cfg_clk``
-=========== ====== ========= =============
-pec_cluster slow   1.564 ns  1.514 ns
-pec_cluster fast   0.618 ns  0.627 ns
-pec_tile    slow   0.756 ns  .
-pec_tile    fast   0.318 ns  .
-=========== ====== ========= =============
+corner, with the helper's result turned into numbers (see `Port timing`_).
+They source nothing and use only plain SDC commands, so any timer reads them.
+The tile's files are resolved the same way, on its mean arrival of 0.756 ns at
+the slow corner and 0.318 ns at the fast one.
 
 Both clocks are created at their ports with a stated waveform that rises at
 time 0. ``cfg_clk`` has twice the period of ``clk``, which is how the files
 state the divide by two at the chip level. Case analysis, the reset bounds and
 every other exception keep the comment that gives their reason.
-
-Sign-off counts the budgets from the clock pin of one register near the mean
-and applies the 5% derates to that pin's latency as well. The hand-off files
-therefore show about half the derated spread more slack at the inputs than
-sign-off does, and as much less at the outputs: 0.08 ns at the slow corner and
-0.03 ns at the fast one.
 
 The check reads each file in a fresh OpenSTA session with the hand-off
 netlist, the kit's cells, the SRAMs' Liberty, the tile's model and the SPEF,
@@ -174,3 +509,57 @@ passes only if every check fails: an SDC with a constraint on a port that does
 not exist, an SDC that sources the helper, a slow model with 0.1 ns more on
 one setup arc, and LEF files with a link pin on the west edge, a TopMetal2
 shape, an obstruction in the notch and no OVERLAP polygon.
+
+Sign-off results
+----------------
+
+=============================================== ================= ======================
+Figure (run S4)                                 pec_tile          pec_cluster
+=============================================== ================= ======================
+Verdict                                         SIGNOFF PASS      SIGNOFF PASS
+Setup slack, slow corner                        +0.079 ns         +1.205 ns
+Hold slack, fast corner                         +0.044 ns         +0.078 ns
+Power, typical corner, filter workload          10.07 mW          73.75 mW
+Static IR drop, VDD and VSS                     0.060%, 0.059%    0.061%, 0.041%
+DRC and LVS                                     clean             clean
+=============================================== ================= ======================
+
+The stricter antenna deck (``make tile-antennas-strict`` and ``make
+cluster-antennas-strict``) found no marker on either level's GDS of the same
+layouts.
+
+Open items
+----------
+
+The runs left these open:
+
+* Tile utilization is 51.3% at placement against the target of 52% +- 0.31
+  (half a row step of the frozen 170-row core), and stands in
+  ``signoff/pending``. The outline was sized for 6% growth in placement
+  repair, which added 4.9%. A core of 169 rows would have given 51.9%, and the
+  outline stays frozen.
+* Sign-off did not run the kit's extra DRC rules on the cluster, because they
+  are off for a design of over 10,000 cells. They are run separately on the
+  cluster's GDS, and their result is pending.
+
+  .. TODO extra rules
+
+* Sign-off's DRC did not check density at either level.
+* Sign-off's DRC and LVS of the cluster take the tile and the kit's SRAMs as
+  black boxes. The tile passed both in its own run.
+* The Liberty models cover functional mode only. They have no ``scan_en`` arc,
+  so shift must be timed from the netlists and SPEF with the shift SDC.
+* The hand-off budgets count from the mean clock arrival, while sign-off
+  counts from a reference register with derated latency (see `Port timing`_).
+  The two differ by about 0.08 ns at the slow corner and 0.03 ns at the fast
+  one, and the mean arrivals on the hand-off parasitics differ from
+  sign-off's by up to 0.034 ns.
+* The SRAM timing rests on the kit's Liberty models as given, at
+  ``slow_1p08V_125C`` and ``fast_1p32V_m55C``. The kit's fast SRAM model is at
+  -55 C while the cells' fast corner is at -40 C. The cluster's power counts
+  the SRAMs by the kit's typical models.
+* The IR-drop figures are static, at the typical corner, with ideal supplies
+  at each level's pins.
+* The project's own shift simulation through every chain and its flat timing
+  across both levels were last run on the layouts of run S3, whose chains
+  had the same lengths. They have not yet been run on the layouts handed off.
