@@ -185,3 +185,25 @@ the clock tree is not meaningful and is left out.
      - 0 (main rules)
      - 295,054 (cells), 2,234,325 (macros)
      - `S3 <s3_final_signoff.rst>`_
+   * - S4-tile
+     - cbc5200
+     - pec_tile
+     - whole sign-off, SIGNOFF PASS
+     - +0.079
+     - 0
+     - +0.044
+     - 1 track over derated capacity, none over the tracks
+     - 0
+     - 220,711 (51.3% placed, 53.4% routed)
+     - `S4 <s4_closure.rst>`_
+   * - S4-cluster
+     - cbc5200
+     - pec_cluster
+     - whole sign-off, SIGNOFF PASS
+     - +1.205
+     - 0
+     - +0.078
+     - 23 tracks over derated capacity, none over the tracks
+     - 0 (main rules)
+     - 308,671 (cells), 2,234,325 (macros)
+     - `S4 <s4_closure.rst>`_
