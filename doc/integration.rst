@@ -560,6 +560,6 @@ The runs left these open:
   the SRAMs by the kit's typical models.
 * The IR-drop figures are static, at the typical corner, with ideal supplies
   at each level's pins.
-* The project's own shift simulation through every chain and its flat timing
-  across both levels were last run on the layouts of run S3, whose chains
-  had the same lengths. They have not yet been run on the layouts handed off.
+* The shift simulation through every chain and the flat timing across both
+  levels (``make checks``) ran on the layouts of run S4 and passed: flat setup
+  slack +0.356 ns at slow and hold slack +0.082 ns at fast in ``func``.
