@@ -192,10 +192,29 @@ timing run across the hierarchy checks the real paths at both corners.
 Size
 ----
 
-``NUM_REGS`` (registers per thread, 6 to 8) is the size parameter. It is set
-after the first synthesis so that the total comes nearest 72,000 cells,
-4 x 15,500 in the tiles and 10,000 at the top. The throughput of the filter
-workload does not depend on it, since its loop uses four registers.
+``NUM_REGS`` (registers per thread, 6 to 8) is the size parameter. It was
+to be set after the first synthesis so that the total came nearest 72,000
+cells, 4 x 15,500 in the tiles and 10,000 at the top. The throughput of the
+filter workload does not depend on it, since its loop uses four registers.
+
+The first synthesis came out smaller than that estimate, so ``NUM_REGS`` is
+8, its largest value, and the planned size is now the measured one. No logic
+was added to reach a size. The counts of run S4:
+
+=============================== ========== ========== ==========
+Count                           Tile       Top        Cluster
+=============================== ========== ========== ==========
+Cells at synthesis              11,256     12,013     57,037
+Logic cells (sign-off's
+``all_levels_cells``, without
+buffers and ties)               10,417     11,082     52,750
+Placed cells of the routed
+layout (no fill, decap or tap)  13,846     18,573     73,957
+=============================== ========== ========== ==========
+
+The cluster's column counts each of the four tiles. As placed and routed,
+with the scan flip-flops, the clock trees and repair, the cluster holds
+73,957 cells and the ten SRAMs.
 
 Floorplan
 ---------
@@ -285,9 +304,10 @@ of up to about 673 um. The notch is 639 x 639 um.
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The routed tile's tree has a mean insertion delay of 0.952 ns at the slow
-corner and 0.418 ns at the fast one. The cluster's tree reaches the tile
-clock pins at 0.745 ns (slow), so that the tile's registers see the clock at
-about 1.63 ns, with the cluster's own registers at 1.67 ns and ``cfg_clk``'s
-at 1.73 ns. The SRAM clock pins are about 0.8 ns early at the slow corner,
+The routed tile's tree has a mean insertion delay of 0.756 ns at the slow
+corner and 0.318 ns at the fast one (run S4, extracted). The cluster's tree
+reaches the tile clock pins at about 0.67 ns (slow), so that the tile's
+registers see the clock at about 1.37 ns, with the cluster's own registers at
+1.47 ns and ``cfg_clk``'s at 1.50 ns (the flow's clock report, on placement
+estimates). The SRAM clock pins are about 0.7 ns early at the slow corner,
 which meets their hold time of 0.85 to 1.03 ns with few delay cells.
