@@ -1,0 +1,50 @@
+#!/usr/bin/env python3
+"""Writes a mutant of one RTL file, with its module renamed, for the formal checks."""
+
+import argparse
+import pathlib
+import sys
+
+# Each mutant names its source, its module and the exact text it changes.
+MUTANTS = {
+    # tile mutant 103: the V receive word is taken in every cycle
+    "comm_v_capture": (
+        "rtl/pec_comm.sv",
+        "pec_comm",
+        [("end else if (nbr_v_rx_valid) begin\n      rx_v_data <= nbr_v_rx_data;",
+          "end else if (1'b1) begin\n      rx_v_data <= nbr_v_rx_data;")],
+    ),
+    # cluster mutant 20: the core's view of the configuration reset is stuck at 0
+    "reset_sync_peer": (
+        "rtl/pec_reset_sync.sv",
+        "pec_reset_sync",
+        [("logic [STAGES-1:0] chain;\n",
+          "logic [STAGES-1:0] chain;\n  logic peer_in_reset_original;\n\n  assign peer_in_reset = 1'b0;\n"),
+         ("peer_in_reset <= 1'b1;", "peer_in_reset_original <= 1'b1;"),
+         ("peer_in_reset <= !peer_rst_n;", "peer_in_reset_original <= !peer_rst_n;")],
+    ),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("mutant", choices=sorted(MUTANTS))
+    parser.add_argument("output", type=pathlib.Path)
+    arguments = parser.parse_args()
+
+    source, module, changes = MUTANTS[arguments.mutant]
+    text = pathlib.Path(source).read_text()
+
+    # every change must match exactly once, so an edit of the RTL stops the check
+    for old, new in [(f"module {module} ", f"module {module}_mutant ")] + changes:
+        count = text.count(old)
+        if count != 1:
+            sys.exit(f"mutate: {source}: {old!r} found {count} times, expected once")
+        text = text.replace(old, new)
+
+    arguments.output.parent.mkdir(parents=True, exist_ok=True)
+    arguments.output.write_text(f"// {arguments.mutant}: mutant of {source}, written by formal/mutate.py\n" + text)
+
+
+if __name__ == "__main__":
+    main()
