@@ -2,6 +2,7 @@
 #
 #   make bench           testbench runs in Verilator, as sign-off runs them
 #   make model           Murphi models of the communication registers
+#   make formal          proofs that the mutants which no legal input can catch are equivalent
 #   make tile-place      tile from synthesis through placement
 #   make cluster-place   cluster from synthesis through placement
 #   make early           sign-off's early checks on both levels
@@ -27,6 +28,7 @@ include tb/bench.mk
 include tools/sim.mk
 include model/model.mk
 include checks/checks.mk
+include formal/formal.mk
 
 .PHONY: help early early-tile early-cluster signoff-function ci
 

@@ -252,7 +252,9 @@ the transmit register empty from cycle k+1. A sender never sends a second word
 before the credit for the first has arrived, so a valid pulse never meets a
 full receive register and a credit never meets an empty transmit register;
 either would be a protocol error. After ``rst_n`` every transmit register is
-empty and every receive register is empty.
+empty and every receive register is empty. ``nbr_*_tx_data`` holds the last
+word sent until the next valid pulse (zero after ``rst_n``), so a receiver may
+take its data port in any cycle.
 
 Between tiles the links are wires: SW and SE are horizontal neighbors, as are
 NW and NE; SW and NW are vertical neighbors, as are SE and NE.
