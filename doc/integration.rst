@@ -538,11 +538,10 @@ The runs left these open:
   ``signoff/pending``. The outline was sized for 6% growth in placement
   repair, which added 4.9%. A core of 169 rows would have given 51.9%, and the
   outline stays frozen.
-* Sign-off did not run the kit's extra DRC rules on the cluster, because they
-  are off for a design of over 10,000 cells. They are run separately on the
-  cluster's GDS, and their result is pending.
-
-  .. TODO extra rules
+* Sign-off's whole runs leave the kit's extra DRC rules out at the cluster,
+  because they take over 90 minutes on one core. They ran once on the
+  cluster's GDS of run S4, in a run of sign-off's DRC alone, and found no
+  marker.
 
 * Sign-off's DRC did not check density at either level.
 * Sign-off's DRC and LVS of the cluster take the tile and the kit's SRAMs as

@@ -124,8 +124,15 @@ Other checks on the same layouts
 * The stricter antenna deck of the kit's closing notes found 0 markers on
   the tile's GDS and 0 on the cluster's (``make tile-antennas-strict``,
   ``make cluster-antennas-strict``; about 12 minutes for the cluster).
-* The kit's extra DRC rules on the cluster's GDS ran in a scratch checkout
-  with ``[decks] extra_rules`` on; see the release record.
+* The kit's extra DRC rules on the cluster's GDS ran once, in a scratch
+  checkout with ``[decks] extra_rules`` on and ``patience = 20``, as
+  ``signoff run --only drc``: PASS, no marker in any of the six parts of the
+  extra deck or in the main rules, in 6,031 s (the longest part alone took
+  5,884 s on one core). The main configuration keeps them off, since each
+  whole run would take that long again::
+
+    PASS  drc          3 of 3 items passed, 6031 s
+    Number of DRC errors for maximum rule set: 0   (each of extra0 to extra5)
 * The twelfth bench run, ``test=stall_edge``, was in both sign-offs; two of
   the tile's four surviving mutants of S3 are now caught.
 * ``make checks`` on the same layouts: all 22 scan chains shift (453 to 454

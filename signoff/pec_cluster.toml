@@ -67,7 +67,8 @@ from = ["cfg_rst_n"]
 to = ["u_rst_cfg.chain"]
 reason = "the configuration reset is asserted and released through a two-stage synchronizer of cfg_clk"
 
-# The kit's extra rules run on one core and had not finished the 4.5 mm2 die after 80 minutes; a release
-# of over 10,000 cells leaves them out too.
+# The kit's extra rules run on one core and take about 100 minutes on the 4.5 mm2 die. They ran once on
+# the GDS of run S4, with patience raised, and passed; a whole run leaves them out, as a release of over
+# 10,000 cells does.
 [decks]
 extra_rules = false
