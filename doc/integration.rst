@@ -11,10 +11,12 @@ around the inter-cluster router, which sits in the notch of each cluster's
 outline.
 
 The ports, registers and protocols are given in the interface specification
-and are not repeated here. Layout and sign-off figures are from run S4, the
-whole sign-off of both levels on the layouts that are handed off, which gave
-SIGNOFF PASS at both levels. The hand-off views were written from the same
-layouts, and their GDS files are the ones that run S4 checked.
+and are not repeated here. These notes describe release 1.0 (commit
+f0b2ef4). Its release run rebuilt both levels from a clean checkout, with
+final DEFs byte-identical to those of run S4, and gave SIGNOFF PASS at both
+levels in the whole and the release runs of sign-off. The layout and sign-off
+figures below are from run S4 and hold for the release, and the hand-off
+views are those of the release run (``make handoff HANDOFF_RUN=release-1.0``).
 
 Outline
 -------

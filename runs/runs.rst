@@ -207,3 +207,25 @@ the clock tree is not meaningful and is left out.
      - 0 (main rules)
      - 308,671 (cells), 2,234,325 (macros)
      - `S4 <s4_closure.rst>`_
+   * - Release 1.0, tile
+     - f0b2ef4
+     - pec_tile
+     - clean rebuild, whole and release sign-off, SIGNOFF PASS
+     - +0.079
+     - 0
+     - +0.044
+     - as S4 (identical DEF)
+     - 0
+     - 220,711 (51.3% placed, 53.4% routed)
+     - `Release 1.0 <release_1_0.rst>`_
+   * - Release 1.0, cluster
+     - f0b2ef4
+     - pec_cluster
+     - clean rebuild, whole and release sign-off, SIGNOFF PASS
+     - +1.205
+     - 0
+     - +0.078
+     - as S4 (identical DEF)
+     - 0 (main rules)
+     - 308,671 (cells), 2,234,325 (macros)
+     - `Release 1.0 <release_1_0.rst>`_
