@@ -109,6 +109,83 @@ cluster,     hold   +0.077  as in func
 shift
 ============ ====== ======= ===================================================================
 
+The ten worst paths of each level and mode, setup at the slow corner and hold
+at the fast one, on sign-off's parasitics (``make worst-paths``; the tile's
+shift mode gives the same lists as func, since its constraints differ only in
+``scan_en``)::
+
+    pec_tile, func, setup at slow
+      0.079  imem_rdata[30] -> u_fetch/queue_pre[1][3]$_DFFE_PN0P_/D
+      0.089  imem_rdata[30] -> u_fetch/queue_pre[0][2]$_DFFE_PN0P_/D
+      0.090  imem_rdata[30] -> u_fetch/queue_pre[2][2]$_DFFE_PN0P_/D
+      0.091  imem_rdata[30] -> u_fetch/queue_pre[3][1]$_DFFE_PN0P_/D
+      0.096  imem_rdata[30] -> u_fetch/queue_pre[0][3]$_DFFE_PN0P_/D
+      0.098  imem_rdata[30] -> u_fetch/queue_pre[2][3]$_DFFE_PN0P_/D
+      0.099  imem_rdata[30] -> u_fetch/queue_pre[2][1]$_DFFE_PN0P_/D
+      0.100  imem_rdata[30] -> u_fetch/queue_pre[1][1]$_DFFE_PN0P_/D
+      0.101  imem_rdata[30] -> u_fetch/queue_pre[1][2]$_DFFE_PN0P_/D
+      0.102  imem_rdata[26] -> u_fetch/queue_pre[2][6]$_DFFE_PN0P_/D
+
+    pec_tile, func, hold at fast
+      0.043  ctl_data[4] -> u_sched/command_data[4]$_DFF_PN0_/D
+      0.045  ctl_data[3] -> u_sched/command_data[3]$_DFF_PN0_/D
+      0.045  ctl_data[13] -> u_sched/command_data[13]$_DFF_PN0_/D
+      0.048  ctl_thread[0] -> u_sched/command_thread[0]$_DFF_PN0_/D
+      0.049  ctl_valid -> u_sched/command_valid$_DFF_PN0_/D
+      0.049  ctl_thread[1] -> u_sched/command_thread[1]$_DFF_PN0_/D
+      0.050  dmem_rdata[1] -> u_lsu/return_data[1]$_DFF_PN0_/D
+      0.052  dmem_rvalid -> u_lsu/return_valid$_DFF_PN0_/D
+      0.052  ctl_op[1] -> u_sched/command_op[1]$_DFF_PN0_/D
+      0.055  rst_n -> local_rst_n$_DFF_P_/D
+
+    pec_cluster, func, setup at slow
+      1.205  u_cfg_xfer/width[0]$_DFFE_PN0P_/Q -> u_stream_in/sbuf_read_addr[4]$_DFF_P_/D
+      1.241  u_cfg_xfer/width[0]$_DFFE_PN0P_/Q -> u_stream_in/sbuf_read_addr[7]$_DFF_P_/D
+      1.252  u_tile_ne/scan_out[3] -> scan_out[15]
+      1.255  u_cfg_xfer/width[0]$_DFFE_PN0P_/Q -> u_stream_in/sbuf_read_addr[6]$_DFF_P_/D
+      1.312  u_cfg_xfer/width[0]$_DFFE_PN0P_/Q -> u_stream_in/sbuf_read_addr[5]$_DFF_P_/D
+      1.345  scan_in[14] -> u_tile_ne/scan_in[2]
+      1.368  u_cfg_xfer/width[0]$_DFFE_PN0P_/Q -> u_stream_in/sbuf_read_addr[3]$_DFF_P_/D
+      1.399  scan_in[15] -> u_tile_ne/scan_in[3]
+      1.409  scan_in[13] -> u_tile_ne/scan_in[1]
+      1.430  u_tile_ne/scan_out[1] -> scan_out[13]
+
+    pec_cluster, func, hold at fast
+      0.077  scan_in[21] -> u_axil/req_addr[2]$_DFFE_PN0P_/SCD
+      0.082  u_mem_sw/slot_wmask[22]$_DFFE_PP_/Q -> u_mem_sw/u_imem/u_sram/A_BM[22]
+      0.082  u_mem_se/slot_wmask[30]$_DFFE_PP_/Q -> u_mem_se/u_imem/u_sram/A_BM[30]
+      0.083  u_mem_se/slot_wmask[23]$_DFFE_PP_/Q -> u_mem_se/u_imem/u_sram/A_BM[23]
+      0.084  u_mem_se/slot_wmask[29]$_DFFE_PP_/Q -> u_mem_se/u_imem/u_sram/A_BM[29]
+      0.085  u_mem_sw/slot_wmask[24]$_DFFE_PP_/Q -> u_mem_sw/u_imem/u_sram/A_BM[24]
+      0.085  u_mem_ne/slot_wdata[0]$_DFFE_PP_/Q -> u_mem_ne/u_imem/u_sram/A_DIN[0]
+      0.085  u_mem_sw/slot_wmask[23]$_DFFE_PP_/Q -> u_mem_sw/u_imem/u_sram/A_BM[23]
+      0.087  u_mem_se/slot_wmask[21]$_DFFE_PP_/Q -> u_mem_se/u_imem/u_sram/A_BM[21]
+      0.087  u_mem_se/slot_wmask[19]$_DFFE_PP_/Q -> u_mem_se/u_imem/u_sram/A_BM[19]
+
+    pec_cluster, shift, setup at slow
+      1.564  rst_n -> u_rst_core.chain[0]$_DFF_P_/D
+      1.711  cfg_rst_n -> u_rst_cfg.chain[0]$_DFF_P_/D
+     18.474  scan_lockup_21/Q -> u_cfg_xfer/count_high[21]$_DFF_PN0_/SCD
+     18.982  u_axil/s_axil_rresp[1]$_DFFE_PN0P_/Q -> scan_lockup_21/D
+     20.768  s_axil_awaddr[12] -> u_axil/state[0]$_DFFE_PN0P_/D
+     21.044  s_axil_awaddr[12] -> u_axil/target[0]$_DFFE_PN0P_/D
+     21.071  s_axil_awaddr[12] -> u_axil/target[1]$_DFFE_PN1P_/D
+     21.261  link_out_ready -> u_router/out_spare_data[9]$_DFFE_PP_/D
+     21.267  link_out_ready -> u_router/out_spare_data[6]$_DFFE_PP_/D
+     21.270  link_out_ready -> u_router/out_spare_data[2]$_DFFE_PP_/D
+
+    pec_cluster, shift, hold at fast
+      0.077  scan_in[21] -> u_axil/req_addr[2]$_DFFE_PN0P_/SCD
+      0.082  u_mem_sw/slot_wmask[22]$_DFFE_PP_/Q -> u_mem_sw/u_imem/u_sram/A_BM[22]
+      0.082  u_mem_se/slot_wmask[30]$_DFFE_PP_/Q -> u_mem_se/u_imem/u_sram/A_BM[30]
+      0.083  u_mem_se/slot_wmask[23]$_DFFE_PP_/Q -> u_mem_se/u_imem/u_sram/A_BM[23]
+      0.084  u_mem_se/slot_wmask[29]$_DFFE_PP_/Q -> u_mem_se/u_imem/u_sram/A_BM[29]
+      0.085  u_mem_sw/slot_wmask[24]$_DFFE_PP_/Q -> u_mem_sw/u_imem/u_sram/A_BM[24]
+      0.085  u_mem_ne/slot_wdata[0]$_DFFE_PP_/Q -> u_mem_ne/u_imem/u_sram/A_DIN[0]
+      0.085  u_mem_sw/slot_wmask[23]$_DFFE_PP_/Q -> u_mem_sw/u_imem/u_sram/A_BM[23]
+      0.087  u_mem_se/slot_wmask[21]$_DFFE_PP_/Q -> u_mem_se/u_imem/u_sram/A_BM[21]
+      0.087  u_mem_se/slot_wmask[19]$_DFFE_PP_/Q -> u_mem_se/u_imem/u_sram/A_BM[19]
+
 All ten setup paths of the tile start at the program memory's read-data
 ports, whose budget leaves 1.5 ns inside the tile, and end in the fetch
 queue. Before the change they were the same paths at +0.043 to +0.069 ns.
