@@ -270,44 +270,63 @@ Sizes and margins
 
 The tile was sized from its first synthesis (run P1). Its cells took
 176,505 um2; the scan flops add 26,635 um2 over the plain ones, and 6% was
-allowed for repair, so the cells need 215,329 um2, and at 52% a square core of
-about 645 um. In whole rows of 3.78 um, with two rows of margin, the tile
-first came out at 661.92 x 661.50 um. After the RTL fixes of run P2 the
-netlist asked for 170 rows, and the outline was frozen there: a core of 170
-rows and a die of 658.08 x 657.72 um.
+allowed for repair, so the cells needed 215,329 um2, and at 52% a square core
+of about 645 um. After the RTL fixes of run P2 the netlist asked for 170 rows
+of 3.78 um, and release 1.0 froze the outline there: a core of 170 rows and a
+die of 658.08 x 657.72 um.
 
 Tile utilization is the standard-cell area of the placed tile (after
 placement repair, before the clock tree) over its core area. Because the core
 is a square of N whole rows, one row more or less changes its area by about
-2/N, so the nearest outline to any netlist lies within 52/N points of 52%:
-the target is 52% +- 0.31 at 170 rows. The frozen outline gave 51.8% with the
-6% allowed for repair, but placement repair added 4.9%, so the placed tile
-fills 51.3% of its core (run S4), just outside the tolerance. A core of 169
-rows would have given 51.9%, and the outline stays frozen. The routed tile,
-with its clock tree and hold repair, fills 53.4%.
+2/N, so the nearest outline to any netlist lies within 52/N points of 52%.
+The tolerance is 0.31 points at 170 rows and 0.308 at 169.
+
+Placement repair added 4.9% of cell area on that outline, not the 6% that was
+allowed, so the placed tile filled only 51.3% of its core (run S4), outside
+the tolerance. Release 1.1 sizes the tile again from the measured growth:
+
+=============================================== ==============
+Step                                            Area (um2)
+=============================================== ==============
+Cells at synthesis                              175,382
+Scan twins of 1,816 flip-flops                  +26,360
+Placement repair, 4.9% as measured in run S4    +9,885
+Placed cells                                    211,627
+Core at 52%                                     406,975
+=============================================== ==============
+
+A square core of 406,975 um2 is 637.9 um on a side, or 168.8 rows, so the
+core takes 169 whole rows: 638.88 x 638.82 um, with the forecast utilization
+at 51.9%. Two rows of margin on each side give a die of 654.24 x 653.94 um,
+which is the frozen outline of release 1.1. The re-outlined tile placed at
+51.9% (run S5), and with its clock tree and hold repair it fills 54.0% of the
+core at global route.
 
 The cluster's side S follows from the tile and the north arm:
 
 * Across, the tile grid with its west margin of 14.9 um, two tiles of
-  661.9 um, a 29.8 um channel and a 100 um column must fit west of the notch,
-  in 0.7S, so S is at least 2,098 um.
-* Up, the south band (249.5 um), two tiles (661.5 um each), a 26.5 um channel
+  654.2 um, a 29.8 um channel and a 100 um column must fit west of the notch,
+  in 0.7S, so S is at least 2,076 um.
+* Up, the south band (249.5 um), two tiles (653.9 um each), a 26.5 um channel
   and the north-arm stack must fit in S. The stack is a 50 um channel for the
   read registers, the 118.8 um SRAM pair, a 13.8 um gap, two stream buffers of
   137.0 um with at least 30 um of feeder logic between them, and a 15 um top
-  margin: 501.5 um. So S is at least 2,101 um.
+  margin: 501.5 um. So S is at least 2,086 um.
 
-S = 2,130 um, the top of the first estimate, leaves a 122.5 um column
-beside the notch and a 59.6 um channel for the feeders, and holds for a tile
-of up to about 673 um. The notch is 639 x 639 um.
+S was frozen at 2,130 um, the top of the first estimate, when the tile was
+still 661.9 um. With the tile of release 1.1 it leaves a 137.9 um column
+beside the notch and a 74.7 um channel for the feeders (run S5), and it holds
+for a tile of up to about 673 um. The notch is 639 x 639 um. The channels
+between the tiles are 29.76 um across and 26.46 um up, because the tiles are
+placed 30 um apart and rounded down to the site and row grid.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The routed tile's tree has a mean insertion delay of 0.756 ns at the slow
-corner and 0.318 ns at the fast one (run S4, extracted). The cluster's tree
-reaches the tile clock pins at about 0.67 ns (slow), so that the tile's
-registers see the clock at about 1.37 ns, with the cluster's own registers at
-1.47 ns and ``cfg_clk``'s at 1.50 ns (the flow's clock report, on placement
-estimates). The SRAM clock pins are about 0.7 ns early at the slow corner,
+The routed tile's tree has a mean insertion delay of 0.838 ns at the slow
+corner and 0.355 ns at the fast one (run S5, extracted). The cluster's tree
+reaches the tile clock pins at about 0.64 ns (slow), so that the tile's
+registers see the clock at about 1.47 ns, with the cluster's own registers at
+1.51 ns and ``cfg_clk``'s at 1.46 ns (the flow's clock report, on placement
+estimates). The SRAM clock pins are about 0.74 ns early at the slow corner,
 which meets their hold time of 0.85 to 1.03 ns with few delay cells.

@@ -7,6 +7,12 @@ synth = "build/flow/pec_tile/synth/regs8/pec_tile.v"
 def = "build/flow/pec_tile/orfs/results/ihp-sg13g2/pec_tile/base/6_final.def"
 gds = "build/flow/pec_tile/orfs/results/ihp-sg13g2/pec_tile/base/6_final.gds"
 
+# Outline of release 1.1, frozen before its closure runs: a die of 654.24 x 653.94 um, 169 rows of core.
+# It tightens the limits' outline goal, which keeps the outline frozen at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 427834
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pec_tile/func.sdc"]

@@ -20,10 +20,10 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 # Floorplan
 # The core is sized in the floorplan hook from the netlist's cell area.
 export TILE_UTILIZATION = 52
-export TILE_REPAIR_GROWTH = 0.06
+export TILE_REPAIR_GROWTH = 0.049
 export TILE_CORE_MARGIN = 6.0
-# Frozen outline: 170 rows, a die of 658.08 x 657.72 um
-export TILE_ROWS = 170
+# Frozen outline of release 1.1: 169 rows, a die of 654.24 x 653.94 um
+export TILE_ROWS = 169
 export PRE_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl
 export MAKE_TRACKS = $(TILE_FLOW)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl

@@ -52,7 +52,7 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 $die_width $die_height]
 
-puts [format "Tile sizing: cells %.0f um2, scan twins of %d flip-flops %+.0f um2, repair %+.0f%%, placed %.0f um2" \
+puts [format "Tile sizing: cells %.0f um2, scan twins of %d flip-flops %+.0f um2, repair %+.1f%%, placed %.0f um2" \
     $cell_area $flops $scan_area [expr {100 * $growth}] $placed_area]
 puts [format "Tile sizing: core %.2f x %.2f um (%d rows) at %.1f%%, die %.2f x %.2f um" \
     $core_width $core_height $rows [expr {100 * $placed_area / $core_width / $core_height}] $die_width $die_height]
