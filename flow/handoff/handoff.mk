@@ -25,9 +25,10 @@ timer_script = env $(3) $(TIMER) -no_init -no_splash -exit $(1) > $(2) 2>&1; sta
 	grep -v '^ok ' $(2); exit $$status
 
 # Views of a level and corner: the kit's cells, and at the cluster the SRAMs and the tile's hand-off model
+# $(call handoff_liberty,LEVEL,CORNER[,_shift]) takes the tile's shift model instead.
 sram_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m55C)
 handoff_liberty = $(call corner_liberty,$(2)) $(if $(filter pec_cluster,$(1)),\
-	$(foreach macro,$(CLUSTER_SRAMS),$(SRAM_VIEWS)/$(macro)_$(call sram_corner,$(2)).lib) $(HANDOFF)/pec_tile_$(2).lib)
+	$(foreach macro,$(CLUSTER_SRAMS),$(SRAM_VIEWS)/$(macro)_$(call sram_corner,$(2)).lib) $(HANDOFF)/pec_tile$(3)_$(2).lib)
 level_results = $(if $(filter pec_tile,$(1)),$(TILE_RESULTS),$(CLUSTER_RESULTS))
 level_views = $(if $(filter pec_tile,$(1)),$(TILE_VIEWS),$(CLUSTER_VIEWS))
 handoff_views = $(addprefix $(call level_views,$(1))/$(1),.gds .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
@@ -48,6 +49,15 @@ handoff_sdc = $(call layout_script,flow/handoff/sdc.tcl,$(HANDOFF_WORK)/$(1)_$(2
 	SPEF=$(HANDOFF)/$(1)_$(3).spef SDC=$(abspath constraints/$(1)/$(2).sdc) CORNER=$(3) \
 	OUT=$(HANDOFF)/$(1)_$(2)_$(3).sdc)
 
+# Shift models, the tile's first, since the cluster's is timed through it. They are written from the shift
+# constraints less the driving cells, as the functional models are, on the hand-off parasitics.
+# $(call handoff_shift_model,LEVEL,CORNER)
+handoff_shift_model = grep -v "^set_driving_cell" constraints/$(1)/shift.sdc > $(HANDOFF_WORK)/$(1)_shift_views.sdc && \
+	$(call layout_script,flow/handoff/shift_model.tcl,$(HANDOFF_WORK)/$(1)_shift_$(2).lib.log,\
+	LIBERTY='$(call handoff_liberty,$(1),$(2),_shift)' DATABASE=$(call level_results,$(1))/6_final.odb \
+	SPEF=$(HANDOFF)/$(1)_$(2).spef SDC=$(abspath $(HANDOFF_WORK)/$(1)_shift_views.sdc) \
+	LIBRARY=$(1)_shift_$(2) LIB_OUT=$(HANDOFF)/$(1)_shift_$(2).lib)
+
 handoff-files:
 	@$(foreach level,$(HANDOFF_LEVELS),$(foreach view,$(call handoff_views,$(level)) $(call level_results,$(level))/6_final.odb,\
 	  $(call require,$(view),hand-off) &&)) true
@@ -55,6 +65,8 @@ handoff-files:
 	cp $(call handoff_views,pec_tile) $(call handoff_views,pec_cluster) $(HANDOFF)/
 	@$(foreach level,$(HANDOFF_LEVELS),echo "netlist $(level)" && $(call layout_script,flow/handoff/netlist.tcl,\
 	  $(HANDOFF_WORK)/$(level).v.log,DATABASE=$(call level_results,$(level))/6_final.odb NETLIST=$(HANDOFF)/$(level).v) &&) true
+	@$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),echo "shift model $(level) $(corner)" && \
+	  $(call handoff_shift_model,$(level),$(corner)) &&)) true
 	@$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	  echo "constraints $(level) $(mode) $(corner)" && $(call handoff_sdc,$(level),$(mode),$(corner)) &&))) true
 	@grep "^# Resolved" $(HANDOFF)/*_func_*.sdc
