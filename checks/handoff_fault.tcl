@@ -1,8 +1,8 @@
 # Bad copies of hand-off views for the hand-off checks
-# Environment: FAULT, IN, OUT. FAULT is one of
+# Environment: FAULT, IN, OUT, and PIN for liberty_arc. FAULT is one of
 #   sdc_port        a constraint on a port that the cluster does not have
 #   sdc_source      the sign-off helper sourced again
-#   liberty_arc     0.1 ns more on every entry of link_in_valid's setup arc
+#   liberty_arc     0.1 ns more on every entry of PIN's setup arc, rising and falling
 #   lef_pin         link_in_valid moved onto the west edge
 #   lef_topmetal2   a TopMetal2 obstruction
 #   lef_notch       a Metal3 obstruction inside the notch
@@ -29,17 +29,20 @@ switch $::env(FAULT) {
         set lines [linsert $lines 2 "source /opt/signoff/sdc.tcl"]
     }
     liberty_arc {
-        set at [find $lines {pin\("link_in_valid"\)}]
+        set at [find $lines [string map {[ \\[ ] \\]} "pin\\(\"$::env(PIN)\"\\)"]]
         set at [find $lines {timing_type : setup_rising} $at]
-        set at [find $lines {rise_constraint} $at]
-        set end [find $lines {^\s*\}} $at]
-        for {set index [expr {$at + 1}]} {$index < $end} {incr index} {
-            set line [lindex $lines $index]
-            set first [string first "\"" $line]
-            set last [string last "\"" $line]
-            set values [split [string range $line $first+1 $last-1] ","]
-            set spoiled [join [lmap value $values { format %.5f [expr {$value + 0.1}] }] ","]
-            lset lines $index [string replace $line $first+1 $last-1 $spoiled]
+        foreach table {rise_constraint fall_constraint} {
+            set at [find $lines $table $at]
+            set end [find $lines {^\s*\}} $at]
+            for {set index [expr {$at + 1}]} {$index < $end} {incr index} {
+                set line [lindex $lines $index]
+                set first [string first "\"" $line]
+                set last [string last "\"" $line]
+                set values [split [string range $line $first+1 $last-1] ","]
+                set spoiled [join [lmap value $values { format %.5f [expr {$value + 0.1}] }] ","]
+                lset lines $index [string replace $line $first+1 $last-1 $spoiled]
+            }
+            set at $end
         }
     }
     lef_pin {

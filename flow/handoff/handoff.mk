@@ -2,7 +2,7 @@
 # Uses the variables and macros of tools/tools.mk, tools/cluster.mk and checks/checks.mk.
 #
 #   make handoff          views of both levels, then build/handoff with its manifest, then the checks below
-#   make handoff-checks   the constraints, the cluster's Liberty model and the cluster's abstract
+#   make handoff-checks   the constraints, the cluster's Liberty models in both modes and the cluster's abstract
 #   make handoff-faults   each hand-off check on a bad copy of its input, where it must fail
 #
 # HANDOFF_RUN names the run in the manifest.
@@ -14,7 +14,7 @@ HANDOFF_LEVELS := pec_tile pec_cluster
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast
 
-# Largest difference between the cluster's Liberty model and the routed cluster, in ns
+# Largest difference between the cluster's Liberty models and the routed cluster, in ns
 HANDOFF_TOLERANCE := 0.020
 
 # OpenROAD's static timer reads the hand-off as a chip team will: netlist, Liberty and SPEF, no database.
@@ -77,9 +77,9 @@ handoff-files:
 # Hand-off checks
 # How they were seen to fail: handoff-faults gives the constraints check a copy of the cluster's functional
 # SDC with a constraint on a port that does not exist, and one that sources the sign-off helper; the Liberty
-# check a copy of the slow model with 0.1 ns more on the setup arc of link_in_valid; and the abstract check
-# copies of the LEF with link_in_valid on the west edge, a TopMetal2 obstruction, an obstruction in the
-# notch, and no OVERLAP polygon.
+# check a copy of the slow model with 0.1 ns more on the setup arc of link_in_valid, and a copy of the slow
+# shift model with as much more on that of scan_in[5]; and the abstract check copies of the LEF with
+# link_in_valid on the west edge, a TopMetal2 obstruction, an obstruction in the notch, and no OVERLAP polygon.
 handoff-checks:
 	@failed=""; for check in handoff-check-sdc handoff-check-liberty handoff-check-lef; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
@@ -96,18 +96,23 @@ handoff-check-sdc:
 	  ( $(call handoff_sdc_check,$(level),$(HANDOFF)/$(level)_$(mode)_$(corner).sdc,$(corner),\
 	  $(HANDOFF_WORK)/check_sdc_$(level)_$(mode)_$(corner).log) ) || failed=1;))) exit $$failed
 
-# $(call handoff_liberty_check,CORNER,MODEL,TABLE)
-handoff_liberty_check = ( $(call timer_script,checks/handoff_liberty.tcl,$(strip $(3)).layout.log,ROLE=layout \
-	LIBERTY='$(call handoff_liberty,pec_cluster,$(1))' NETLIST=$(HANDOFF)/pec_cluster.v SPEF=$(HANDOFF)/pec_cluster_$(1).spef \
-	SDC=$(HANDOFF)/pec_cluster_func_$(1).sdc TABLE=$(strip $(3)) TOLERANCE=$(HANDOFF_TOLERANCE)) ) && \
-	( $(call timer_script,checks/handoff_liberty.tcl,$(strip $(3)).model.log,ROLE=model MODEL=$(strip $(2)) NETLIST=$(HANDOFF)/pec_cluster.v \
-	SDC=$(HANDOFF)/pec_cluster_func_$(1).sdc TABLE=$(strip $(3)) TOLERANCE=$(HANDOFF_TOLERANCE)) )
+# $(call handoff_liberty_check,MODE,CORNER,MODEL,TABLE)
+# The shift model is held against the cluster with the tile's shift model, the functional one with the tile's own.
+handoff_mode = $(if $(filter shift,$(1)),_shift)
+handoff_liberty_check = ( $(call timer_script,checks/handoff_liberty.tcl,$(strip $(4)).layout.log,ROLE=layout MODE=$(1) \
+	LIBERTY='$(call handoff_liberty,pec_cluster,$(2),$(call handoff_mode,$(1)))' NETLIST=$(HANDOFF)/pec_cluster.v \
+	SPEF=$(HANDOFF)/pec_cluster_$(2).spef SDC=$(HANDOFF)/pec_cluster_$(1)_$(2).sdc TABLE=$(strip $(4)) \
+	TOLERANCE=$(HANDOFF_TOLERANCE)) ) && \
+	( $(call timer_script,checks/handoff_liberty.tcl,$(strip $(4)).model.log,ROLE=model MODE=$(1) MODEL=$(strip $(3)) \
+	NETLIST=$(HANDOFF)/pec_cluster.v SDC=$(HANDOFF)/pec_cluster_$(1)_$(2).sdc TABLE=$(strip $(4)) \
+	TOLERANCE=$(HANDOFF_TOLERANCE)) )
 
 handoff-check-liberty:
 	@$(call require,$(HANDOFF)/MANIFEST,hand-off Liberty)
 	@mkdir -p $(HANDOFF_WORK)
-	@failed=0; $(foreach corner,$(HANDOFF_CORNERS),echo "-- $(corner)"; ( $(call handoff_liberty_check,$(corner),\
-	  $(HANDOFF)/pec_cluster_$(corner).lib,$(HANDOFF_WORK)/liberty_$(corner).txt) ) || failed=1;) exit $$failed
+	@failed=0; $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),echo "-- $(mode) $(corner)"; \
+	  ( $(call handoff_liberty_check,$(mode),$(corner),$(HANDOFF)/pec_cluster$(call handoff_mode,$(mode))_$(corner).lib,\
+	  $(HANDOFF_WORK)/liberty_$(mode)_$(corner).txt) ) || failed=1;)) exit $$failed
 
 handoff-check-lef:
 	@$(call require,$(HANDOFF)/MANIFEST,hand-off abstract)
@@ -115,7 +120,7 @@ handoff-check-lef:
 
 # Bad copies, made from the hand-off files at run time
 HANDOFF_FAULTS := $(HANDOFF_WORK)/faults
-handoff_fault = env FAULT=$(strip $(1)) IN=$(strip $(2)) OUT=$(strip $(3)) tclsh checks/handoff_fault.tcl
+handoff_fault = env FAULT=$(strip $(1)) IN=$(strip $(2)) OUT=$(strip $(3)) $(4) tclsh checks/handoff_fault.tcl
 
 handoff-faults:
 	@test -e $(HANDOFF)/MANIFEST || $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-files
@@ -126,9 +131,13 @@ handoff-faults:
 	  $(HANDOFF_FAULTS)/sdc_port.log),port .link_in_spare. not found)
 	@$(call expect_failure,handoff_sdc_source,$(call handoff_sdc_check,pec_cluster,$(HANDOFF_FAULTS)/sdc_source.sdc,slow,\
 	  $(HANDOFF_FAULTS)/sdc_source.log),source. has no place)
-	@$(call handoff_fault,liberty_arc,$(HANDOFF)/pec_cluster_slow.lib,$(HANDOFF_FAULTS)/pec_cluster_slow.lib)
-	@$(call expect_failure,handoff_liberty_arc,$(call handoff_liberty_check,slow,$(HANDOFF_FAULTS)/pec_cluster_slow.lib,\
-	  $(HANDOFF_FAULTS)/liberty_slow.txt),link_in_valid  *setup .*FAIL)
+	@$(call handoff_fault,liberty_arc,$(HANDOFF)/pec_cluster_slow.lib,$(HANDOFF_FAULTS)/pec_cluster_slow.lib,PIN=link_in_valid)
+	@$(call expect_failure,handoff_liberty_arc,$(call handoff_liberty_check,func,slow,$(HANDOFF_FAULTS)/pec_cluster_slow.lib,\
+	  $(HANDOFF_FAULTS)/liberty_func_slow.txt),link_in_valid  *clk  *setup .*FAIL)
+	@$(call handoff_fault,liberty_arc,$(HANDOFF)/pec_cluster_shift_slow.lib,$(HANDOFF_FAULTS)/pec_cluster_shift_slow.lib,\
+	  PIN='scan_in[5]')
+	@$(call expect_failure,handoff_liberty_shift_arc,$(call handoff_liberty_check,shift,slow,\
+	  $(HANDOFF_FAULTS)/pec_cluster_shift_slow.lib,$(HANDOFF_FAULTS)/liberty_shift_slow.txt),scan_in.5.  *clk  *setup .*FAIL)
 	@$(foreach fault,lef_pin lef_topmetal2 lef_notch lef_overlap,$(call handoff_fault,$(fault),$(HANDOFF)/pec_cluster.lef,\
 	  $(HANDOFF_FAULTS)/$(fault).lef) &&) true
 	@$(call expect_failure,handoff_lef_pin,env LEF=$(HANDOFF_FAULTS)/lef_pin.lef MACRO=pec_cluster tclsh checks/handoff_lef.tcl,\
