@@ -41,8 +41,9 @@ handoff: tile-views cluster-views
 
 # Hand-off files
 # The netlists are written afresh from the routed databases, because the flow's own leave out the antenna
-# diodes that the parasitics name. Each mode's constraints are resolved at each corner on that corner's
-# parasitics, so that the port budgets carry the mean clock arrival of this layout.
+# diodes that the parasitics name. Beside each goes one with the supply ports and every instance's supply
+# pins (LEVEL_pg.v). Each mode's constraints are resolved at each corner on that corner's parasitics, so
+# that the port budgets carry the mean clock arrival of this layout.
 # $(call handoff_sdc,LEVEL,MODE,CORNER)
 handoff_sdc = $(call layout_script,flow/handoff/sdc.tcl,$(HANDOFF_WORK)/$(1)_$(2)_$(3).sdc.log,\
 	LIBERTY='$(call handoff_liberty,$(1),$(3))' DATABASE=$(call level_results,$(1))/6_final.odb \
@@ -64,7 +65,8 @@ handoff-files:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	cp $(call handoff_views,pec_tile) $(call handoff_views,pec_cluster) $(HANDOFF)/
 	@$(foreach level,$(HANDOFF_LEVELS),echo "netlist $(level)" && $(call layout_script,flow/handoff/netlist.tcl,\
-	  $(HANDOFF_WORK)/$(level).v.log,DATABASE=$(call level_results,$(level))/6_final.odb NETLIST=$(HANDOFF)/$(level).v) &&) true
+	  $(HANDOFF_WORK)/$(level).v.log,DATABASE=$(call level_results,$(level))/6_final.odb NETLIST=$(HANDOFF)/$(level).v \
+	  SUPPLY_NETLIST=$(HANDOFF)/$(level)_pg.v) &&) true
 	@$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),echo "shift model $(level) $(corner)" && \
 	  $(call handoff_shift_model,$(level),$(corner)) &&)) true
 	@$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\

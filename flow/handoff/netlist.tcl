@@ -1,8 +1,9 @@
-# Hand-off netlist of a routed block
-# The antenna diodes stay in, because the extracted parasitics name their pins. Only cells without a signal
-# pin (fill and decap) are left out.
+# Hand-off netlists of a routed block
 read_db $::env(DATABASE)
 
+# Timing netlist
+# The antenna diodes stay in, because the extracted parasitics name their pins. Only cells without a signal
+# pin (fill and decap) are left out.
 set removed {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -14,3 +15,7 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 write_verilog -remove_cells $removed $::env(NETLIST)
+
+# Netlist with supplies
+# Every instance stays in, fill cells too, so that it lists the layout cell for cell.
+write_verilog -include_pwr_gnd $::env(SUPPLY_NETLIST)
