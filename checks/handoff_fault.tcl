@@ -7,6 +7,8 @@
 #   lef_topmetal2   a TopMetal2 obstruction
 #   lef_notch       a Metal3 obstruction inside the notch
 #   lef_overlap     the OVERLAP polygon left out
+#   supply_port     the VSS port taken off a netlist with supplies
+#   supply_pin      the VDD pin of tile u_tile_se left unconnected
 
 set file [open $::env(IN)]
 set text [read $file]
@@ -61,6 +63,17 @@ switch $::env(FAULT) {
     lef_overlap {
         set at [find $lines {^\s*LAYER OVERLAP ;}]
         set lines [lreplace $lines $at $at+1]
+    }
+    supply_port {
+        foreach pattern {{^\s*inout VSS;$} {^\s*VSS,$}} {
+            set at [find $lines $pattern]
+            set lines [lreplace $lines $at $at]
+        }
+    }
+    supply_pin {
+        set at [find $lines {^\s*pec_tile u_tile_se }]
+        set at [find $lines {^\s*\.VDD\(VDD\),$} $at]
+        set lines [lreplace $lines $at $at]
     }
     default {
         puts "unknown fault $::env(FAULT)"

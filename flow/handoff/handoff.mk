@@ -2,7 +2,8 @@
 # Uses the variables and macros of tools/tools.mk, tools/cluster.mk and checks/checks.mk.
 #
 #   make handoff          views of both levels, then build/handoff with its manifest, then the checks below
-#   make handoff-checks   the constraints, the cluster's Liberty models in both modes and the cluster's abstract
+#   make handoff-checks   the constraints, the cluster's Liberty models in both modes, the cluster's abstract
+#                         and the netlists with supplies
 #   make handoff-faults   each hand-off check on a bad copy of its input, where it must fail
 #
 # HANDOFF_RUN names the run in the manifest.
@@ -33,7 +34,8 @@ level_results = $(if $(filter pec_tile,$(1)),$(TILE_RESULTS),$(CLUSTER_RESULTS))
 level_views = $(if $(filter pec_tile,$(1)),$(TILE_VIEWS),$(CLUSTER_VIEWS))
 handoff_views = $(addprefix $(call level_views,$(1))/$(1),.gds .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
 
-.PHONY: handoff handoff-files handoff-checks handoff-check-sdc handoff-check-liberty handoff-check-lef handoff-faults
+.PHONY: handoff handoff-files handoff-checks handoff-check-sdc handoff-check-liberty handoff-check-lef \
+	handoff-check-supply handoff-faults
 
 handoff: tile-views cluster-views
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-files
@@ -80,10 +82,12 @@ handoff-files:
 # How they were seen to fail: handoff-faults gives the constraints check a copy of the cluster's functional
 # SDC with a constraint on a port that does not exist, and one that sources the sign-off helper; the Liberty
 # check a copy of the slow model with 0.1 ns more on the setup arc of link_in_valid, and a copy of the slow
-# shift model with as much more on that of scan_in[5]; and the abstract check copies of the LEF with
-# link_in_valid on the west edge, a TopMetal2 obstruction, an obstruction in the notch, and no OVERLAP polygon.
+# shift model with as much more on that of scan_in[5]; the abstract check copies of the LEF with
+# link_in_valid on the west edge, a TopMetal2 obstruction, an obstruction in the notch, and no OVERLAP
+# polygon; and the supply check a tile netlist without its VSS port, and a cluster netlist in which tile
+# u_tile_se has no VDD.
 handoff-checks:
-	@failed=""; for check in handoff-check-sdc handoff-check-liberty handoff-check-lef; do \
+	@failed=""; for check in handoff-check-sdc handoff-check-liberty handoff-check-lef handoff-check-supply; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "hand-off checks failed:$$failed"; exit 1; fi; echo "hand-off checks: all passed"
 
@@ -120,6 +124,17 @@ handoff-check-lef:
 	@$(call require,$(HANDOFF)/MANIFEST,hand-off abstract)
 	@env LEF=$(HANDOFF)/pec_cluster.lef MACRO=pec_cluster tclsh checks/handoff_lef.tcl
 
+# Netlists with supplies, against the abstracts, the cells' and SRAMs' LEF and the timing netlists
+# $(call handoff_supply_check,LEVEL,NETLIST)
+handoff_supply_check = env NETLIST=$(strip $(2)) SIGNAL_NETLIST=$(HANDOFF)/$(1).v TOP=$(1) ABSTRACT=$(HANDOFF)/$(1).lef \
+	LEFS='$(SC_LEF) $(if $(filter pec_cluster,$(1)),$(foreach macro,$(CLUSTER_SRAMS),$(SRAM_KIT)/lef/$(macro).lef) \
+	$(HANDOFF)/pec_tile.lef)' tclsh checks/handoff_supply.tcl
+
+handoff-check-supply:
+	@$(call require,$(HANDOFF)/MANIFEST,hand-off supply netlists)
+	@failed=0; $(foreach level,$(HANDOFF_LEVELS),( $(call handoff_supply_check,$(level),$(HANDOFF)/$(level)_pg.v) ) \
+	  || failed=1;) exit $$failed
+
 # Bad copies, made from the hand-off files at run time
 HANDOFF_FAULTS := $(HANDOFF_WORK)/faults
 handoff_fault = env FAULT=$(strip $(1)) IN=$(strip $(2)) OUT=$(strip $(3)) $(4) tclsh checks/handoff_fault.tcl
@@ -150,4 +165,10 @@ handoff-faults:
 	  tclsh checks/handoff_lef.tcl,um2 of the notch)
 	@$(call expect_failure,handoff_lef_overlap,env LEF=$(HANDOFF_FAULTS)/lef_overlap.lef MACRO=pec_cluster \
 	  tclsh checks/handoff_lef.tcl,not one OVERLAP polygon)
+	@$(call handoff_fault,supply_port,$(HANDOFF)/pec_tile_pg.v,$(HANDOFF_FAULTS)/supply_port.v)
+	@$(call expect_failure,handoff_supply_port,$(call handoff_supply_check,pec_tile,$(HANDOFF_FAULTS)/supply_port.v),\
+	  no port VSS)
+	@$(call handoff_fault,supply_pin,$(HANDOFF)/pec_cluster_pg.v,$(HANDOFF_FAULTS)/supply_pin.v)
+	@$(call expect_failure,handoff_supply_pin,$(call handoff_supply_check,pec_cluster,$(HANDOFF_FAULTS)/supply_pin.v),\
+	  u_tile_se (pec_tile) leaves its POWER pin VDD unconnected)
 	@echo "hand-off faults: every check failed on its bad input"
