@@ -124,12 +124,12 @@ close $file
 set failures 0
 set worst 0.0
 set worst_by_interface {}
-puts [format "%-16s %-8s %-20s %9s %9s %9s" pin clock check layout model difference]
+puts [format "%-18s %-8s %-20s %9s %9s %9s" pin clock check layout model difference]
 dict for {key value} $layout {
     lassign $key name pin clock check
     set model [dict get $figures $key]
     if {$value eq "none" || $model eq "none"} {
-        puts [format "%-16s %-8s %-20s %9s %9s   FAIL, an arc is missing" $pin $clock $check $value $model]
+        puts [format "%-18s %-8s %-20s %9s %9s   FAIL, an arc is missing" $pin $clock $check $value $model]
         incr failures
         continue
     }
@@ -139,7 +139,7 @@ dict for {key value} $layout {
     dict set worst_by_interface $name [expr {max([dict get $worst_by_interface $name], abs($difference))}]
     set verdict [expr {abs($difference) > $tolerance ? "FAIL" : ""}]
     if {$verdict ne ""} { incr failures }
-    puts [format "%-16s %-8s %-20s %9.3f %9.3f %9.3f %s" $pin $clock $check $value $model $difference $verdict]
+    puts [format "%-18s %-8s %-20s %9.3f %9.3f %9.3f %s" $pin $clock $check $value $model $difference $verdict]
 }
 dict for {name difference} $worst_by_interface { puts [format "largest difference on %s %.3f ns" $name $difference] }
 puts [format "largest difference %.3f ns, tolerance %.3f ns" $worst $tolerance]
