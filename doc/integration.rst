@@ -398,22 +398,29 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels to ``build/handoff/``, with a
 manifest, and then checks them. ``pec_tile`` is handed off beside the cluster
-because the cluster's netlist instantiates it four times.
+because the cluster's netlist instantiates it four times. The shift-mode
+models and the netlists with supply ports were added after release 1.0. They
+are written from the same layouts of run S4, which the release run rebuilt
+byte for byte, and their figures below are from those layouts.
 
-======================================== ========================================
-File                                     Contents
-======================================== ========================================
-``pec_cluster.gds``, ``pec_tile.gds``    layouts, the cluster's with the tiles
-                                         and the SRAMs merged in
-``pec_cluster.lef``, ``pec_tile.lef``    abstracts
-``pec_cluster.v``, ``pec_tile.v``        routed netlists with the antenna diodes
-``LEVEL_slow.lib``, ``LEVEL_fast.lib``   timing models in functional mode
-``LEVEL_slow.spef``, ``LEVEL_fast.spef`` extracted parasitics of the netlists
-``LEVEL_MODE_CORNER.sdc``                constraints of ``func`` and ``shift``
-                                         at ``slow`` and ``fast``
-``MANIFEST``                             run name, commit and SHA-256 of each
-                                         file
-======================================== ========================================
+============================================== ========================================
+File                                           Contents
+============================================== ========================================
+``pec_cluster.gds``, ``pec_tile.gds``          layouts, the cluster's with the tiles
+                                               and the SRAMs merged in
+``pec_cluster.lef``, ``pec_tile.lef``          abstracts
+``pec_cluster.v``, ``pec_tile.v``              routed netlists with the antenna diodes
+``pec_cluster_pg.v``, ``pec_tile_pg.v``        routed netlists with supply ports and
+                                               every instance's supply pins
+``LEVEL_slow.lib``, ``LEVEL_fast.lib``         timing models in functional mode
+``LEVEL_shift_slow.lib``,                      timing models in scan shift mode
+``LEVEL_shift_fast.lib``
+``LEVEL_slow.spef``, ``LEVEL_fast.spef``       extracted parasitics of the netlists
+``LEVEL_MODE_CORNER.sdc``                      constraints of ``func`` and ``shift``
+                                               at ``slow`` and ``fast``
+``MANIFEST``                                   run name, commit and SHA-256 of each
+                                               file
+============================================== ========================================
 
 The views serve the chip's tasks as follows:
 
@@ -429,23 +436,73 @@ The views serve the chip's tasks as follows:
      - ``pec_cluster.lef``
    * - Block-level timing of the chip
      - ``pec_cluster_slow.lib`` and ``pec_cluster_fast.lib``
+   * - Block-level timing of scan shift
+     - ``pec_cluster_shift_slow.lib`` and ``pec_cluster_shift_fast.lib``
    * - Chip-level simulation and the chip's netlist
      - ``pec_cluster.v`` with ``pec_tile.v`` and the kit's cell and SRAM models
+   * - Chip-level LVS
+     - ``pec_cluster_pg.v`` with ``pec_tile_pg.v`` and the kit's CDL of the
+       cells and SRAMs
+   * - Power-aware simulation
+     - ``pec_cluster_pg.v`` with ``pec_tile_pg.v``, and cell and SRAM models
+       that have supply ports
    * - Flat timing with parasitics
-     - both netlists with ``pec_cluster_CORNER.spef`` and
-       ``pec_tile_CORNER.spef``
+     - ``pec_cluster.v`` and ``pec_tile.v`` with ``pec_cluster_CORNER.spef``
+       and ``pec_tile_CORNER.spef``
    * - Timing the cluster alone, in either mode
      - the netlists and SPEF with ``pec_cluster_MODE_CORNER.sdc``, the
        tile's Liberty model and the SRAMs' Liberty
    * - Checking a delivery
      - ``MANIFEST``
 
-The netlists are written from the routed databases for the hand-off. They
-keep the antenna diodes, because the SPEF names their pins, and leave out
-only fill and decap cells, which have no signal pin. They have no supply
-ports, so they are not a netlist for a flat LVS. Sign-off has compared the
-cluster's layout with its own netlist, so the chip's LVS can take the cluster
-as a black box.
+Netlists
+~~~~~~~~
+
+Both kinds of netlist are written from the routed databases for the
+hand-off. The timing netlists (``pec_cluster.v``, ``pec_tile.v``) keep the
+antenna diodes, because the SPEF names their pins, and leave out only fill and
+decap cells, which have no signal pin. They have no supply ports.
+
+The netlists with supplies (``pec_cluster_pg.v``, ``pec_tile_pg.v``) are for
+the chip's LVS and for power-aware simulation. Each has the ``VDD`` and
+``VSS`` ports of its abstract, as ``inout``, and connects the supply pins of
+every instance:
+
+=================== ================================= ===========================
+Instances           Supply pins                       Connected to
+=================== ================================= ===========================
+cells               ``VDD``, ``VSS``                  ``VDD``, ``VSS``
+SRAMs               ``VDD!``, ``VDDARRAY!``, ``VSS!`` ``VDD``, ``VDD``, ``VSS``
+tiles               ``VDD``, ``VSS``                  ``VDD``, ``VSS``
+=================== ================================= ===========================
+
+They keep every instance of the layout, fill cells included, so that they
+list the layout cell for cell: 408,230 instances in the cluster, of which
+389,643 are fill cells, and 34,087 in the tile, of which 20,241 are fill. The
+kit's fill cells hold no device. Apart from the fill cells and the supply
+pins, each is the same netlist as its timing netlist.
+
+Note that both netlists of a level define the same module, so each kind must
+be used in its pair: ``pec_cluster_pg.v`` with ``pec_tile_pg.v``, whose
+``pec_tile`` has the ``VDD`` and ``VSS`` ports that the cluster connects,
+and ``pec_cluster.v`` with ``pec_tile.v``. The kit's Verilog models of the
+cells and SRAMs have no supply ports, so a power-aware simulation needs
+models that have them. Neither has been through an LVS or a
+simulation here. Sign-off's LVS compares each level's layout with a netlist
+of its own, so the chip's LVS can still take the cluster as a black box.
+
+The check reads each netlist with supplies and requires:
+
+* the supply pins of the level's abstract as ``inout`` ports, and no port
+  that neither the abstract nor the timing netlist has
+* every ``POWER`` and ``GROUND`` pin of every instance, as the LEF of the
+  cells, the SRAMs and the tile gives them, on a port of the same kind
+* the instances, masters, signal connections and assignments of the timing
+  netlist, with only cells that have no signal pin beside them
+
+The tile's instances in the cluster are thereby held to the tile's LEF, and
+``pec_tile_pg.v`` to the same LEF, so the two files meet. On run S4's layouts
+the cluster's netlist has 816,470 supply pins connected and the tile's 68,174.
 
 Constraints
 ~~~~~~~~~~~
@@ -473,27 +530,103 @@ comment above it.
 Liberty models
 ~~~~~~~~~~~~~~
 
-The cluster's models are written from the routed layout in functional mode.
-Their setup and hold arcs hold the paths inside the block with the 5% derates
-already applied. Their clock-to-output arcs carry no derate, so the chip must
-time them with the same derates as the hand-off SDC. ``scan_en`` has no arc,
-because case analysis holds it in functional mode, and the two resets have a
-setup arc only, since their paths are bounded and have no hold check.
+The cluster's functional models are written from the routed layout in
+functional mode. Their setup and hold arcs hold the paths inside the block
+with the 5% derates already applied. Their clock-to-output arcs carry no
+derate, so the chip must time them with the same derates as the hand-off SDC.
+``scan_en`` has no arc, because case analysis holds it in functional mode, and
+the two resets have a setup arc only, since their paths are bounded and have
+no hold check.
+
+The shift models are written from the same layout with the shift constraints,
+in which both clocks have a 40 ns period. Each corner is written in a session
+of its own, on the hand-off parasitics. ``scan_en`` is released from the case
+analysis that holds it at 1 in the shift SDC, so the models have setup and
+hold arcs from ``scan_en`` to both clocks. The arcs that scan shift needs are:
+
+================== ========================== ============================
+Pins               Arcs                       Clock
+================== ========================== ============================
+``scan_in[20:0]``  setup and hold             ``clk``
+``scan_in[21]``    setup and hold             ``cfg_clk``
+``scan_out[21:0]`` clock to output            ``clk``
+``scan_en``        setup and hold             ``clk`` and ``cfg_clk``
+================== ========================== ============================
+
+The other ports keep their arcs too. With ``scan_en`` free these cover the
+functional paths as well as the scan paths, at the shift clocks. The
+derates are applied as in the functional models. To time ``scan_en`` against
+the model, the chip's shift constraints must leave it free, whereas the
+hand-off's ``pec_cluster_shift_CORNER.sdc`` holds it at 1.
+
+The cluster's shift models are timed through the tile's shift models
+(``pec_tile_shift_CORNER.lib``), which are written the same way from the
+tile's layout. The tile's functional model has no ``scan_en`` arc, so the
+paths from ``scan_en`` into the four tiles would otherwise end untimed at the
+tiles' pins. Inside each tile ``scan_en`` needs about 2 ns of setup at the
+slow corner, and through the tile's functional model the cluster's setup
+from ``scan_en`` to ``clk`` would have come out at 0.87 ns instead of 3.31 ns.
+The model holds, at a 0.1 ns input slew:
+
+====== =========== ========== =========
+Corner Clock       Setup (ns) Hold (ns)
+====== =========== ========== =========
+slow   ``clk``     3.310      0.803
+slow   ``cfg_clk`` -0.177     0.832
+fast   ``clk``     1.336      0.322
+fast   ``cfg_clk`` -0.064     0.351
+====== =========== ========== =========
 
 The check times the routed cluster from its netlist and SPEF at each corner,
 and then the model alone, both under the same constraints: the clocks and
-derates of the functional SDC, zero port delays, no uncertainty, a 0.1 ns slew
-at every input and a 20 fF load at every output. It compares setup and hold at
-inputs, and the late and early clock-to-output times at outputs, on pins of
-every interface (link, both AXI4-Stream ports, AXI4-Lite and scan, including
-the scan input whose chain starts on ``cfg_clk``). The tile's models are read
-by the cluster's checks but not compared with the tile's layout by this check.
+derates of the hand-off SDC of the model's mode, zero port delays, no
+uncertainty, a 0.1 ns slew at every input and a 20 fF load at every output.
+It compares setup and hold at inputs, each into the registers of its own
+clock, and the late and early clock-to-output times at outputs. The
+functional models are compared on pins of every interface (link, both
+AXI4-Stream ports, AXI4-Lite and scan, including the scan input whose chain
+starts on ``cfg_clk``). The shift models are compared at both ends of all 22
+chains, which covers each tile's group of four and the top's six, and on
+``scan_en`` against each clock. In shift ``scan_en`` is left free in both
+sessions, and the layout session reads the tile's shift model. The largest
+differences on run S4's layouts were:
+
+====== ================ ============
+Corner Functional (ns)  Shift (ns)
+====== ================ ============
+slow   0.008            0.006
+fast   0.003            0.001
+====== ================ ============
 
 The tolerance is 20 ps. The model is a table of the timer's own results over a
 range of slews and loads, so a figure between table points is interpolated,
-and that moved the figures by up to 8 ps at the slow corner and 3 ps at the
-fast one. The tolerance is well under the 50 ps hold uncertainty, so a model
-that passes cannot use up the hold margin at a port by itself.
+and that moves the figures by the few picoseconds above. The tolerance is well
+under the 50 ps hold uncertainty, so a model that passes cannot use up the
+hold margin at a port by itself.
+
+The check reads the tiles by their models, as the cluster's models were
+written, so it holds the cluster's own modelling and not the tile's. The
+tile's models are not compared with the tile's layout. To see what that leaves
+out, we timed the models once against the cluster with the tiles' netlists and
+parasitics in place of their model. The scan inputs, ``scan_en`` and the top's
+scan outputs stayed within 5 ps, but the tiles' scan outputs came out later in
+the models than in the layout, most at the last chain of each tile
+(``scan_out[4i+3]``):
+
+====== ========================== ==========================
+Corner Late clock to output (ps)  Early clock to output (ps)
+====== ========================== ==========================
+slow   2 to 24 (20 to 24 on       -2 to 18
+       ``scan_out[4i+3]``)
+fast   2 to 10                    1 to 8
+====== ========================== ==========================
+
+The difference lies in the tile's model, and the functional models show it
+too on the scan outputs that we timed that way (``scan_out[0]``, ``[3]``,
+``[7]`` and ``[15]``). The late figures beyond the tolerance are pessimistic.
+The early ones let the chip assume up to 18 ps more hold margin at those pins
+than the layout has, which is within the tolerance and well under the hold
+uncertainty.
 
 Abstract
 ~~~~~~~~
@@ -508,9 +641,12 @@ pin shape is on TopMetal1.
 
 ``make handoff-faults`` runs each check on copies spoiled at run time, and
 passes only if every check fails: an SDC with a constraint on a port that does
-not exist, an SDC that sources the helper, a slow model with 0.1 ns more on
-one setup arc, and LEF files with a link pin on the west edge, a TopMetal2
-shape, an obstruction in the notch and no OVERLAP polygon.
+not exist, an SDC that sources the helper, a slow functional model with 0.1 ns
+more on the setup arc of ``link_in_valid``, a slow shift model with 0.1 ns
+more on that of ``scan_in[5]``, LEF files with a link pin on the west edge, a
+TopMetal2 shape, an obstruction in the notch and no OVERLAP polygon, a tile
+netlist with supplies that lacks its ``VSS`` port, and a cluster netlist with
+supplies in which tile ``u_tile_se`` has no ``VDD``.
 
 Sign-off results
 ----------------
@@ -548,8 +684,11 @@ The runs left these open:
 * Sign-off's DRC did not check density at either level.
 * Sign-off's DRC and LVS of the cluster take the tile and the kit's SRAMs as
   black boxes. The tile passed both in its own run.
-* The Liberty models cover functional mode only. They have no ``scan_en`` arc,
-  so shift must be timed from the netlists and SPEF with the shift SDC.
+* The cluster's Liberty models, in both modes, give the tiles' scan outputs up
+  to 24 ps later than the flat layout at the slow corner, because the tile's
+  model is not compared with the tile's layout (see `Liberty models`_).
+* The netlists with supplies have been checked against the abstracts, the
+  LEF and the timing netlists, but not run through an LVS or a simulation.
 * The hand-off budgets count from the mean clock arrival, while sign-off
   counts from a reference register with derated latency (see `Port timing`_).
   The two differ by about 0.08 ns at the slow corner and 0.03 ns at the fast
