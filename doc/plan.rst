@@ -199,22 +199,23 @@ filter workload does not depend on it, since its loop uses four registers.
 
 The first synthesis came out smaller than that estimate, so ``NUM_REGS`` is
 8, its largest value, and the planned size is now the measured one. No logic
-was added to reach a size. The counts of run S4:
+was added to reach a size. The counts of run S5:
 
 =============================== ========== ========== ==========
 Count                           Tile       Top        Cluster
 =============================== ========== ========== ==========
-Cells at synthesis              11,256     12,013     57,037
+Cells at synthesis              11,256     12,025     57,049
 Logic cells (sign-off's
 ``all_levels_cells``, without
-buffers and ties)               10,417     11,082     52,750
+buffers and ties)               10,417     11,023     52,691
 Placed cells of the routed
-layout (no fill, decap or tap)  13,846     18,573     73,957
+layout (no fill, decap or tap)  13,764     18,534     73,590
 =============================== ========== ========== ==========
 
 The cluster's column counts each of the four tiles. As placed and routed,
 with the scan flip-flops, the clock trees and repair, the cluster holds
-73,957 cells and the ten SRAMs.
+73,590 cells and the ten SRAMs. The top's synthesis reads the tile's timing
+model, so its count moves a little with each tile layout.
 
 Floorplan
 ---------

@@ -229,3 +229,25 @@ the clock tree is not meaningful and is left out.
      - 0 (main rules)
      - 308,671 (cells), 2,234,325 (macros)
      - `Release 1.0 <release_1_0.rst>`_
+   * - S5-tile
+     - 393292e
+     - pec_tile
+     - re-outlined (169 rows), whole sign-off, SIGNOFF PASS
+     - +0.022
+     - 0
+     - +0.056
+     - 2 tracks over derated capacity, none over the tracks
+     - 0
+     - 220,560 (51.9% placed, 54.0% routed)
+     - `S5 <s5_tile_outline.rst>`_
+   * - S5-cluster
+     - 393292e
+     - pec_cluster
+     - whole sign-off, SIGNOFF PASS
+     - +1.161
+     - 0
+     - +0.070
+     - 78 tracks over derated capacity, none over the tracks
+     - 0 (main rules)
+     - 309,219 (cells), 2,214,330 (macros)
+     - `S5 <s5_tile_outline.rst>`_

@@ -1,28 +1,28 @@
 name,figure,value
 pec_cluster,bench_cycles_per_pixel,5.565
-pec_cluster,cell_area_um2,308671
+pec_cluster,cell_area_um2,309219
 pec_cluster,core_area_um2,4.49597e+06
 pec_cluster,die_area_um2,4.5369e+06
 pec_cluster,excepted_endpoints,8
 pec_cluster,exceptions,6
-pec_cluster,hold_slack_ns,0.078396
+pec_cluster,hold_slack_ns,0.070441
 pec_cluster,max_delays_ns,2
 pec_cluster,period_ns,7.518
-pec_cluster,power_mw,73.7463
-pec_cluster,setup_slack_ns,1.20535
-pec_cluster,synth_cells,12013
+pec_cluster,power_mw,73.99
+pec_cluster,setup_slack_ns,1.16097
+pec_cluster,synth_cells,12025
 pec_cluster,timed_endpoints,14972
-pec_cluster,wire_length_um,2.18495e+06
+pec_cluster,wire_length_um,2.19136e+06
 pec_tile,bench_cycles_per_pixel,5.565
-pec_tile,cell_area_um2,220711
-pec_tile,core_area_um2,413012
-pec_tile,die_area_um2,432832
+pec_tile,cell_area_um2,220560
+pec_tile,core_area_um2,408129
+pec_tile,die_area_um2,427834
 pec_tile,excepted_endpoints,0
 pec_tile,exceptions,2
-pec_tile,hold_slack_ns,0.043621
+pec_tile,hold_slack_ns,0.05591
 pec_tile,period_ns,7.518
-pec_tile,power_mw,10.0665
-pec_tile,setup_slack_ns,0.079336
+pec_tile,power_mw,10.1638
+pec_tile,setup_slack_ns,0.022278
 pec_tile,synth_cells,11256
 pec_tile,timed_endpoints,11284
-pec_tile,wire_length_um,657997
+pec_tile,wire_length_um,679399
