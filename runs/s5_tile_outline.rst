@@ -86,7 +86,8 @@ Verdict                              PASS         PASS         PASS         PASS
 
 The flat timing figures are those of ``make checks`` across both levels; the
 cluster's placed cells count each tile. The stricter antenna deck found no
-marker on the tile's GDS.
+marker on either GDS (``make tile-antennas-strict`` and ``make
+cluster-antennas-strict``, the cluster's in 12 minutes).
 
 Worst paths
 -----------
@@ -121,6 +122,7 @@ read address (+1.220 ns).
 Not run
 -------
 
-The kit's extra DRC rules were not run on the new GDS (whole runs keep them
-off at the cluster). The stricter antenna deck on the cluster's GDS was
-started beside these runs; its result is in the release record.
+The kit's extra DRC rules are off in the whole runs at the cluster. They were
+started on the S5 cluster's GDS in a scratch checkout with ``[decks]
+extra_rules`` on and ``patience = 20`` (``signoff run --only drc``); the
+release record gives the result.
