@@ -101,11 +101,21 @@ Findings on the plan
        including the stall cycle.
      - The Murphi pipeline model, whose counterexample without the level
        rule is a lost wake-up. ``test=stall_edge`` aims the credit of a SEND
-       and the word of a RECV on H, V and R at each cycle from one before
-       the stall cycle to two after, checks the issue slots lost against the
-       specification and the data against the reference model, and fails
-       on a thread that never runs again. ``test=comm`` sweeps the arrival
-       with varying delays.
+       and the word of a RECV at each cycle from one before the stall cycle
+       to two after, in three cases:
+
+       * a stall on an otherwise idle PE (H, V and R),
+       * a stall while a second thread of the PE runs, which keeps the issue
+         slots until it stalls itself (H and V),
+       * the stall of a load or store held by the host's SRAM slot, where at
+         offset 0 the woken thread and the held one become ready in the same
+         cycle and round robin puts the woken one first (a word on H, a
+         credit on V).
+
+       It checks the issue slots lost, and the order of the threads where
+       two compete, against the specification and the data against the
+       reference model. It fails on a thread that never runs again.
+       ``test=comm`` sweeps the arrival with varying delays.
    * - R9
      - A host write to a data SRAM while a load is in EX: the tile learns of
        the held slot after the load has left RD, and both meet on one port.
@@ -114,7 +124,9 @@ Findings on the plan
        samples in the host's slot (see the case below); a load or store in RD
        stalls, and TS skips its fetch one cycle later.
      - ``test=host``: host accesses at every cycle offset against fetches,
-       loads and stores.
+       loads and stores. ``test=stall_edge``: a load or store held by the
+       host's slot, with a wake from one cycle before that stall to two
+       after (see R8).
    * - R10
      - A configuration reset alone clears a cluster index held in the
        configuration domain, so link flits are misdelivered.
