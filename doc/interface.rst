@@ -157,6 +157,8 @@ BEQZ or BNEZ on a register that the word just before   1 (2 after a
 writes                                                 multiply)
 thread switch after a stall                            4 (the stalled
                                                        word and 3)
+fetch skipped for the host's SRAM slot (see PE         1, also on top
+memories)                                              of a switch
 ====================================================== ==============
 
 A word whose source or destination register has a load pending waits in
