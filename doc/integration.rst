@@ -11,12 +11,19 @@ around the inter-cluster router, which sits in the notch of each cluster's
 outline.
 
 The ports, registers and protocols are given in the interface specification
-and are not repeated here. These notes describe release 1.0 (commit
-f0b2ef4). Its release run rebuilt both levels from a clean checkout, with
-final DEFs byte-identical to those of run S4, and gave SIGNOFF PASS at both
-levels in the whole and the release runs of sign-off. The layout and sign-off
-figures below are from run S4 and hold for the release, and the hand-off
-views are those of the release run (``make handoff HANDOFF_RUN=release-1.0``).
+and are not repeated here. These notes describe release 1.1 (commit
+RELEASE_1_1_COMMIT) on the layouts of run S5. Release 1.1 keeps the RTL, the
+ports and the cluster's outline, and gives the tile a core of 169 rows, a die
+of 654.24 x 653.94 um. Run S5 built both levels on that tile and gave SIGNOFF
+PASS at both levels in whole runs of sign-off. The layout, sign-off and
+hand-off figures below are from run S5 (``make handoff HANDOFF_RUN=S5``),
+whose layouts the release run rebuilds from a clean checkout.
+
+Release 1.0 (commit f0b2ef4) has a tile of 170 rows (658.08 x 657.72 um) and
+the layouts of run S4, whose figures are in ``runs/s4_closure.rst``. Its
+signal pins are as below, but its supply straps are placed differently (its
+own LEF gives them), and its hand-off has neither the shift-mode models nor
+the netlists with supplies.
 
 Outline
 -------
@@ -89,7 +96,7 @@ are in the LEF.
    * - Across the outline
      - ``VDD``, ``VSS`` straps (see `Power`_)
      - TopMetal1
-     - x = 25.2 to 2,082.4
+     - x = 22.8 to 2,080.0
 
 The router link is on the notch's two inner edges, so the inter-cluster router
 reaches it without crossing the cluster. The pixel streams enter and leave on
@@ -111,29 +118,30 @@ The cluster's own trees carry each clock from its pin to the registers. The
 hand-off constraints count the port budgets from the mean arrival at the
 cluster's registers, measured on the hand-off parasitics (see `Port
 timing`_). Sign-off extracts its own parasitics, and its means differ from
-the hand-off's by up to 0.034 ns. The last column gives how far the farthest
+the hand-off's by up to 0.052 ns. The last column gives how far the farthest
 register on a port path lies from the mean, as sign-off measured it.
 
 ====== =========== ================ ============== ========================
 Corner Clock       Mean, hand-off   Mean, sign-off Port registers, farthest
-                   SDC (ns)         S4 (ns)        from the mean (ns)
+                   SDC (ns)         S5 (ns)        from the mean (ns)
 ====== =========== ================ ============== ========================
-slow   ``clk``     1.564            1.543          0.099
-slow   ``cfg_clk`` 1.514            1.511          0.013
-fast   ``clk``     0.618            0.652          0.019
-fast   ``cfg_clk`` 0.627            0.634          0.007
+slow   ``clk``     1.632            1.623          0.064
+slow   ``cfg_clk`` 1.474            1.472          0.020
+fast   ``clk``     0.652            0.704          0.035
+fast   ``cfg_clk`` 0.615            0.622          0.007
 ====== =========== ================ ============== ========================
 
 The chip's clock tree must do two things:
 
 * Bring ``clk`` and ``cfg_clk`` to the cluster's pins edge-aligned. Inside,
-  the two domains' registers are then within 0.05 ns of each other at every
-  corner. Sign-off timed the crossings with the pins aligned, with 225 ps of
-  setup and 50 ps of hold uncertainty. Timed register to register on the
-  hand-off views with the functional hand-off SDC, the worst crossing has
-  0.222 ns of hold slack at the fast corner from ``clk`` to ``cfg_clk`` and
-  0.229 ns from ``cfg_clk`` to ``clk`` (0.697 and 0.596 ns at the slow
-  corner), with setup slack above 2.5 ns. Any skew or jitter between
+  the ``cfg_clk`` registers then see the clock 0.15 ns before the ``clk``
+  registers at the slow corner and 0.08 ns before them at the fast one, by
+  sign-off's means. Sign-off timed the crossings with the pins aligned, with
+  225 ps of setup and 50 ps of hold uncertainty. Timed register to register
+  on the hand-off views with the functional hand-off SDC, the worst crossing
+  has 0.271 ns of hold slack at the fast corner from ``clk`` to ``cfg_clk``
+  and 0.202 ns from ``cfg_clk`` to ``clk`` (0.812 and 0.523 ns at the slow
+  corner), with setup slack above 2.6 ns. Any skew or jitter between
   the two pins beyond those uncertainties comes out of these hold slacks, so
   it must stay well under 0.2 ns.
 * Reach the cluster's ``clk`` pin early by the cluster's insertion delay, so
@@ -249,23 +257,23 @@ The hand-off SDC files state each budget as a plain number. Each is the
 budget plus the mean arrival of its clock at that corner, marked
 ``-network_latency_included``. An input delay grows by the mean arrival and an
 output delay shrinks by it. The router link's 3.0 ns, for example, becomes
-``-max 4.564`` at the inputs and ``-max 1.436`` at the outputs with the slow
-corner's 1.564 ns. The minimum delays become the mean arrival at the inputs
+``-max 4.632`` at the inputs and ``-max 1.368`` at the outputs with the slow
+corner's 1.632 ns. The minimum delays become the mean arrival at the inputs
 and its negative at the outputs. The functional files of the layouts handed
 off hold:
 
 =========== =========================== ===========================
 Ports       Slow: input, output (ns)    Fast: input, output (ns)
 =========== =========================== ===========================
-Router link 4.564, 1.436                3.618, 2.382
-AXI4-Stream 5.364, 2.236                4.418, 3.182
-AXI4-Lite   8.314, 5.286                7.427, 6.173
-Scan        5.323, 2.195                4.377, 3.141
+Router link 4.632, 1.368                3.652, 2.348
+AXI4-Stream 5.432, 2.168                4.452, 3.148
+AXI4-Lite   8.274, 5.326                7.415, 6.185
+Scan        5.391, 2.127                4.411, 3.107
 =========== =========================== ===========================
 
-In the shift files every ``clk`` port has 17.564 and 14.436 ns at the slow
-corner and 16.618 and 15.382 ns at the fast one, and every ``cfg_clk`` port
-17.514 and 14.486 ns, and 16.627 and 15.373 ns. The figures follow each new
+In the shift files every ``clk`` port has 17.632 and 14.368 ns at the slow
+corner and 16.652 and 15.348 ns at the fast one, and every ``cfg_clk`` port
+17.474 and 14.526 ns, and 16.615 and 15.385 ns. The figures follow each new
 layout, and each file's header gives its own mean arrivals.
 
 Sign-off counts the budgets differently. It takes the clock pin of one
@@ -285,17 +293,18 @@ across the whole outline.
 ====== ====== ============================= ====================================
 Net    Straps Left edge x (um)              Extent in y (um)
 ====== ====== ============================= ====================================
-VSS    28     25.2 + 75.6 k, k = 0 to 27    from about 3.5 to 2,124.6 west of the
-                                            notch (x below 1,491), and to about
+VSS    28     22.8 + 75.6 k, k = 0 to 27    from 3.2 or 3.6 to 2,124.6 west of
+                                            the notch (x below 1,491), and to
                                             1,489.8 under it
-VDD    28     37.2 + 75.6 k, k = 0 to 27    the same
+VDD    28     34.8 + 75.6 k, k = 0 to 27    from 3.6 to 2,124.6 or 2,125.0 west
+                                            of the notch, and to 1,490.0 under
+                                            it
 ====== ====== ============================= ====================================
 
-The pin list also holds shorter straps: VDD at x = 678.9 um and VSS at
-x = 692.58 um over the channel between the western and eastern tiles (y = 237.5
-to 1,603.4 um, each in two pieces), and VDD at x = 10.86 um by the west edge,
-beside the stream buffers (y = 1,761.3 to 2,125.0 um, in two pieces). The LEF
-has the exact shapes. The straps join the cells' Metal1 rails directly, and
+The pin list also holds two shorter straps over the channel between the
+western and eastern tiles, VDD at x = 676.62 um and VSS at x = 690.3 um (left
+edges), from y = 237.5 to 1,595.8 um, each in two pieces. The LEF has the
+exact shapes. The straps join the cells' Metal1 rails directly, and
 land on the tiles' Metal5 supply pins and on Metal5 straps over every SRAM.
 
 The chip's grid joins the straps from TopMetal2. Its straps run east-west,
@@ -306,10 +315,10 @@ uses. The kit's TM2.bR rule (5 um between TopMetal2 lines where one is wider
 than 5 um and they run side by side for over 50 um) applies to the chip's own
 TopMetal2, its straps and rings included. No shape of ours takes part in it.
 
-Sign-off measured 73.75 mW for the cluster on the streamed 3x3 filter at
+Sign-off measured 73.99 mW for the cluster on the streamed 3x3 filter at
 WIDTH = 340 (the testbench's ``test=workload``, 71.4 us of activity) at the
-typical corner, 1.20 V and 25 C. That is an average current of 61.5 mA at
-1.20 V. The figure includes the four tiles at the 10.07 mW of the tile's own
+typical corner, 1.20 V and 25 C. That is an average current of 61.7 mA at
+1.20 V. The figure includes the four tiles at the 10.16 mW of the tile's own
 run each, and the SRAMs by the kit's typical models. The activity comes from
 a simulation without cell delays, so glitch power is left out. No power
 figure was made at the slow or fast corner.
@@ -318,19 +327,19 @@ The specification's static IR-drop limit of 3% per rail is shared, 1.5% in
 the tile and 1.5% at the cluster's top level, because the drops of the two
 levels add. Sign-off analysed each level at the typical corner with the power
 above, and held that level's own pin shapes at the ideal supply. These are the
-cluster's 32 VDD and 30 VSS shapes on TopMetal1, and the tile's 33 VDD and 33
+cluster's 30 VDD and 30 VSS shapes on TopMetal1, and the tile's 33 VDD and 33
 VSS shapes on Metal5.
 
 =========== ====== ================== =======
-Level       Rail   Drop (run S4)      Limit
+Level       Rail   Drop (run S5)      Limit
 =========== ====== ================== =======
-pec_tile    VDD    0.060% (0.722 mV)  1.5%
-pec_tile    VSS    0.059% (0.704 mV)  1.5%
-pec_cluster VDD    0.061% (0.736 mV)  1.5%
-pec_cluster VSS    0.041% (0.491 mV)  1.5%
+pec_tile    VDD    0.054% (0.647 mV)  1.5%
+pec_tile    VSS    0.047% (0.569 mV)  1.5%
+pec_cluster VDD    0.053% (0.640 mV)  1.5%
+pec_cluster VSS    0.044% (0.533 mV)  1.5%
 =========== ====== ================== =======
 
-The two levels together drop 0.12% on VDD and 0.10% on VSS. The drop in the
+The two levels together drop 0.11% on VDD and 0.09% on VSS. The drop in the
 chip's grid, and along our straps between the chip's vias, is not in these
 figures, because the analysis held the straps at the ideal voltage over their
 whole length.
@@ -398,10 +407,9 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels to ``build/handoff/``, with a
 manifest, and then checks them. ``pec_tile`` is handed off beside the cluster
-because the cluster's netlist instantiates it four times. The shift-mode
-models and the netlists with supply ports were added after release 1.0. They
-are written from the same layouts of run S4, which the release run rebuilt
-byte for byte, and their figures below are from those layouts.
+because the cluster's netlist instantiates it four times. Release 1.1 adds
+the shift-mode models and the netlists with supply ports to the views of
+release 1.0. The figures below are from the hand-off of run S5.
 
 ============================================== ========================================
 File                                           Contents
@@ -477,8 +485,8 @@ tiles               ``VDD``, ``VSS``                  ``VDD``, ``VSS``
 =================== ================================= ===========================
 
 They keep every instance of the layout, fill cells included, so that they
-list the layout cell for cell: 408,230 instances in the cluster, of which
-389,643 are fill cells, and 34,087 in the tile, of which 20,241 are fill. The
+list the layout cell for cell: 414,223 instances in the cluster, of which
+395,675 are fill cells, and 33,551 in the tile, of which 19,787 are fill. The
 kit's fill cells hold no device. Apart from the fill cells and the supply
 pins, each is the same netlist as its timing netlist.
 
@@ -501,8 +509,8 @@ The check reads each netlist with supplies and requires:
   netlist, with only cells that have no signal pin beside them
 
 The tile's instances in the cluster are thereby held to the tile's LEF, and
-``pec_tile_pg.v`` to the same LEF, so the two files meet. On run S4's layouts
-the cluster's netlist has 816,470 supply pins connected and the tile's 68,174.
+``pec_tile_pg.v`` to the same LEF, so the two files meet. On run S5's layouts
+the cluster's netlist has 828,456 supply pins connected and the tile's 67,102.
 
 Constraints
 ~~~~~~~~~~~
@@ -513,8 +521,11 @@ helper of our sign-off installation to find it. The hand-off SDC files are
 written from those constraints and the routed database, one for each mode and
 corner, with the helper's result turned into numbers (see `Port timing`_).
 They source nothing and use only plain SDC commands, so any timer reads them.
-The tile's files are resolved the same way, on its mean arrival of 0.756 ns at
-the slow corner and 0.318 ns at the fast one.
+The tile's files are resolved the same way, on its mean arrival of 0.868 ns at
+the slow corner and 0.366 ns at the fast one. These include the delay of the
+``sg13g2_buf_8`` that drives its clock pin in the constraints. The tile's
+Liberty models are written without that driver and carry a mean insertion
+delay of 0.838 and 0.355 ns.
 
 Both clocks are created at their ports with a stated waveform that rises at
 time 0. ``cfg_clk`` has twice the period of ``clk``, which is how the files
@@ -563,18 +574,18 @@ The cluster's shift models are timed through the tile's shift models
 (``pec_tile_shift_CORNER.lib``), which are written the same way from the
 tile's layout. The tile's functional model has no ``scan_en`` arc, so the
 paths from ``scan_en`` into the four tiles would otherwise end untimed at the
-tiles' pins. Inside each tile ``scan_en`` needs about 2 ns of setup at the
+tiles' pins. Inside each tile ``scan_en`` needs about 6 ns of setup at the
 slow corner, and through the tile's functional model the cluster's setup
-from ``scan_en`` to ``clk`` would have come out at 0.87 ns instead of 3.31 ns.
-The model holds, at a 0.1 ns input slew:
+from ``scan_en`` to ``clk`` would have come out at 0.711 ns instead of
+6.755 ns. The model holds, at a 0.1 ns input slew:
 
 ====== =========== ========== =========
 Corner Clock       Setup (ns) Hold (ns)
 ====== =========== ========== =========
-slow   ``clk``     3.310      0.803
-slow   ``cfg_clk`` -0.177     0.832
-fast   ``clk``     1.336      0.322
-fast   ``cfg_clk`` -0.064     0.351
+slow   ``clk``     6.755      0.938
+slow   ``cfg_clk`` -0.246     1.076
+fast   ``clk``     2.770      0.365
+fast   ``cfg_clk`` -0.117     0.447
 ====== =========== ========== =========
 
 The check times the routed cluster from its netlist and SPEF at each corner,
@@ -589,13 +600,13 @@ starts on ``cfg_clk``). The shift models are compared at both ends of all 22
 chains, which covers each tile's group of four and the top's six, and on
 ``scan_en`` against each clock. In shift ``scan_en`` is left free in both
 sessions, and the layout session reads the tile's shift model. The largest
-differences on run S4's layouts were:
+differences on run S5's layouts were:
 
 ====== ================ ============
 Corner Functional (ns)  Shift (ns)
 ====== ================ ============
-slow   0.008            0.006
-fast   0.003            0.001
+slow   0.007            0.004
+fast   0.002            0.002
 ====== ================ ============
 
 The tolerance is 20 ps. The model is a table of the timer's own results over a
@@ -607,26 +618,22 @@ hold margin at a port by itself.
 The check reads the tiles by their models, as the cluster's models were
 written, so it holds the cluster's own modelling and not the tile's. The
 tile's models are not compared with the tile's layout. To see what that leaves
-out, we timed the models once against the cluster with the tiles' netlists and
-parasitics in place of their model. The scan inputs, ``scan_en`` and the top's
-scan outputs stayed within 5 ps, but the tiles' scan outputs came out later in
-the models than in the layout, most at the last chain of each tile
-(``scan_out[4i+3]``):
+out, we timed the models of run S5 once against the cluster with the tiles'
+netlists and parasitics in place of their model, in both modes, on all 22 scan
+inputs and outputs and on ``scan_en``. The scan inputs, ``scan_en`` and the
+top's scan outputs stayed within 1 ps. The tiles' scan outputs came out as
+follows, the model's figure less the layout's:
 
 ====== ========================== ==========================
 Corner Late clock to output (ps)  Early clock to output (ps)
 ====== ========================== ==========================
-slow   2 to 24 (20 to 24 on       -2 to 18
-       ``scan_out[4i+3]``)
-fast   2 to 10                    1 to 8
+slow   -1.2 to 5.5                -2.5 to 1.3
+fast   -0.5 to 1.9                -0.9 to 0.5
 ====== ========================== ==========================
 
-The difference lies in the tile's model, and the functional models show it
-too on the scan outputs that we timed that way (``scan_out[0]``, ``[3]``,
-``[7]`` and ``[15]``). The late figures beyond the tolerance are pessimistic.
-The early ones let the chip assume up to 18 ps more hold margin at those pins
-than the layout has, which is within the tolerance and well under the hold
-uncertainty.
+The functional and shift models give the same figures. The largest early
+figure lets the chip assume 1.3 ps more hold margin at that pin than the
+layout has, far under the tolerance.
 
 Abstract
 ~~~~~~~~
@@ -652,13 +659,13 @@ Sign-off results
 ----------------
 
 =============================================== ================= ======================
-Figure (run S4)                                 pec_tile          pec_cluster
+Figure (run S5)                                 pec_tile          pec_cluster
 =============================================== ================= ======================
 Verdict                                         SIGNOFF PASS      SIGNOFF PASS
-Setup slack, slow corner                        +0.079 ns         +1.205 ns
-Hold slack, fast corner                         +0.044 ns         +0.078 ns
-Power, typical corner, filter workload          10.07 mW          73.75 mW
-Static IR drop, VDD and VSS                     0.060%, 0.059%    0.061%, 0.041%
+Setup slack, slow corner                        +0.022 ns         +1.161 ns
+Hold slack, fast corner                         +0.056 ns         +0.070 ns
+Power, typical corner, filter workload          10.16 mW          73.99 mW
+Static IR drop, VDD and VSS                     0.054%, 0.047%    0.053%, 0.044%
 DRC and LVS                                     clean             clean
 =============================================== ================= ======================
 
@@ -671,29 +678,24 @@ Open items
 
 The runs left these open:
 
-* Tile utilization is 51.3% at placement against the target of 52% +- 0.31
-  (half a row step of the frozen 170-row core), and stands in
-  ``signoff/pending``. The outline was sized for 6% growth in placement
-  repair, which added 4.9%. A core of 169 rows would have given 51.9%, and the
-  outline stays frozen.
 * Sign-off's whole runs leave the kit's extra DRC rules out at the cluster,
   because they take over 90 minutes on one core. They ran once on the
   cluster's GDS of run S4, in a run of sign-off's DRC alone, and found no
-  marker.
-
+  marker. Their run on the GDS of run S5 was started the same way, and the
+  release record gives its result.
 * Sign-off's DRC did not check density at either level.
 * Sign-off's DRC and LVS of the cluster take the tile and the kit's SRAMs as
   black boxes. The tile passed both in its own run.
-* The cluster's Liberty models, in both modes, give the tiles' scan outputs up
-  to 24 ps later than the flat layout at the slow corner, because the tile's
-  model is not compared with the tile's layout (see `Liberty models`_).
+* The hand-off check does not compare the tile's Liberty models with the
+  tile's layout. Timed once against the flat layout of run S5, the cluster's
+  models came within 6 ps at every scan pin (see `Liberty models`_).
 * The netlists with supplies have been checked against the abstracts, the
   LEF and the timing netlists, but not run through an LVS or a simulation.
 * The hand-off budgets count from the mean clock arrival, while sign-off
   counts from a reference register with derated latency (see `Port timing`_).
   The two differ by about 0.08 ns at the slow corner and 0.03 ns at the fast
   one, and the mean arrivals on the hand-off parasitics differ from
-  sign-off's by up to 0.034 ns.
+  sign-off's by up to 0.052 ns.
 * The SRAM timing rests on the kit's Liberty models as given, at
   ``slow_1p08V_125C`` and ``fast_1p32V_m55C``. The kit's fast SRAM model is at
   -55 C while the cells' fast corner is at -40 C. The cluster's power counts
@@ -701,5 +703,5 @@ The runs left these open:
 * The IR-drop figures are static, at the typical corner, with ideal supplies
   at each level's pins.
 * The shift simulation through every chain and the flat timing across both
-  levels (``make checks``) ran on the layouts of run S4 and passed: flat setup
-  slack +0.356 ns at slow and hold slack +0.082 ns at fast in ``func``.
+  levels (``make checks``) ran on the layouts of run S5 and passed: flat setup
+  slack +0.161 ns at slow and hold slack +0.071 ns at fast in ``func``.
