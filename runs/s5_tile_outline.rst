@@ -92,27 +92,30 @@ cluster-antennas-strict``, the cluster's in 12 minutes).
 Worst paths
 -----------
 
-``make worst-paths`` on sign-off's parasitics; the worst of each level and
-mode, setup at the slow corner and hold at the fast one:
+``make worst-paths`` on sign-off's parasitics; the worst slack of each level
+and mode in S4 and S5, setup at the slow corner and hold at the fast one:
 
-============ ====== ======= ===================================================================
-Level, mode  Check  Slack   Path (interface or unit at each end)
-============ ====== ======= ===================================================================
-tile, func   setup  +0.022  program memory port ``imem_rdata[30]`` to ``u_fetch/queue_pre``
-tile, func   hold   +0.056  data memory port ``dmem_rdata[11]`` to ``u_lsu/return_data[11]``
-tile, shift  setup  +0.022  as in func
-tile, shift  hold   +0.056  as in func
-cluster,     setup  +1.165  scan port ``scan_in[10]`` to the NW tile's ``scan_in[2]``
-func
-cluster,     hold   +0.071  ``u_stream_out`` write mask into its stream buffer's ``A_BM[28]``
-func
-cluster,     setup  +1.580  core reset port ``rst_n`` to its synchronizer (bounded wire)
+============ ====== ======= ======= ==============================================================
+Level, mode  Check  S4      S5      Worst path of S5 (interface or unit at each end)
+============ ====== ======= ======= ==============================================================
+tile, func   setup  +0.079  +0.022  program memory port ``imem_rdata[30]`` to ``u_fetch/queue_pre``
+                                    (the same path in S4)
+tile, func   hold   +0.043  +0.056  data memory port ``dmem_rdata[11]`` to ``u_lsu/return_data``
+                                    (S4: control port ``ctl_data[4]`` to ``u_sched``)
+tile, shift  setup  +0.079  +0.022  as in func
+tile, shift  hold   +0.043  +0.056  as in func
+cluster,     setup  +1.205  +1.165  scan port ``scan_in[10]`` to the NW tile's ``scan_in[2]``
+func                                (S4: ``u_cfg_xfer`` to the input feeder's read address)
+cluster,     hold   +0.077  +0.071  ``u_stream_out`` write mask into its stream buffer's ``A_BM``
+func                                (S4: ``scan_in[21]`` to ``u_axil``, then the SRAM write masks)
+cluster,     setup  +1.564  +1.580  core reset port ``rst_n`` to its synchronizer (bounded wire)
 shift
-cluster,     hold   +0.071  as in func
+cluster,     hold   +0.077  +0.071  as in func
 shift
-============ ====== ======= ===================================================================
+============ ====== ======= ======= ==============================================================
 
-The first ten of the tile's setup paths at slow are all ``imem_rdata[30]``
+``make worst-paths`` times the cluster in its own session and reads its worst
+setup 0.004 ns better than sign-off's +1.161 ns. The first ten of the tile's setup paths at slow are all ``imem_rdata[30]``
 into ``u_fetch/queue_pre``, from +0.022 to +0.032 ns. The cluster's functional
 setup list now begins with the scan inputs into the NW and NE tiles
 (+1.165 and +1.202 ns), which are timed in functional mode because
