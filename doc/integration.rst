@@ -12,7 +12,7 @@ outline.
 
 The ports, registers and protocols are given in the interface specification
 and are not repeated here. These notes describe release 1.1 (commit
-RELEASE_1_1_COMMIT) on the layouts of run S5. Release 1.1 keeps the RTL, the
+add4caf) on the layouts of run S5. Release 1.1 keeps the RTL, the
 ports and the cluster's outline, and gives the tile a core of 169 rows, a die
 of 654.24 x 653.94 um. Run S5 built both levels on that tile and gave SIGNOFF
 PASS at both levels in whole runs of sign-off. The layout, sign-off and

@@ -251,3 +251,25 @@ the clock tree is not meaningful and is left out.
      - 0 (main rules)
      - 309,219 (cells), 2,214,330 (macros)
      - `S5 <s5_tile_outline.rst>`_
+   * - Release 1.1, tile
+     - add4caf
+     - pec_tile
+     - clean rebuild, whole and release sign-off, SIGNOFF PASS
+     - +0.022
+     - 0
+     - +0.056
+     - as S5 (identical DEF)
+     - 0
+     - 220,560 (51.9% placed, 54.0% routed)
+     - `Release 1.1 <release_1_1.rst>`_
+   * - Release 1.1, cluster
+     - add4caf
+     - pec_cluster
+     - clean rebuild, whole and release sign-off, SIGNOFF PASS
+     - +1.161
+     - 0
+     - +0.070
+     - as S5 (identical DEF)
+     - 0 (main rules)
+     - 309,219 (cells), 2,214,330 (macros)
+     - `Release 1.1 <release_1_1.rst>`_
