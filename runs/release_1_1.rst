@@ -138,8 +138,8 @@ Left out or open
   sign-off's lock check had nothing to compare there (N/A). In the
   project's checkout, ``signoff lock`` and the lock check pass.
 * The kit's extra DRC rules are off in the whole runs at the cluster. They
-  were started on run S5's GDS, which the release rebuilt byte for byte, in
-  a run of their own (see run S5's record).
+  passed on run S5's GDS, whose layout the release rebuilt byte for byte, in
+  a run of their own (4,901 s; run S5's record has the details).
 * Sign-off's DRC checks no density at either level.
 * The two surviving mutants are proved equivalent by ``make formal``, which
   is not part of sign-off; mutant 103 is equivalent only inside the cluster,

@@ -122,10 +122,21 @@ setup list now begins with the scan inputs into the NW and NE tiles
 ``scan_en`` is free there, ahead of ``u_cfg_xfer`` into the input feeder's
 read address (+1.220 ns).
 
-Not run
--------
+The kit's extra DRC rules
+-------------------------
 
-The kit's extra DRC rules are off in the whole runs at the cluster. They were
-started on the S5 cluster's GDS in a scratch checkout with ``[decks]
-extra_rules`` on and ``patience = 20`` (``signoff run --only drc``); the
-release record gives the result.
+The extra rules are off in the whole runs at the cluster. They ran on the S5
+cluster's GDS in a scratch checkout with ``[decks] extra_rules`` on and
+``patience = 20``, as ``signoff run --only drc``, and passed in 4,901 s::
+
+    PASS  drc          3 of 3 items passed, 4901 s
+            note: black boxes, not checked inside: pec_tile (passed in .../pec_tile/report.json)
+
+Five of the six parts of the extra deck found nothing. The sixth logged two
+markers of rule M3.d (Metal3 area at least 0.144 um2), at (1327.1, 931.0) and
+(1327.3, 931.9) um, which lie 1.2 to 2.2 um inside the NE tile's outline and
+so inside the black box, where sign-off does not count them. In the merged
+GDS the two Metal3 shapes there measure 0.1449 um2 each (a short KLayout
+script on ``6_final.gds``), and the tile's own whole run, whose deck includes
+the extra rules, found no M3.d marker. The release rebuilt this GDS's layout
+byte for byte (same DEF), so the result holds for release 1.1.
