@@ -99,10 +99,19 @@ if {[dict size $tiles] == 4} {
     check [expr {[$SW xMin] == [$NW xMin] && [$SE xMin] == [$NE xMin] && [$SW yMin] == [$SE yMin] && [$NW yMin] == [$NE yMin]}] \
         tile:grid "tiles aligned in a 2x2 grid"
     check [expr {[um [$SW xMin]] <= 30.0}] tile:west [format "grid %.2f um from the west edge" [um [$SW xMin]]]
-    set band [um [$SW yMin]]
-    check [expr {$band >= 200.0 && $band <= 300.0}] tile:south_band [format "south band %.2f um (about 250)" $band]
+    set south_channel [um [$SW yMin]]
+    check [expr {$south_channel >= 130.0 && $south_channel <= 200.0}] tile:south_channel \
+        [format "south channel %.2f um (130 to 200)" $south_channel]
     set column [expr {$notch_x - [um [$NE xMax]]}]
-    check [expr {$column >= 90.0}] tile:column [format "column of %.2f um between the NE tile and the notch (about 100)" $column]
+    check [expr {$column >= 60.0}] tile:column [format "column of %.2f um between the NE tile and the notch (at least 60)" $column]
+    set intruders 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[um [$box xMax]] > [um [$NE xMax]] + 0.5 && [um [$box xMin]] < $notch_x - 0.5
+            && [um [$box yMax]] > $notch_y + 0.5 && [um [$box yMin]] < [um [$NE yMax]] - 0.5} { incr intruders }
+    }
+    check [expr {!$intruders}] tile:column_rows "$intruders rows in the column between the notch and the grid's top"
+    set grid_east [um [$NE xMax]]
 }
 
 # SRAMs
@@ -123,7 +132,8 @@ proc pin_edge {inst} {
     return [lindex [dict keys $sides] 0]
 }
 
-foreach {position wants} {sw north se north nw south ne south} {
+# The northern tiles' pairs stand over their tiles, pins down toward them.
+foreach position {nw ne} {
     if {![dict exists $tiles $position]} continue
     set tile [[dict get $tiles $position] getBBox]
     foreach master {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
@@ -131,13 +141,37 @@ foreach {position wants} {sw north se north nw south ne south} {
         if {$inst eq ""} continue
         set box [$inst getBBox]
         set edge [pin_edge $inst]
-        set gap [expr {$wants eq "north" ? [um [$tile yMin]] - [um [$box yMax]] : [um [$box yMin]] - [um [$tile yMax]]}]
+        set gap [expr {[um [$box yMin]] - [um [$tile yMax]]}]
         set overlap [expr {min([$box xMax], [$tile xMax]) - max([$box xMin], [$tile xMin])}]
         set share [expr {100.0 * $overlap / ([$box xMax] - [$box xMin])}]
-        check [expr {$edge eq $wants && $gap >= 0.0 && $gap <= 150.0 && $share >= 50.0}] sram:$position \
+        check [expr {$edge eq "south" && $gap >= 0.0 && $gap <= 150.0 && $share >= 50.0}] sram:$position \
             [format "%s %s, pins %s, %.2f um from its tile, %.0f%% of its width over the tile" \
                 [$inst getName] [$inst getOrient] $edge $gap $share]
     }
+}
+
+# The southern tiles' pairs stand in the east arm, below the notch and east of a corridor of at least 150 um,
+# each program SRAM with its pins up facing its data SRAM with its pins down across a read channel, the SE
+# pair lowest.
+set pair_rows {}
+foreach position {se sw} {
+    set program [find_macro RM_IHPSG13_1P_256x32_c2_bm_bist *mem_${position}*]
+    set data [find_macro RM_IHPSG13_1P_256x16_c2_bm_bist *mem_${position}*]
+    if {$program eq "" || $data eq "" || ![info exists grid_east]} continue
+    set lower [$program getBBox]
+    set upper [$data getBBox]
+    set read_channel [expr {[um [$upper yMin]] - [um [$lower yMax]]}]
+    set corridor [expr {min([um [$lower xMin]], [um [$upper xMin]]) - $grid_east}]
+    set ok [expr {[pin_edge $program] eq "north" && [pin_edge $data] eq "south" && $read_channel >= 40.0 && $read_channel <= 60.0
+        && $corridor >= 150.0 && [um [$upper yMax]] <= $notch_y - 300.0 && [$lower xMax] <= [$die xMax]}]
+    check $ok sram:$position [format "%s %s pins %s and %s %s pins %s, read channel %.2f um, corridor %.2f um, top at %.2f um" \
+        [$program getName] [$program getOrient] [pin_edge $program] [$data getName] [$data getOrient] [pin_edge $data] \
+        $read_channel $corridor [um [$upper yMax]]]
+    lappend pair_rows $position [um [$lower yMin]]
+}
+if {[llength $pair_rows] == 4} {
+    check [expr {[lindex $pair_rows 1] < [lindex $pair_rows 3]}] sram:east_order \
+        [format "SE pair from %.2f um, SW pair from %.2f um (SE nearer its tile)" [lindex $pair_rows 1] [lindex $pair_rows 3]]
 }
 
 set stream_in [find_macro RM_IHPSG13_2P_256x32_c2_bm_bist *stream_in*]

@@ -249,21 +249,46 @@ Cluster
 ~~~~~~~
 
 The outline is a square of side S with its northeast corner, 0.3S by 0.3S,
-notched out for the inter-cluster router. The tile grid sits against the west
-edge above a south band, with channels of at most 30 um between tiles, and
-west of the notch with a column between the NE tile and the notch. The south
-band holds the SW and SE tiles' SRAM pairs, pins up toward their tiles, with
-the read registers and arbiters between, and the AXI4-Lite slave near the
-clock, reset and scan pins in its eastern part. The north arm holds the NW and
-NE tiles' SRAM pairs, pins down, and both stream buffers with the feeders at
-its western end by the AXI4-Stream pins. The router sits at the notch's inner
-corner with the link pins on the notch's two inner edges.
+notched out for the inter-cluster router. Release 1.2 sets S = 2,020 um
+(derived below); release 1.1 keeps S = 2,130 um for a chip that needs the
+639 um notch. The tile grid sits in the southwest corner, 15 um from the west
+edge, above a south channel, with channels of at most 30 um between the
+tiles. Between the NE tile and the notch a column of 61 um holds no cells and
+carries the wires between the north arm and the router.
+
+* North arm, above the grid and west of the notch: the NW and NE tiles' SRAM
+  pairs, pins down across a 50 um read channel toward their tiles, and both
+  stream buffers with the feeders between them at the western end by the
+  AXI4-Stream pins.
+* South channel, below the grid: the AXI4-Lite slave, the configuration
+  transfer and the host's read-data gather, below the channel between the
+  western and eastern tiles, where the clock, reset, scan and AXI4-Lite pins
+  are. The southern tiles' memory, router and control pins face it, and it
+  carries their wires east.
+* East arm, below the notch: the SW and SE tiles' SRAMs in four rows against
+  the east edge, each pair's program SRAM with its pins up facing its data
+  SRAM across the pair's read channel, the SE pair lowest. West of them a
+  corridor of 235 um holds the router at the notch's inner corner, with the
+  link pins on the notch's two inner edges, and the logic that the southern
+  tiles' wires climb to.
+
+.. image:: ../runs/images/r12_congestion.png
+   :width: 400
+   :alt: The placed cluster of release 1.2 with the gcells that global routing
+         filled past its adjusted capacity marked in red, most of them in the
+         south channel below the centre of the grid
+
+The placed cluster of release 1.2 as global routing judged it (run S6),
+with the gcells over the router's adjusted capacity in red.
 
 The top routes Metal1 to Metal5 and TopMetal1; TopMetal2 belongs to the chip
 and holds no shape of ours. The cluster's supply pins are vertical TopMetal1
 straps, which land on the tiles' horizontal Metal5 straps and on horizontal
 Metal5 straps over every SRAM, crossing the SRAMs' vertical Metal4 supply
-pins. The static IR-drop limit of 3% per rail is shared, 1.5% in the tile and
+pins. In release 1.2 the strap pairs stand 151.2 um apart (75.6 um in
+release 1.1) and keep clear of the vertical channel and the column, because
+the tracks between them carry signals over the tiles and the top's drop was
+only 0.053% of its share at the closer pitch (run S5). The static IR-drop limit of 3% per rail is shared, 1.5% in the tile and
 1.5% at the top, because the drops of the two levels add.
 
 Sizes and margins
@@ -303,23 +328,85 @@ which is the frozen outline of release 1.1. The re-outlined tile placed at
 51.9% (run S5), and with its clock tree and hold repair it fills 54.0% of the
 core at global route.
 
-The cluster's side S follows from the tile and the north arm:
+Release 1.1 set the cluster's side S from the tile grid, a router column of
+about 100 um beside the notch and a south band of 250 um for the southern
+tiles' SRAM pairs, and froze it at 2,130 um. That left the east arm below the
+notch, about 640 x 1,490 um, nearly empty. Release 1.2 moves the southern
+pairs into the east arm and drops the south band, so S is set by the wires
+that must pass between the north arm and the rest of the cluster, and by the
+south channel.
 
-* Across, the tile grid with its west margin of 14.9 um, two tiles of
-  654.2 um, a 29.8 um channel and a 100 um column must fit west of the notch,
-  in 0.7S, so S is at least 2,076 um.
-* Up, the south band (249.5 um), two tiles (653.9 um each), a 26.5 um channel
-  and the north-arm stack must fit in S. The stack is a 50 um channel for the
-  read registers, the 118.8 um SRAM pair, a 13.8 um gap, two stream buffers of
-  137.0 um with at least 30 um of feeder logic between them, and a 15 um top
-  margin: 501.5 um. So S is at least 2,086 um.
+The grid is 1,353.1 um across (14.9 um margin, two tiles of 654.2 um and a
+29.8 um channel) and 1,334.3 um up (two tiles of 653.9 um and a 26.5 um
+channel). No cell stands over a tile, whose abstract blocks Metal1 to Metal4,
+so a wire from the north arm to the rest has four ways: the west margin, the
+vertical channel between the tiles, TopMetal1 over the tiles between the
+cluster's supply straps (with Metal5 over the tiles for its east-west runs)
+and the column between the NE tile and the notch. We count the signals on
+the synthesized netlist by the region of each unit and port
+(``flow/pec_cluster/crossings.tcl``; the neighbor links between tiles and the
+clocks are left out):
 
-S was frozen at 2,130 um, the top of the first estimate, when the tile was
-still 661.9 um. With the tile of release 1.1 it leaves a 137.9 um column
-beside the notch and a 74.7 um channel for the feeders (run S5), and it holds
-for a tile of up to about 673 um. The notch is 639 x 639 um. The channels
-between the tiles are 29.76 um across and 26.46 um up, because the tiles are
-placed 30 um apart and rounded down to the site and row grid.
+=========================================== ======
+Signals                                     Nets
+=========================================== ======
+North arm to the router                     230
+North arm to the south channel and east arm 299
+South channel to the east arm and router    452
+=========================================== ======
+
+The 230 are the NW and NE router ports, the feeders' router ports and the
+link inputs on the notch's west edge. The 299 are the host's path to the
+northern SRAMs, the northern tiles' control, status and scan, and the
+feeders' settings. We size each route at 70% of its free tracks, counting
+Metal2 and Metal4 at 0.48 um and TopMetal1 at its width and spacing, 3.28 um:
+
+=================================== ================================ ==============
+Route                               Free width                       Tracks
+=================================== ================================ ==============
+West margin                         14.9 um                          66
+Vertical channel                    20.5 um, after the two 4 um      90
+                                    straps that the grid lays there
+TopMetal1 over the tiles            1,308.5 um less nine strap        346
+                                    pairs of 19.3 um
+Column beside the notch             w                                4.48 per um
+=================================== ================================ ==============
+
+So 0.7 (502 + 4.48 w) must reach 529, and w is at least 56.6 um. The column
+lies between the grid and the notch, so 0.7 S >= 1,353.1 + w, and S is at
+least 2,013.9 um. We take S = 2,020 um, a 60.9 um column, with the four
+routes 68.8% full.
+
+Up, the south channel carries the 452 signals east on Metal3 and Metal5, 4.76
+tracks per um, so 70% of its tracks need 135.7 um, or 36 rows. It also holds
+the AXI4-Lite slave, the configuration transfer and the host's gather, about
+2,000 cells, under the pins. At 36 rows global routing overflowed there by
+232 tracks; at 42 rows (158.8 um) the south channel was clear (run S6). The
+north arm then has 2,020 - 158.8 - 1,334.3 = 526.9 um for its stack of a 50 um
+read channel, the 118.8 um SRAM pair, a 13.8 um gap, two stream buffers of
+137.0 um and a 15 um margin, which leaves 55.3 um between the stream buffers
+for the feeders. A 45-row south channel left 44 um, and global routing
+overflowed at the feeder channel's east end (run S6).
+
+The east arm is 666.9 um wide. Against its east edge it holds four rows of
+118.8 um with two read channels of 51.3 um: the SE pair from 11.3 um, the SW
+pair from 313.7 um, to a top at 603.9 um. That leaves a corridor of 235.2 um
+west of the SRAMs and 810 um below the notch for the router and control.
+
+=============================== =================== ===================
+Item                            Release 1.1         Release 1.2
+=============================== =================== ===================
+Side S                          2,130 um            2,020 um
+Notch                           639 x 639 um        606 x 606 um
+Bounding box                    4,536,900 um2       4,080,400 um2
+South band or channel           249.5 um            158.8 um
+Column beside the notch         137.9 um            60.9 um
+Feeder channel                  74.7 um             55.3 um
+=============================== =================== ===================
+
+The bounding box is 10.1% smaller. The channels between the tiles stay 29.76
+um across and 26.46 um up, because the tiles are placed 30 um apart and
+rounded down to the site and row grid.
 
 Clock insertion
 ~~~~~~~~~~~~~~~

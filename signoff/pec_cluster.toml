@@ -11,6 +11,12 @@ synth = "build/flow/pec_cluster/synth/pec_cluster.v"
 def = "build/flow/pec_cluster/orfs/results/ihp-sg13g2/pec_cluster/base/6_final.def"
 gds = "build/flow/pec_cluster/orfs/results/ihp-sg13g2/pec_cluster/base/6_final.gds"
 
+# Outline of release 1.2, frozen before its routing: a square of side 2,020 um with a 606 x 606 um notch at
+# the northeast. It tightens the limits' outline goal, which stays as the ceiling.
+[[goal]]
+figure = "die_area_um2"
+max = 4080400
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pec_cluster/func.sdc"]

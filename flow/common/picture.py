@@ -12,6 +12,7 @@ parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--png", required=True)
 parser.add_argument("--width", type=int, default=480)
 parser.add_argument("--routing", action="store_true")
+parser.add_argument("--congestion", help="the global router's congestion report, drawn over the floorplan")
 args = parser.parse_args()
 
 TEXT_COLOR = "#1a1a1a"
@@ -60,6 +61,7 @@ def floorplan():
         "dmem": ("#cfe6b4", "#4f7a2a"),
         "stream": ("#ddcdef", "#6a4c93"),
         "notch": ("#f2d6d6", "#a05050"),
+        "congestion": ("#e02020", "#e02020"),
         "die": ("#ffffff", "#404040"),
         "label": (TEXT_COLOR, TEXT_COLOR),
     }
@@ -103,6 +105,12 @@ def floorplan():
         if notch.right == die.right and notch.top == die.top:
             top.shapes(layers["notch"]).insert(notch)
             labels.append((notch, "notch\ninter-cluster\nrouter"))
+
+    # Gcells whose edges exceed the global router's adjusted capacity
+    if args.congestion:
+        for x0, y0, x1, y1 in re.findall(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)",
+                                         open(args.congestion).read()):
+            top.shapes(layers["congestion"]).insert(db.Box(*(round(float(value) * units) for value in (x0, y0, x1, y1))))
 
     for box, label in labels:
         text = db.Text(label, db.Trans(box.center()))

@@ -169,11 +169,14 @@ delay_to $tile_pins clk $tile_target $::balance_scene
 
 # Configuration clock
 # cfg_clk is edge-aligned with clk and timed with it, so its root is delayed as a whole, ahead of the
-# tree's first buffer, until its registers arrive with clk's.
+# tree's first buffer, until its registers arrive with clk's. The target lies 0.10 ns past clk's estimated
+# mean: on the layouts of run S5, sign-off's extraction put clk's registers 0.115 ns later than these
+# estimates and cfg_clk's short tree 0.012 ns later, which left cfg_clk 0.15 ns early.
+set config_target [expr {$register_arrival + 0.10}]
 set config_net [[[ord::get_db_block] findBTerm cfg_clk] getNet]
 set config_arrival [mean_register_arrival cfg_clk $::balance_scene]
 set added 0
-while {$config_arrival < $register_arrival - $::balance_tolerance && $added < 40} {
+while {$config_arrival < $config_target - $::balance_tolerance / 2.0 && $added < 40} {
     set port [[[ord::get_db_block] findBTerm cfg_clk] getBBox]
     set location [list [micron [$port xMin]] [expr {[micron [$port yMin]] + 10.0}]]
     set buffer [insert_buffer -buffer_cell $::balance_buffer -net [get_nets [$config_net getName]] -location $location \
@@ -187,5 +190,5 @@ while {$config_arrival < $register_arrival - $::balance_tolerance && $added < 40
     set config_arrival [mean_register_arrival cfg_clk $::balance_scene]
     incr added
 }
-puts [format "Clock: %d buffers at the root of cfg_clk, mean arrival %.3f ns against clk's %.3f" \
-    $added $config_arrival $register_arrival]
+puts [format "Clock: %d buffers at the root of cfg_clk, mean arrival %.3f ns against %.3f (clk's %.3f)" \
+    $added $config_arrival $config_target $register_arrival]

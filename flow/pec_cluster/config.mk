@@ -38,13 +38,13 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.2
 
 # Outline and pins
-# A square of side 2,130 um with its northeast 30% by 30% cut out as a notch. At a 662 um tile, both the
-# tile grid with the router column west of the notch and the south band, tile grid and north-arm stack
-# need about 2,100 um; a tile of more than 673 um needs a larger side.
+# A square of side 2,020 um with its northeast 30% by 30% cut out as a notch (release 1.2). The plan's Sizes
+# and margins derives it from the wires between the north arm and the rest: the column between the NE tile
+# and the notch must be about 61 um wide, and the tile grid with its west margin is 1,353.2 um across.
 # The outline hook cuts the notch and places every pin, partly on the notch's inner edges, which the pin
 # placer can't reach. Given as the footprint script, it also keeps the pin placer off them.
-export DIE_AREA = 0 0 2130 2130
-export CORE_AREA = 4.8 3.78 2124.96 2124.36
+export DIE_AREA = 0 0 2020 2020
+export CORE_AREA = 4.8 3.78 2015.04 2014.74
 export MAKE_TRACKS = $(CLUSTER_FLOW)/tracks.tcl
 export FOOTPRINT_TCL = $(CLUSTER_FLOW)/floorplan.tcl
 export REMOVE_ABC_BUFFERS = 0

@@ -1,9 +1,10 @@
 # Tiles and SRAMs, placed from the data flow
-# The four tiles form a 2x2 grid against the west edge, above the south band, mirrored about the grid's
-# centre so that neighbor pins face each other and the clock pins meet in the middle. Each tile's program
-# and data SRAM sit beside its memory edge with their pins toward it: the southern tiles' pairs in the south
-# band, the northern tiles' pairs at the foot of the north arm. Both stream buffers stack above the NW pair,
-# pins facing each other across the feeders' channel, at the western end by the pixel stream pins.
+# The four tiles form a 2x2 grid in the southwest corner, above the south channel, mirrored about the grid's
+# centre so that neighbor pins face each other and the clock pins meet in the middle. The northern tiles'
+# SRAM pairs sit at the foot of the north arm with their pins down toward them, and both stream buffers stack
+# above the NW pair at the western end by the pixel stream pins. The southern tiles' memory edges face the
+# south channel, which carries their wires east into the east arm below the notch, where their SRAMs stand
+# in rows, the SE pair lowest. The sizes below are derived in the plan's Sizes and margins.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -43,7 +44,7 @@ proc place_at {inst x y orient} {
 
 # Tiles
 set west 15.0
-set south_band 250.0
+set south_channel 158.76
 set channel 30.0
 set tile_sw [find_macro pec_tile *tile_sw]
 set tile_se [find_macro pec_tile *tile_se]
@@ -51,18 +52,22 @@ set tile_nw [find_macro pec_tile *tile_nw]
 set tile_ne [find_macro pec_tile *tile_ne]
 
 # Rounding down to the site grid narrows the channels, never widens them.
-place_at $tile_sw $west $south_band R0
+place_at $tile_sw $west $south_channel R0
 set east_x [expr {[micron [[$tile_sw getBBox] xMax]] + $channel}]
 set north_y [expr {[micron [[$tile_sw getBBox] yMax]] + $channel}]
 place_at $tile_se $east_x [micron [[$tile_sw getBBox] yMin]] MY
 place_at $tile_nw [micron [[$tile_sw getBBox] xMin]] $north_y MX
 place_at $tile_ne $east_x $north_y R180
 
-# The column between the NE tile and the notch holds the router.
+# The column between the NE tile and the notch carries the north arm's wires to the router at the notch's
+# inner corner. The south channel carries the southern tiles' memory and router wires east.
+set notch [expr {0.7 * $side}]
 set grid_east [micron [[$tile_ne getBBox] xMax]]
 set grid_north [micron [[$tile_ne getBBox] yMax]]
-set column [expr {0.7 * $side - $grid_east}]
-if {$column < 90.0} { utl::error FLW 912 [format "column of %.1f um east of the tiles; the outline is too small" $column] }
+set grid_south [micron [[$tile_sw getBBox] yMin]]
+set column [expr {$notch - $grid_east}]
+if {$column < 60.0} { utl::error FLW 912 [format "column of %.1f um east of the tiles, 60 needed; the outline is too small" $column] }
+if {$grid_south < 130.0} { utl::error FLW 914 [format "south channel of %.1f um, 130 needed; the outline is too small" $grid_south] }
 
 # Places a tile's program and data SRAM side by side at height y, the program SRAM at the tile's outer edge
 # The eastern tiles are mirrored, so their pairs are too.
@@ -84,13 +89,9 @@ proc place_pair {owner tile y orient} {
     return [expr {$y + [micron [[$program getMaster] getHeight]]}]
 }
 
-# South band: the SW and SE pairs along the south edge, pins up toward their tiles
+# North arm: the NW and NE pairs over their tiles, pins down across the read registers' channel
 set ::pair_gap 10.0
 set edge_margin 15.0
-place_pair sw $tile_sw $edge_margin MX
-place_pair se $tile_se $edge_margin R180
-
-# North arm: the NW and NE pairs over their tiles, pins down across the read registers' channel
 set read_channel 50.0
 place_pair nw $tile_nw [expr {$grid_north + $read_channel}] R0
 set pair_top [place_pair ne $tile_ne [expr {$grid_north + $read_channel}] MY]
@@ -107,4 +108,31 @@ set feeder_channel [expr {[micron [[$stream_in getBBox] yMin]] - [micron [[$stre
 if {$feeder_channel < 30.0} {
     utl::error FLW 913 [format "feeder channel of %.1f um in the north arm; the outline is too small" $feeder_channel]
 }
-puts [format "Macros: column %.1f um, read channel %.1f um, feeder channel %.1f um" $column $read_channel $feeder_channel]
+
+# East arm: the southern tiles' SRAMs in four rows against the east edge, each pair's program SRAM with its
+# pins up and its data SRAM with its pins down across the pair's read channel. The SE pair takes the lowest
+# rows, beside the south channel. Between the grid and the SRAMs a corridor stays free for the southern
+# tiles' router wires, which climb to the router at the notch's inner corner.
+proc place_east_pair {owner y} {
+    set program [find_macro RM_IHPSG13_1P_256x32_c2_bm_bist *mem_${owner}*]
+    set data [find_macro RM_IHPSG13_1P_256x16_c2_bm_bist *mem_${owner}*]
+    set right [expr {$::side - $::edge_margin}]
+    set program_height [micron [[$program getMaster] getHeight]]
+    place_at $program [expr {$right - [micron [[$program getMaster] getWidth]]}] $y MX
+    set y [expr {$y + $program_height + $::read_channel}]
+    place_at $data [expr {$right - [micron [[$data getMaster] getWidth]]}] $y R0
+    return [expr {$y + $program_height}]
+}
+set ::side $side
+set ::edge_margin $edge_margin
+set ::read_channel $read_channel
+set row_top [place_east_pair se $edge_margin]
+set row_top [place_east_pair sw [expr {$row_top + $::pair_gap + $row_height}]]
+set east_sram [find_macro RM_IHPSG13_1P_256x32_c2_bm_bist *mem_se*]
+set corridor [expr {[micron [[$east_sram getBBox] xMin]] - $grid_east}]
+if {$corridor < 150.0} { utl::error FLW 915 [format "corridor of %.1f um west of the east arm's SRAMs, 150 needed; the outline is too small" $corridor] }
+
+# The router and the cluster's control stand above the rows, below the notch.
+if {$row_top > $notch - 300.0} { utl::error FLW 916 [format "east arm's SRAM rows reach %.1f um, less than 300 um below the notch" $row_top] }
+puts [format "Macros: south channel %.1f um, column %.1f um, feeder channel %.1f um, east arm corridor %.1f um, SRAM rows to %.1f um" \
+    $grid_south $column $feeder_channel $corridor $row_top]

@@ -12,28 +12,38 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Strap offset
-# A strap pair over the channel between the western and eastern tiles would stack vias down to every rail
-# there and take the tracks that the channel's vertical wires need, so the first offset from 20 um that
-# keeps every pair clear of that channel is taken.
+# Strap pitch and offset
+# The pairs stand 151.2 um apart: the top's drop was 0.053% of its 1.5% share with half that pitch (run S5),
+# and the TopMetal1 tracks between the pairs carry the wires between the north arm and the rest over the
+# tiles. A pair over the channel between the western and eastern tiles, or over the column between the NE
+# tile and the notch, would stack vias down to every rail there and take the tracks that their vertical
+# wires need, so the first offset from 20 um that keeps every pair clear of both is taken.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set notch_x [expr {double([$die xMax] - int(round(0.3 * ([$die xMax] - [$die xMin])))) / $dbu}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "pec_tile"} continue
     if {[string match *tile_sw [$inst getName]]} { set channel_west [expr {double([[$inst getBBox] xMax]) / $dbu}] }
     if {[string match *tile_se [$inst getName]]} { set channel_east [expr {double([[$inst getBBox] xMin]) / $dbu}] }
+    if {[string match *tile_ne [$inst getName]]} { set column_west [expr {double([[$inst getBBox] xMax]) / $dbu}] }
 }
-set pitch 75.6
+set windows [list $channel_west $channel_east $column_west $notch_x]
+set pitch 151.2
 set pair 16.0
+set margin 2.0
 for {set offset 20.0} {$offset < 20.0 + $pitch} {set offset [expr {$offset + 0.48}]} {
-    set start [expr {$offset + $pitch * floor(($channel_west - $offset - $pair) / $pitch)}]
     set clear 1
-    for {set x $start} {$x < $channel_east} {set x [expr {$x + $pitch}]} {
-        if {$x + $pair > $channel_west} { set clear 0 }
+    foreach {low high} $windows {
+        for {set x [expr {$offset + $pitch * floor(($low - $offset - $pair) / $pitch)}]} {$x < $high + $margin} {set x [expr {$x + $pitch}]} {
+            if {$x + $pair > $low - $margin} { set clear 0 }
+        }
     }
     if {$clear} break
 }
-puts [format "Grid: TopMetal1 pairs from %.2f um, clear of the channel from %.2f to %.2f um" $offset $channel_west $channel_east]
+if {!$clear} { utl::error FLW 931 "no strap offset keeps the channel and the column clear" }
+puts [format "Grid: TopMetal1 pairs every %.1f um from %.2f um, clear of %.2f to %.2f and %.2f to %.2f um" \
+    $pitch $offset {*}$windows]
 
 # Rails and straps
 define_pdn_grid -name cluster -voltage_domains CORE -pins TopMetal1

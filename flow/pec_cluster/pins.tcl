@@ -1,7 +1,8 @@
 # Cluster pins by edge, after the data flow
 # The router link sits on the notch's two inner edges, by the router at its inner corner. The pixel streams
 # face the stream buffers at the north arm's western end. Clocks, resets, scan and AXI4-Lite share the south
-# edge's eastern part, beside the AXI4-Lite slave and clear of the south band's SRAMs.
+# edge below the channel between the western and eastern tiles, where the AXI4-Lite slave stands in the south
+# channel and the wires to the northern tiles start up that channel.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -53,10 +54,15 @@ set streams [port_names $block {s_axis_tvalid s_axis_tready s_axis_tuser s_axis_
     m_axis_tvalid m_axis_tready m_axis_tuser m_axis_tlast m_axis_tdata}]
 place_row $streams Metal3 y [expr {$side - 340.0}] 4.2 0.0 1.0
 
-# Clocks, resets, scan and AXI4-Lite, on the south edge east of the tiles' SRAMs
+# Clocks, resets, scan and AXI4-Lite, on the south edge, centred on the tile grid's vertical channel
+# The grid starts 15 um from the west edge and its channel is 30 um wide (macros.tcl). The pins stand two
+# tracks apart, so that their wires fan out over most of the south channel.
 set south [port_names $block {clk rst_n cfg_clk cfg_rst_n scan_en scan_in scan_out
     s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r*}]
-place_row $south Metal2 x [expr {$notch - 80.0}] 3.8 0.0 1.0
+set tile_width [expr {double([[[ord::get_db] findMaster pec_tile] getWidth]) / $dbu}]
+set grid_centre [expr {15.0 + $tile_width + 15.0}]
+set pin_step 7.6
+place_row $south Metal2 x [expr {$grid_centre - 0.5 * $pin_step * [llength $south]}] $pin_step 0.0 1.0
 
 set placed 0
 foreach bterm [$block getBTerms] { if {[$bterm getFirstPinPlacementStatus] ne "NONE"} { incr placed } }

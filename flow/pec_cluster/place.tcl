@@ -63,9 +63,9 @@ foreach inst [$block getInsts] {
 puts "Read registers: $fenced fenced at the SRAM pins"
 
 # Channels between the tiles
-# The channels carry the neighbor links and the vertical wires between the south band and the north arm, whose
-# only other way is TopMetal1. Soft blockages keep global placement's logic out of them, while repair may
-# still put buffers there.
+# The channels carry the neighbor links and the vertical wires between the south channel and the north arm,
+# whose only other way is TopMetal1. Soft blockages keep global placement's logic out of them, while repair
+# may still put buffers there.
 proc tile_box {pattern} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] eq "pec_tile" && [string match $pattern [$inst getName]]} { return [$inst getBBox] }
@@ -85,8 +85,9 @@ $horizontal setSoft
 # A host read takes its word from any of the four PE memory units, and the select that picks it is decoded once
 # for all 32 bits. Left to the placer, the multiplexers spread out towards their far sources, and the decoded
 # select became a long wire behind a two-input gate, with edges of up to 1.8 ns. The gather is kept in a box
-# beside the AXI4-Lite slave, east of the south-east tile, so that its selects stay short and the long wires
-# are the memory units' registered read words, which repair can buffer.
+# beside the AXI4-Lite slave, in the south channel below the channel between the western and eastern tiles,
+# so that its selects stay short and the long wires are the memory units' registered read words, which
+# repair can buffer.
 proc gather_cone {inst depth} {
     set found {}
     foreach iterm [$inst getITerms] {
@@ -113,12 +114,14 @@ foreach inst [$block getInsts] {
     }
 }
 set gather [lsort -unique $gather]
-set gather_x [expr {[$south_east xMax] + int(20.0 * $dbu)}]
-set gather_y [expr {[$south_east yMin] - int(150.0 * $dbu)}]
+set gather_width [expr {int(400.0 * $dbu)}]
+set gather_x [expr {([$south_west xMax] + [$south_east xMin] - $gather_width) / 2}]
+set gather_y [expr {int(10.0 * $dbu)}]
+set gather_top [expr {[$south_west yMin] - int(10.0 * $dbu)}]
 set region [odb::dbRegion_create $block host_gather]
-odb::dbBox_create $region $gather_x $gather_y [expr {$gather_x + int(160.0 * $dbu)}] [expr {$gather_y + int(240.0 * $dbu)}]
+odb::dbBox_create $region $gather_x $gather_y [expr {$gather_x + $gather_width}] $gather_top
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region host_gather]
 foreach inst $gather { $group addInst $inst }
-puts [format "Host read gather: %d cells in a 160 x 240 um box at (%.0f, %.0f)" [llength $gather] \
-    [expr {double($gather_x) / $dbu}] [expr {double($gather_y) / $dbu}]]
+puts [format "Host read gather: %d cells in a 400 x %.0f um box at (%.0f, %.0f)" [llength $gather] \
+    [expr {double($gather_top - $gather_y) / $dbu}] [expr {double($gather_x) / $dbu}] [expr {double($gather_y) / $dbu}]]
