@@ -123,6 +123,17 @@ cluster-views: $(CLUSTER_VIEWS)/pec_cluster_slow.lib $(CLUSTER_VIEWS)/pec_cluste
 	cp $(CLUSTER_RESULTS)/6_final.v $(CLUSTER_VIEWS)/pec_cluster.v
 	cp $(CLUSTER_SDC) $(CLUSTER_VIEWS)/pec_cluster.sdc
 
+# The floorplan on an outline 30 um smaller than the frozen one, where the macro script's column check must
+# stop it (FLW-0912); the feeder channel, south channel, corridor and row checks stand behind it
+CLUSTER_OUTLINE_FAULT = $(CHECK_BUILD)/faults/cluster_outline
+
+.PHONY: cluster-outline-fault
+cluster-outline-fault: $(CLUSTER_SYNTH)/pec_cluster.v $(CLUSTER_TILE_VIEWS)/pec_tile.lef
+	@mkdir -p $(CLUSTER_OUTLINE_FAULT)
+	@$(call expect_failure,cluster_outline,$(call layout,$(CLUSTER_CONFIG),$(CLUSTER_OUTLINE_FAULT),$(CLUSTER_SYNTH)/pec_cluster.v) \
+		$(CLUSTER_LAYOUT_VARS) DIE_AREA='0 0 1990 1990' CORE_AREA='4.8 3.78 1984.32 1984.5' \
+		do-yosys-canonicalize do-yosys do-1_synth do-floorplan,FLW-0912)
+
 # Sign-off of the routed cluster; the tile's own whole run must have passed drc and lvs on the same GDS
 cluster-signoff: $(CLUSTER_RESULTS)/6_final.def
 	signoff run signoff/pec_cluster.toml -j $(TOOL_THREADS)
