@@ -206,7 +206,7 @@ FAULT_TILE_DATABASE = $(call latest_database,$(TILE_RESULTS))
 FAULT_CLUSTER_DATABASE = $(call latest_database,$(CLUSTER_RESULTS))
 
 check-faults: check-scan-shift-fault check-rf-gating-fault check-chains-fault check-topmetal2-fault \
-	check-flat-timing-fault check-utilization-fault check-channels-fault
+	check-flat-timing-fault check-utilization-fault check-channels-fault cluster-outline-fault
 
 $(FAULTS)/tile.v: FORCE
 	@test -n "$(FAULT_TILE_DATABASE)" || { echo "faults: no database of the tile"; exit 1; }
