@@ -186,8 +186,18 @@ while {$config_arrival < $config_target - $::balance_tolerance / 2.0 && $added <
             [$iterm getNet] setSigType CLOCK
         }
     }
+
+    # The buffers are legalized at once, since a row of them piled on the pin spreads out and adds wire.
+    detailed_placement
     estimate_parasitics -placement
-    set config_arrival [mean_register_arrival cfg_clk $::balance_scene]
+    set later [mean_register_arrival cfg_clk $::balance_scene]
+    if {$later - $config_target > $config_target - $config_arrival} {
+        remove_buffer [sta::sta_to_db_inst $buffer]
+        detailed_placement
+        estimate_parasitics -placement
+        break
+    }
+    set config_arrival $later
     incr added
 }
 puts [format "Clock: %d buffers at the root of cfg_clk, mean arrival %.3f ns against %.3f (clk's %.3f)" \
