@@ -12,21 +12,21 @@ set interfaces(func) {
     stream_out clk     {m_axis_tready} {m_axis_tvalid m_axis_tdata[0] m_axis_tdata[31] m_axis_tlast}
     axi_lite   cfg_clk {s_axil_awvalid s_axil_awaddr[2] s_axil_wdata[0] s_axil_wstrb[3] s_axil_rready}
                        {s_axil_awready s_axil_wready s_axil_bvalid s_axil_rdata[0] s_axil_rdata[31] s_axil_rvalid}
-    scan       clk     {scan_in[0] scan_in[15] scan_in[16]} {scan_out[0] scan_out[16] scan_out[21]}
-    scan_cfg   cfg_clk {scan_in[21]} {}
+    scan       clk     {scan_in[0] scan_in[15] scan_in[21]} {scan_out[0] scan_out[16] scan_out[21]}
+    scan_cfg   cfg_clk {scan_in[16]} {}
 }
 
-# In shift every chain is compared at both ends. Chains 4i to 4i+3 run through tile i, chain 21 starts on
-# cfg_clk, and scan_en is compared against each clock.
+# In shift every chain is compared at both ends. Chains 4i to 4i+3 run through tile i, chains 16 to 20 start
+# on cfg_clk (the flow's scan report), and scan_en is compared against each clock.
 set interfaces(shift) {
     tile_sw    clk     {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
     tile_se    clk     {scan_in[4] scan_in[5] scan_in[6] scan_in[7]} {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
     tile_nw    clk     {scan_in[8] scan_in[9] scan_in[10] scan_in[11]} {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}
     tile_ne    clk     {scan_in[12] scan_in[13] scan_in[14] scan_in[15]}
                        {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}
-    top        clk     {scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20]}
+    top        clk     {scan_in[21]}
                        {scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21]}
-    top_cfg    cfg_clk {scan_in[21]} {}
+    top_cfg    cfg_clk {scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20]} {}
     enable     clk     {scan_en} {}
     enable     cfg_clk {scan_en} {}
 }
