@@ -11,6 +11,7 @@
 #   make handoff         hand-off views of both levels in build/handoff, and their checks
 #   make handoff-faults  each hand-off check on a spoiled view, where it must fail
 #   make worst-paths     worst ten setup and hold paths of each level, mode and corner, after sign-off
+#   make hop-paths       worst hops between the southern tiles and their SRAMs or the router, after sign-off
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
@@ -84,6 +85,18 @@ worst-paths:
 	    SPEF=build/signoff/$(level)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
 	    REPORT=$(WORST_PATHS)/$(level)_$(mode)_$(corner).txt) &&))) true
 	@grep -H "largest" $(WORST_PATHS)/*_slow.txt
+
+# Hops between the southern tiles and their SRAMs or the router, at both corners on sign-off's parasitics
+.PHONY: hop-paths
+hop-paths:
+	@mkdir -p $(WORST_PATHS)
+	@$(foreach corner,slow fast,\
+	  $(call layout_script,flow/pec_cluster/hop_paths.tcl,$(WORST_PATHS)/hops_$(corner).log,\
+	    LIBERTY='$(call worst_paths_liberty,pec_cluster,$(corner))' DATABASE=$(CLUSTER_RESULTS)/6_final.odb \
+	    SDC=$(abspath constraints/pec_cluster/func.sdc) \
+	    SPEF=build/signoff/pec_cluster/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
+	    REPORT=$(WORST_PATHS)/hops_$(corner).txt) &&) true
+	@cat $(WORST_PATHS)/hops_slow.txt $(WORST_PATHS)/hops_fast.txt
 
 # Hand-off views of both levels, their constraints and manifest, and the hand-off checks
 include flow/handoff/handoff.mk

@@ -158,6 +158,8 @@ def routing():
         ("Metal2", "#4a78c2", "M2"),
         ("Metal3", "#3f9a4a", "M3"),
         ("Metal4", "#e6a23c", "M4"),
+        ("Metal5", "#8e44ad", "M5"),
+        ("TopMetal1", "#d62728", "TM1"),
         ("Metal4.SPECIAL", "#9c4a00", "M4 SUPPLY"),
         ("Metal5.SPECIAL", "#c0306a", "M5 SUPPLY"),
     ]
