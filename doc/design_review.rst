@@ -194,3 +194,60 @@ Cases from a second reading
      - ``test=cfg_reset`` in each cycle of a configuration transfer;
        recovery, removal and crossing paths in sign-off timing and the
        crossings check, passed (runs S3).
+
+Findings on the smaller outline (release 1.2)
+---------------------------------------------
+
+The derivative's floorplan was reviewed in the same way before its layout
+work, by one reviewer with only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - At S = 1,976 um with a 30 um column and a 140 um south channel, about
+       440 signals between the north arm and the rest have about 311
+       vertical tracks on Metal2 and Metal4 in the west margin, the vertical
+       channel and the column, about twice the need at 70% use. Release 1.1
+       had a 138 um column with the router in it.
+     - high
+     - The plan counts the signals on the netlist (529 nets) and sizes the
+       column from what the west margin, the vertical channel and TopMetal1
+       over the tiles can't carry at 70% of their free tracks: a column of
+       at least 56.6 um and S = 2,020 um. The TopMetal1 straps stand
+       151.2 um apart and keep clear of the channel and the column, which
+       holds no cells.
+     - Plan, Sizes and margins; run S6 at placement and global route, with
+       its congestion map, before S was frozen; the router's detailed
+       routing with no violation.
+   * - D2
+     - The derivative moves S from 2,130 um to about 2,000 um and the notch
+       from 639 um to about 600 um, while the plan said every target stays:
+       the chip's inter-cluster router loses room, and the outline frozen at
+       RTL freeze no longer matches the layout.
+     - high
+     - The outline is the one target that changes. S = 2,020 um and the
+       606 um notch were frozen before routing, with a die-area goal in the
+       cluster's own sign-off configuration under the locked one. The
+       integration notes give both outlines, and release 1.1 stays
+       buildable from its commit for a chip that keeps the 639 um notch.
+     - Run S6 sign-off with both die-area goals; the cluster floorplan check
+       in CI on the new outline; the integration notes' outline table.
+   * - D3
+     - Every SW memory pin lies at x <= 669 um and every east-arm SRAM pin at
+       x >= 1,383 um, so the SW memory hops are 1.0 to 1.9 mm, not about
+       1 mm, and the southern router hops 1.9 to 2.6 mm; at 0.5 to 0.8 ns
+       per mm they were compared with the wrong figure.
+     - low
+     - Every hop is checked against the top's share of a registered tile
+       port, 7.518 - 1.5 - 0.225 = 5.79 ns less clock-to-output and setup,
+       which holds one-cycle hops up to about 2.6 mm.
+     - Run S6: the worst SW memory path and the worst southern router path
+       at the slow corner, and the east-arm SRAM pins' hold at the fast
+       corner, on sign-off's parasitics.

@@ -273,3 +273,14 @@ the clock tree is not meaningful and is left out.
      - 0 (main rules)
      - 309,219 (cells), 2,214,330 (macros)
      - `Release 1.1 <release_1_1.rst>`_
+   * - S6-cluster
+     - f113634
+     - pec_cluster
+     - whole sign-off on the release 1.2 outline, SIGNOFF PASS
+     - +1.165
+     - 0
+     - +0.053
+     - 189 tracks over adjusted capacity, none over the tracks
+     - 0 (main rules)
+     - 317,798 (cells), outline 4,080,400
+     - `S6 <s6_smaller_outline.rst>`_

@@ -1,18 +1,18 @@
 name,figure,value
 pec_cluster,bench_cycles_per_pixel,5.565
-pec_cluster,cell_area_um2,309219
-pec_cluster,core_area_um2,4.49597e+06
-pec_cluster,die_area_um2,4.5369e+06
+pec_cluster,cell_area_um2,317798
+pec_cluster,core_area_um2,4.04251e+06
+pec_cluster,die_area_um2,4.0804e+06
 pec_cluster,excepted_endpoints,8
 pec_cluster,exceptions,6
-pec_cluster,hold_slack_ns,0.070441
+pec_cluster,hold_slack_ns,0.052635
 pec_cluster,max_delays_ns,2
 pec_cluster,period_ns,7.518
-pec_cluster,power_mw,73.99
-pec_cluster,setup_slack_ns,1.16097
+pec_cluster,power_mw,74.4589
+pec_cluster,setup_slack_ns,1.16489
 pec_cluster,synth_cells,12025
-pec_cluster,timed_endpoints,14972
-pec_cluster,wire_length_um,2.19136e+06
+pec_cluster,timed_endpoints,14980
+pec_cluster,wire_length_um,2.52408e+06
 pec_tile,bench_cycles_per_pixel,5.565
 pec_tile,cell_area_um2,220560
 pec_tile,core_area_um2,408129
