@@ -12,6 +12,7 @@
 #   make handoff-faults  each hand-off check on a spoiled view, where it must fail
 #   make worst-paths     worst ten setup and hold paths of each level, mode and corner, after sign-off
 #   make hop-paths       worst hops between the southern tiles and their SRAMs or the router, after sign-off
+#   make crossings       signals between the cluster's floorplan regions, as the plan counts them
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
@@ -85,6 +86,14 @@ worst-paths:
 	    SPEF=build/signoff/$(level)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
 	    REPORT=$(WORST_PATHS)/$(level)_$(mode)_$(corner).txt) &&))) true
 	@grep -H "largest" $(WORST_PATHS)/*_slow.txt
+
+# Signals between the cluster's floorplan regions, on the floorplan's netlist
+.PHONY: crossings
+crossings: $(CLUSTER_RESULTS)/2_floorplan.odb
+	@mkdir -p build/reports
+	@$(call layout_script,flow/pec_cluster/crossings.tcl,build/reports/crossings.log,\
+	  DATABASE=$(CLUSTER_RESULTS)/2_floorplan.odb REPORT=build/reports/crossings.txt)
+	@cat build/reports/crossings.txt
 
 # Hops between the southern tiles and their SRAMs or the router, at both corners on sign-off's parasitics
 .PHONY: hop-paths

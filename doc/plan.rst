@@ -343,9 +343,8 @@ so a wire from the north arm to the rest has four ways: the west margin, the
 vertical channel between the tiles, TopMetal1 over the tiles between the
 cluster's supply straps (with Metal5 over the tiles for its east-west runs)
 and the column between the NE tile and the notch. We count the signals on
-the synthesized netlist by the region of each unit and port
-(``flow/pec_cluster/crossings.tcl``; the neighbor links between tiles and the
-clocks are left out):
+the synthesized netlist by the region of each unit and port (``make
+crossings``; the neighbor links between tiles and the clocks are left out):
 
 =========================================== ======
 Signals                                     Nets
@@ -355,6 +354,9 @@ North arm to the south channel and east arm 299
 South channel to the east arm and router    452
 =========================================== ======
 
+The count leaves out 378 pins of top-level glue cells that it can't place
+in a region (tie cells and buffers behind ports or other glue), so it may
+miss a few nets. On the placed layout 488 nets cross the grid's top edge.
 The 230 are the NW and NE router ports, the feeders' router ports and the
 link inputs on the notch's west edge. The 299 are the host's path to the
 northern SRAMs, the northern tiles' control, status and scan, and the
