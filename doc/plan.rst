@@ -356,8 +356,7 @@ South channel to the east arm and router    452
 
 The count leaves out 378 pins of top-level glue cells that it can't place
 in a region (tie cells and buffers behind ports or other glue), so it may
-miss a few nets. On the placed layout 488 nets cross the grid's top edge.
-The 230 are the NW and NE router ports, the feeders' router ports and the
+miss a few nets. The 230 are the NW and NE router ports, the feeders' router ports and the
 link inputs on the notch's west edge. The 299 are the host's path to the
 northern SRAMs, the northern tiles' control, status and scan, and the
 feeders' settings. We size each route at 70% of its free tracks, counting
