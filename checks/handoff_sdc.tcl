@@ -63,6 +63,19 @@ set report [step "timing" {
 }]
 puts [string trim $report]
 
+# Crossings between the two clocks, register to register, reported for the integration notes
+if {[llength [get_clocks -quiet cfg_clk]] && [llength [get_clocks -quiet clk]]} {
+    foreach {from to} {clk cfg_clk cfg_clk clk} {
+        foreach side {max min} {
+            set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side]
+            if {[llength $paths]} {
+                puts [format "crossing %s to %s %s slack %.3f" $from $to [expr {$side eq "max" ? "setup" : "hold"}] \
+                    [get_property [lindex $paths 0] slack]]
+            }
+        }
+    }
+}
+
 if {$failures} {
     puts "FAIL [file tail $::env(SDC)]: $failures problems"
     exit 1

@@ -11,30 +11,42 @@ around the inter-cluster router, which sits in the notch of each cluster's
 outline.
 
 The ports, registers and protocols are given in the interface specification
-and are not repeated here. These notes describe release 1.1 (commit
-add4caf) on the layouts of run S5. Release 1.1 keeps the RTL, the
-ports and the cluster's outline, and gives the tile a core of 169 rows, a die
-of 654.24 x 653.94 um. Run S5 built both levels on that tile and gave SIGNOFF
-PASS at both levels in whole runs of sign-off. The layout, sign-off and
-hand-off figures below are from run S5 (``make handoff HANDOFF_RUN=S5``),
-whose layouts the release run rebuilds from a clean checkout.
+and are not repeated here. These notes describe release 1.2 on the layouts of
+run S6. Release 1.2 keeps release 1.1's RTL, ports and tile (169 rows, a die
+of 654.24 x 653.94 um, with its pins and sign-off) and puts the cluster on a
+smaller outline, with the southern tiles' SRAM pairs in the east arm below
+the notch. The layout, sign-off and hand-off figures below are from run S6
+(``make handoff HANDOFF_RUN=S6``).
 
-Release 1.0 (commit f0b2ef4) has a tile of 170 rows (658.08 x 657.72 um) and
-the layouts of run S4, whose figures are in ``runs/s4_closure.rst``. Its
-signal pins are as below, but its supply straps are placed differently (its
-own LEF gives them), and its hand-off has neither the shift-mode models nor
-the netlists with supplies.
+Each release has its own outline, and a chip takes the one whose notch suits
+its inter-cluster router:
+
+=========== ======= ========================== ============== =================
+Release     Commit  Cluster outline            Notch          Tile die
+=========== ======= ========================== ============== =================
+1.0         f0b2ef4 square of side 2,130 um    639 x 639 um   658.08 x 657.72 um
+1.1         add4caf square of side 2,130 um    639 x 639 um   654.24 x 653.94 um
+1.2         main    square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
+=========== ======= ========================== ============== =================
+
+Where four clusters abut around the inter-cluster router, release 1.2 leaves
+it a square of 1,212 um a side (2 x 606 um), against 1,278 um with release
+1.1. Release 1.1's figures are in ``runs/s5_tile_outline.rst`` and its own
+notes (``git show add4caf:doc/integration.rst``). Release 1.0's signal pins
+are as in release 1.1, but its supply straps are placed differently (its own
+LEF gives them), and its hand-off has neither the shift-mode models nor the
+netlists with supplies.
 
 Outline
 -------
 
-The cluster is a square of side 2,130 um with its northeast corner, 639 um by
-639 um (30% of each side), notched out. In the LEF the macro has
-``SIZE 2130 BY 2130`` and origin (0, 0), so its bounding box is (0, 0) to
-(2,130, 2,130) um and the notch is the square from (1,491, 1,491) to the
+The cluster is a square of side 2,020 um with its northeast corner, 606 um by
+606 um (30% of each side), notched out. In the LEF the macro has
+``SIZE 2020 BY 2020`` and origin (0, 0), so its bounding box is (0, 0) to
+(2,020, 2,020) um and the notch is the square from (1,414, 1,414) to the
 northeast corner. The outline is one ``OVERLAP`` polygon::
 
-    POLYGON 0 0 2130 0 2130 1491 1491 1491 1491 2130 0 2130
+    POLYGON 0 0 2020 0 2020 1414 1414 1414 1414 2020 0 2020
 
 The inter-cluster router can therefore stand inside our bounding box. The
 cluster draws nothing in the notch, and the LEF obstructs no layer there.
@@ -62,47 +74,51 @@ are in the LEF.
      - Layer
      - Position (um)
    * - South, y = 0
-     - ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``scan_en``
+     - ``scan_in[21:0]``
      - Metal2
-     - x = 1,411.20 to 1,426.56, in that order, 3.84 apart
-   * - South
-     - ``scan_in[21:0]``, then ``scan_out[21:0]``
-     - Metal2
-     - x = 1,430.40 to 1,511.04, and 1,514.88 to 1,595.52
+     - x = 46.08 to 207.36, 7.68 apart
    * - South
      - AXI4-Lite write address, write data and write response channels
      - Metal2
-     - x = 1,599.36 to 1,825.92
+     - x = 215.04 to 668.16
+   * - South
+     - ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``scan_en``
+     - Metal2
+     - x = 675.84 to 706.56, in that order
    * - South
      - AXI4-Lite read address and read data channels
      - Metal2
-     - x = 1,829.76 to 2,033.28
+     - x = 714.24 to 1,121.28
+   * - South
+     - ``scan_out[21:0]``
+     - Metal2
+     - x = 1,128.96 to 1,290.24
    * - West, x = 0
      - ``s_axis_tvalid``, ``tready``, ``tuser``, ``tlast``, ``tdata[31:0]``
      - Metal3
-     - y = 1,790.04 to 1,937.04, 4.2 apart
+     - y = 1,680.00 to 1,827.00, 4.2 apart
    * - West
      - ``m_axis_tvalid``, ``tready``, ``tuser``, ``tlast``, ``tdata[31:0]``
      - Metal3
-     - y = 1,941.24 to 2,088.24, 4.2 apart
-   * - Notch, west side, x = 1,491
+     - y = 1,831.20 to 1,978.20, 4.2 apart
+   * - Notch, west side, x = 1,414
      - ``link_in_valid``, ``link_in_ready``, ``link_in_data[35:0]``
      - Metal3
-     - y = 1,521.24 to 1,676.64, 4.2 apart
-   * - Notch, south side, y = 1,491
+     - y = 1,444.38 to 1,599.78, 4.2 apart
+   * - Notch, south side, y = 1,414
      - ``link_out_valid``, ``link_out_ready``, ``link_out_data[35:0]``
      - Metal2
-     - x = 1,521.12 to 1,698.72, 4.8 apart
+     - x = 1,444.32 to 1,621.92, 4.8 apart
    * - Across the outline
      - ``VDD``, ``VSS`` straps (see `Power`_)
      - TopMetal1
-     - x = 22.8 to 2,080.0
+     - x = 13.1 to 1,929.5
 
 The router link is on the notch's two inner edges, so the inter-cluster router
 reaches it without crossing the cluster. The pixel streams enter and leave on
 the west edge beside the stream buffers. The clocks, resets, scan ports and
-the AXI4-Lite slave are on the south edge, with the clock pins at the west
-end of that group.
+the AXI4-Lite slave are on the south edge below the centre of the tile grid,
+with the clock pins in the middle of that group.
 
 Clocks
 ------
@@ -118,32 +134,33 @@ The cluster's own trees carry each clock from its pin to the registers. The
 hand-off constraints count the port budgets from the mean arrival at the
 cluster's registers, measured on the hand-off parasitics (see `Port
 timing`_). Sign-off extracts its own parasitics, and its means differ from
-the hand-off's by up to 0.052 ns. The last column gives how far the farthest
+the hand-off's by up to 0.037 ns. The last column gives how far the farthest
 register on a port path lies from the mean, as sign-off measured it.
 
 ====== =========== ================ ============== ========================
 Corner Clock       Mean, hand-off   Mean, sign-off Port registers, farthest
-                   SDC (ns)         S5 (ns)        from the mean (ns)
+                   SDC (ns)         S6 (ns)        from the mean (ns)
 ====== =========== ================ ============== ========================
-slow   ``clk``     1.632            1.623          0.064
-slow   ``cfg_clk`` 1.474            1.472          0.020
-fast   ``clk``     0.652            0.704          0.035
-fast   ``cfg_clk`` 0.615            0.622          0.007
+slow   ``clk``     1.531            1.494          0.067
+slow   ``cfg_clk`` 1.417            1.422          0.025
+fast   ``clk``     0.581            0.604          0.041
+fast   ``cfg_clk`` 0.589            0.611          0.009
 ====== =========== ================ ============== ========================
 
 The chip's clock tree must do two things:
 
 * Bring ``clk`` and ``cfg_clk`` to the cluster's pins edge-aligned. Inside,
-  the ``cfg_clk`` registers then see the clock 0.15 ns before the ``clk``
-  registers at the slow corner and 0.08 ns before them at the fast one, by
+  the ``cfg_clk`` registers then see the clock 0.072 ns before the ``clk``
+  registers at the slow corner and 0.007 ns after them at the fast one, by
   sign-off's means. Sign-off timed the crossings with the pins aligned, with
   225 ps of setup and 50 ps of hold uncertainty. Timed register to register
-  on the hand-off views with the functional hand-off SDC, the worst crossing
-  has 0.271 ns of hold slack at the fast corner from ``clk`` to ``cfg_clk``
-  and 0.202 ns from ``cfg_clk`` to ``clk`` (0.812 and 0.523 ns at the slow
-  corner), with setup slack above 2.6 ns. Any skew or jitter between
-  the two pins beyond those uncertainties comes out of these hold slacks, so
-  it must stay well under 0.2 ns.
+  on the hand-off views with the functional hand-off SDC (``make
+  handoff-check-sdc`` prints them), the worst crossing has 0.134 ns of hold
+  slack at the fast corner from ``clk`` to ``cfg_clk`` and 0.138 ns from
+  ``cfg_clk`` to ``clk`` (0.569 and 0.266 ns at the slow corner), with setup
+  slack above 2.0 ns. Any skew or jitter between the two pins beyond those
+  uncertainties comes out of these hold slacks, so it must stay well under
+  0.13 ns.
 * Reach the cluster's ``clk`` pin early by the cluster's insertion delay, so
   that the cluster's registers and the chip's registers at the other end of
   each interface see the same edge together. The budgets below assume this.
@@ -257,23 +274,23 @@ The hand-off SDC files state each budget as a plain number. Each is the
 budget plus the mean arrival of its clock at that corner, marked
 ``-network_latency_included``. An input delay grows by the mean arrival and an
 output delay shrinks by it. The router link's 3.0 ns, for example, becomes
-``-max 4.632`` at the inputs and ``-max 1.368`` at the outputs with the slow
-corner's 1.632 ns. The minimum delays become the mean arrival at the inputs
+``-max 4.531`` at the inputs and ``-max 1.469`` at the outputs with the slow
+corner's 1.531 ns. The minimum delays become the mean arrival at the inputs
 and its negative at the outputs. The functional files of the layouts handed
 off hold:
 
 =========== =========================== ===========================
 Ports       Slow: input, output (ns)    Fast: input, output (ns)
 =========== =========================== ===========================
-Router link 4.632, 1.368                3.652, 2.348
-AXI4-Stream 5.432, 2.168                4.452, 3.148
-AXI4-Lite   8.274, 5.326                7.415, 6.185
-Scan        5.391, 2.127                4.411, 3.107
+Router link 4.531, 1.469                3.581, 2.419
+AXI4-Stream 5.331, 2.269                4.381, 3.219
+AXI4-Lite   8.217, 5.383                7.389, 6.211
+Scan        5.290, 2.228                4.340, 3.178
 =========== =========================== ===========================
 
-In the shift files every ``clk`` port has 17.632 and 14.368 ns at the slow
-corner and 16.652 and 15.348 ns at the fast one, and every ``cfg_clk`` port
-17.474 and 14.526 ns, and 16.615 and 15.385 ns. The figures follow each new
+In the shift files every ``clk`` port has 17.531 and 14.469 ns at the slow
+corner and 16.581 and 15.419 ns at the fast one, and every ``cfg_clk`` port
+17.417 and 14.583 ns, and 16.589 and 15.411 ns. The figures follow each new
 layout, and each file's header gives its own mean arrivals.
 
 Sign-off counts the budgets differently. It takes the clock pin of one
@@ -287,25 +304,30 @@ Power
 
 The cluster has one supply, ``VDD`` with ``VSS``, and no other domain. Its
 supply pins are vertical TopMetal1 straps, 4.0 um wide, in pairs with VSS to
-the west of VDD and 8.0 um between them. The pairs repeat every 75.6 um
-across the whole outline.
+the west of VDD and 8.0 um between them. The pairs repeat every 151.2 um
+across the whole outline, and none stands over the channel between the
+western and eastern tiles or over the column between the NE tile and the
+notch (x = 1,353.1 to 1,414), whose tracks carry signals.
 
 ====== ====== ============================= ====================================
 Net    Straps Left edge x (um)              Extent in y (um)
 ====== ====== ============================= ====================================
-VSS    28     22.8 + 75.6 k, k = 0 to 27    from 3.2 or 3.6 to 2,124.6 west of
-                                            the notch (x below 1,491), and to
-                                            1,489.8 under it
-VDD    28     34.8 + 75.6 k, k = 0 to 27    from 3.6 to 2,124.6 or 2,125.0 west
-                                            of the notch, and to 1,490.0 under
-                                            it
+VSS    13     99.12 + 151.2 k, k = 0 to 12  from 3.1 or 3.6 to 2,015.0 or
+                                            2,015.4 west of the notch (x below
+                                            1,414), and to 1,412.8 under it
+VDD    13     111.12 + 151.2 k, k = 0 to 12 from 3.6 to 2,015.0 west of the
+                                            notch, and to 1,412.8 under it
 ====== ====== ============================= ====================================
 
-The pin list also holds two shorter straps over the channel between the
-western and eastern tiles, VDD at x = 676.62 um and VSS at x = 690.3 um (left
-edges), from y = 237.5 to 1,595.8 um, each in two pieces. The LEF has the
-exact shapes. The straps join the cells' Metal1 rails directly, and
-land on the tiles' Metal5 supply pins and on Metal5 straps over every SRAM.
+The pin list also holds shorter straps that the grid lays where rows would
+otherwise miss the pairs: over the channel between the western and eastern
+tiles, VDD at x = 676.62 um and VSS at x = 690.30 um (left edges), from
+y = 146.8 to 1,505.1 um, each in two pieces; west of the stream buffers, VDD
+at x = 13.14 um and VSS at x = 26.82 um, from y = 1,659.2 to 2,015.4 um, each
+in two pieces; and a VDD piece at x = 1,408.50 um from y = 1,405.5 to
+1,421.5 um by the notch's inner corner. The LEF has the exact shapes. The
+straps join the cells' Metal1 rails directly, and land on the tiles' Metal5
+supply pins and on Metal5 straps over every SRAM.
 
 The chip's grid joins the straps from TopMetal2. Its straps run east-west,
 cross ours and land on them with TopVia2, which the TopMetal1 obstruction
@@ -315,10 +337,10 @@ uses. The kit's TM2.bR rule (5 um between TopMetal2 lines where one is wider
 than 5 um and they run side by side for over 50 um) applies to the chip's own
 TopMetal2, its straps and rings included. No shape of ours takes part in it.
 
-Sign-off measured 73.99 mW for the cluster on the streamed 3x3 filter at
+Sign-off measured 74.46 mW for the cluster on the streamed 3x3 filter at
 WIDTH = 340 (the testbench's ``test=workload``, 71.4 us of activity) at the
-typical corner, 1.20 V and 25 C. That is an average current of 61.7 mA at
-1.20 V. The figure includes the four tiles at the 10.16 mW of the tile's own
+typical corner, 1.20 V and 25 C (run S6). That is an average current of
+62.1 mA at 1.20 V. The figure includes the four tiles at the 10.16 mW of the tile's own
 run each, and the SRAMs by the kit's typical models. The activity comes from
 a simulation without cell delays, so glitch power is left out. No power
 figure was made at the slow or fast corner.
@@ -327,19 +349,21 @@ The specification's static IR-drop limit of 3% per rail is shared, 1.5% in
 the tile and 1.5% at the cluster's top level, because the drops of the two
 levels add. Sign-off analysed each level at the typical corner with the power
 above, and held that level's own pin shapes at the ideal supply. These are the
-cluster's 30 VDD and 30 VSS shapes on TopMetal1, and the tile's 33 VDD and 33
+cluster's 20 VDD and 19 VSS shapes on TopMetal1, and the tile's 33 VDD and 33
 VSS shapes on Metal5.
 
 =========== ====== ================== =======
-Level       Rail   Drop (run S5)      Limit
+Level       Rail   Drop               Limit
 =========== ====== ================== =======
 pec_tile    VDD    0.054% (0.647 mV)  1.5%
 pec_tile    VSS    0.047% (0.569 mV)  1.5%
-pec_cluster VDD    0.053% (0.640 mV)  1.5%
-pec_cluster VSS    0.044% (0.533 mV)  1.5%
+pec_cluster VDD    0.188% (2.26 mV)   1.5%
+pec_cluster VSS    0.110% (1.32 mV)   1.5%
 =========== ====== ================== =======
 
-The two levels together drop 0.11% on VDD and 0.09% on VSS. The drop in the
+The tile's figures are from run S5 and the cluster's from run S6, whose
+TopMetal1 straps stand twice as far apart as release 1.1's (0.053% and
+0.044% there). The two levels together drop 0.24% on VDD and 0.16% on VSS. The drop in the
 chip's grid, and along our straps between the chip's vias, is not in these
 figures, because the analysis held the straps at the ideal voltage over their
 whole length.
@@ -379,10 +403,12 @@ Chains          Level      Flip-flops   Clocks
 =============== ========== ============ ===============================================
 4i, 4i+1, 4i+2  tile i     454          ``clk``
 4i+3            tile i     453          ``clk``
-16, 17, 18      top        448          ``clk``
-19, 20          top        447          ``clk``
-21              top        447          ``cfg_clk`` (99), then ``clk`` (348), with one
+16, 17          top        448          ``cfg_clk`` (35 and 36), then ``clk``, with one
                                         lockup latch between them
+18              top        448          ``cfg_clk`` (10), then ``clk``, with one latch
+19, 20          top        447          ``cfg_clk`` (10 and 8), then ``clk``, with one
+                                        latch
+21              top        447          ``clk``
 =============== ========== ============ ===============================================
 
 The chains are balanced within 0.2% at each level, against the specification's
@@ -409,7 +435,8 @@ Hand-off views
 manifest, and then checks them. ``pec_tile`` is handed off beside the cluster
 because the cluster's netlist instantiates it four times. Release 1.1 adds
 the shift-mode models and the netlists with supply ports to the views of
-release 1.0. The figures below are from the hand-off of run S5.
+release 1.0. The figures below are from the hand-off of run S6, whose tile
+views are run S5's.
 
 ============================================== ========================================
 File                                           Contents
@@ -485,8 +512,8 @@ tiles               ``VDD``, ``VSS``                  ``VDD``, ``VSS``
 =================== ================================= ===========================
 
 They keep every instance of the layout, fill cells included, so that they
-list the layout cell for cell: 414,223 instances in the cluster, of which
-395,675 are fill cells, and 33,551 in the tile, of which 19,787 are fill. The
+list the layout cell for cell: 297,422 instances in the cluster, of which
+278,098 are fill cells, and 33,551 in the tile, of which 19,787 are fill. The
 kit's fill cells hold no device. Apart from the fill cells and the supply
 pins, each is the same netlist as its timing netlist.
 
@@ -509,8 +536,8 @@ The check reads each netlist with supplies and requires:
   netlist, with only cells that have no signal pin beside them
 
 The tile's instances in the cluster are thereby held to the tile's LEF, and
-``pec_tile_pg.v`` to the same LEF, so the two files meet. On run S5's layouts
-the cluster's netlist has 828,456 supply pins connected and the tile's 67,102.
+``pec_tile_pg.v`` to the same LEF, so the two files meet. On run S6's layouts
+the cluster's netlist has 594,854 supply pins connected and the tile's 67,102.
 
 Constraints
 ~~~~~~~~~~~
@@ -558,8 +585,9 @@ hold arcs from ``scan_en`` to both clocks. The arcs that scan shift needs are:
 ================== ========================== ============================
 Pins               Arcs                       Clock
 ================== ========================== ============================
-``scan_in[20:0]``  setup and hold             ``clk``
-``scan_in[21]``    setup and hold             ``cfg_clk``
+``scan_in[15:0]``  setup and hold             ``clk``
+``scan_in[20:16]`` setup and hold             ``cfg_clk``
+``scan_in[21]``    setup and hold             ``clk``
 ``scan_out[21:0]`` clock to output            ``clk``
 ``scan_en``        setup and hold             ``clk`` and ``cfg_clk``
 ================== ========================== ============================
@@ -577,15 +605,15 @@ paths from ``scan_en`` into the four tiles would otherwise end untimed at the
 tiles' pins. Inside each tile ``scan_en`` needs about 6 ns of setup at the
 slow corner, and through the tile's functional model the cluster's setup
 from ``scan_en`` to ``clk`` would have come out at 0.711 ns instead of
-6.755 ns. The model holds, at a 0.1 ns input slew:
+6.755 ns (run S5). The model of run S6 holds, at a 0.1 ns input slew:
 
 ====== =========== ========== =========
 Corner Clock       Setup (ns) Hold (ns)
 ====== =========== ========== =========
-slow   ``clk``     6.755      0.938
-slow   ``cfg_clk`` -0.246     1.076
-fast   ``clk``     2.770      0.365
-fast   ``cfg_clk`` -0.117     0.447
+slow   ``clk``     7.221      0.881
+slow   ``cfg_clk`` 0.388      0.811
+fast   ``clk``     2.973      0.335
+fast   ``cfg_clk`` 0.167      0.336
 ====== =========== ========== =========
 
 The check times the routed cluster from its netlist and SPEF at each corner,
@@ -600,13 +628,13 @@ starts on ``cfg_clk``). The shift models are compared at both ends of all 22
 chains, which covers each tile's group of four and the top's six, and on
 ``scan_en`` against each clock. In shift ``scan_en`` is left free in both
 sessions, and the layout session reads the tile's shift model. The largest
-differences on run S5's layouts were:
+differences on run S6's layouts were:
 
 ====== ================ ============
 Corner Functional (ns)  Shift (ns)
 ====== ================ ============
-slow   0.007            0.004
-fast   0.002            0.002
+slow   0.010            0.003
+fast   0.003            0.001
 ====== ================ ============
 
 The tolerance is 20 ps. The model is a table of the timer's own results over a
@@ -659,19 +687,19 @@ Sign-off results
 ----------------
 
 =============================================== ================= ======================
-Figure (run S5)                                 pec_tile          pec_cluster
+Figure                                          pec_tile, run S5  pec_cluster, run S6
 =============================================== ================= ======================
 Verdict                                         SIGNOFF PASS      SIGNOFF PASS
-Setup slack, slow corner                        +0.022 ns         +1.161 ns
-Hold slack, fast corner                         +0.056 ns         +0.070 ns
-Power, typical corner, filter workload          10.16 mW          73.99 mW
-Static IR drop, VDD and VSS                     0.054%, 0.047%    0.053%, 0.044%
+Setup slack, slow corner                        +0.022 ns         +1.165 ns
+Hold slack, fast corner                         +0.056 ns         +0.053 ns
+Power, typical corner, filter workload          10.16 mW          74.46 mW
+Static IR drop, VDD and VSS                     0.054%, 0.047%    0.188%, 0.110%
 DRC and LVS                                     clean             clean
 =============================================== ================= ======================
 
-The stricter antenna deck (``make tile-antennas-strict`` and ``make
-cluster-antennas-strict``) found no marker on either level's GDS of the same
-layouts.
+The stricter antenna deck (``make tile-antennas-strict``) found no marker on
+the tile's GDS. On the cluster it ran on the GDS of run S5 (no marker), not on
+run S6's.
 
 Open items
 ----------
@@ -679,10 +707,9 @@ Open items
 The runs left these open:
 
 * Sign-off's whole runs leave the kit's extra DRC rules out at the cluster,
-  because they take over 90 minutes on one core. They ran once on the
-  cluster's GDS of run S4, in a run of sign-off's DRC alone, and found no
-  marker. Their run on the GDS of run S5 was started the same way, and the
-  release record gives its result.
+  because they take over 80 minutes on one core. They passed in runs of
+  sign-off's DRC alone on the cluster's GDS of runs S4 and S5, and were not
+  run on run S6's.
 * Sign-off's DRC did not check density at either level.
 * Sign-off's DRC and LVS of the cluster take the tile and the kit's SRAMs as
   black boxes. The tile passed both in its own run.
@@ -695,7 +722,7 @@ The runs left these open:
   counts from a reference register with derated latency (see `Port timing`_).
   The two differ by about 0.08 ns at the slow corner and 0.03 ns at the fast
   one, and the mean arrivals on the hand-off parasitics differ from
-  sign-off's by up to 0.052 ns.
+  sign-off's by up to 0.037 ns.
 * The SRAM timing rests on the kit's Liberty models as given, at
   ``slow_1p08V_125C`` and ``fast_1p32V_m55C``. The kit's fast SRAM model is at
   -55 C while the cells' fast corner is at -40 C. The cluster's power counts
@@ -703,5 +730,9 @@ The runs left these open:
 * The IR-drop figures are static, at the typical corner, with ideal supplies
   at each level's pins.
 * The shift simulation through every chain and the flat timing across both
-  levels (``make checks``) ran on the layouts of run S5 and passed: flat setup
-  slack +0.161 ns at slow and hold slack +0.071 ns at fast in ``func``.
+  levels (``make checks``) ran on the layouts of run S6 and passed: flat setup
+  slack +0.161 ns at slow and hold slack +0.053 ns at fast in ``func``.
+* The crossings between ``clk`` and ``cfg_clk`` keep 0.134 ns of hold slack
+  at the fast corner on the hand-off views, against 0.202 ns in release 1.1,
+  and the cluster's hold slack is 0.053 ns, on an east-arm SRAM's write-data
+  pin.

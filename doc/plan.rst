@@ -413,9 +413,16 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The routed tile's tree has a mean insertion delay of 0.838 ns at the slow
-corner and 0.355 ns at the fast one (run S5, extracted). The cluster's tree
-reaches the tile clock pins at about 0.64 ns (slow), so that the tile's
-registers see the clock at about 1.47 ns, with the cluster's own registers at
-1.51 ns and ``cfg_clk``'s at 1.46 ns (the flow's clock report, on placement
-estimates). The SRAM clock pins are about 0.74 ns early at the slow corner,
-which meets their hold time of 0.85 to 1.03 ns with few delay cells.
+corner and 0.355 ns at the fast one (run S5, extracted). In release 1.2 the
+clock pins stand in the middle of the south edge, below the grid's centre,
+so that the cluster's tree reaches the north arm and the east arm alike. On
+the flow's placement estimates (run S6) the tile clock pins see the clock at
+about 0.50 ns at the slow corner, so that the tile's registers see it at about
+1.33 ns, with the cluster's own registers at 1.37 ns and ``cfg_clk``'s at
+1.41 ns. ``cfg_clk`` is balanced 0.10 ns past ``clk`` on these estimates,
+because sign-off's extraction moved the larger ``clk`` tree 0.10 ns further
+than the small ``cfg_clk`` tree in run S5. By sign-off's means in run S6 the
+``cfg_clk`` registers see the clock 0.072 ns before the ``clk`` registers at
+the slow corner (1.422 against 1.494 ns) and 0.007 ns after them at the fast
+one. The SRAM clock pins are about 0.6 ns early at the slow corner, which
+meets their hold time with few delay cells.
