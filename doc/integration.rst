@@ -324,7 +324,9 @@ otherwise miss the pairs: over the channel between the western and eastern
 tiles, VDD at x = 676.62 um and VSS at x = 690.30 um (left edges), from
 y = 146.8 to 1,505.1 um, each in two pieces; west of the stream buffers, VDD
 at x = 13.14 um and VSS at x = 26.82 um, from y = 1,659.2 to 2,015.4 um, each
-in two pieces; and a VDD piece at x = 1,408.50 um from y = 1,405.5 to
+in two pieces; in the column beside the notch, above the grid, VDD at
+x = 1,376.58 um and VSS at x = 1,390.26 um, from y = 1,485.3 to 1,671.4 um,
+each in two pieces; and a VDD piece at x = 1,408.50 um from y = 1,405.5 to
 1,421.5 um by the notch's inner corner. The LEF has the exact shapes. The
 straps join the cells' Metal1 rails directly, and land on the tiles' Metal5
 supply pins and on Metal5 straps over every SRAM.
