@@ -222,7 +222,7 @@ work, by one reviewer with only the requirements and the plan.
        over the tiles can't carry at 70% of their free tracks: a column of
        at least 56.6 um and S = 2,020 um. The TopMetal1 straps stand
        151.2 um apart and keep clear of the channel and the column, which
-       holds no cells.
+       holds no cells up to the grid's top.
      - Plan, Sizes and margins; run S6 at placement and global route, with
        its congestion map, before S was frozen; the router's detailed
        routing with no violation.

@@ -253,8 +253,9 @@ notched out for the inter-cluster router. Release 1.2 sets S = 2,020 um
 (derived below); release 1.1 keeps S = 2,130 um for a chip that needs the
 639 um notch. The tile grid sits in the southwest corner, 15 um from the west
 edge, above a south channel, with channels of at most 30 um between the
-tiles. Between the NE tile and the notch a column of 61 um holds no cells and
-carries the wires between the north arm and the router.
+tiles. Between the NE tile and the notch a column of 61 um carries the wires
+between the north arm and the router, and holds no cells up to the grid's
+top.
 
 * North arm, above the grid and west of the notch: the NW and NE tiles' SRAM
   pairs, pins down across a 50 um read channel toward their tiles, and both
