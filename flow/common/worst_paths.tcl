@@ -1,14 +1,7 @@
 # Worst setup and hold paths of a routed level in one mode at one corner, and its largest data edge
 # Environment: LIBERTY (list), DATABASE, SDC, SPEF (sign-off's parasitics of the corner), REPORT, COUNT
 
-foreach liberty $::env(LIBERTY) { read_liberty $liberty }
-read_db $::env(DATABASE)
-
-# The parasitics come first, since the port budgets count from the clock's mean arrival with them.
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] timing_session.tcl]
 
 # Interface of a path's end
 # Ports are named by their interface and registers by the unit that holds them.

@@ -3,12 +3,7 @@
 # the caller passes the corner's views. Each line gives the slack, the pins at both ends and the distance
 # between them, which is what the plan's hop lengths count.
 
-foreach liberty $::env(LIBERTY) { read_liberty $liberty }
-read_db $::env(DATABASE)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] .. common timing_session.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
