@@ -12,7 +12,8 @@ outline.
 
 The ports, registers and protocols are given in the interface specification
 and are not repeated here. These notes describe release 1.2 on the layouts of
-run S6. Release 1.2 keeps release 1.1's RTL, ports and tile (169 rows, a die
+run S6, which the release 1.2 run (commit fdb5cf4) rebuilt byte for byte.
+Release 1.2 keeps release 1.1's RTL, ports and tile (169 rows, a die
 of 654.24 x 653.94 um, with its pins and sign-off) and puts the cluster on a
 smaller outline, with the southern tiles' SRAM pairs in the east arm below
 the notch. The layout, sign-off and hand-off figures below are from run S6
@@ -26,7 +27,7 @@ Release     Commit  Cluster outline            Notch          Tile die
 =========== ======= ========================== ============== =================
 1.0         f0b2ef4 square of side 2,130 um    639 x 639 um   658.08 x 657.72 um
 1.1         add4caf square of side 2,130 um    639 x 639 um   654.24 x 653.94 um
-1.2         main    square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
+1.2         fdb5cf4 square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
 =========== ======= ========================== ============== =================
 
 Where four clusters abut around the inter-cluster router, release 1.2 leaves
@@ -699,9 +700,9 @@ Static IR drop, VDD and VSS                     0.054%, 0.047%    0.188%, 0.110%
 DRC and LVS                                     clean             clean
 =============================================== ================= ======================
 
-The stricter antenna deck (``make tile-antennas-strict``) found no marker on
-the tile's GDS. On the cluster it ran on the GDS of run S5 (no marker), not on
-run S6's.
+The stricter antenna deck (``make tile-antennas-strict`` and ``make
+cluster-antennas-strict``) found no marker on either level's GDS of these
+layouts.
 
 Open items
 ----------

@@ -284,3 +284,25 @@ the clock tree is not meaningful and is left out.
      - 0 (main rules)
      - 317,798 (cells), outline 4,080,400
      - `S6 <s6_smaller_outline.rst>`_
+   * - Release 1.2, tile
+     - fdb5cf4
+     - pec_tile
+     - clean rebuild, whole and release sign-off, SIGNOFF PASS
+     - +0.022
+     - 0
+     - +0.056
+     - as S5 (identical DEF)
+     - 0
+     - 220,560 (51.9% placed, 54.0% routed)
+     - `Release 1.2 <release_1_2.rst>`_
+   * - Release 1.2, cluster
+     - fdb5cf4
+     - pec_cluster
+     - clean rebuild, whole and release sign-off, SIGNOFF PASS
+     - +1.165
+     - 0
+     - +0.053
+     - as S6 (identical DEF)
+     - 0 (main rules)
+     - 317,798 (cells), outline 4,080,400
+     - `Release 1.2 <release_1_2.rst>`_

@@ -180,7 +180,8 @@ What was not run or is weak
 * The kit's extra DRC rules were not run on S6's GDS (the whole runs leave
   them out at the cluster; on S5 they took 82 minutes in a run of their own).
   Sign-off's DRC checks no density.
-* The stricter antenna deck was not run on S6's GDS.
+* The stricter antenna deck found no marker on S6's GDS (``make
+  cluster-antennas-strict``, 646 s).
 * Global route's 189 tracks over adjusted capacity are more than S5's 78;
   every such edge had free tracks and the router left no violation.
 * ``cfg_clk``'s registers still see the clock 0.072 ns before ``clk``'s at
