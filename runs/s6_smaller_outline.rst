@@ -96,6 +96,12 @@ all with free tracks, most of them in the south channel around the pins and
 the host gather, and setup +0.97 ns on the global route's estimates. The
 router left no violation.
 
+.. image:: images/r12_floorplan.png
+   :width: 400
+   :alt: The routed cluster's floorplan: the tile grid in the southwest corner,
+         the northern tiles' SRAMs and both stream buffers above it, the
+         southern tiles' SRAMs in four rows in the east arm, and the notch
+
 .. image:: images/r12_congestion.png
    :width: 400
    :alt: The placed cluster of release 1.2 with the gcells over the global
@@ -140,6 +146,8 @@ capacity (tracks), all with free
 tracks
 Setup slack, slow (ns)                +1.161                  +1.165
 Hold slack, fast (ns)                 +0.070                  +0.053
+Tile setup / hold (ns), the same      +0.022 / +0.056         +0.022 / +0.056
+tile layout in both
 Flat timing, setup / hold (ns)        +0.161 / +0.071         +0.161 / +0.053
 Worst SW memory hop, setup, slow      not measured; the pair  +3.256 ns, 1,811 um
                                       stood below its tile    (``imem_req``)
