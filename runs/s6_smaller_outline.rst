@@ -5,7 +5,9 @@ The cluster rebuilt on a square of side 2,020 um with a 606 um notch, the
 southern tiles' SRAM pairs moved from the south band into the east arm, and
 the tile of release 1.1 unchanged (its layout, views and sign-off of run S5).
 The outline was derived in the plan's Sizes and margins, judged at placement
-and global route, and frozen (commit 96f5031) before the layout was routed. The layouts are those of commit f113634.
+and global route, and frozen in commit 96f5031. One trial routing of that
+outline (no violation) ran a few minutes before the freeze commit landed; S
+did not change after it. The layouts are those of commit f113634.
 The whole sign-off of the cluster with ``--record`` gives SIGNOFF PASS with
 both die-area goals in force, and ``make checks`` passes with nothing
 pending.
