@@ -710,9 +710,8 @@ Open items
 The runs left these open:
 
 * Sign-off's whole runs leave the kit's extra DRC rules out at the cluster,
-  because they take over 80 minutes on one core. They passed in runs of
-  sign-off's DRC alone on the cluster's GDS of runs S4 and S5, and were not
-  run on run S6's.
+  because they take 40 to 80 minutes, mostly on one core. They passed in
+  runs of sign-off's DRC alone on the cluster's GDS of runs S4, S5 and S6.
 * Sign-off's DRC did not check density at either level.
 * Sign-off's DRC and LVS of the cluster take the tile and the kit's SRAMs as
   black boxes. The tile passed both in its own run.

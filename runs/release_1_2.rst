@@ -104,9 +104,9 @@ Left out or open
   sign-off's lock check had nothing to compare there (N/A). In the
   project's checkout, ``signoff lock`` and the lock check pass, and the
   testbench equals its locked copy.
-* The kit's extra DRC rules are off in the whole runs at the cluster. Their
-  run on run S6's GDS, whose layout the release rebuilt byte for byte, is in
-  run S6's record. The stricter antenna deck found no marker on that GDS
+* The kit's extra DRC rules are off in the whole runs at the cluster. They
+  passed with no marker on run S6's GDS, whose layout the release rebuilt
+  byte for byte, in a run of their own (2,414 s; run S6's record). The stricter antenna deck found no marker on that GDS
   (``make cluster-antennas-strict``, 646 s).
 * Sign-off's DRC checks no density at either level.
 * The two surviving mutants are proved equivalent by ``make formal``, which

@@ -187,8 +187,13 @@ the RTL and the tile are unchanged, and every hop is one cycle.
 What was not run or is weak
 ---------------------------
 
-* The kit's extra DRC rules were not run on S6's GDS (the whole runs leave
-  them out at the cluster; on S5 they took 82 minutes in a run of their own).
+* The kit's extra DRC rules are off in the whole runs at the cluster. They
+  ran on S6's GDS in a scratch checkout with ``[decks] extra_rules`` on and
+  ``patience = 20``, as ``signoff run --only drc``, and passed in 2,414 s
+  with no marker in any part of the deck, inside the black boxes included::
+
+      PASS  drc          3 of 3 items passed, 2414 s
+
   Sign-off's DRC checks no density.
 * The stricter antenna deck found no marker on S6's GDS (``make
   cluster-antennas-strict``, 646 s).
