@@ -47,24 +47,25 @@ export IO_PLACER_V = Metal2
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_RESIZE_TCL = $(TILE_FLOW)/scan_enable.tcl
 export POST_RESIZE_TCL = $(TILE_FLOW)/place.tcl
 
 # Clock tree
-# Liberty's fanout limit of 8 binds the tree's leaves too. The tree is built of inverters, one stage a level:
-# a buffer tree of the same 13 levels reached the registers 0.6 ns later at the slow corner, all of which the
-# cluster's tree must make up and which sees the derates. Its own repair is left to the hook, which reads the
-# port budgets against the built tree first.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 200
-export CTS_BUF_LIST = sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+# The tree is the plan's, built by the PRE_CTS hook from the placed registers and clock gates, and the tree
+# step keeps it. Its own repair is left to the POST_CTS hook, which reads the port budgets against the built
+# tree first.
+export PRE_CTS_TCL = $(TILE_FLOW)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
 
-# Setup repair aims 0.05 ns past the clock. The tile's wires are short, and on run S3's layout sign-off's
-# extraction at the slow corner read its 400 worst endpoints at most 0.02 ns later than the global route's
-# estimates did.
-export SETUP_SLACK_MARGIN = 0.05
+# Hold repair aims 0.12 ns past the clock at both corners, so that sign-off at the fast corner keeps the
+# release's 0.10 ns. In run S5 sign-off read the same hold slack as the flow's margin.
+export HOLD_SLACK_MARGIN = 0.12
+
+# Setup repair aims 0.15 ns past the clock, for the release's 0.10 ns at sign-off. The tile's wires are
+# short, and on run S3's layout sign-off's extraction at the slow corner read its 400 worst endpoints at
+# most 0.02 ns later than the global route's estimates did.
+export SETUP_SLACK_MARGIN = 0.15
 
 # Routing layers
 # Metal5 carries only the grid and its pins, and belongs to the cluster otherwise.

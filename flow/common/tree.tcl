@@ -1,0 +1,288 @@
+# Buffer trees built level by level from the sinks up
+
+# Pins as {name x y iterm}, in microns at the centre of each pin
+proc tree_pin_items {iterms} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set items {}
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        lappend items [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y $iterm]
+    }
+    lsort -index 0 $items
+}
+
+# Splits items into at least COUNT groups of at most CAPACITY items and SPAN microns (width plus height), by
+# halving along the longer side, so that every group is compact and the groups are nearly equally full. The
+# order depends on names and places only.
+proc tree_groups {items capacity count span} {
+    set size [llength $items]
+    if {$count <= 1} {
+        if {$size <= 1 || ($size <= $capacity && [tree_span $items] <= $span)} { return [list $items] }
+        set count 2
+    }
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $items]
+    set first_count [expr {$count / 2}]
+    set first_size [expr {int(round(double($size) * $first_count / $count))}]
+    concat [tree_groups [lrange $sorted 0 [expr {$first_size - 1}]] $capacity $first_count $span] \
+        [tree_groups [lrange $sorted $first_size end] $capacity [expr {$count - $first_count}] $span]
+}
+
+proc tree_span {items} {
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+proc tree_centre {items} {
+    set x 0.0
+    set y 0.0
+    foreach item $items {
+        set x [expr {$x + [lindex $item 1]}]
+        set y [expr {$y + [lindex $item 2]}]
+    }
+    list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]
+}
+
+# One level: an inverter or buffer at the centre of each group drives the group's pins, which must all be on
+# one net. Each is the smallest of CELLS (named *_STRENGTH) that drives at most EFFORT fF per unit of strength,
+# the load being 3 fF a pin and 0.2 fF a micron of the group's span and of the way to its centre. Returns the
+# new cells' inputs as items for the level above.
+proc tree_level {items cells capacity count span effort prefix} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inputs {}
+    set index 0
+    foreach group [tree_groups $items $capacity $count $span] {
+        if {![llength $group]} continue
+        lassign [tree_centre $group] x y
+        set reach 0.0
+        foreach item $group {
+            set reach [expr {max($reach, abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y))}]
+        }
+        set load [expr {3.0 * [llength $group] + 0.2 * ([tree_span $group] + $reach)}]
+        set cell [lindex $cells end]
+        foreach candidate $cells {
+            if {$load <= $effort * [lindex [split $candidate _] end]} {
+                set cell $candidate
+                break
+            }
+        }
+        set master [[ord::get_db] findMaster $cell]
+        if {$master eq "NULL"} { error "tree: no cell $cell" }
+        set input ""
+        set output ""
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            if {[$mterm getIoType] eq "INPUT"} { set input [$mterm getName] } else { set output [$mterm getName] }
+        }
+
+        set from [[lindex $group 0 3] getNet]
+        set name "${prefix}_$index"
+        set inst [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block "${name}_net"]
+        foreach item $group {
+            set iterm [lindex $item 3]
+            if {[$iterm getNet] ne $from} { error "tree: [lindex $item 0] is not on [$from getName]" }
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$inst findITerm $input] connect $from
+        [$inst findITerm $output] connect $net
+        $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+        $inst setPlacementStatus PLACED
+        lappend inputs [list "$name/$input" $x $y [$inst findITerm $input]]
+        incr index
+    }
+    return $inputs
+}
+
+proc tree_output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+# Buffers (and inverters, unless only BUFFERS) of a tree below a net, whatever their depth
+proc tree_buffers {net {kinds {sg13g2_buf_* sg13g2_inv_*}}} {
+    set buffers {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                set kind 0
+                foreach pattern $kinds { if {[string match $pattern [$master getName]]} { set kind 1 } }
+                if {!$kind} continue
+                lappend buffers $inst
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $buffers
+}
+
+# Takes every buffer and inverter out from under a net and hangs their loads on the net itself. A load
+# behind an odd number of inverters would change its sense, so it stops the script.
+proc tree_flatten {net} {
+    set cells {}
+    set loads {}
+    set nets [list [list $net 0]]
+    while {[llength $nets]} {
+        set next {}
+        foreach entry $nets {
+            lassign $entry from inverted
+            foreach iterm [$from getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match sg13g2_buf_* $master]} {
+                    lappend cells $inst
+                    lappend next [list [tree_output_net $inst] $inverted]
+                } elseif {[string match sg13g2_inv_* $master]} {
+                    lappend cells $inst
+                    lappend next [list [tree_output_net $inst] [expr {!$inverted}]]
+                } elseif {$inverted} {
+                    error "tree: [$inst getName] reads [$net getName] inverted"
+                } else {
+                    lappend loads $iterm
+                }
+            }
+        }
+        set nets $next
+    }
+    foreach iterm $loads { $iterm disconnect }
+    foreach inst $cells {
+        set output [tree_output_net $inst]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    foreach iterm $loads { $iterm connect $net }
+    return [llength $cells]
+}
+
+# Cell levels from a net down to each sink, as {pin levels}
+proc tree_depths {net {kinds {sg13g2_buf_* sg13g2_inv_* sg13g2_*lgcp*}}} {
+    set depths {}
+    set nets [list $net]
+    set level 0
+    while {[llength $nets]} {
+        incr level
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set output ""
+                foreach candidate [$inst getITerms] {
+                    if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} { set output [$candidate getNet] }
+                }
+                set master [[$inst getMaster] getName]
+                set kind 0
+                foreach pattern $kinds { if {[string match $pattern $master]} { set kind 1 } }
+                if {$kind} {
+                    lappend next $output
+                } else {
+                    lappend depths [list "[$inst getName]/[[$iterm getMTerm] getName]" [expr {$level - 1}]]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $depths
+}
+
+# Mean clock arrival at pins, midway between early and late, in one scene (all scenes if SCENE is empty)
+proc tree_arrival {pins clock scene} {
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set command [list report_arrival -digits 4 $pin]
+        if {$scene ne ""} { lappend command -scene $scene }
+        with_output_to_variable text $command
+        if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
+            error "tree: no rising arrival of $clock at [get_full_name $pin]"
+        }
+        set total [expr {$total + ($early + $late) / 2.0}]
+        incr count
+    }
+    expr {$total / $count}
+}
+
+# Register clock pins below a tree cell
+proc tree_sinks {inst} {
+    set pins {}
+    foreach entry [tree_depths [tree_output_net $inst]] { lappend pins [get_pins [lindex $entry 0]] }
+    return $pins
+}
+
+# Gives each cell of INSTS the size that brings the mean arrival at its registers nearest TARGET, from its own
+# size in CELLS (ordered by strength) and the sizes next to it, so that no stage is loaded more than twice
+# or less than half as much as its load asks for.
+proc tree_balance {insts cells clock target scene} {
+    foreach inst $insts {
+        set pins [tree_sinks $inst]
+        set at [lsearch -exact $cells [[$inst getMaster] getName]]
+        if {$at < 0} { error "tree: [$inst getName] is no [join $cells {, }]" }
+        set best ""
+        set best_error 0.0
+        foreach cell [lrange $cells [expr {max(0, $at - 1)}] [expr {$at + 1}]] {
+            $inst swapMaster [[ord::get_db] findMaster $cell]
+            set error [expr {abs([tree_arrival $pins $clock $scene] - $target)}]
+            if {$best eq "" || $error < $best_error} {
+                set best $cell
+                set best_error $error
+            }
+        }
+        $inst swapMaster [[ord::get_db] findMaster $best]
+    }
+}
+
+# Puts a delay buffer ahead of each cell of INSTS whose registers' mean arrival is more than TOLERANCE before
+# TARGET, of the size from CELLS that brings it nearest TARGET. Returns the new buffers.
+proc tree_delay {insts cells clock target tolerance scene} {
+    set added {}
+    foreach inst $insts {
+        set pins [tree_sinks $inst]
+        set arrival [tree_arrival $pins $clock $scene]
+        if {$arrival >= $target - $tolerance} continue
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { set input $iterm }
+        }
+        set box [$inst getBBox]
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set name "[$inst getName]_delay"
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $cells 0] \
+            -load_pins [get_pins "[$inst getName]/[[$input getMTerm] getName]"] \
+            -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+            -buffer_name $name -net_name "${name}_net"]]
+        [tree_output_net $buffer] setSigType CLOCK
+        set best ""
+        set best_error 0.0
+        foreach cell $cells {
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+            set error [expr {abs([tree_arrival $pins $clock $scene] - $target)}]
+            if {$best eq "" || $error < $best_error} {
+                set best $cell
+                set best_error $error
+            }
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $best]
+        lappend added $buffer
+    }
+    return $added
+}

@@ -1,0 +1,130 @@
+# Tile clock tree, built from its plan ahead of the tree step, which keeps it
+source [file join [file dirname [info script]] .. common tree.tcl]
+
+set block [ord::get_db_block]
+
+# Cells and their load by level
+# Every level is sized for about the same load per unit of drive.
+set inverters {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+set buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set effort 12.0
+
+set clock_net [[$block findBTerm clk] getNet]
+
+# Sinks
+# The fetch predecode registers take the word from the imem_rdata port through the predecoder and the queue's
+# multiplexer, the longest port path of the tile, while their outputs have over a nanosecond to spare. They
+# get their own leaves, behind one more buffer, and see the clock 0.08 ns after the other registers, within
+# the port check's 2% of the period.
+set predecode_skew 0.08
+set gates {}
+set registers {}
+set predecode {}
+foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+        lappend gates $iterm
+    } elseif {[string match u_fetch/queue_pre* [$inst getName]]} {
+        lappend predecode $iterm
+    } else {
+        lappend registers $iterm
+    }
+}
+if {![llength $gates] || ![llength $registers]} { error "clock tree: no clock gates or no free registers on clk" }
+
+# Gated registers
+# A register's sixteen bits lie along the register file's bit columns, some 300 um apart. Each clock gate is
+# moved to the centre of its bits and drives a single inverter beside it, so that the weak gate sees a small
+# load. That inverter drives one more for each half of the register.
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+foreach gate [lsort -command {apply {{a b} { string compare [[$a getInst] getName] [[$b getInst] getName] }}} $gates] {
+    set loads {}
+    foreach iterm [[[[$gate getInst] findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set items [tree_pin_items $loads]
+    lassign [tree_centre $items] x y
+    [$gate getInst] setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    set halves [tree_level $items $inverters 8 2 1000 $effort clk_gate${index}_leaf]
+    tree_level $halves $inverters 8 1 1000 $effort clk_gate${index}_output
+    incr index
+}
+
+# Free registers
+# Two buffer levels stand where the gated registers have the gate and its two inverters, and take about as
+# long, since a buffer here is two stages like the gate.
+set leaves [tree_level [tree_pin_items $registers] $buffers 8 1 250 $effort clk_leaf]
+set pre_leaves [tree_level $leaves $buffers 8 1 400 $effort clk_pre]
+set late_leaves [tree_level [tree_pin_items $predecode] $buffers 8 1 250 $effort clk_late_leaf]
+set late_delay [tree_level $late_leaves $buffers 8 1 400 $effort clk_late_delay]
+lappend pre_leaves {*}[tree_level $late_delay $buffers 8 1 400 $effort clk_late_pre]
+
+# Upper levels
+# Inverters, which are about twice as fast as buffers of the same size here. There are four of them, so the
+# gates see a rising edge.
+set twigs [tree_level [concat [tree_pin_items $gates] $pre_leaves] $inverters 8 1 1000 $effort clk_twig]
+set branches [tree_level $twigs $inverters 8 4 1000 $effort clk_branch]
+set trunk [tree_level $branches $inverters 8 1 2000 $effort clk_trunk]
+
+# Root
+# The root stands inside the core below the clk pin, and drives the trunk at the centre of the branches.
+set pin [[$block findBTerm clk] getBBox]
+set core [$block getCoreArea]
+set root_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+set root_y [expr {min([$pin yMin], [$core yMax]) / double($dbu) - 10.0}]
+tree_level [list [list [lindex $trunk 0 0] $root_x $root_y [lindex $trunk 0 3]]] {sg13g2_inv_16} 8 1 2000 $effort clk_root
+
+# Tree cells by level
+set tree [tree_buffers $clock_net]
+foreach gate $gates { lappend tree {*}[tree_buffers [[[$gate getInst] findITerm GCLK] getNet]] }
+set by_level [dict create]
+foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $tree] {
+    set level [regsub {^clk_gate[0-9]+_} [regsub {_[0-9]+$} [$inst getName] {}] {clk_gate_}]
+    dict lappend by_level $level $inst
+    [tree_output_net $inst] setSigType CLOCK
+}
+
+# Balance
+# The free registers' two buffer levels and each gate's two inverters are sized, lowest level last, so that
+# every group of registers meets the gated registers' mean arrival at the slow corner.
+set scene [expr {"slow" in [lmap item [sta::scenes] { $item name }] ? "slow" : ""}]
+detailed_placement
+set_propagated_clock [get_clocks clk]
+estimate_parasitics -placement
+set gated_pins {}
+foreach gate $gates { lappend gated_pins {*}[tree_sinks [$gate getInst]] }
+set target [tree_arrival $gated_pins clk $scene]
+set late [expr {$target + $predecode_skew}]
+foreach round {1 2} {
+    tree_balance [dict get $by_level clk_gate_output] $inverters clk $target $scene
+    tree_balance [dict get $by_level clk_pre] $buffers clk $target $scene
+    tree_balance [dict get $by_level clk_late_pre] $buffers clk $late $scene
+    tree_balance [dict get $by_level clk_late_delay] $buffers clk $late $scene
+    tree_balance [dict get $by_level clk_gate_leaf] $inverters clk $target $scene
+    tree_balance [dict get $by_level clk_leaf] $buffers clk $target $scene
+    tree_balance [dict get $by_level clk_late_leaf] $buffers clk $late $scene
+}
+
+# Delay cells
+# Leaves that the sizes above leave more than 0.03 ns early, mostly small groups of far registers, get a
+# buffer ahead of them, so that they stand seven cells from clk like the gated registers.
+set delays [tree_delay [dict get $by_level clk_leaf] {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} clk $target 0.03 $scene]
+lappend tree {*}$delays
+proc pins_of {iterms} { lmap iterm $iterms { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" } }
+puts [format "Clock tree: target %.3f ns, gated %.3f ns, free %.3f ns, predecode %.3f ns" $target \
+    [tree_arrival $gated_pins clk $scene] [tree_arrival [pins_of $registers] clk $scene] \
+    [tree_arrival [pins_of $predecode] clk $scene]]
+
+# Keep the tree
+# Later repair must neither resize nor remove these cells.
+foreach inst $tree { $inst setDoNotTouch 1 }
+
+# Levels
+set histogram {}
+foreach entry [tree_depths $clock_net] { dict incr histogram [lindex $entry 1] }
+puts "Clock tree: [llength $tree] cells, registers by cell levels from clk: $histogram"
+if {[tcl::mathfunc::max {*}[dict keys $histogram]] > 8} {
+    error "clock tree: registers lie more than eight cells from clk ($histogram)"
+}

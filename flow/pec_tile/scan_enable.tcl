@@ -1,0 +1,34 @@
+# Tile scan-enable tree, built from its plan ahead of the first repair
+# Global placement's timing repair strings scan_en's thousand loads through a chain of small buffers. They are
+# taken out, and the loads hang from a tree of at most eight loads a net, sized by level.
+source [file join [file dirname [info script]] .. common tree.tcl]
+
+set block [ord::get_db_block]
+set enable_net [[$block findBTerm scan_en] getNet]
+puts "Scan enable: [tree_flatten $enable_net] buffers and inverters taken out"
+
+# Loads, one level a step
+set buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set loads {}
+foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+}
+set leaves [tree_level [tree_pin_items $loads] $buffers 8 1 200 12.0 scan_en_leaf]
+set branches [tree_level $leaves $buffers 8 1 400 12.0 scan_en_branch]
+set trunks [tree_level $branches $buffers 8 1 1000 12.0 scan_en_trunk]
+
+# Root at the pin
+set dbu [$block getDbUnitsPerMicron]
+set pin [[$block findBTerm scan_en] getBBox]
+set core [$block getCoreArea]
+set root_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+set root_y [expr {max([$pin yMax], [$core yMin]) / double($dbu) + 10.0}]
+set root [tree_level [lmap item $trunks { lreplace $item 1 2 $root_x $root_y }] {sg13g2_buf_16} 8 1 100000 12.0 scan_en_root]
+
+# Keep the tree
+set tree [tree_buffers $enable_net sg13g2_buf_*]
+foreach inst $tree { $inst setDoNotTouch 1 }
+set histogram {}
+foreach entry [tree_depths $enable_net sg13g2_buf_*] { dict incr histogram [lindex $entry 1] }
+puts "Scan enable: [llength $tree] buffers, loads by cell levels from scan_en: $histogram"
+if {[llength [dict keys $histogram]] != 1} { error "scan enable: loads at uneven levels ($histogram)" }
