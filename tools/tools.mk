@@ -84,7 +84,7 @@ TILE_FLOORPLAN_INPUTS := $(TILE_SYNTH)/pec_tile.v $(TILE_CONFIG) $(TILE_SDC) $(T
 	flow/pec_tile/tracks.tcl flow/pec_tile/pdn.tcl flow/common/check_grid.tcl flow/common/scan_cells.tcl \
 	flow/common/scan_swap.tcl
 TILE_PLACE_INPUTS := $(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc $(TILE_CONFIG) flow/pec_tile/pins.tcl \
-	flow/pec_tile/place.tcl flow/common/scan_stitch.tcl $(WIRE_ESTIMATES)
+	flow/pec_tile/place.tcl flow/pec_tile/scan_enable.tcl flow/common/tree.tcl flow/common/scan_stitch.tcl $(WIRE_ESTIMATES)
 
 $(eval $(call content_signature,$(TILE_BUILD)/stamps/floorplan.md5,$(TILE_FLOORPLAN_INPUTS),$(TOOL_THREADS)))
 $(eval $(call content_signature,$(TILE_BUILD)/stamps/place.md5,$(TILE_PLACE_INPUTS),$(TOOL_THREADS)))
@@ -110,11 +110,13 @@ $(TILE_REPORTS)/place_timing.rpt: $(TILE_RESULTS)/3_place.odb $(TILE_SDC) flow/c
 tile-place: $(TILE_REPORTS)/place_timing.rpt
 
 # Tile clock tree, with setup and hold repair against the built tree
-TILE_CTS_INPUTS := $(TILE_RESULTS)/3_place.odb $(TILE_CONFIG) $(TILE_SDC) $(TILE_FLOW_SDC) flow/pec_tile/cts.tcl
+TILE_CTS_INPUTS := $(TILE_RESULTS)/3_place.odb $(TILE_CONFIG) $(TILE_SDC) $(TILE_FLOW_SDC) flow/pec_tile/cts.tcl \
+	flow/pec_tile/clock_tree.tcl flow/common/tree.tcl
 $(eval $(call content_signature,$(TILE_BUILD)/stamps/cts.md5,$(TILE_CTS_INPUTS),$(TOOL_THREADS)))
 
+# The tile's tree is built by its own hook ahead of the tree builder, which is told to keep it.
 $(TILE_RESULTS)/4_cts.odb: $(TILE_BUILD)/stamps/cts.md5
-	$(call layout,$(TILE_CONFIG),$(TILE_WORK),$(TILE_SYNTH)/pec_tile.v) do-cts
+	$(call layout,$(TILE_CONFIG),$(TILE_WORK),$(TILE_SYNTH)/pec_tile.v) CTS_ARGS=-keep_tree do-cts
 	@$(call write_defs,$(TILE_RESULTS),4_cts)
 	@grep -A3 -E "^(Clock clk|worst slack)" $(TILE_WORK)/logs/ihp-sg13g2/pec_tile/base/4_1_cts.log
 
