@@ -13,6 +13,7 @@
 #   make worst-paths     worst ten setup and hold paths of each level, mode and corner, after sign-off
 #   make hop-paths       worst hops between the southern tiles and their SRAMs or the router, after sign-off
 #   make crossings       signals between the cluster's floorplan regions, as the plan counts them
+#   make clock-tree-report   the tile's clock tree at slow and fast and its power at typical, after sign-off
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
@@ -106,6 +107,42 @@ hop-paths:
 	    SPEF=build/signoff/pec_cluster/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
 	    REPORT=$(WORST_PATHS)/hops_$(corner).txt) &&) true
 	@cat $(WORST_PATHS)/hops_slow.txt $(WORST_PATHS)/hops_fast.txt
+
+# Tile clock tree, on sign-off's parasitics and power inputs
+# Each report must hold its sections, or the target fails.
+CLOCK_REPORTS := build/reports/clock_tree
+TILE_SIGNOFF := build/signoff/pec_tile
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+CLOCK_TREE_TABLE := $(CLOCK_REPORTS)/clk_tree.tsv
+
+# $(call require_sections,REPORT,SECTIONS)
+require_sections = for section in $(2); do grep -q "^$$section" $(1) || \
+	{ echo "$(1): FAIL, no section '$$section'"; exit 1; }; done
+
+# $(call clock_tree,CORNER,DATABASE,REPORT,TABLE)
+clock_tree = $(call layout_script,flow/common/clock_tree.tcl,$(patsubst %.txt,%.log,$(strip $(3))),\
+	LIBERTY='$(call corner_liberty,$(1))' DATABASE=$(strip $(2)) SDC=$(abspath $(TILE_SDC)) CLOCK=clk CORNER=$(1) \
+	SPEF=$(TILE_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(1)).spef REPORT=$(strip $(3)) TREE=$(strip $(4)))
+
+# The power session runs in OpenROAD, whose power figures sign-off reports (tools/README.rst).
+# $(call clock_power,SPEF,REPORT)
+CLOCK_POWER_TOOL ?= openroad
+clock_power = env LEFS='$(TECH_LEF) $(SC_LEF)' DEF=$(TILE_RESULTS)/6_final.def LIBERTY=$(TYP_LIB) SPEF=$(strip $(1)) \
+	PORTS_SDC=$(TILE_SIGNOFF)/power/ports.sdc ACTIVITY=$(TILE_SIGNOFF)/activity/activity.tcl \
+	TREE=$(CLOCK_TREE_TABLE) SIGNOFF_REPORT=$(TILE_SIGNOFF)/report.json REPORT=$(strip $(2)) \
+	$(CLOCK_POWER_TOOL) -no_init -threads $(TOOL_THREADS) -exit flow/common/clock_power.tcl \
+	> $(patsubst %.txt,%.log,$(strip $(2))) 2>&1 \
+	|| { grep -v -e '^\[INFO' -e '^\[WARNING' $(patsubst %.txt,%.log,$(strip $(2))) | tail -20; exit 1; }
+
+.PHONY: clock-tree-report
+clock-tree-report:
+	@mkdir -p $(CLOCK_REPORTS)
+	@$(foreach corner,slow fast,$(call clock_tree,$(corner),$(TILE_RESULTS)/6_final.odb,\
+	  $(CLOCK_REPORTS)/clk_$(corner).txt,$(if $(filter slow,$(corner)),$(CLOCK_TREE_TABLE))) && \
+	  $(call require_sections,$(CLOCK_REPORTS)/clk_$(corner).txt,levels insertion cells) &&) true
+	@$(call clock_power,$(TILE_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_typ).spef,$(CLOCK_REPORTS)/clk_power.txt)
+	@$(call require_sections,$(CLOCK_REPORTS)/clk_power.txt,network registers design)
+	@cat $(CLOCK_REPORTS)/clk_slow.txt $(CLOCK_REPORTS)/clk_fast.txt $(CLOCK_REPORTS)/clk_power.txt
 
 # Hand-off views of both levels, their constraints and manifest, and the hand-off checks
 include flow/handoff/handoff.mk
