@@ -14,6 +14,7 @@
 #   make hop-paths       worst hops between the southern tiles and their SRAMs or the router, after sign-off
 #   make crossings       signals between the cluster's floorplan regions, as the plan counts them
 #   make clock-tree-report   the tile's clock tree at slow and fast and its power at typical, after sign-off
+#   make scan-enable-report  the tile's scan_en tree in shift mode at slow, after sign-off and hand-off
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
@@ -108,7 +109,7 @@ hop-paths:
 	    REPORT=$(WORST_PATHS)/hops_$(corner).txt) &&) true
 	@cat $(WORST_PATHS)/hops_slow.txt $(WORST_PATHS)/hops_fast.txt
 
-# Tile clock tree, on sign-off's parasitics and power inputs
+# Tile clock tree and scan enable, on sign-off's parasitics and power inputs
 # Each report must hold its sections, or the target fails.
 CLOCK_REPORTS := build/reports/clock_tree
 TILE_SIGNOFF := build/signoff/pec_tile
@@ -134,7 +135,13 @@ clock_power = env LEFS='$(TECH_LEF) $(SC_LEF)' DEF=$(TILE_RESULTS)/6_final.def L
 	> $(patsubst %.txt,%.log,$(strip $(2))) 2>&1 \
 	|| { grep -v -e '^\[INFO' -e '^\[WARNING' $(patsubst %.txt,%.log,$(strip $(2))) | tail -20; exit 1; }
 
-.PHONY: clock-tree-report
+# $(call scan_enable,SHIFT_MODEL,REPORT)
+scan_enable = $(call layout_script,flow/common/scan_enable.tcl,$(patsubst %.txt,%.log,$(strip $(2))),\
+	LIBERTY='$(SLOW_LIB)' DATABASE=$(TILE_RESULTS)/6_final.odb SDC=$(abspath constraints/pec_tile/shift.sdc) \
+	SPEF=$(TILE_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_slow).spef CORNER=slow SHIFT_MODEL=$(strip $(1)) \
+	REPORT=$(strip $(2)))
+
+.PHONY: clock-tree-report scan-enable-report
 clock-tree-report:
 	@mkdir -p $(CLOCK_REPORTS)
 	@$(foreach corner,slow fast,$(call clock_tree,$(corner),$(TILE_RESULTS)/6_final.odb,\
@@ -143,6 +150,12 @@ clock-tree-report:
 	@$(call clock_power,$(TILE_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_typ).spef,$(CLOCK_REPORTS)/clk_power.txt)
 	@$(call require_sections,$(CLOCK_REPORTS)/clk_power.txt,network registers design)
 	@cat $(CLOCK_REPORTS)/clk_slow.txt $(CLOCK_REPORTS)/clk_fast.txt $(CLOCK_REPORTS)/clk_power.txt
+
+scan-enable-report:
+	@mkdir -p $(CLOCK_REPORTS)
+	@$(call scan_enable,$(HANDOFF)/pec_tile_shift_slow.lib,$(CLOCK_REPORTS)/scan_en_slow.txt)
+	@$(call require_sections,$(CLOCK_REPORTS)/scan_en_slow.txt,levels pins cells farthest setup)
+	@cat $(CLOCK_REPORTS)/scan_en_slow.txt
 
 # Hand-off views of both levels, their constraints and manifest, and the hand-off checks
 include flow/handoff/handoff.mk
