@@ -15,6 +15,7 @@
 #   make crossings       signals between the cluster's floorplan regions, as the plan counts them
 #   make clock-tree-report   the tile's clock tree at slow and fast and its power at typical, after sign-off
 #   make scan-enable-report  the tile's scan_en tree in shift mode at slow, after sign-off and hand-off
+#   make clock-tree-picture  the tile's clock tree drawn over its layout, after clock-tree-report
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
@@ -141,7 +142,7 @@ scan_enable = $(call layout_script,flow/common/scan_enable.tcl,$(patsubst %.txt,
 	SPEF=$(TILE_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_slow).spef CORNER=slow SHIFT_MODEL=$(strip $(1)) \
 	REPORT=$(strip $(2)))
 
-.PHONY: clock-tree-report scan-enable-report
+.PHONY: clock-tree-report scan-enable-report clock-tree-picture
 clock-tree-report:
 	@mkdir -p $(CLOCK_REPORTS)
 	@$(foreach corner,slow fast,$(call clock_tree,$(corner),$(TILE_RESULTS)/6_final.odb,\
@@ -156,6 +157,12 @@ scan-enable-report:
 	@$(call scan_enable,$(HANDOFF)/pec_tile_shift_slow.lib,$(CLOCK_REPORTS)/scan_en_slow.txt)
 	@$(call require_sections,$(CLOCK_REPORTS)/scan_en_slow.txt,levels pins cells farthest setup)
 	@cat $(CLOCK_REPORTS)/scan_en_slow.txt
+
+clock-tree-picture:
+	@$(call require,$(CLOCK_TREE_TABLE),clock tree picture)
+	@$(PICTURE_PYTHON) flow/common/picture.py --clock-tree $(CLOCK_TREE_TABLE) --def $(TILE_RESULTS)/6_final.def \
+		--lef $(TECH_LEF) $(SC_LEF) --png $(CLOCK_REPORTS)/clock_tree.png --width 460
+	@echo "clock tree picture: $(CLOCK_REPORTS)/clock_tree.png"
 
 # Hand-off views of both levels, their constraints and manifest, and the hand-off checks
 include flow/handoff/handoff.mk

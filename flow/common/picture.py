@@ -13,6 +13,7 @@ parser.add_argument("--png", required=True)
 parser.add_argument("--width", type=int, default=480)
 parser.add_argument("--routing", action="store_true")
 parser.add_argument("--congestion", help="the global router's congestion report, drawn over the floorplan")
+parser.add_argument("--clock-tree", help="the clock tree report's table of cells and registers, drawn over the layout")
 args = parser.parse_args()
 
 TEXT_COLOR = "#1a1a1a"
@@ -123,6 +124,29 @@ def floorplan():
     return layout, order, die, 0
 
 
+def draw_legend(layout, top, order, legend, die, pixel):
+    """Swatches and titles in rows below the die, the text as polygons so that it survives subpixel drawing."""
+    generator = db.TextGenerator.default_generator()
+    height = 9 * pixel
+    x = die.left
+    y = die.bottom - 18 * pixel
+    for title, fill in legend:
+        glyphs = generator.text(title, layout.dbu, height * layout.dbu / generator.dheight(), False,
+                                0.04 * height * layout.dbu)
+        if x > die.left and x + round(1.4 * height) + glyphs.bbox().width() > die.right:
+            x = die.left
+            y -= round(1.6 * height)
+        swatch = layout.layer(200 + len(order), 0)
+        top.shapes(swatch).insert(db.Box(x, y, x + round(height), y + round(height)))
+        order.append((swatch, fill, fill, 0))
+        glyphs.move(x + round(1.4 * height) - glyphs.bbox().left, y - glyphs.bbox().bottom)
+        text = layout.layer(200 + len(order), 0)
+        top.shapes(text).insert(glyphs)
+        order.append((text, TEXT_COLOR, TEXT_COLOR, 0))
+        x = glyphs.bbox().right + round(1.8 * height)
+    return y
+
+
 def routing():
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
@@ -173,26 +197,103 @@ def routing():
     order.append((marks, "#101010", "#101010", 0))
     legend.append(("PINS", "#101010"))
 
-    # Legend below the die, its text as polygons because the routing is drawn at subpixel resolution
-    generator = db.TextGenerator.default_generator()
-    height = 9 * pixel
-    x = die.left
-    y = die.bottom - 18 * pixel
-    for title, fill in legend:
-        swatch = layout.layer(200 + len(order), 0)
-        top.shapes(swatch).insert(db.Box(x, y, x + round(height), y + round(height)))
-        order.append((swatch, fill, fill, 0))
-        glyphs = generator.text(title, layout.dbu, height * layout.dbu / generator.dheight(), False,
-                                0.04 * height * layout.dbu)
-        glyphs.move(x + round(1.4 * height) - glyphs.bbox().left, y - glyphs.bbox().bottom)
-        text = layout.layer(200 + len(order), 0)
-        top.shapes(text).insert(glyphs)
-        order.append((text, TEXT_COLOR, TEXT_COLOR, 0))
-        x = glyphs.bbox().right + round(1.8 * height)
-    return layout, order, db.Box(die.left, y, die.right, die.top), 1
+    bottom = draw_legend(layout, top, order, legend, die, pixel)
+    return layout, order, db.Box(die.left, bottom, die.right, die.top), 1
 
 
-layout, order, area, resolution = routing() if args.routing else floorplan()
+def clock_tree():
+    # Die and placed cells from the DEF, every cell faint
+    masters = {}
+    for lef in args.lef:
+        name = None
+        for line in open(lef):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif name and words[:1] == ["SIZE"]:
+                masters[name] = (float(words[1]), float(words[3]))
+            elif name and words[:2] == ["END", name]:
+                name = None
+    text = open(args.def_file).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = db.Box(*(int(value) for value in re.search(
+        r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()))
+    components = re.search(r"^COMPONENTS .*?^END COMPONENTS", text, re.S | re.M).group(0)
+
+    layout = db.Layout()
+    layout.dbu = 1.0 / units
+    top = layout.create_cell("clock_tree")
+    pixel = die.width() / args.width
+    order = []
+
+    def layer(fill, frame=None):
+        index = layout.layer(len(order) + 1, 0)
+        order.append((index, fill, frame or fill, 0))
+        return index
+
+    outline = layer("#fafafa", "#404040")
+    top.shapes(outline).insert(die)
+    cells = layer("#ececec")
+    for master, x, y in re.findall(r"- \S+ (\S+) .*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", components):
+        if master in masters and not re.search(r"fill|decap|antenna|tap", master, re.I):
+            width, height = masters[master]
+            top.shapes(cells).insert(db.Box(int(x), int(y), int(x) + round(width * units), int(y) + round(height * units)))
+
+    # Tree from the report's table
+    rows = [line.rstrip("\n").split("\t") for line in open(args.clock_tree)][1:]
+    if not rows:
+        raise SystemExit(f"{args.clock_tree}: no rows")
+    place = {name: db.Point(round(float(x) * units), round(float(y) * units)) for _, _, name, x, y, _ in rows}
+    depth = max(int(level) for kind, level, *_ in rows if kind == "cell")
+
+    # Colours run from dark blue at the port's side to red at the leaves
+    anchors = [(0x1f, 0x3a, 0x93), (0x1f, 0x9e, 0x89), (0x8f, 0xb8, 0x2e), (0xe8, 0xa0, 0x1c), (0xc8, 0x1e, 0x1e)]
+
+    def shade(level):
+        position = (level - 1) / max(1, depth - 1) * (len(anchors) - 1)
+        index = min(int(position), len(anchors) - 2)
+        share = position - index
+        red, green, blue = (round(a + (b - a) * share) for a, b in zip(anchors[index], anchors[index + 1]))
+        return f"#{red:02x}{green:02x}{blue:02x}"
+
+    registers = layer("#c8c8c8")
+    leaves = layer("#d8d8d8")
+    wires = {level: layer(shade(level)) for level in range(1, depth + 1)}
+    marks = {level: layer(shade(level)) for level in range(1, depth + 1)}
+    port = layer("#101010")
+    level_of = {name: int(level) for kind, level, name, *_ in rows if kind == "cell"}
+    for kind, level, name, _, _, driver in rows:
+        centre = place[name]
+        if kind == "register":
+            size = round(1.0 * pixel)
+            top.shapes(registers).insert(db.Box(centre.x - size, centre.y - size, centre.x + size, centre.y + size))
+            top.shapes(leaves).insert(db.Path([place[driver], centre], round(0.5 * pixel)))
+        elif kind == "cell":
+            size = round(1.6 * pixel)
+            top.shapes(marks[int(level)]).insert(
+                db.Box(centre.x - size, centre.y - size, centre.x + size, centre.y + size))
+            if driver in level_of or driver in place:
+                top.shapes(wires[int(level)]).insert(db.Path([place[driver], centre], round(1.0 * pixel)))
+        elif kind == "port":
+            size = round(4 * pixel)
+            top.shapes(port).insert(db.Box(centre.x - size, centre.y - size, centre.x + size, centre.y + size))
+
+    # The trunk is drawn last, over the many lines to the leaves
+    order[:] = order[:4] + [entry for level in range(depth, 0, -1) for entry in order if entry[0] in
+                            (wires[level], marks[level])] + [entry for entry in order if entry[0] == port]
+    clock = next(name for kind, _, name, *_ in rows if kind == "port")
+    legend = [(f"{clock} port", "#101010")] + [(f"level {level}", shade(level)) for level in range(1, depth + 1)] \
+        + [("registers", "#c8c8c8")]
+    bottom = draw_legend(layout, top, order, legend, die, pixel)
+    return layout, order, db.Box(die.left, bottom, die.right, die.top), 1
+
+
+if args.clock_tree:
+    layout, order, area, resolution = clock_tree()
+elif args.routing:
+    layout, order, area, resolution = routing()
+else:
+    layout, order, area, resolution = floorplan()
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
