@@ -16,6 +16,7 @@
 #   make clock-tree-report   the tile's clock tree at slow and fast and its power at typical, after sign-off
 #   make scan-enable-report  the tile's scan_en tree in shift mode at slow, after sign-off and hand-off
 #   make clock-tree-picture  the tile's clock tree drawn over its layout, after clock-tree-report
+#   make clock-reports-fault each of those reports on a spoiled input, where it must fail
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
@@ -142,7 +143,7 @@ scan_enable = $(call layout_script,flow/common/scan_enable.tcl,$(patsubst %.txt,
 	SPEF=$(TILE_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_slow).spef CORNER=slow SHIFT_MODEL=$(strip $(1)) \
 	REPORT=$(strip $(2)))
 
-.PHONY: clock-tree-report scan-enable-report clock-tree-picture
+.PHONY: clock-tree-report scan-enable-report clock-tree-picture clock-reports-fault
 clock-tree-report:
 	@mkdir -p $(CLOCK_REPORTS)
 	@$(foreach corner,slow fast,$(call clock_tree,$(corner),$(TILE_RESULTS)/6_final.odb,\
@@ -163,6 +164,22 @@ clock-tree-picture:
 	@$(PICTURE_PYTHON) flow/common/picture.py --clock-tree $(CLOCK_TREE_TABLE) --def $(TILE_RESULTS)/6_final.def \
 		--lef $(TECH_LEF) $(SC_LEF) --png $(CLOCK_REPORTS)/clock_tree.png --width 460
 	@echo "clock tree picture: $(CLOCK_REPORTS)/clock_tree.png"
+
+# Spoiled inputs: a scan flip-flop's clock pin off its net, parasitics of the clock net alone in the power
+# session, and the functional model, which has no scan_en arc, in place of the shift-mode model. On release
+# 1.2 they gave one register unreached, a total of 9.136 mW (-10.11%) and no setup of scan_en.
+clock-reports-fault:
+	@mkdir -p $(FAULTS)
+	@{ sed -n '1,/^\*L_UNIT/p' $(TILE_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_typ).spef; \
+	   printf '%s\n' '' '*D_NET clk 0.001' '*CONN' '*P clk I' '*END'; } > $(FAULTS)/clock_net.spef
+	@$(call check_step,checks/fault_layout.tcl,$(FAULTS)/lift_clock_pin.log,\
+		DATABASE=$(TILE_RESULTS)/6_final.odb OUT=$(FAULTS)/lift_clock_pin.odb FAULT=lift_clock_pin)
+	@$(call expect_failure,clock_tree,$(call clock_tree,slow,$(FAULTS)/lift_clock_pin.odb,\
+		$(FAULTS)/clock_tree.txt,),registers unreached)
+	@$(call expect_failure,clock_power,$(call clock_power,$(FAULTS)/clock_net.spef,$(FAULTS)/clock_power.txt),\
+		from sign-off)
+	@$(call expect_failure,scan_enable,$(call scan_enable,$(HANDOFF)/pec_tile_slow.lib,$(FAULTS)/scan_enable.txt),\
+		no rising and falling setup)
 
 # Hand-off views of both levels, their constraints and manifest, and the hand-off checks
 include flow/handoff/handoff.mk

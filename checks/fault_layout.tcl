@@ -1,6 +1,7 @@
 # Bad copies of a layout for the utilization and channel checks
 # Environment: DATABASE, OUT, FAULT (crowd_core: logic cells for ten more points of utilization;
-# spread_tiles: the two eastern tiles 20 um further east)
+# spread_tiles: the two eastern tiles 20 um further east; lift_clock_pin: one scan flip-flop's clock pin
+# taken off its net)
 
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
@@ -27,6 +28,18 @@ switch $::env(FAULT) {
             $inst setPlacementStatus FIRM
         }
         puts "moved u_tile_se and u_tile_ne 20 um east"
+    }
+    lift_clock_pin {
+        set clock_pin ""
+        foreach inst [$block getInsts] {
+            if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+                set clock_pin [$inst findITerm CLK]
+                break
+            }
+        }
+        if {$clock_pin eq ""} { puts "no scan flip-flop"; exit 1 }
+        $clock_pin disconnect
+        puts "took the clock pin of [[$clock_pin getInst] getName] off its net"
     }
     default {
         puts "unknown fault $::env(FAULT)"
