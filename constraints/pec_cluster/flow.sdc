@@ -12,6 +12,17 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core -max [expr {0.5 * $period}] [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 
+# Crossings between the clocks
+# The chip divides cfg_clk from clk and brings both to our pins edge-aligned, but its two trees can
+# leave up to 0.15 ns of skew between the pins. That skew comes straight off the hold slack of every
+# path between the two domains, so the layout pads those paths for it on top of the 50 ps of hold
+# uncertainty. Sign-off times them with the pins aligned. Hold is repaired only behind the clock tree,
+# and the placement is left as it was without this.
+if {[info exists ::clock_tree_built]} {
+    set_clock_uncertainty -hold 0.200 -from [get_clocks clk] -to [get_clocks cfg_clk]
+    set_clock_uncertainty -hold 0.200 -from [get_clocks cfg_clk] -to [get_clocks clk]
+}
+
 # Data edges
 # Repair keeps every edge within a tenth of the cycle, so that no small gate is left driving a long wire,
 # where the edge and its delay grow fastest with the capacitance that the estimates miss.
