@@ -100,3 +100,11 @@ export POST_DETAIL_ROUTE_TCL = $(CLUSTER_FLOW)/route_exit.tcl
 export ROUTE_SETUP_FLOOR = -0.2
 export CLUSTER_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export FILL_CELLS =
+
+# Hold on the routed wires
+# The exit hook repairs hold once more on extracted wires, with the kit's spread of capacitance at each corner
+# as sign-off extracts them. With the earlier repairs' margin of 0.1 ns here, sign-off's own extractor read the
+# worst SRAM pin 0.009 ns below ours on the same layout (0.095 against 0.104 ns), so this margin is 15 ps higher.
+export CLUSTER_EXTRACTION_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+export CLUSTER_CAPACITANCE_SCALES = slow 1.12 fast 0.88
+export CLUSTER_ROUTED_HOLD_MARGIN = 0.115

@@ -1,5 +1,55 @@
 # Checks after detailed routing
 
+# Hold on extracted wires
+# Hold repair before routing reads the wire estimates, which are nominal at every corner and count the nets
+# into the SRAMs' data and mask pins about a tenth heavier than extraction at nominal. At the fast corner
+# sign-off extracts 0.88 of nominal, so those nets come out faster and their edges sharper, which also raises
+# the SRAMs' hold time: run S6 kept 0.053 ns there where repair had aimed at 0.10. Hold is therefore repaired
+# again on the routed wires, extracted at each corner with the kit's spread, and the new cells are routed in
+# place. A hold cell that legalizing moves away from an SRAM pin can drive a long wire too slowly, so limits
+# are repaired in the same round, and the rounds go on until the extracted wires meet both.
+proc read_routed_parasitics {} {
+    set nominal [file join $::env(RESULTS_DIR) 5_2_route_nominal.spef]
+    extract_parasitics -ext_model_file $::env(CLUSTER_EXTRACTION_RULES)
+    write_spef $nominal
+    set file [open $nominal]
+    set text [read $file]
+    close $file
+    foreach {corner scale} $::env(CLUSTER_CAPACITANCE_SCALES) {
+        set spef [file join $::env(RESULTS_DIR) 5_2_route_$corner.spef]
+        set scaled $text
+        if {![regsub {\*C_UNIT 1 PF} $scaled "*C_UNIT $scale PF" scaled]} { utl::error FLW 953 "no C_UNIT line in $nominal" }
+
+        # The layout is flat, so a slash belongs to the names.
+        regsub {\*DIVIDER /} $scaled {*DIVIDER |} scaled
+        set file [open $spef w]
+        puts -nonewline $file $scaled
+        close $file
+        read_spef -corner $corner $spef
+    }
+}
+
+for {set round 1} {1} {incr round} {
+    read_routed_parasitics
+    set hold [sta::worst_slack -min]
+    set slews [sta::max_slew_violation_count]
+    set loads [sta::max_capacitance_violation_count]
+    puts [format "Routed hold, round %d: worst hold slack %.3f ns, %d slew and %d capacitance violations on extracted wires" \
+        $round $hold $slews $loads]
+    if {($hold >= $::env(CLUSTER_ROUTED_HOLD_MARGIN) - 0.005 && $slews + $loads == 0) || $round > 3} break
+
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -hold -hold_margin $::env(CLUSTER_ROUTED_HOLD_MARGIN) -verbose
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_route_drc.rpt] -verbose 1
+    filler_placement $::env(CLUSTER_FILL_CELLS)
+    global_connect
+    check_placement
+}
+
 # Antennas at the tiles' pins
 # A tile pin's gate area in the abstract is small, so a Metal2 stub at the pin can still pass the limit after
 # the flow's own repair. Those nets are repaired again with a margin and routed once more.
