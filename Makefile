@@ -123,7 +123,7 @@ require_sections = for section in $(2); do grep -q "^$$section" $(1) || \
 	{ echo "$(1): FAIL, no section '$$section'"; exit 1; }; done
 
 # $(call clock_tree,CORNER,DATABASE,REPORT,TABLE)
-clock_tree = $(call layout_script,flow/common/clock_tree.tcl,$(patsubst %.txt,%.log,$(strip $(3))),\
+clock_tree = $(call layout_script,flow/common/clock_tree_report.tcl,$(patsubst %.txt,%.log,$(strip $(3))),\
 	LIBERTY='$(call corner_liberty,$(1))' DATABASE=$(strip $(2)) SDC=$(abspath $(TILE_SDC)) CLOCK=clk CORNER=$(1) \
 	SPEF=$(TILE_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(1)).spef REPORT=$(strip $(3)) TREE=$(strip $(4)))
 
@@ -138,7 +138,7 @@ clock_power = env LEFS='$(TECH_LEF) $(SC_LEF)' DEF=$(TILE_RESULTS)/6_final.def L
 	|| { grep -v -e '^\[INFO' -e '^\[WARNING' $(patsubst %.txt,%.log,$(strip $(2))) | tail -20; exit 1; }
 
 # $(call scan_enable,SHIFT_MODEL,REPORT)
-scan_enable = $(call layout_script,flow/common/scan_enable.tcl,$(patsubst %.txt,%.log,$(strip $(2))),\
+scan_enable = $(call layout_script,flow/common/scan_enable_report.tcl,$(patsubst %.txt,%.log,$(strip $(2))),\
 	LIBERTY='$(SLOW_LIB)' DATABASE=$(TILE_RESULTS)/6_final.odb SDC=$(abspath constraints/pec_tile/shift.sdc) \
 	SPEF=$(TILE_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_slow).spef CORNER=slow SHIFT_MODEL=$(strip $(1)) \
 	REPORT=$(strip $(2)))

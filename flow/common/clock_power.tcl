@@ -1,5 +1,5 @@
 # Clock-network power of a routed level at the typical corner, with sign-off's own power inputs
-# Environment: LEFS, DEF, LIBERTY, SPEF, PORTS_SDC, ACTIVITY, TREE (from clock_tree.tcl), SIGNOFF_REPORT, REPORT
+# Environment: LEFS, DEF, LIBERTY, SPEF, PORTS_SDC, ACTIVITY, TREE (from clock_tree_report.tcl), SIGNOFF_REPORT, REPORT
 
 foreach name {LEFS DEF LIBERTY SPEF PORTS_SDC ACTIVITY TREE SIGNOFF_REPORT REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { puts "clock power: FAIL, $name is not set"; exit 1 }
