@@ -77,13 +77,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set tied [$out getNet]
     $out disconnect
     $out connect $previous
-    if {$tied ne "NULL" && $tied ne $previous && [llength [$tied getBTerms]] == 0} {
+    # Its driver, and the tie cell behind a port buffer, then drive nothing and are taken out.
+    set dead [expr {$tied ne "NULL" && $tied ne $previous ? [list $tied] : {}}]
+    while {[llength $dead]} {
+        set net [lindex $dead 0]
+        set dead [lrange $dead 1 end]
+        if {[llength [$net getBTerms]]} continue
         set loads 0
-        foreach iterm [$tied getITerms] { if {[$iterm isInputSignal]} { incr loads } }
-        if {!$loads} {
-            foreach iterm [$tied getITerms] { odb::dbInst_destroy [$iterm getInst] }
-            odb::dbNet_destroy $tied
+        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+        if {$loads} continue
+        foreach iterm [$net getITerms] {
+            set driver [$iterm getInst]
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend dead [$input getNet] }
+            }
+            odb::dbInst_destroy $driver
         }
+        odb::dbNet_destroy $net
     }
     lappend lengths $length
 }
