@@ -229,60 +229,45 @@ proc tree_sinks {inst} {
     return $pins
 }
 
+# Largest slew at the pins that a tree cell drives
+proc tree_slew {inst} {
+    set worst 0.0
+    foreach iterm [[tree_output_net $inst] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+        if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+
 # Gives each cell of INSTS the size that brings the mean arrival at its registers nearest TARGET, from its own
 # size in CELLS (ordered by strength) and the sizes next to it, so that no stage is loaded more than twice
-# or less than half as much as its load asks for.
-proc tree_balance {insts cells clock target scene} {
+# or less than half as much as its load asks for. A size whose edges are slower than SLEW at the pins it
+# drives is passed over, unless no size is faster.
+proc tree_balance {insts cells clock target scene slew} {
     foreach inst $insts {
         set pins [tree_sinks $inst]
         set at [lsearch -exact $cells [[$inst getMaster] getName]]
         if {$at < 0} { error "tree: [$inst getName] is no [join $cells {, }]" }
         set best ""
         set best_error 0.0
+        set fastest ""
+        set fastest_slew 0.0
         foreach cell [lrange $cells [expr {max(0, $at - 1)}] [expr {$at + 1}]] {
             $inst swapMaster [[ord::get_db] findMaster $cell]
+            set edge [tree_slew $inst]
+            if {$fastest eq "" || $edge < $fastest_slew} {
+                set fastest $cell
+                set fastest_slew $edge
+            }
+            if {$edge > $slew} continue
             set error [expr {abs([tree_arrival $pins $clock $scene] - $target)}]
             if {$best eq "" || $error < $best_error} {
                 set best $cell
                 set best_error $error
             }
         }
+        if {$best eq ""} { set best $fastest }
         $inst swapMaster [[ord::get_db] findMaster $best]
     }
-}
-
-# Puts a delay buffer ahead of each cell of INSTS whose registers' mean arrival is more than TOLERANCE before
-# TARGET, of the size from CELLS that brings it nearest TARGET. Returns the new buffers.
-proc tree_delay {insts cells clock target tolerance scene} {
-    set added {}
-    foreach inst $insts {
-        set pins [tree_sinks $inst]
-        set arrival [tree_arrival $pins $clock $scene]
-        if {$arrival >= $target - $tolerance} continue
-        set input ""
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal]} { set input $iterm }
-        }
-        set box [$inst getBBox]
-        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-        set name "[$inst getName]_delay"
-        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $cells 0] \
-            -load_pins [get_pins "[$inst getName]/[[$input getMTerm] getName]"] \
-            -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-            -buffer_name $name -net_name "${name}_net"]]
-        [tree_output_net $buffer] setSigType CLOCK
-        set best ""
-        set best_error 0.0
-        foreach cell $cells {
-            $buffer swapMaster [[ord::get_db] findMaster $cell]
-            set error [expr {abs([tree_arrival $pins $clock $scene] - $target)}]
-            if {$best eq "" || $error < $best_error} {
-                set best $cell
-                set best_error $error
-            }
-        }
-        $buffer swapMaster [[ord::get_db] findMaster $best]
-        lappend added $buffer
-    }
-    return $added
 }

@@ -5,17 +5,18 @@ set block [ord::get_db_block]
 
 # Cells and their load by level
 # Every level is sized for about the same load per unit of drive.
-set inverters {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+set inverters {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set effort 12.0
+set delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set effort 20.0
 
 set clock_net [[$block findBTerm clk] getNet]
 
 # Sinks
 # The fetch predecode registers take the word from the imem_rdata port through the predecoder and the queue's
 # multiplexer, the longest port path of the tile, while their outputs have over a nanosecond to spare. They
-# get their own leaves, behind one more buffer, and see the clock 0.08 ns after the other registers, within
-# the port check's 2% of the period.
+# get their own leaves, behind a second delay buffer, and see the clock 0.08 ns after the other registers,
+# within the port check's 2% of the period.
 set predecode_skew 0.08
 set gates {}
 set registers {}
@@ -53,18 +54,21 @@ foreach gate [lsort -command {apply {{a b} { string compare [[$a getInst] getNam
 }
 
 # Free registers
-# Two buffer levels stand where the gated registers have the gate and its two inverters, and take about as
-# long, since a buffer here is two stages like the gate.
-set leaves [tree_level [tree_pin_items $registers] $buffers 8 1 250 $effort clk_leaf]
-set pre_leaves [tree_level $leaves $buffers 8 1 400 $effort clk_pre]
-set late_leaves [tree_level [tree_pin_items $predecode] $buffers 8 1 250 $effort clk_late_leaf]
-set late_delay [tree_level $late_leaves $buffers 8 1 400 $effort clk_late_delay]
-lappend pre_leaves {*}[tree_level $late_delay $buffers 8 1 400 $effort clk_late_pre]
+# Two inverter levels drive them, and a buffer ahead of each pre-leaf inverter stands where the gated
+# registers have their gate, which it matches in delay. Inverters rather than buffers at the leaves save
+# about a third of the leaves' power, because a buffer's first stage toggles too.
+set leaves [tree_level [tree_pin_items $registers] $inverters 8 1 250 $effort clk_leaf]
+set pre_leaves [tree_level $leaves $inverters 8 1 400 $effort clk_pre]
+set delays [tree_level $pre_leaves $buffers 1 1 0 $effort clk_delay]
+set late_leaves [tree_level [tree_pin_items $predecode] $inverters 8 1 250 $effort clk_late_leaf]
+set late_pre [tree_level $late_leaves $inverters 8 1 400 $effort clk_late_pre]
+set late_delay [tree_level $late_pre $buffers 1 1 0 $effort clk_late_delay]
+lappend delays {*}[tree_level $late_delay $buffers 1 1 0 $effort clk_late_extra]
 
 # Upper levels
 # Inverters, which are about twice as fast as buffers of the same size here. There are four of them, so the
 # gates see a rising edge.
-set twigs [tree_level [concat [tree_pin_items $gates] $pre_leaves] $inverters 8 1 1000 $effort clk_twig]
+set twigs [tree_level [concat [tree_pin_items $gates] $delays] $inverters 8 1 1000 $effort clk_twig]
 set branches [tree_level $twigs $inverters 8 4 1000 $effort clk_branch]
 set trunk [tree_level $branches $inverters 8 1 2000 $effort clk_trunk]
 
@@ -87,8 +91,8 @@ foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b get
 }
 
 # Balance
-# The free registers' two buffer levels and each gate's two inverters are sized, lowest level last, so that
-# every group of registers meets the gated registers' mean arrival at the slow corner.
+# The free registers' delay buffers and inverters and each gate's two inverters are sized, lowest level last,
+# so that every group of registers meets the gated registers' mean arrival at the slow corner.
 set scene [expr {"slow" in [lmap item [sta::scenes] { $item name }] ? "slow" : ""}]
 detailed_placement
 set_propagated_clock [get_clocks clk]
@@ -97,21 +101,20 @@ set gated_pins {}
 foreach gate $gates { lappend gated_pins {*}[tree_sinks [$gate getInst]] }
 set target [tree_arrival $gated_pins clk $scene]
 set late [expr {$target + $predecode_skew}]
-foreach round {1 2} {
-    tree_balance [dict get $by_level clk_gate_output] $inverters clk $target $scene
-    tree_balance [dict get $by_level clk_pre] $buffers clk $target $scene
-    tree_balance [dict get $by_level clk_late_pre] $buffers clk $late $scene
-    tree_balance [dict get $by_level clk_late_delay] $buffers clk $late $scene
-    tree_balance [dict get $by_level clk_gate_leaf] $inverters clk $target $scene
-    tree_balance [dict get $by_level clk_leaf] $buffers clk $target $scene
-    tree_balance [dict get $by_level clk_late_leaf] $buffers clk $late $scene
-}
 
-# Delay cells
-# Leaves that the sizes above leave more than 0.03 ns early, mostly small groups of far registers, get a
-# buffer ahead of them, so that they stand seven cells from clk like the gated registers.
-set delays [tree_delay [dict get $by_level clk_leaf] {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} clk $target 0.03 $scene]
-lappend tree {*}$delays
+# Sign-off holds clock pins to 150 ps at the typical corner, about 0.23 ns at the slow one.
+set slew 0.20
+foreach round {1 2} {
+    tree_balance [dict get $by_level clk_gate_output] $inverters clk $target $scene $slew
+    tree_balance [dict get $by_level clk_delay] $delay_cells clk $target $scene $slew
+    tree_balance [dict get $by_level clk_late_extra] $delay_cells clk $late $scene $slew
+    tree_balance [dict get $by_level clk_late_delay] $delay_cells clk $late $scene $slew
+    tree_balance [dict get $by_level clk_pre] $inverters clk $target $scene $slew
+    tree_balance [dict get $by_level clk_late_pre] $inverters clk $late $scene $slew
+    tree_balance [dict get $by_level clk_gate_leaf] $inverters clk $target $scene $slew
+    tree_balance [dict get $by_level clk_leaf] $inverters clk $target $scene $slew
+    tree_balance [dict get $by_level clk_late_leaf] $inverters clk $late $scene $slew
+}
 proc pins_of {iterms} { lmap iterm $iterms { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" } }
 puts [format "Clock tree: target %.3f ns, gated %.3f ns, free %.3f ns, predecode %.3f ns" $target \
     [tree_arrival $gated_pins clk $scene] [tree_arrival [pins_of $registers] clk $scene] \

@@ -58,9 +58,9 @@ export PRE_CTS_TCL = $(TILE_FLOW)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/cts.tcl
 
-# Hold repair aims 0.12 ns past the clock at both corners, so that sign-off at the fast corner keeps the
+# Hold repair aims 0.13 ns past the clock at both corners, so that sign-off at the fast corner keeps the
 # release's 0.10 ns. In run S5 sign-off read the same hold slack as the flow's margin.
-export HOLD_SLACK_MARGIN = 0.12
+export HOLD_SLACK_MARGIN = 0.13
 
 # Setup repair aims 0.15 ns past the clock, for the release's 0.10 ns at sign-off. The tile's wires are
 # short, and on run S3's layout sign-off's extraction at the slow corner read its 400 worst endpoints at
