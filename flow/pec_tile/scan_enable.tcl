@@ -8,13 +8,15 @@ set enable_net [[$block findBTerm scan_en] getNet]
 puts "Scan enable: [tree_flatten $enable_net] buffers and inverters taken out"
 
 # Loads, one level a step
-set buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# scan_en changes only between shift and capture, so its leaves and branches are small and slow-edged, at
+# 30 fF per unit of drive, and only the trunks are sized for speed.
+set buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set loads {}
 foreach iterm [$enable_net getITerms] {
     if {[$iterm isInputSignal]} { lappend loads $iterm }
 }
-set leaves [tree_level [tree_pin_items $loads] $buffers 8 1 200 12.0 scan_en_leaf]
-set branches [tree_level $leaves $buffers 8 1 400 12.0 scan_en_branch]
+set leaves [tree_level [tree_pin_items $loads] $buffers 8 1 300 30.0 scan_en_leaf]
+set branches [tree_level $leaves $buffers 8 1 600 30.0 scan_en_branch]
 set trunks [tree_level $branches $buffers 8 1 1000 12.0 scan_en_trunk]
 
 # Root at the pin
