@@ -108,3 +108,8 @@ export FILL_CELLS =
 export CLUSTER_EXTRACTION_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 export CLUSTER_CAPACITANCE_SCALES = slow 1.12 fast 0.88
 export CLUSTER_ROUTED_HOLD_MARGIN = 0.115
+
+# The same rounds repair setup to 0.5 ns on the extracted wires. Without it, the hold and slew repair of the
+# rounds left a long net from the stream settings to the input feeder driven by a small buffer, and the
+# worst setup slack fell from S6's 1.16 to 0.20 ns at sign-off.
+export CLUSTER_ROUTED_SETUP_MARGIN = 0.5

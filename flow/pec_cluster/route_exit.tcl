@@ -1,13 +1,14 @@
 # Checks after detailed routing
 
-# Hold on extracted wires
+# Timing on extracted wires
 # Hold repair before routing reads the wire estimates, which are nominal at every corner and count the nets
 # into the SRAMs' data and mask pins about a tenth heavier than extraction at nominal. At the fast corner
 # sign-off extracts 0.88 of nominal, so those nets come out faster and their edges sharper, which also raises
 # the SRAMs' hold time: run S6 kept 0.053 ns there where repair had aimed at 0.10. Hold is therefore repaired
 # again on the routed wires, extracted at each corner with the kit's spread, and the new cells are routed in
 # place. A hold cell that legalizing moves away from an SRAM pin can drive a long wire too slowly, so limits
-# are repaired in the same round, and the rounds go on until the extracted wires meet both.
+# are repaired in the same round, and setup after them, and the rounds go on until the extracted wires meet
+# all three.
 proc read_routed_parasitics {} {
     set nominal [file join $::env(RESULTS_DIR) 5_2_route_nominal.spef]
     extract_parasitics -ext_model_file $::env(CLUSTER_EXTRACTION_RULES)
@@ -31,16 +32,19 @@ proc read_routed_parasitics {} {
 
 for {set round 1} {1} {incr round} {
     read_routed_parasitics
+    set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
     set slews [sta::max_slew_violation_count]
     set loads [sta::max_capacitance_violation_count]
-    puts [format "Routed hold, round %d: worst hold slack %.3f ns, %d slew and %d capacitance violations on extracted wires" \
-        $round $hold $slews $loads]
-    if {($hold >= $::env(CLUSTER_ROUTED_HOLD_MARGIN) - 0.005 && $slews + $loads == 0) || $round > 3} break
+    puts [format "Routed timing, round %d: worst setup slack %.3f ns, hold %.3f ns, %d slew and %d capacitance violations on extracted wires" \
+        $round $setup $hold $slews $loads]
+    set met [expr {$setup >= $::env(CLUSTER_ROUTED_SETUP_MARGIN) - 0.005 && $hold >= $::env(CLUSTER_ROUTED_HOLD_MARGIN) - 0.005}]
+    if {($met && $slews + $loads == 0) || $round > 3} break
 
     remove_fillers
     global_route -start_incremental
     repair_design
+    repair_timing -setup -setup_margin $::env(CLUSTER_ROUTED_SETUP_MARGIN) -skip_last_gasp -verbose
     repair_timing -hold -hold_margin $::env(CLUSTER_ROUTED_HOLD_MARGIN) -verbose
     detailed_placement
     global_route -end_incremental
