@@ -1,8 +1,9 @@
-# Clock arrivals between the trees, set at the slow corner once the trees are built
+# Clock arrivals between the trees, set once the trees are built
 
 set ::balance_scene slow
 set ::balance_tolerance 0.06
 set ::balance_buffer sg13g2_buf_4
+set ::balance_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 proc micron {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
 
@@ -169,14 +170,36 @@ delay_to $tile_pins clk $tile_target $::balance_scene
 
 # Configuration clock
 # cfg_clk is edge-aligned with clk and timed with it, so its root is delayed as a whole, ahead of the
-# tree's first buffer, until its registers arrive with clk's. The target lies 0.10 ns past clk's estimated
-# mean: on the layouts of run S5, sign-off's extraction put clk's registers 0.115 ns later than these
-# estimates and cfg_clk's short tree 0.012 ns later, which left cfg_clk 0.15 ns early.
-set config_target [expr {$register_arrival + 0.10}]
+# tree's first buffer, until its registers arrive with clk's at both corners. The estimates are nominal at
+# both corners, while sign-off extracts 12% more capacitance at slow and 12% less at fast, and that moves
+# clk's wire-heavy tree much further than cfg_clk's short one. Sign-off put cfg_clk 0.10 to 0.11 ns earlier
+# against clk than these estimates at the slow corner, and 0.01 to 0.02 ns later at the fast one, on the
+# layout of run S6 and again with the tile of release 1.3, so the targets lie that far from clk's estimated
+# means.
+set config_targets [dict create \
+    slow [expr {[mean_register_arrival clk slow] + 0.10}] \
+    fast [expr {[mean_register_arrival clk fast] - 0.02}]]
+
+proc config_miss {targets} {
+    set squares 0.0
+    dict for {scene target} $targets {
+        set squares [expr {$squares + ([mean_register_arrival cfg_clk $scene] - $target) ** 2}]
+    }
+    expr {sqrt($squares)}
+}
+
+# Root buffers
+# Buffers go in until both corners reach their targets. They are legalized at once, since a row of them
+# piled on the pin spreads out and adds wire.
 set config_net [[[ord::get_db_block] findBTerm cfg_clk] getNet]
-set config_arrival [mean_register_arrival cfg_clk $::balance_scene]
-set added 0
-while {$config_arrival < $config_target - $::balance_tolerance / 2.0 && $added < 40} {
+set chain {}
+proc config_early {targets} {
+    dict for {scene target} $targets {
+        if {[mean_register_arrival cfg_clk $scene] < $target} { return 1 }
+    }
+    return 0
+}
+while {[config_early $config_targets] && [llength $chain] < 40} {
     set port [[[ord::get_db_block] findBTerm cfg_clk] getBBox]
     set location [list [micron [$port xMin]] [expr {[micron [$port yMin]] + 10.0}]]
     set buffer [insert_buffer -buffer_cell $::balance_buffer -net [get_nets [$config_net getName]] -location $location \
@@ -186,19 +209,40 @@ while {$config_arrival < $config_target - $::balance_tolerance / 2.0 && $added <
             [$iterm getNet] setSigType CLOCK
         }
     }
-
-    # The buffers are legalized at once, since a row of them piled on the pin spreads out and adds wire.
+    lappend chain $buffer
     detailed_placement
     estimate_parasitics -placement
-    set later [mean_register_arrival cfg_clk $::balance_scene]
-    if {$later - $config_target > $config_target - $config_arrival} {
-        remove_buffer [sta::sta_to_db_inst $buffer]
-        detailed_placement
-        estimate_parasitics -placement
-        break
-    }
-    set config_arrival $later
-    incr added
 }
-puts [format "Clock: %d buffers at the root of cfg_clk, mean arrival %.3f ns against %.3f (clk's %.3f)" \
-    $added $config_arrival $config_target $register_arrival]
+
+# Root buffer sizes
+# A change of size moves the two corners by different shares. A buf_16 in place of a buf_4 takes 0.01 to
+# 0.02 ns off at slow but at most 0.006 ns at fast, where the load of its larger input on the buffer ahead
+# costs about what it gains. Each round takes the one change that brings both corners nearest their
+# targets, by the root of their summed squared misses.
+set miss [config_miss $config_targets]
+while {1} {
+    set best {}
+    foreach buffer $chain {
+        set size [get_property $buffer ref_name]
+        foreach other $::balance_sizes {
+            if {$other eq $size} continue
+            replace_cell $buffer $other
+            set trial [config_miss $config_targets]
+            if {$trial < $miss - 0.002} {
+                set miss $trial
+                set best [list $buffer $other]
+            }
+        }
+        replace_cell $buffer $size
+    }
+    if {![llength $best]} break
+    replace_cell {*}$best
+}
+detailed_placement
+estimate_parasitics -placement
+
+dict for {scene target} $config_targets {
+    puts [format "Clock: cfg_clk at %s, mean arrival %.3f ns against %.3f (clk's %.3f)" $scene \
+        [mean_register_arrival cfg_clk $scene] $target [mean_register_arrival clk $scene]]
+}
+puts "Clock: [llength $chain] buffers at the root of cfg_clk: [lmap buffer $chain { get_property $buffer ref_name }]"
