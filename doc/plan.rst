@@ -245,6 +245,76 @@ clock pins meet at the centre.
 
 The routed tile, drawn from its final DEF by ``make pictures``.
 
+Tile clock tree
+~~~~~~~~~~~~~~~
+
+The tile's clock reaches 1,816 registers: the register file's 1,024 bits
+behind 64 clock gates, one for each 16-bit register, and 792 free registers.
+Liberty allows eight loads on a net, the clock pin stands at the tile's inner
+corner, and the register file fills the north and east of the core while the
+free registers sit mostly in the south and west. The tree is built from this
+plan by the tile's clock-tree hook ahead of the flow's tree step, which keeps
+it, so it comes out the same on every run and after a small change of outline:
+the levels do not depend on where the registers lie, only the groups and sizes
+do.
+
+========================= ======== ================================================
+Level                     Cells    Drives
+========================= ======== ================================================
+Root                      1        the trunk, from just inside the core below the clk pin
+Trunk                     1        four branches, from the centre of the branches
+Branch                    4        the twigs of its quarter
+Twig                      16       up to eight clock gates or delay buffers
+Clock gate                64       one inverter beside it (gated registers only)
+Gate output               64       two leaves, one for each half of its register
+Delay buffer              26       one pre-leaf inverter (free registers only)
+Pre-leaf                  26       up to eight leaves
+Leaf                      266      up to eight registers
+========================= ======== ================================================
+
+Every level above the gates is an inverter, since an inverter here is about
+twice as fast as a buffer of the same size. Four of them sit above the gates,
+so each gate sees a rising edge. Below a gate, a register's sixteen bits lie
+along the register file's bit columns some 300 um apart, so the gate is moved
+to the centre of its bits and drives one small inverter beside it, which drives
+one leaf for each half. A free register has the same seven cells from the pin:
+a delay buffer stands where the gated registers have their gate and matches
+its delay, and two inverters follow. Leaves at the registers are inverters
+rather than buffers, because a buffer's first stage toggles too, which cost
+0.6 mW of the tile's 10 mW when we tried them.
+
+Groups are made by halving the sinks along the longer side of their box until
+each holds at most eight (and a leaf spans at most 250 um, a pre-leaf 400 um),
+which keeps every group compact and nearly full. Each cell is first sized for
+20 fF of load per unit of drive (3 fF a pin and 0.2 fF a micron of its
+group's span). The delay buffers, pre-leaves, gate outputs and leaves are then
+resized one step up or down, lowest level last, so that each group's mean
+arrival meets the gated registers' mean at the slow corner, and a size whose
+edges at the registers pass 0.20 ns at slow is passed over. Sign-off holds the
+registers' clock pins to 150 ps at the typical corner, about 0.23 ns at slow.
+
+The fetch predecode registers (``u_fetch/queue_pre``) are the one exception.
+They take the returning word from the ``imem_rdata`` port through the
+predecoder and the queue's multiplexer, the tile's longest port path, while
+their outputs have over a nanosecond to spare. They hang from leaves of their
+own behind a second delay buffer and see the clock 0.08 ns after the other
+registers, within the 2% of the period by which a port register may differ
+from the mean.
+
+Tile scan enable
+~~~~~~~~~~~~~~~~
+
+``scan_en`` reaches 1,879 pins: the scan enable of every flip-flop and the test
+enable of every clock gate. Global placement's repair used to string these
+through chains of up to 18 small buffers and inverters, so that the farthest
+pin saw ``scan_en`` 6.3 ns after the port and the shift model carried that as
+the port's setup. The tile's scan-enable hook takes those cells out before the
+first repair and builds a tree of four buffer levels with at most eight loads
+a net: a root at the pin, four trunks, branches and leaves, grouped by the same
+halving as the clock tree. ``scan_en`` changes only between shift and capture,
+so the leaves and branches are small, sized at 30 fF per unit of drive, and
+only the trunks are sized for speed.
+
 Cluster
 ~~~~~~~
 
