@@ -490,10 +490,19 @@ so that the cluster's tree reaches the north arm and the east arm alike. On
 the flow's placement estimates (run S6) the tile clock pins see the clock at
 about 0.50 ns at the slow corner, so that the tile's registers see it at about
 1.33 ns, with the cluster's own registers at 1.37 ns and ``cfg_clk``'s at
-1.41 ns. ``cfg_clk`` is balanced 0.10 ns past ``clk`` on these estimates,
-because sign-off's extraction moved the larger ``clk`` tree 0.10 ns further
-than the small ``cfg_clk`` tree in run S5. By sign-off's means in run S6 the
-``cfg_clk`` registers see the clock 0.072 ns before the ``clk`` registers at
-the slow corner (1.422 against 1.494 ns) and 0.007 ns after them at the fast
-one. The SRAM clock pins are about 0.6 ns early at the slow corner, which
+1.41 ns. ``cfg_clk`` is balanced against ``clk`` at both corners at once.
+The estimates are nominal at both corners, while sign-off extracts 12% more
+capacitance at slow and 12% less at fast, and that moves the wire-heavy
+``clk`` tree further than the short ``cfg_clk`` tree. By sign-off's means,
+``cfg_clk`` came out 0.10 to 0.11 ns earlier against ``clk`` than on the
+estimates at the slow corner and 0.01 to 0.02 ns later at the fast one. The
+balance therefore aims ``cfg_clk`` 0.10 ns past ``clk`` at slow and 0.02 ns
+before it at fast, puts buffers at ``cfg_clk``'s root until both corners are
+reached, and then changes the buffers' sizes while that brings both corners
+nearer their targets. A ``sg13g2_buf_16`` in place of a ``sg13g2_buf_4``, for
+example, takes 0.01 to 0.02 ns off at slow but almost nothing at fast. With
+the tile of release 1.3, sign-off reads the ``cfg_clk`` registers 0.012 ns
+before the ``clk`` registers at the slow corner and 0.005 ns before them at
+the fast one (release 1.2, run S6: 0.072 ns before and 0.007 ns after).
+The SRAM clock pins are about 0.6 ns early at the slow corner, which
 meets their hold time with few delay cells.
