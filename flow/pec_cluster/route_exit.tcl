@@ -6,9 +6,9 @@
 # sign-off extracts 0.88 of nominal, so those nets come out faster and their edges sharper, which also raises
 # the SRAMs' hold time: run S6 kept 0.053 ns there where repair had aimed at 0.10. Hold is therefore repaired
 # again on the routed wires, extracted at each corner with the kit's spread, and the new cells are routed in
-# place. A hold cell that legalizing moves away from an SRAM pin can drive a long wire too slowly, so limits
-# are repaired in the same round, and setup after them, and the rounds go on until the extracted wires meet
-# all three.
+# place. A hold cell that legalizing moves away from an SRAM pin can drive a long wire too slowly, so setup
+# and hold are repaired first in a round and the limits after them, and the rounds go on until the
+# extracted wires meet all three.
 proc read_routed_parasitics {} {
     set nominal [file join $::env(RESULTS_DIR) 5_2_route_nominal.spef]
     extract_parasitics -ext_model_file $::env(CLUSTER_EXTRACTION_RULES)
@@ -39,13 +39,13 @@ for {set round 1} {1} {incr round} {
     puts [format "Routed timing, round %d: worst setup slack %.3f ns, hold %.3f ns, %d slew and %d capacitance violations on extracted wires" \
         $round $setup $hold $slews $loads]
     set met [expr {$setup >= $::env(CLUSTER_ROUTED_SETUP_MARGIN) - 0.005 && $hold >= $::env(CLUSTER_ROUTED_HOLD_MARGIN) - 0.005}]
-    if {($met && $slews + $loads == 0) || $round > 3} break
+    if {($met && $slews + $loads == 0) || $round > 5} break
 
     remove_fillers
     global_route -start_incremental
-    repair_design
     repair_timing -setup -setup_margin $::env(CLUSTER_ROUTED_SETUP_MARGIN) -skip_last_gasp -verbose
     repair_timing -hold -hold_margin $::env(CLUSTER_ROUTED_HOLD_MARGIN) -verbose
+    repair_design
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_route_drc.rpt] -verbose 1
@@ -56,11 +56,10 @@ for {set round 1} {1} {incr round} {
 
 # Antennas at the tiles' pins
 # A tile pin's gate area in the abstract is small, so a Metal2 stub at the pin can still pass the limit after
-# the flow's own repair. Those nets are repaired again with a margin and routed once more.
-if {[check_antennas]} {
-    repair_antennas -ratio_margin 15
-    detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_route_drc.rpt] -verbose 1
-}
+# the flow's own repair, and sign-off read one such net 5% over it (210 against 200) where our check passed.
+# Every net is therefore repaired again with a margin, and routed once more.
+repair_antennas -ratio_margin 15
+detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_route_drc.rpt] -verbose 1
 
 # Names
 # A netlist reader refuses a cell that shares its name with a net, so the flow stops here on one.
