@@ -76,10 +76,15 @@ cluster-place: $(CLUSTER_REPORTS)/place_timing.rpt
 # Clock tree, with timing repair behind it at both corners
 CLUSTER_CTS_INPUTS = $(CLUSTER_RESULTS)/3_place.odb $(CLUSTER_CONFIG) constraints/pec_cluster/flow.sdc \
 	$(addprefix flow/pec_cluster/,cts.tcl clock_balance.tcl clock_report.tcl)
-$(eval $(call content_signature,$(CLUSTER_BUILD)/stamps/cts.md5,$(CLUSTER_CTS_INPUTS),$(TOOL_THREADS)))
+
+# The cluster's tree is built without looking at the data paths. Timed by them, the tree builder sized its
+# middle levels up (57 buf_8 and 17 buf_16 against 19 and 8) once the tile's views changed, for 0.43 mW more.
+CLUSTER_CTS_ARGS := -sink_clustering_size 8 -no_timing
+$(eval $(call content_signature,$(CLUSTER_BUILD)/stamps/cts.md5,$(CLUSTER_CTS_INPUTS),$(TOOL_THREADS) $(CLUSTER_CTS_ARGS)))
 
 $(CLUSTER_RESULTS)/4_cts.odb: $(CLUSTER_BUILD)/stamps/cts.md5
-	$(call layout,$(CLUSTER_CONFIG),$(CLUSTER_WORK),$(CLUSTER_SYNTH)/pec_cluster.v) $(CLUSTER_LAYOUT_VARS) do-cts
+	$(call layout,$(CLUSTER_CONFIG),$(CLUSTER_WORK),$(CLUSTER_SYNTH)/pec_cluster.v) $(CLUSTER_LAYOUT_VARS) \
+		CTS_ARGS='$(CLUSTER_CTS_ARGS)' do-cts
 	$(call write_defs,$(CLUSTER_RESULTS),4_cts)
 
 cluster-cts: $(CLUSTER_RESULTS)/4_cts.odb
