@@ -28,8 +28,13 @@ set root_y [expr {max([$pin yMax], [$core yMin]) / double($dbu) + 10.0}]
 set root [tree_level [lmap item $trunks { lreplace $item 1 2 $root_x $root_y }] {sg13g2_buf_16} 8 1 100000 12.0 scan_en_root]
 
 # Keep the tree
+# Its nets are held too: the repair after global routing otherwise split 89 of the leaves' nets again, so
+# that pins sat up to seven cells from the port.
 set tree [tree_buffers $enable_net sg13g2_buf_*]
-foreach inst $tree { $inst setDoNotTouch 1 }
+foreach inst $tree {
+    $inst setDoNotTouch 1
+    [tree_output_net $inst] setDoNotTouch 1
+}
 set histogram {}
 foreach entry [tree_depths $enable_net sg13g2_buf_*] { dict incr histogram [lindex $entry 1] }
 puts "Scan enable: [llength $tree] buffers, loads by cell levels from scan_en: $histogram"
