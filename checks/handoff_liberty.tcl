@@ -16,20 +16,23 @@ set interfaces(func) {
     scan_cfg   cfg_clk {scan_in[16]} {}
 }
 
-# In shift every chain is compared at both ends. Chains 4i to 4i+3 run through tile i, chains 16 to 20 start
-# on cfg_clk (the flow's scan report), and scan_en is compared against each clock.
+# In shift every chain is compared at both ends. Chains 4i to 4i+3 run through tile i, and scan_en is compared
+# against each clock. The top's chains are stitched by place, so which of them start on cfg_clk changes with
+# the layout: their inputs are timed against both clocks, and each must have its arcs on exactly the clock
+# whose register it reaches, in the layout and in the model alike.
 set interfaces(shift) {
     tile_sw    clk     {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
     tile_se    clk     {scan_in[4] scan_in[5] scan_in[6] scan_in[7]} {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
     tile_nw    clk     {scan_in[8] scan_in[9] scan_in[10] scan_in[11]} {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}
     tile_ne    clk     {scan_in[12] scan_in[13] scan_in[14] scan_in[15]}
                        {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}
-    top        clk     {scan_in[21]}
+    top        clk     {scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21]}
                        {scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21]}
-    top_cfg    cfg_clk {scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20]} {}
+    top_cfg    cfg_clk {scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21]} {}
     enable     clk     {scan_en} {}
     enable     cfg_clk {scan_en} {}
 }
+set either {top top_cfg}
 set mode $::env(MODE)
 set slew 0.1
 set load 0.02
@@ -108,6 +111,19 @@ foreach {name clock inputs outputs} $interfaces($mode) {
 }
 
 if {$::env(ROLE) eq "layout"} {
+    foreach {name clock inputs outputs} $interfaces($mode) {
+        if {$name ni $either} continue
+        foreach pin $inputs {
+            set timed 0
+            dict for {key value} $figures {
+                if {[lindex $key 0] in $either && [lindex $key 1] eq $pin && $value ne "none"} { set timed 1 }
+            }
+            if {!$timed} {
+                puts "FAIL $pin reaches no register of either clock"
+                exit 1
+            }
+        }
+    }
     set file [open $::env(TABLE) w]
     dict for {key value} $figures { puts $file [list {*}$key $value] }
     close $file
@@ -128,6 +144,7 @@ puts [format "%-18s %-8s %-20s %9s %9s %9s" pin clock check layout model differe
 dict for {key value} $layout {
     lassign $key name pin clock check
     set model [dict get $figures $key]
+    if {$name in $either && $value eq "none" && $model eq "none"} continue
     if {$value eq "none" || $model eq "none"} {
         puts [format "%-18s %-8s %-20s %9s %9s   FAIL, an arc is missing" $pin $clock $check $value $model]
         incr failures
