@@ -267,9 +267,9 @@ Branch                    4        the twigs of its quarter
 Twig                      16       up to eight clock gates or delay buffers
 Clock gate                64       one inverter beside it (gated registers only)
 Gate output               64       two leaves, one for each half of its register
-Delay buffer              26       one pre-leaf inverter (free registers only)
+Delay buffer              27       one pre-leaf inverter (free registers only)
 Pre-leaf                  26       up to eight leaves
-Leaf                      266      up to eight registers
+Leaf                      266      up to eight registers (128 below gates)
 ========================= ======== ================================================
 
 Every level above the gates is an inverter, since an inverter here is about
@@ -301,6 +301,12 @@ own behind a second delay buffer and see the clock 0.08 ns after the other
 registers, within the 2% of the period by which a port register may differ
 from the mean.
 
+On the routed tile of run S7 the tree has 405 cells besides the 64 gates,
+and the registers see the clock at a mean of 0.873 ns at the slow corner
+(0.720 to 0.986 ns) and 0.383 ns at the fast one. The tree cells and the
+registers' clock pins take 5.94 mW of the tile's 9.95 mW at the workload.
+With one row fewer, the same scripts give the same levels and 396 cells.
+
 Tile scan enable
 ~~~~~~~~~~~~~~~~
 
@@ -310,10 +316,11 @@ through chains of up to 18 small buffers and inverters, so that the farthest
 pin saw ``scan_en`` 6.3 ns after the port and the shift model carried that as
 the port's setup. The tile's scan-enable hook takes those cells out before the
 first repair and builds a tree of four buffer levels with at most eight loads
-a net: a root at the pin, four trunks, branches and leaves, grouped by the same
-halving as the clock tree. ``scan_en`` changes only between shift and capture,
-so the leaves and branches are small, sized at 30 fF per unit of drive, and
-only the trunks are sized for speed.
+a net: a root at the pin, four trunks, 32 branches and 256 leaves, grouped by
+the same halving as the clock tree. ``scan_en`` changes only between shift and
+capture, so the leaves and branches are small, sized at 30 fF per unit of
+drive, and only the root and trunks are sized for speed. Its cells and nets
+are held against later repair, which otherwise splits the leaves' nets again.
 
 Cluster
 ~~~~~~~
