@@ -306,3 +306,25 @@ the clock tree is not meaningful and is left out.
      - 0 (main rules)
      - 317,798 (cells), outline 4,080,400
      - `Release 1.2 <release_1_2.rst>`_
+   * - S7-tile
+     - ef9e9a7
+     - pec_tile
+     - whole sign-off with the planned clock and scan-enable trees, SIGNOFF PASS
+     - +0.153
+     - 0
+     - +0.124
+     - 1 edge, 1 track over adjusted capacity
+     - 0
+     - 223,142 (52.1% placed, 54.7% routed)
+     - `S7 <s7_clock_trees.rst>`_
+   * - S7-cluster
+     - ef9e9a7
+     - pec_cluster
+     - whole sign-off on the tile of S7, SIGNOFF PASS
+     - +1.016
+     - 0
+     - +0.112
+     - 188 tracks over adjusted capacity, none over the tracks
+     - 0 (main rules)
+     - 327,523 (cells), outline 4,080,400
+     - `S7 <s7_clock_trees.rst>`_
