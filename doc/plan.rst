@@ -490,8 +490,9 @@ rounded down to the site and row grid.
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The routed tile's tree has a mean insertion delay of 0.838 ns at the slow
-corner and 0.355 ns at the fast one (run S5, extracted). In release 1.2 the
+The routed tile's tree has a mean insertion delay of 0.794 ns at the slow
+corner and 0.332 ns at the fast one on the views' extraction (run S7; 0.873
+and 0.383 ns on sign-off's). In release 1.2 the
 clock pins stand in the middle of the south edge, below the grid's centre,
 so that the cluster's tree reaches the north arm and the east arm alike. On
 the flow's placement estimates (run S6) the tile clock pins see the clock at
@@ -507,9 +508,14 @@ balance therefore aims ``cfg_clk`` 0.10 ns past ``clk`` at slow and 0.02 ns
 before it at fast, puts buffers at ``cfg_clk``'s root until both corners are
 reached, and then changes the buffers' sizes while that brings both corners
 nearer their targets. A ``sg13g2_buf_16`` in place of a ``sg13g2_buf_4``, for
-example, takes 0.01 to 0.02 ns off at slow but almost nothing at fast. With
-the tile of release 1.3, sign-off reads the ``cfg_clk`` registers 0.012 ns
-before the ``clk`` registers at the slow corner and 0.005 ns before them at
-the fast one (release 1.2, run S6: 0.072 ns before and 0.007 ns after).
+example, takes 0.01 to 0.02 ns off at slow but almost nothing at fast. On an
+early layout with the tile of release 1.3, sign-off read the ``cfg_clk``
+registers 0.012 ns before the ``clk`` registers at the slow corner and 0.005
+ns before them at the fast one. On run S7's layouts it reads them 0.026 ns
+after at slow and 0.046 ns after at fast (release 1.2, run S6: 0.072 ns
+before and 0.007 ns after): the offsets between the estimates and sign-off's
+extraction drift by about 0.02 ns from one routing to the next, and buffers
+at the root move both corners together, so the balance does not hold both
+corners within 0.03 ns.
 The SRAM clock pins are about 0.6 ns early at the slow corner, which
 meets their hold time with few delay cells.
