@@ -87,13 +87,7 @@ if {[llength $arrivals]} {
 }
 puts $file ""
 
-puts $file "cells"
-set masters {}
-foreach cell $cells { dict incr masters [get_property [get_cells [lindex $cell 1]] ref_name] }
-foreach master [lsort [dict keys $masters]] {
-    puts $file [format "  %-20s %5d" $master [dict get $masters $master]]
-}
-puts $file [format "  %-20s %5d" total [llength $cells]]
+write_cells $file $cells
 if {[llength $others]} {
     puts $file ""
     puts $file "other sinks"

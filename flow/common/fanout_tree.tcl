@@ -38,3 +38,14 @@ proc fanout_tree {port through_gates} {
     }
     list $cells $sinks
 }
+
+# The section "cells" of a report: the tree's cells by master
+proc write_cells {file cells} {
+    puts $file "cells"
+    set masters {}
+    foreach cell $cells { dict incr masters [get_property [get_cells [lindex $cell 1]] ref_name] }
+    foreach master [lsort [dict keys $masters]] {
+        puts $file [format "  %-20s %5d" $master [dict get $masters $master]]
+    }
+    puts $file [format "  %-20s %5d" total [llength $cells]]
+}

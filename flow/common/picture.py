@@ -23,7 +23,7 @@ def color(value):
     return int(value.lstrip("#"), 16)
 
 
-def floorplan():
+def read_masters():
     # Macro sizes and classes from the LEFs
     masters = {}
     for lef in args.lef:
@@ -39,6 +39,11 @@ def floorplan():
                 masters[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[:2] == ["END", name]:
                 name = None
+    return masters
+
+
+def floorplan():
+    masters = read_masters()
 
     # Die, placed instances and hard placement blockages from the DEF
     text = open(args.def_file).read()
@@ -203,17 +208,7 @@ def routing():
 
 def clock_tree():
     # Die and placed cells from the DEF, every cell faint
-    masters = {}
-    for lef in args.lef:
-        name = None
-        for line in open(lef):
-            words = line.split()
-            if words[:1] == ["MACRO"]:
-                name = words[1]
-            elif name and words[:1] == ["SIZE"]:
-                masters[name] = (float(words[1]), float(words[3]))
-            elif name and words[:2] == ["END", name]:
-                name = None
+    masters = read_masters()
     text = open(args.def_file).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = db.Box(*(int(value) for value in re.search(
@@ -236,7 +231,7 @@ def clock_tree():
     cells = layer("#ececec")
     for master, x, y in re.findall(r"- \S+ (\S+) .*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", components):
         if master in masters and not re.search(r"fill|decap|antenna|tap", master, re.I):
-            width, height = masters[master]
+            width, height = masters[master]["size"]
             top.shapes(cells).insert(db.Box(int(x), int(y), int(x) + round(width * units), int(y) + round(height * units)))
 
     # Tree from the report's table
