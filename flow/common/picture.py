@@ -42,15 +42,21 @@ def read_masters():
     return masters
 
 
-def floorplan():
-    masters = read_masters()
-
-    # Die, placed instances and hard placement blockages from the DEF
+def read_def():
+    # Units, die and the components section of the DEF
     text = open(args.def_file).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = db.Box(*(int(value) for value in re.search(
         r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()))
     components = re.search(r"^COMPONENTS .*?^END COMPONENTS", text, re.S | re.M).group(0)
+    return text, units, die, components
+
+
+def floorplan():
+    masters = read_masters()
+
+    # Die, placed instances and hard placement blockages from the DEF
+    text, units, die, components = read_def()
     placed = re.findall(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", components)
     blockages = re.search(r"^BLOCKAGES .*?^END BLOCKAGES", text, re.S | re.M)
     hard_blockages = re.findall(r"- PLACEMENT RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)",
@@ -209,11 +215,7 @@ def routing():
 def clock_tree():
     # Die and placed cells from the DEF, every cell faint
     masters = read_masters()
-    text = open(args.def_file).read()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = db.Box(*(int(value) for value in re.search(
-        r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()))
-    components = re.search(r"^COMPONENTS .*?^END COMPONENTS", text, re.S | re.M).group(0)
+    text, units, die, components = read_def()
 
     layout = db.Layout()
     layout.dbu = 1.0 / units
