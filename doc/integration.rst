@@ -11,16 +11,21 @@ around the inter-cluster router, which sits in the notch of each cluster's
 outline.
 
 The ports, registers and protocols are given in the interface specification
-and are not repeated here. These notes describe release 1.2 on the layouts of
-run S6, which the release 1.2 run (commit fdb5cf4) rebuilt byte for byte.
-Release 1.2 keeps release 1.1's RTL, ports and tile (169 rows, a die
-of 654.24 x 653.94 um, with its pins and sign-off) and puts the cluster on a
-smaller outline, with the southern tiles' SRAM pairs in the east arm below
-the notch. The layout, sign-off and hand-off figures below are from run S6
-(``make handoff HANDOFF_RUN=S6``).
+and are not repeated here. These notes describe release 1.3 on the layouts of
+run S7 (commit ef9e9a7). Release 1.3 keeps release 1.2's RTL, ports, tile
+outline and pins, and the cluster's outline, SRAM placement, power grid and
+pins. What changed is the clocking. The tile's clock tree and ``scan_en``
+tree are now built from the plan (design plan, sections Tile clock tree and
+Tile scan enable), and the tile's fetch predecode registers see the clock
+0.08 ns after its other registers. In the cluster, ``cfg_clk`` is balanced
+against ``clk`` at both corners, the tree is built without the data paths'
+timing, hold and setup are repaired again on the routed wires, and the layout
+pads the crossings between the two clocks for skew between the chip's two
+clock pins (see `Clocks`_). The layout, sign-off and hand-off figures below
+are from run S7.
 
-Each release has its own outline, and a chip takes the one whose notch suits
-its inter-cluster router:
+A chip takes the release whose notch suits its inter-cluster router, and
+releases 1.2 and 1.3 share one outline:
 
 =========== ======= ========================== ============== =================
 Release     Commit  Cluster outline            Notch          Tile die
@@ -28,12 +33,15 @@ Release     Commit  Cluster outline            Notch          Tile die
 1.0         f0b2ef4 square of side 2,130 um    639 x 639 um   658.08 x 657.72 um
 1.1         add4caf square of side 2,130 um    639 x 639 um   654.24 x 653.94 um
 1.2         fdb5cf4 square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
+1.3         ef9e9a7 square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
 =========== ======= ========================== ============== =================
 
-Where four clusters abut around the inter-cluster router, release 1.2 leaves
-it a square of 1,212 um a side (2 x 606 um), against 1,278 um with release
-1.1. Release 1.1's figures are in ``runs/s5_tile_outline.rst`` and its own
-notes (``git show add4caf:doc/integration.rst``). Release 1.0's signal pins
+Where four clusters abut around the inter-cluster router, releases 1.2 and
+1.3 leave it a square of 1,212 um a side (2 x 606 um), against 1,278 um with
+release 1.1. Release 1.2's figures are in ``runs/s6_smaller_outline.rst`` and
+its own notes (``git show fdb5cf4:doc/integration.rst``), and release 1.1's
+in ``runs/s5_tile_outline.rst`` and its notes
+(``git show add4caf:doc/integration.rst``). Release 1.0's signal pins
 are as in release 1.1, but its supply straps are placed differently (its own
 LEF gives them), and its hand-off has neither the shift-mode models nor the
 netlists with supplies.
@@ -135,33 +143,40 @@ The cluster's own trees carry each clock from its pin to the registers. The
 hand-off constraints count the port budgets from the mean arrival at the
 cluster's registers, measured on the hand-off parasitics (see `Port
 timing`_). Sign-off extracts its own parasitics, and its means differ from
-the hand-off's by up to 0.037 ns. The last column gives how far the farthest
+the hand-off's by up to 0.033 ns. The last column gives how far the farthest
 register on a port path lies from the mean, as sign-off measured it.
 
 ====== =========== ================ ============== ========================
 Corner Clock       Mean, hand-off   Mean, sign-off Port registers, farthest
-                   SDC (ns)         S6 (ns)        from the mean (ns)
+                   SDC (ns)         S7 (ns)        from the mean (ns)
 ====== =========== ================ ============== ========================
-slow   ``clk``     1.531            1.494          0.067
-slow   ``cfg_clk`` 1.417            1.422          0.025
-fast   ``clk``     0.581            0.604          0.041
-fast   ``cfg_clk`` 0.589            0.611          0.009
+slow   ``clk``     1.422            1.389          0.062
+slow   ``cfg_clk`` 1.408            1.415          0.027
+fast   ``clk``     0.540            0.564          0.032
+fast   ``cfg_clk`` 0.585            0.609          0.018
 ====== =========== ================ ============== ========================
+
+Note that the two sets of means order the clocks differently at the slow
+corner. On the hand-off parasitics ``cfg_clk`` arrives 0.014 ns before
+``clk``, and by sign-off's it arrives 0.026 ns after.
 
 The chip's clock tree must do two things:
 
 * Bring ``clk`` and ``cfg_clk`` to the cluster's pins edge-aligned. Inside,
-  the ``cfg_clk`` registers then see the clock 0.072 ns before the ``clk``
-  registers at the slow corner and 0.007 ns after them at the fast one, by
+  the ``cfg_clk`` registers then see the clock 0.026 ns after the ``clk``
+  registers at the slow corner and 0.046 ns after them at the fast one, by
   sign-off's means. Sign-off timed the crossings with the pins aligned, with
   225 ps of setup and 50 ps of hold uncertainty. Timed register to register
   on the hand-off views with the functional hand-off SDC (``make
-  handoff-check-sdc`` prints them), the worst crossing has 0.134 ns of hold
-  slack at the fast corner from ``clk`` to ``cfg_clk`` and 0.138 ns from
-  ``cfg_clk`` to ``clk`` (0.569 and 0.266 ns at the slow corner), with setup
-  slack above 2.0 ns. Any skew or jitter between the two pins beyond those
-  uncertainties comes out of these hold slacks, so it must stay well under
-  0.13 ns.
+  handoff-check-sdc`` prints them), the worst crossing has 0.278 ns of hold
+  slack at the fast corner from ``clk`` to ``cfg_clk`` and 0.315 ns from
+  ``cfg_clk`` to ``clk`` (0.907 and 0.730 ns at the slow corner), with setup
+  slack above 1.8 ns. Any skew or jitter between the two pins beyond those
+  uncertainties comes out of these hold slacks. The layout allows for such
+  skew. Once the tree is built, its constraints add 0.10 ns of hold
+  uncertainty to every path between the two clocks, on top of the 50 ps, and
+  hold repair keeps its own margin beyond that. With 0.278 ns left at the
+  fast corner, the skew between the two pins must stay under about 0.25 ns.
 * Reach the cluster's ``clk`` pin early by the cluster's insertion delay, so
   that the cluster's registers and the chip's registers at the other end of
   each interface see the same edge together. The budgets below assume this.
@@ -275,30 +290,30 @@ The hand-off SDC files state each budget as a plain number. Each is the
 budget plus the mean arrival of its clock at that corner, marked
 ``-network_latency_included``. An input delay grows by the mean arrival and an
 output delay shrinks by it. The router link's 3.0 ns, for example, becomes
-``-max 4.531`` at the inputs and ``-max 1.469`` at the outputs with the slow
-corner's 1.531 ns. The minimum delays become the mean arrival at the inputs
+``-max 4.422`` at the inputs and ``-max 1.578`` at the outputs with the slow
+corner's 1.422 ns. The minimum delays become the mean arrival at the inputs
 and its negative at the outputs. The functional files of the layouts handed
 off hold:
 
 =========== =========================== ===========================
 Ports       Slow: input, output (ns)    Fast: input, output (ns)
 =========== =========================== ===========================
-Router link 4.531, 1.469                3.581, 2.419
-AXI4-Stream 5.331, 2.269                4.381, 3.219
-AXI4-Lite   8.217, 5.383                7.389, 6.211
-Scan        5.290, 2.228                4.340, 3.178
+Router link 4.422, 1.578                3.540, 2.460
+AXI4-Stream 5.222, 2.378                4.340, 3.260
+AXI4-Lite   8.208, 5.392                7.385, 6.215
+Scan        5.181, 2.337                4.299, 3.219
 =========== =========================== ===========================
 
-In the shift files every ``clk`` port has 17.531 and 14.469 ns at the slow
-corner and 16.581 and 15.419 ns at the fast one, and every ``cfg_clk`` port
-17.417 and 14.583 ns, and 16.589 and 15.411 ns. The figures follow each new
+In the shift files every ``clk`` port has 17.422 and 14.578 ns at the slow
+corner and 16.540 and 15.460 ns at the fast one, and every ``cfg_clk`` port
+17.408 and 14.592 ns, and 16.585 and 15.415 ns. The figures follow each new
 layout, and each file's header gives its own mean arrivals.
 
 Sign-off counts the budgets differently. It takes the clock pin of one
 register near the mean as the reference and applies the 5% derates to that
 pin's latency as well. The hand-off files therefore show about half the
 derated spread more slack at the inputs than sign-off does, and as much less
-at the outputs, about 0.08 ns at the slow corner and 0.03 ns at the fast one.
+at the outputs, about 0.07 ns at the slow corner and 0.03 ns at the fast one.
 
 Power
 -----
@@ -340,13 +355,13 @@ uses. The kit's TM2.bR rule (5 um between TopMetal2 lines where one is wider
 than 5 um and they run side by side for over 50 um) applies to the chip's own
 TopMetal2, its straps and rings included. No shape of ours takes part in it.
 
-Sign-off measured 74.46 mW for the cluster on the streamed 3x3 filter at
+Sign-off measured 73.56 mW for the cluster on the streamed 3x3 filter at
 WIDTH = 340 (the testbench's ``test=workload``, 71.4 us of activity) at the
-typical corner, 1.20 V and 25 C (run S6). That is an average current of
-62.1 mA at 1.20 V. The figure includes the four tiles at the 10.16 mW of the tile's own
-run each, and the SRAMs by the kit's typical models. The activity comes from
-a simulation without cell delays, so glitch power is left out. No power
-figure was made at the slow or fast corner.
+typical corner, 1.20 V and 25 C (run S7). That is an average current of
+61.3 mA at 1.20 V. The figure includes the four tiles at the 9.945 mW of the
+tile's own run each, and the SRAMs by the kit's typical models. The activity
+comes from a simulation without cell delays, so glitch power is left out. No
+power figure was made at the slow or fast corner.
 
 The specification's static IR-drop limit of 3% per rail is shared, 1.5% in
 the tile and 1.5% at the cluster's top level, because the drops of the two
@@ -358,15 +373,17 @@ VSS shapes on Metal5.
 =========== ====== ================== =======
 Level       Rail   Drop               Limit
 =========== ====== ================== =======
-pec_tile    VDD    0.054% (0.647 mV)  1.5%
-pec_tile    VSS    0.047% (0.569 mV)  1.5%
-pec_cluster VDD    0.188% (2.26 mV)   1.5%
-pec_cluster VSS    0.110% (1.32 mV)   1.5%
+pec_tile    VDD    0.053% (0.636 mV)  1.5%
+pec_tile    VSS    0.046% (0.550 mV)  1.5%
+pec_cluster VDD    0.171% (2.05 mV)   1.5%
+pec_cluster VSS    0.162% (1.95 mV)   1.5%
 =========== ====== ================== =======
 
-The tile's figures are from run S5 and the cluster's from run S6, whose
-TopMetal1 straps stand twice as far apart as release 1.1's (0.053% and
-0.044% there). The two levels together drop 0.24% on VDD and 0.16% on VSS. The drop in the
+Both levels' figures are from run S7. The cluster's TopMetal1 straps stand
+twice as far apart as release 1.1's (0.053% and 0.044% there). Its worst
+point on both rails is at the clock buffer ``clkbuf_4_1_0_clk``, about
+(753, 1,670) um. Release 1.2 dropped 0.188% on VDD and 0.110% on VSS. The
+two levels together drop 0.22% on VDD and 0.21% on VSS. The drop in the
 chip's grid, and along our straps between the chip's vias, is not in these
 figures, because the analysis held the straps at the ideal voltage over their
 whole length.
@@ -438,8 +455,8 @@ Hand-off views
 manifest, and then checks them. ``pec_tile`` is handed off beside the cluster
 because the cluster's netlist instantiates it four times. Release 1.1 adds
 the shift-mode models and the netlists with supply ports to the views of
-release 1.0. The figures below are from the hand-off of run S6, whose tile
-views are run S5's.
+release 1.0. The figures below are from the hand-off of run S7, which holds
+both levels' views of that run.
 
 ============================================== ========================================
 File                                           Contents
@@ -515,8 +532,8 @@ tiles               ``VDD``, ``VSS``                  ``VDD``, ``VSS``
 =================== ================================= ===========================
 
 They keep every instance of the layout, fill cells included, so that they
-list the layout cell for cell: 297,422 instances in the cluster, of which
-278,098 are fill cells, and 33,551 in the tile, of which 19,787 are fill. The
+list the layout cell for cell: 295,777 instances in the cluster, of which
+275,394 are fill cells, and 33,710 in the tile, of which 19,785 are fill. The
 kit's fill cells hold no device. Apart from the fill cells and the supply
 pins, each is the same netlist as its timing netlist.
 
@@ -539,8 +556,8 @@ The check reads each netlist with supplies and requires:
   netlist, with only cells that have no signal pin beside them
 
 The tile's instances in the cluster are thereby held to the tile's LEF, and
-``pec_tile_pg.v`` to the same LEF, so the two files meet. On run S6's layouts
-the cluster's netlist has 594,854 supply pins connected and the tile's 67,102.
+``pec_tile_pg.v`` to the same LEF, so the two files meet. On run S7's layouts
+the cluster's netlist has 591,564 supply pins connected and the tile's 67,420.
 
 Constraints
 ~~~~~~~~~~~
@@ -551,11 +568,15 @@ helper of our sign-off installation to find it. The hand-off SDC files are
 written from those constraints and the routed database, one for each mode and
 corner, with the helper's result turned into numbers (see `Port timing`_).
 They source nothing and use only plain SDC commands, so any timer reads them.
-The tile's files are resolved the same way, on its mean arrival of 0.868 ns at
-the slow corner and 0.366 ns at the fast one. These include the delay of the
+The tile's files are resolved the same way, on its mean arrival of 0.845 ns at
+the slow corner and 0.351 ns at the fast one. These include the delay of the
 ``sg13g2_buf_8`` that drives its clock pin in the constraints. The tile's
-Liberty models are written without that driver and carry a mean insertion
-delay of 0.838 and 0.355 ns.
+Liberty models are written without that driver, on a mean insertion delay of
+0.794 and 0.332 ns. Their ``min_clock_tree_path`` and ``max_clock_tree_path``
+tables on ``clk`` give, at a 0.1 ns input slew, the earliest and latest
+register at 0.683 and 0.960 ns at the slow corner and at 0.295 and 0.403 ns
+at the fast one. The spread is wider than in release 1.2, partly because the
+predecode registers see the clock 0.08 ns late (see `Open items`_).
 
 Both clocks are created at their ports with a stated waveform that rises at
 time 0. ``cfg_clk`` has twice the period of ``clk``, which is how the files
@@ -566,7 +587,17 @@ The check reads each file in a fresh OpenSTA session with the hand-off
 netlist, the kit's cells, the SRAMs' Liberty, the tile's model and the SPEF,
 and fails on any warning or error, on an endpoint that ``check_setup`` finds
 unconstrained, on any ``source`` or other Tcl, and on an exception without a
-comment above it.
+comment above it. On the views of run S7 it found these worst slacks:
+
+=========== ====== ============= ============ ============= ============
+Level       Corner Setup, func   Hold, func   Setup, shift  Hold, shift
+                   (ns)          (ns)         (ns)          (ns)
+=========== ====== ============= ============ ============= ============
+pec_tile    slow   +0.140        +0.358       +0.161        +0.358
+pec_tile    fast   +0.830        +0.122       +0.830        +0.123
+pec_cluster slow   +0.930        +0.291       +1.630        +0.291
+pec_cluster fast   +1.861        +0.111       +1.861        +0.111
+=========== ====== ============= ============ ============= ============
 
 Liberty models
 ~~~~~~~~~~~~~~
@@ -605,18 +636,21 @@ The cluster's shift models are timed through the tile's shift models
 (``pec_tile_shift_CORNER.lib``), which are written the same way from the
 tile's layout. The tile's functional model has no ``scan_en`` arc, so the
 paths from ``scan_en`` into the four tiles would otherwise end untimed at the
-tiles' pins. Inside each tile ``scan_en`` needs about 6 ns of setup at the
-slow corner, and through the tile's functional model the cluster's setup
-from ``scan_en`` to ``clk`` would have come out at 0.711 ns instead of
-6.755 ns (run S5). The model of run S6 holds, at a 0.1 ns input slew:
+tiles' pins. In release 1.2 ``scan_en`` needed about 6 ns of setup inside
+each tile at the slow corner, and through the tile's functional model the
+cluster's setup from ``scan_en`` to ``clk`` would have come out at 0.711 ns
+instead of 6.755 ns (run S5). Release 1.3 builds the tile's ``scan_en`` tree
+from the plan, and the tile's shift model requires 0.954 ns of setup at the slow
+corner for a rising ``scan_en`` at a 0.1 ns slew on both pins. The cluster's
+model of run S7 holds, at a 0.1 ns input slew:
 
 ====== =========== ========== =========
 Corner Clock       Setup (ns) Hold (ns)
 ====== =========== ========== =========
-slow   ``clk``     7.221      0.881
-slow   ``cfg_clk`` 0.388      0.811
-fast   ``clk``     2.973      0.335
-fast   ``cfg_clk`` 0.167      0.336
+slow   ``clk``     2.734      0.488
+slow   ``cfg_clk`` 0.599      0.380
+fast   ``clk``     1.110      0.206
+fast   ``cfg_clk`` 0.222      0.186
 ====== =========== ========== =========
 
 The check times the routed cluster from its netlist and SPEF at each corner,
@@ -631,13 +665,13 @@ starts on ``cfg_clk``). The shift models are compared at both ends of all 22
 chains, which covers each tile's group of four and the top's six, and on
 ``scan_en`` against each clock. In shift ``scan_en`` is left free in both
 sessions, and the layout session reads the tile's shift model. The largest
-differences on run S6's layouts were:
+differences on run S7's layouts were:
 
 ====== ================ ============
 Corner Functional (ns)  Shift (ns)
 ====== ================ ============
-slow   0.010            0.003
-fast   0.003            0.001
+slow   0.008            0.002
+fast   0.002            0.001
 ====== ================ ============
 
 The tolerance is 20 ps. The model is a table of the timer's own results over a
@@ -690,13 +724,13 @@ Sign-off results
 ----------------
 
 =============================================== ================= ======================
-Figure                                          pec_tile, run S5  pec_cluster, run S6
+Figure                                          pec_tile, run S7  pec_cluster, run S7
 =============================================== ================= ======================
 Verdict                                         SIGNOFF PASS      SIGNOFF PASS
-Setup slack, slow corner                        +0.022 ns         +1.165 ns
-Hold slack, fast corner                         +0.056 ns         +0.053 ns
-Power, typical corner, filter workload          10.16 mW          74.46 mW
-Static IR drop, VDD and VSS                     0.054%, 0.047%    0.188%, 0.110%
+Setup slack, slow corner                        +0.153 ns         +1.016 ns
+Hold slack, fast corner                         +0.124 ns         +0.112 ns
+Power, typical corner, filter workload          9.945 mW          73.56 mW
+Static IR drop, VDD and VSS                     0.053%, 0.046%    0.171%, 0.162%
 DRC and LVS                                     clean             clean
 =============================================== ================= ======================
 
@@ -711,20 +745,28 @@ The runs left these open:
 
 * Sign-off's whole runs leave the kit's extra DRC rules out at the cluster,
   because they take 40 to 80 minutes, mostly on one core. They passed in
-  runs of sign-off's DRC alone on the cluster's GDS of runs S4, S5 and S6.
+  runs of sign-off's DRC alone on the cluster's GDS of runs S4, S5 and S6,
+  and have not been run on run S7's GDS.
 * Sign-off's DRC did not check density at either level.
 * Sign-off's DRC and LVS of the cluster take the tile and the kit's SRAMs as
   black boxes. The tile passed both in its own run.
 * The hand-off check does not compare the tile's Liberty models with the
   tile's layout. Timed once against the flat layout of run S5, the cluster's
-  models came within 6 ps at every scan pin (see `Liberty models`_).
+  models came within 6 ps at every scan pin (see `Liberty models`_). That
+  comparison has not been repeated on run S7.
 * The netlists with supplies have been checked against the abstracts, the
   LEF and the timing netlists, but not run through an LVS or a simulation.
 * The hand-off budgets count from the mean clock arrival, while sign-off
   counts from a reference register with derated latency (see `Port timing`_).
-  The two differ by about 0.08 ns at the slow corner and 0.03 ns at the fast
+  The two differ by about 0.07 ns at the slow corner and 0.03 ns at the fast
   one, and the mean arrivals on the hand-off parasitics differ from
-  sign-off's by up to 0.037 ns.
+  sign-off's by up to 0.033 ns.
+* The worst-paths report (``build/reports/worst_paths/``) picks another
+  reference register for the tile's port budgets than sign-off does. At the
+  slow corner its register sees the clock 0.044 ns before the mean. Its tile
+  port figures therefore differ from sign-off's, by up to 0.068 ns on run S7
+  (``nbr_h_tx_data[12]``, output setup +0.108 ns against sign-off's
+  +0.176 ns). Sign-off's figures are the ones held to the limits.
 * The SRAM timing rests on the kit's Liberty models as given, at
   ``slow_1p08V_125C`` and ``fast_1p32V_m55C``. The kit's fast SRAM model is at
   -55 C while the cells' fast corner is at -40 C. The cluster's power counts
@@ -732,9 +774,26 @@ The runs left these open:
 * The IR-drop figures are static, at the typical corner, with ideal supplies
   at each level's pins.
 * The shift simulation through every chain and the flat timing across both
-  levels (``make checks``) ran on the layouts of run S6 and passed: flat setup
-  slack +0.161 ns at slow and hold slack +0.053 ns at fast in ``func``.
-* The crossings between ``clk`` and ``cfg_clk`` keep 0.134 ns of hold slack
-  at the fast corner on the hand-off views, against 0.202 ns in release 1.1,
-  and the cluster's hold slack is 0.053 ns, on an east-arm SRAM's write-data
-  pin.
+  levels (``make checks``) ran on the layouts of run S7 and passed: flat setup
+  slack +0.226 ns at slow and hold slack +0.089 ns at fast in ``func``. The
+  worst flat hold path ends at the output ``m_axis_tdata[31]``, whose budget
+  the flat session counts from a register inside tile SE. The flat session
+  has no parasitics for 68 of its 75,194 drivers, all of them unloaded.
+  These are the 64 unread ``A_DOUT`` outputs of the two stream buffers' SRAMs
+  and the four unread ``s_axil`` address bits [1:0]. Release 1.2 had 16
+  more, tie cells that scan stitching now takes out.
+* ``cfg_clk`` reaches its registers 0.046 ns after ``clk`` at the fast corner
+  by sign-off's means, and 0.026 ns after it at the slow one. The target for
+  this release was 0.03 ns, so the fast corner misses it. The balance aims at
+  the flow's estimates, and sign-off's extraction moves the two trees apart
+  by a different amount at each corner (design plan, section Clock
+  insertion).
+* The tile's clock skew at the slow corner grew from 0.113 ns in release 1.2
+  to 0.266 ns, of which 0.08 ns is the predecode registers' planned offset.
+  The registers see the clock from 0.720 to 0.986 ns, at a mean of 0.873 ns
+  (0.383 ns at the fast corner). The tile still has +0.153 ns of setup
+  and +0.124 ns of hold slack, and its port registers lie at most 0.117 ns
+  from the mean.
+* The cluster's setup slack at the slow corner is +1.016 ns, against
+  +1.165 ns in release 1.2, on the path from ``u_cfg_xfer/height[0]`` to
+  ``u_stream_in/sbuf_read_addr[6]``.
