@@ -118,12 +118,16 @@ registers and 64 gates need at eight loads a net, and a clock gate is two
 inverter stages long.
 
 Worst paths (sign-off's reports): setup at slow from ``imem_rdata[29]`` into
-``u_fetch/queue_pre[0][5]`` (+0.153 ns), then the other predecode registers
-and the neighbor and router ports from +0.16 ns; hold at fast between two
-register-file bits on their scan path (+0.124 ns). ``make worst-paths`` times
-the port paths against another reference register than sign-off picks for
-the mean, and reads the tile's worst setup path as ``nbr_h_tx_data[12]`` at
-+0.108 ns.
+a predecode register (+0.153 ns); hold at fast between two register-file bits
+on their scan path (+0.124 ns). ``make worst-paths`` times the port paths
+against another reference register than sign-off picks for the mean (one
+that sees the clock 0.044 ns before the mean at slow), and reads the tile's
+worst setup path as the output ``nbr_h_tx_data[12]`` at +0.108 ns, where
+sign-off reads +0.176 ns.
+
+The stricter antenna deck (``make tile-antennas-strict
+cluster-antennas-strict``) found no marker on either level's GDS. The kit's
+extra DRC rules were not run on these layouts.
 
 With one row fewer (``make tile-cts TILE_ROWS=168`` in a scratch folder, the
 die 650.40 x 650.16 um) the same scripts give the same levels, 396 tree cells
