@@ -328,3 +328,25 @@ the clock tree is not meaningful and is left out.
      - 0 (main rules)
      - 327,523 (cells), outline 4,080,400
      - `S7 <s7_clock_trees.rst>`_
+   * - Release 1.3, tile
+     - ef9e9a7
+     - pec_tile
+     - clean rebuild, whole and release sign-off, SIGNOFF PASS
+     - +0.153
+     - 0
+     - +0.124
+     - as S7 (identical DEF)
+     - 0
+     - 223,142 (52.1% placed, 54.7% routed)
+     - `Release 1.3 <release_1_3.rst>`_
+   * - Release 1.3, cluster
+     - ef9e9a7
+     - pec_cluster
+     - clean rebuild, whole and release sign-off, SIGNOFF PASS
+     - +1.016
+     - 0
+     - +0.112
+     - as S7 (identical DEF)
+     - 0 (main rules)
+     - 327,523 (cells), outline 4,080,400
+     - `Release 1.3 <release_1_3.rst>`_
