@@ -80,6 +80,9 @@ set root_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
 set root_y [expr {min([$pin yMin], [$core yMax]) / double($dbu) - 10.0}]
 tree_level [list [list [lindex $trunk 0 0] $root_x $root_y [lindex $trunk 0 3]]] {sg13g2_inv_16} 8 1 2000 $effort clk_root
 
+# Supplies of the new cells
+global_connect
+
 # Tree cells by level
 set tree [tree_buffers $clock_net]
 foreach gate $gates { lappend tree {*}[tree_buffers [[[$gate getInst] findITerm GCLK] getNet]] }

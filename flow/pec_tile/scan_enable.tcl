@@ -27,6 +27,9 @@ set root_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
 set root_y [expr {max([$pin yMax], [$core yMin]) / double($dbu) + 10.0}]
 set root [tree_level [lmap item $trunks { lreplace $item 1 2 $root_x $root_y }] {sg13g2_buf_16} 8 1 100000 12.0 scan_en_root]
 
+# Supplies of the new cells
+global_connect
+
 # Keep the tree
 # Its nets are held too: the repair after global routing otherwise split 89 of the leaves' nets again, so
 # that pins sat up to seven cells from the port.
