@@ -303,8 +303,8 @@ from the mean.
 
 On the routed tile of run S7 the tree has 405 cells besides the 64 gates,
 and the registers see the clock at a mean of 0.873 ns at the slow corner
-(0.720 to 0.986 ns) and 0.383 ns at the fast one. The tree cells and the
-registers' clock pins take 5.94 mW of the tile's 9.95 mW at the workload.
+(0.717 to 0.979 ns) and 0.383 ns at the fast one. The tree cells and the
+registers' clock pins take 5.93 mW of the tile's 9.93 mW at the workload.
 With one row fewer, the same scripts give the same levels and 396 cells.
 
 Tile scan enable
@@ -490,8 +490,8 @@ rounded down to the site and row grid.
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The routed tile's tree has a mean insertion delay of 0.794 ns at the slow
-corner and 0.332 ns at the fast one on the views' extraction (run S7; 0.873
+The routed tile's tree has a mean insertion delay of 0.795 ns at the slow
+corner and 0.333 ns at the fast one on the views' extraction (run S7; 0.873
 and 0.383 ns on sign-off's). In release 1.2 the
 clock pins stand in the middle of the south edge, below the grid's centre,
 so that the cluster's tree reaches the north arm and the east arm alike. On
@@ -511,10 +511,10 @@ nearer their targets. A ``sg13g2_buf_16`` in place of a ``sg13g2_buf_4``, for
 example, takes 0.01 to 0.02 ns off at slow but almost nothing at fast. On an
 early layout with the tile of release 1.3, sign-off read the ``cfg_clk``
 registers 0.012 ns before the ``clk`` registers at the slow corner and 0.005
-ns before them at the fast one. On run S7's layouts it reads them 0.026 ns
-after at slow and 0.046 ns after at fast (release 1.2, run S6: 0.072 ns
+ns before them at the fast one. On run S7's layouts it reads them 0.046 ns
+after at slow and 0.053 ns after at fast (release 1.2, run S6: 0.072 ns
 before and 0.007 ns after): the offsets between the estimates and sign-off's
-extraction drift by about 0.02 ns from one routing to the next, and buffers
+extraction drift by 0.02 to 0.05 ns from one routing to the next, and buffers
 at the root move both corners together, so the balance does not hold both
 corners within 0.03 ns.
 The SRAM clock pins are about 0.6 ns early at the slow corner, which

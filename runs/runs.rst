@@ -307,46 +307,46 @@ the clock tree is not meaningful and is left out.
      - 317,798 (cells), outline 4,080,400
      - `Release 1.2 <release_1_2.rst>`_
    * - S7-tile
-     - ef9e9a7
+     - 308a83e
      - pec_tile
      - whole sign-off with the planned clock and scan-enable trees, SIGNOFF PASS
-     - +0.153
+     - +0.137
      - 0
-     - +0.124
+     - +0.122
      - 1 edge, 1 track over adjusted capacity
      - 0
-     - 223,142 (52.1% placed, 54.7% routed)
+     - 223,102 (52.1% placed, 54.7% routed)
      - `S7 <s7_clock_trees.rst>`_
    * - S7-cluster
-     - ef9e9a7
+     - 308a83e
      - pec_cluster
      - whole sign-off on the tile of S7, SIGNOFF PASS
-     - +1.016
+     - +0.604
      - 0
-     - +0.112
-     - 188 tracks over adjusted capacity, none over the tracks
+     - +0.111
+     - 389 tracks over adjusted capacity, none over the tracks
      - 0 (main rules)
-     - 327,523 (cells), outline 4,080,400
+     - 330,072 (cells), outline 4,080,400
      - `S7 <s7_clock_trees.rst>`_
    * - Release 1.3, tile
-     - ef9e9a7
+     - 308a83e
      - pec_tile
      - clean rebuild, whole and release sign-off, SIGNOFF PASS
-     - +0.153
+     - +0.137
      - 0
-     - +0.124
+     - +0.122
      - as S7 (identical DEF)
      - 0
-     - 223,142 (52.1% placed, 54.7% routed)
+     - 223,102 (52.1% placed, 54.7% routed)
      - `Release 1.3 <release_1_3.rst>`_
    * - Release 1.3, cluster
-     - ef9e9a7
+     - 308a83e
      - pec_cluster
      - clean rebuild, whole and release sign-off, SIGNOFF PASS
-     - +1.016
+     - +0.604
      - 0
-     - +0.112
+     - +0.111
      - as S7 (identical DEF)
      - 0 (main rules)
-     - 327,523 (cells), outline 4,080,400
+     - 330,072 (cells), outline 4,080,400
      - `Release 1.3 <release_1_3.rst>`_

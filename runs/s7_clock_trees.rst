@@ -5,7 +5,7 @@ Both levels rebuilt on release 1.2's outline, RTL and testbench, with the
 tile's clock tree and ``scan_en`` tree built from the plan's Tile clock tree
 and Tile scan enable sections, the cluster rebuilt on the new tile views,
 and the clock balance, hold and crossing margins of the cluster fixed at
-their causes. The layouts are those of commit ef9e9a7. The whole sign-off
+their causes. The layouts are those of commit 308a83e. The whole sign-off
 of each level with ``--record`` gives SIGNOFF PASS, and ``make checks``,
 ``make handoff`` and its checks pass with nothing pending.
 
@@ -63,9 +63,10 @@ cells left two SRAM address pins over their slew limit at sign-off).
 
 Cluster power. Once the tile's views changed, the tree builder, timing the
 data paths, sized the cluster tree's middle levels up (57 ``buf_8`` and 17
-``buf_16`` against 19 and 8) and the cluster's power rose to 74.685 mW. It
-now builds the tree without the data paths' timing (5.88 mW of clock power
-against S6's 6.03).
+``buf_16`` against 19 and 8), its clock power rose to 6.46 mW and the
+cluster's power to 74.685 mW. It now builds the tree without the data paths'
+timing (6.06 mW of clock power on the final layout, S6: 6.03, and 73.65 mW in
+all).
 
 Antennas. The first whole sign-off of the cluster failed one net at a tile
 pin (``u_tile_se/dmem_rdata[3]``, ratio 210 against 200) that the flow's own
@@ -88,42 +89,42 @@ Figure                                          S5 (release 1.1, 1.2)  S7 (relea
 =============================================== ====================== ======================
 Clock tree cells (besides 64 clock gates)       366 inverters          405 (27 buffers)
 Cell levels from ``clk`` to a register          11 to 12               7 to 8
-Insertion min / mean / max, slow (ns)           0.828 / 0.892 / 0.941  0.720 / 0.873 / 0.986
-Skew, slow (ns)                                 0.113                  0.266
-Insertion min / mean / max, fast (ns)           0.369 / 0.392 / 0.412  0.323 / 0.383 / 0.431
-Skew, fast (ns)                                 0.043                  0.108
-Clock-network power, typical workload (mW)      6.188                  5.935
-  tree cells                                    1.897                  1.702
+Insertion min / mean / max, slow (ns)           0.828 / 0.892 / 0.941  0.717 / 0.873 / 0.979
+Skew, slow (ns)                                 0.113                  0.261
+Insertion min / mean / max, fast (ns)           0.369 / 0.392 / 0.412  0.322 / 0.383 / 0.429
+Skew, fast (ns)                                 0.043                  0.107
+Clock-network power, typical workload (mW)      6.188                  5.933
+  tree cells                                    1.897                  1.700
   registers' clock pins (internal)              4.291                  4.233
 ``scan_en`` cells and levels                    375, 18 deep           293, 4 deep
-``scan_en`` at the farthest pin, slow (ns)      6.268                  1.179
-Shift model's ``scan_en`` setup, rise / fall    5.975 / 5.338          0.954 / 0.910
-Setup slack, slow (ns)                          +0.022                 +0.153
-Hold slack, fast (ns)                           +0.056                 +0.124
-Hold slack in the hand-off SDC check (ns)       not recorded           +0.123
-Power, typical workload (mW)                    10.164                 9.945
+``scan_en`` at the farthest pin, slow (ns)      6.268                  1.185
+Shift model's ``scan_en`` setup, rise / fall    5.975 / 5.338          0.954 / 0.911
+Setup slack, slow (ns)                          +0.022                 +0.137
+Hold slack, fast (ns)                           +0.056                 +0.122
+Hold slack in the hand-off SDC check (ns)       not recorded           +0.128
+Power, typical workload (mW)                    10.164                 9.932
 Static IR drop                                  0.054%                 0.053%
-Cell area (um2)                                 220,560                223,142
+Cell area (um2)                                 220,560                223,102
 Utilization placed / routed                     51.9% / 54.0%          52.1% / 54.7%
 Global route overflow                           2 edges                1 edge, 1 track
 DRC, router violations                          0, 0                   0, 0
 =============================================== ====================== ======================
 
 Of the skew at slow, 0.08 ns is the predecode registers' offset (they see
-the clock at 0.92 to 0.97 ns). The rest comes from a few small leaf groups
-far from their pre-leaf inverter: 77% of the registers lie between 0.84 and
-0.90 ns, and one register (``wb_thread[0]``) at 0.720 ns. The mean latency
+the clock at 0.91 to 0.96 ns). The rest comes from a few small leaf groups
+far from their pre-leaf inverter: three quarters of the registers lie within
+0.04 ns of 0.87 ns, and one register (``wb_thread[0]``) at 0.717 ns. The mean latency
 fell by 0.02 ns only, because the tree's depth is set by the drive that 1,816
 registers and 64 gates need at eight loads a net, and a clock gate is two
 inverter stages long.
 
-Worst paths (sign-off's reports): setup at slow from ``imem_rdata[29]`` into
-a predecode register (+0.153 ns); hold at fast between two register-file bits
-on their scan path (+0.124 ns). ``make worst-paths`` times the port paths
-against another reference register than sign-off picks for the mean (one
-that sees the clock 0.044 ns before the mean at slow), and reads the tile's
-worst setup path as the output ``nbr_h_tx_data[12]`` at +0.108 ns, where
-sign-off reads +0.176 ns.
+Worst paths (``make worst-paths`` on sign-off's parasitics, the same as
+sign-off's figures): setup at slow from ``imem_rdata[29]`` into
+``u_fetch/queue_pre[3][4]`` (+0.137 ns); hold at fast from ``dmem_rdata[7]``
+into ``u_lsu/return_data[7]`` (+0.122 ns). ``make worst-paths`` times the
+port paths against a reference register that it picks for the mean itself;
+on an earlier layout of this release that was another register than
+sign-off's, and it read an output port 0.07 ns below sign-off.
 
 The stricter antenna deck (``make tile-antennas-strict
 cluster-antennas-strict``) found no marker on either level's GDS. The kit's
@@ -140,28 +141,30 @@ Cluster
 =============================================== ====================== ======================
 Figure                                          S6 (release 1.2)       S7 (release 1.3)
 =============================================== ====================== ======================
-Setup slack, slow (ns)                          +1.165                 +1.016
-Hold slack, fast (ns)                           +0.053                 +0.112
-Hold slack in the hand-off SDC check (ns)       +0.033                 +0.111
-Flat setup at slow / hold at fast (ns)          +0.161 / +0.053        +0.226 / +0.089
-Crossing hold at fast, clk to cfg_clk (ns)      0.134                  0.278
-Crossing hold at fast, cfg_clk to clk (ns)      0.138                  0.315
-``clk`` / ``cfg_clk`` mean, slow (ns)           1.494 / 1.422          1.389 / 1.415
-``clk`` / ``cfg_clk`` mean, fast (ns)           0.604 / 0.611          0.564 / 0.609
-Power, typical workload (mW)                    74.46                  73.555
-Clock power of the top's trees (mW)             6.028                  5.876
-Static IR drop                                  0.188%                 0.171%
-Cell area (um2)                                 317,798                327,523
-Global route overflow                           172 edges, 189 tracks  172 edges, 188 tracks
+Setup slack, slow (ns)                          +1.165                 +0.604
+Hold slack, fast (ns)                           +0.053                 +0.111
+Hold slack in the hand-off SDC check (ns)       +0.033                 +0.114
+Flat setup at slow / hold at fast (ns)          +0.161 / +0.053        +0.230 / +0.071
+Crossing hold at fast, clk to cfg_clk (ns)      0.134                  0.279
+Crossing hold at fast, cfg_clk to clk (ns)      0.138                  0.291
+``clk`` / ``cfg_clk`` mean, slow (ns)           1.494 / 1.422          1.342 / 1.388
+``clk`` / ``cfg_clk`` mean, fast (ns)           0.604 / 0.611          0.544 / 0.597
+Power, typical workload (mW)                    74.46                  73.652
+Clock power of the top's trees (mW)             6.028                  6.057
+Static IR drop                                  0.188%                 0.119%
+Cell area (um2)                                 317,798                330,072
+Global route overflow                           172 edges, 189 tracks  358 edges, 389 tracks
 DRC, LVS                                        clean                  clean
 =============================================== ====================== ======================
 
-Worst paths: setup at slow from ``u_cfg_xfer/height[0]`` to
-``u_stream_in/sbuf_read_addr[6]`` (+1.016 ns, the same path as S6's);
-hold at fast at ``u_mem_se/u_imem`` ``A_BM[31]`` (+0.112 ns). Hops
-(``make hop-paths``): SW memory +2.787 ns at 1,953 um, SW router +2.150 ns
-at 2,029 um, SE router +2.167 ns, east-arm SRAM pins' hold at fast +0.112
-ns.
+Worst paths: setup at slow from ``u_cfg_xfer/height[5]`` to
+``u_stream_in/sbuf_read_addr[7]`` (+0.604 ns, the path of S6's worst, +1.165
+ns there); hold at fast at ``u_mem_se/u_imem`` ``A_BM[18]`` (+0.111 ns). Hops
+(``make hop-paths``, slow): SW memory +3.197 ns at 1,811 um, SE memory
++3.828 ns, SW router +1.590 ns at 2,039 um (S6: +2.007), SE router +2.175 ns;
+east-arm SRAM pins' hold at fast +0.111 ns. Global route ends with 389
+tracks over the adjusted capacity on 358 edges, every one with free tracks
+(S6: 189 on 172), and the router leaves no violation.
 
 Sign-off and the hand-off SDC check time the same netlist on two
 extractions of the same layout: sign-off extracts its own parasitics, and the
@@ -169,9 +172,9 @@ check reads the SPEF that the hand-off views were written with. In S6 the
 worst SRAM pin had been repaired on wire estimates only, which count those
 nets about a tenth heavier than extraction, and the two extractions then read
 it at +0.053 and +0.033 ns. In S7 hold is repaired again on the routed,
-extracted wires to 0.115 ns, and the two read +0.112 and +0.111 ns.
+extracted wires to 0.115 ns, and the two read +0.111 and +0.114 ns.
 
-The flat timing check finds 68 of 75,194 drivers without parasitics (84 of
+The flat timing check finds 68 of 75,799 drivers without parasitics (84 of
 73,498 in release 1.2): the 64 ``A_DOUT`` outputs of the two stream buffers'
 SRAMs, which the two-port wrapper leaves unread, and the four input ports
 ``s_axil_araddr[1:0]`` and ``s_axil_awaddr[1:0]``, which the AXI4-Lite slave
@@ -184,21 +187,31 @@ stitching script now takes them out too.
 Open
 ----
 
-* ``cfg_clk``'s registers see the clock 0.026 ns after ``clk``'s at slow and
-  0.046 ns after at fast, against the release's 0.03 ns at both corners.
+* ``cfg_clk``'s registers see the clock 0.046 ns after ``clk``'s at slow and
+  0.053 ns after at fast, against the release's 0.03 ns at both corners.
   Three attempts: a copy of ``clk``'s trunk at ``cfg_clk``'s root (sign-off
   -0.072 / +0.020 ns, and 0.06 mW more, reverted); a root chain sized against
   both corners with measured estimate-to-extraction offsets (-0.012 / -0.005
-  ns on an earlier layout, +0.026 / +0.046 on this one); the offsets moved to
-  those of the intermediate layouts (+0.009 / +0.055 ns). The offsets drift
-  by about 0.02 ns between routings, and a chain of buffers at the root moves
-  both corners together, so the 0.03 ns window at both is not held. The
-  crossings keep 0.278 and 0.315 ns of hold at fast all the same.
+  ns on an early layout, +0.026 / +0.046 on the first layouts of this run,
+  +0.046 / +0.053 on the final ones); the offsets moved to those of the
+  intermediate layouts (+0.009 / +0.055 ns on one of them). The offsets drift
+  by 0.02 to 0.05 ns between routings, and a chain of buffers at the root
+  moves both corners together, so the 0.03 ns window is not held. The
+  crossings keep 0.279 and 0.291 ns of hold at fast all the same.
 * The tile's clock skew is larger than S5's (above).
-* The cluster's setup slack is +1.016 ns against 1.165 in S6, on the same
-  path; the placement of ``u_cfg_xfer`` moved with the tile's new views.
+* The cluster's setup slack is +0.604 ns against 1.165 in S6, on the same
+  path: ``u_cfg_xfer`` was placed farther from the input feeder once the
+  tile's views changed, and the routed rounds' setup repair, which aims at
+  0.5 ns, cannot shorten the wire. It was +1.016 ns on the first layouts of
+  this run.
 * Hold cells: the routed rounds add about 470 on the cluster, which is part
-  of the 9,700 um2 of cell area over S6.
+  of the 12,300 um2 of cell area over S6. Global route overflows twice as
+  many tracks as in S6, all with free tracks beside them.
+* The first whole sign-off of both levels passed on layouts whose tile tree
+  cells had open supply pins at placement (the later stages connected them).
+  CI's placed-design check found them; the hooks now connect them at once,
+  the layouts changed with it, and both levels were built and signed off
+  again. The figures above are those of the second sign-off.
 * The new branch of the hand-off Liberty check (a top scan input that reaches
   no register of either clock) was seen to fail only while it had a wrong
   lookup, not on a spoiled view; the existing faults of ``make
