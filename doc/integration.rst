@@ -12,7 +12,7 @@ outline.
 
 The ports, registers and protocols are given in the interface specification
 and are not repeated here. These notes describe release 1.3 on the layouts of
-run S7 (commit ef9e9a7). Release 1.3 keeps release 1.2's RTL, ports, tile
+run S7 (commit 308a83e). Release 1.3 keeps release 1.2's RTL, ports, tile
 outline and pins, and the cluster's outline, SRAM placement, power grid and
 pins. What changed is the clocking. The tile's clock tree and ``scan_en``
 tree are now built from the plan (design plan, sections Tile clock tree and
@@ -33,7 +33,7 @@ Release     Commit  Cluster outline            Notch          Tile die
 1.0         f0b2ef4 square of side 2,130 um    639 x 639 um   658.08 x 657.72 um
 1.1         add4caf square of side 2,130 um    639 x 639 um   654.24 x 653.94 um
 1.2         fdb5cf4 square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
-1.3         ef9e9a7 square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
+1.3         308a83e square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
 =========== ======= ========================== ============== =================
 
 Where four clusters abut around the inter-cluster router, releases 1.2 and
@@ -143,39 +143,39 @@ The cluster's own trees carry each clock from its pin to the registers. The
 hand-off constraints count the port budgets from the mean arrival at the
 cluster's registers, measured on the hand-off parasitics (see `Port
 timing`_). Sign-off extracts its own parasitics, and its means differ from
-the hand-off's by up to 0.033 ns. The last column gives how far the farthest
+the hand-off's by up to 0.042 ns. The last column gives how far the farthest
 register on a port path lies from the mean, as sign-off measured it.
 
 ====== =========== ================ ============== ========================
 Corner Clock       Mean, hand-off   Mean, sign-off Port registers, farthest
                    SDC (ns)         S7 (ns)        from the mean (ns)
 ====== =========== ================ ============== ========================
-slow   ``clk``     1.422            1.389          0.062
-slow   ``cfg_clk`` 1.408            1.415          0.027
-fast   ``clk``     0.540            0.564          0.032
-fast   ``cfg_clk`` 0.585            0.609          0.018
+slow   ``clk``     1.384            1.342          0.073
+slow   ``cfg_clk`` 1.378            1.388          0.024
+fast   ``clk``     0.527            0.544          0.024
+fast   ``cfg_clk`` 0.572            0.597          0.017
 ====== =========== ================ ============== ========================
 
 Note that the two sets of means order the clocks differently at the slow
-corner. On the hand-off parasitics ``cfg_clk`` arrives 0.014 ns before
-``clk``, and by sign-off's it arrives 0.026 ns after.
+corner. On the hand-off parasitics ``cfg_clk`` arrives 0.006 ns before
+``clk``, and by sign-off's it arrives 0.046 ns after.
 
 The chip's clock tree must do two things:
 
 * Bring ``clk`` and ``cfg_clk`` to the cluster's pins edge-aligned. Inside,
-  the ``cfg_clk`` registers then see the clock 0.026 ns after the ``clk``
-  registers at the slow corner and 0.046 ns after them at the fast one, by
+  the ``cfg_clk`` registers then see the clock 0.046 ns after the ``clk``
+  registers at the slow corner and 0.053 ns after them at the fast one, by
   sign-off's means. Sign-off timed the crossings with the pins aligned, with
   225 ps of setup and 50 ps of hold uncertainty. Timed register to register
   on the hand-off views with the functional hand-off SDC (``make
-  handoff-check-sdc`` prints them), the worst crossing has 0.278 ns of hold
-  slack at the fast corner from ``clk`` to ``cfg_clk`` and 0.315 ns from
-  ``cfg_clk`` to ``clk`` (0.907 and 0.730 ns at the slow corner), with setup
-  slack above 1.8 ns. Any skew or jitter between the two pins beyond those
+  handoff-check-sdc`` prints them), the worst crossing has 0.279 ns of hold
+  slack at the fast corner from ``clk`` to ``cfg_clk`` and 0.291 ns from
+  ``cfg_clk`` to ``clk`` (0.924 and 0.662 ns at the slow corner), with setup
+  slack above 1.7 ns. Any skew or jitter between the two pins beyond those
   uncertainties comes out of these hold slacks. The layout allows for such
   skew. Once the tree is built, its constraints add 0.10 ns of hold
   uncertainty to every path between the two clocks, on top of the 50 ps, and
-  hold repair keeps its own margin beyond that. With 0.278 ns left at the
+  hold repair keeps its own margin beyond that. With 0.279 ns left at the
   fast corner, the skew between the two pins must stay under about 0.25 ns.
 * Reach the cluster's ``clk`` pin early by the cluster's insertion delay, so
   that the cluster's registers and the chip's registers at the other end of
@@ -290,23 +290,23 @@ The hand-off SDC files state each budget as a plain number. Each is the
 budget plus the mean arrival of its clock at that corner, marked
 ``-network_latency_included``. An input delay grows by the mean arrival and an
 output delay shrinks by it. The router link's 3.0 ns, for example, becomes
-``-max 4.422`` at the inputs and ``-max 1.578`` at the outputs with the slow
-corner's 1.422 ns. The minimum delays become the mean arrival at the inputs
+``-max 4.384`` at the inputs and ``-max 1.616`` at the outputs with the slow
+corner's 1.384 ns. The minimum delays become the mean arrival at the inputs
 and its negative at the outputs. The functional files of the layouts handed
 off hold:
 
 =========== =========================== ===========================
 Ports       Slow: input, output (ns)    Fast: input, output (ns)
 =========== =========================== ===========================
-Router link 4.422, 1.578                3.540, 2.460
-AXI4-Stream 5.222, 2.378                4.340, 3.260
-AXI4-Lite   8.208, 5.392                7.385, 6.215
-Scan        5.181, 2.337                4.299, 3.219
+Router link 4.384, 1.616                3.527, 2.473
+AXI4-Stream 5.184, 2.416                4.327, 3.273
+AXI4-Lite   8.178, 5.422                7.372, 6.228
+Scan        5.143, 2.375                4.286, 3.232
 =========== =========================== ===========================
 
-In the shift files every ``clk`` port has 17.422 and 14.578 ns at the slow
-corner and 16.540 and 15.460 ns at the fast one, and every ``cfg_clk`` port
-17.408 and 14.592 ns, and 16.585 and 15.415 ns. The figures follow each new
+In the shift files every ``clk`` port has 17.384 and 14.616 ns at the slow
+corner and 16.527 and 15.473 ns at the fast one, and every ``cfg_clk`` port
+17.378 and 14.622 ns, and 16.572 and 15.428 ns. The figures follow each new
 layout, and each file's header gives its own mean arrivals.
 
 Sign-off counts the budgets differently. It takes the clock pin of one
@@ -355,10 +355,10 @@ uses. The kit's TM2.bR rule (5 um between TopMetal2 lines where one is wider
 than 5 um and they run side by side for over 50 um) applies to the chip's own
 TopMetal2, its straps and rings included. No shape of ours takes part in it.
 
-Sign-off measured 73.56 mW for the cluster on the streamed 3x3 filter at
+Sign-off measured 73.65 mW for the cluster on the streamed 3x3 filter at
 WIDTH = 340 (the testbench's ``test=workload``, 71.4 us of activity) at the
 typical corner, 1.20 V and 25 C (run S7). That is an average current of
-61.3 mA at 1.20 V. The figure includes the four tiles at the 9.945 mW of the
+61.4 mA at 1.20 V. The figure includes the four tiles at the 9.932 mW of the
 tile's own run each, and the SRAMs by the kit's typical models. The activity
 comes from a simulation without cell delays, so glitch power is left out. No
 power figure was made at the slow or fast corner.
@@ -373,20 +373,20 @@ VSS shapes on Metal5.
 =========== ====== ================== =======
 Level       Rail   Drop               Limit
 =========== ====== ================== =======
-pec_tile    VDD    0.053% (0.636 mV)  1.5%
-pec_tile    VSS    0.046% (0.550 mV)  1.5%
-pec_cluster VDD    0.171% (2.05 mV)   1.5%
-pec_cluster VSS    0.162% (1.95 mV)   1.5%
+pec_tile    VDD    0.053% (0.637 mV)  1.5%
+pec_tile    VSS    0.047% (0.568 mV)  1.5%
+pec_cluster VDD    0.110% (1.32 mV)   1.5%
+pec_cluster VSS    0.119% (1.43 mV)   1.5%
 =========== ====== ================== =======
 
 Both levels' figures are from run S7. The cluster's TopMetal1 straps stand
 twice as far apart as release 1.1's (0.053% and 0.044% there). Its worst
-point on both rails is at the clock buffer ``clkbuf_4_1_0_clk``, about
-(753, 1,670) um. Release 1.2 dropped 0.188% on VDD and 0.110% on VSS. The
-two levels together drop 0.22% on VDD and 0.21% on VSS. The drop in the
-chip's grid, and along our straps between the chip's vias, is not in these
-figures, because the analysis held the straps at the ideal voltage over their
-whole length.
+points are at the clock buffers ``clkbuf_4_0_0_clk`` on VDD, about
+(350, 1,838) um, and ``clkbuf_leaf_32_clk`` on VSS, about (8, 1,841) um.
+Release 1.2 dropped 0.188% on VDD and 0.110% on VSS. The two levels together
+drop 0.16% on VDD and 0.17% on VSS. The drop in the chip's grid, and along
+our straps between the chip's vias, is not in these figures, because the
+analysis held the straps at the ideal voltage over their whole length.
 
 Programs and configuration
 --------------------------
@@ -532,8 +532,8 @@ tiles               ``VDD``, ``VSS``                  ``VDD``, ``VSS``
 =================== ================================= ===========================
 
 They keep every instance of the layout, fill cells included, so that they
-list the layout cell for cell: 295,777 instances in the cluster, of which
-275,394 are fill cells, and 33,710 in the tile, of which 19,785 are fill. The
+list the layout cell for cell: 295,701 instances in the cluster, of which
+274,736 are fill cells, and 33,653 in the tile, of which 19,717 are fill. The
 kit's fill cells hold no device. Apart from the fill cells and the supply
 pins, each is the same netlist as its timing netlist.
 
@@ -557,7 +557,7 @@ The check reads each netlist with supplies and requires:
 
 The tile's instances in the cluster are thereby held to the tile's LEF, and
 ``pec_tile_pg.v`` to the same LEF, so the two files meet. On run S7's layouts
-the cluster's netlist has 591,564 supply pins connected and the tile's 67,420.
+the cluster's netlist has 591,412 supply pins connected and the tile's 67,306.
 
 Constraints
 ~~~~~~~~~~~
@@ -568,13 +568,13 @@ helper of our sign-off installation to find it. The hand-off SDC files are
 written from those constraints and the routed database, one for each mode and
 corner, with the helper's result turned into numbers (see `Port timing`_).
 They source nothing and use only plain SDC commands, so any timer reads them.
-The tile's files are resolved the same way, on its mean arrival of 0.845 ns at
+The tile's files are resolved the same way, on its mean arrival of 0.846 ns at
 the slow corner and 0.351 ns at the fast one. These include the delay of the
 ``sg13g2_buf_8`` that drives its clock pin in the constraints. The tile's
 Liberty models are written without that driver, on a mean insertion delay of
-0.794 and 0.332 ns. Their ``min_clock_tree_path`` and ``max_clock_tree_path``
+0.795 and 0.333 ns. Their ``min_clock_tree_path`` and ``max_clock_tree_path``
 tables on ``clk`` give, at a 0.1 ns input slew, the earliest and latest
-register at 0.683 and 0.960 ns at the slow corner and at 0.295 and 0.403 ns
+register at 0.681 and 0.953 ns at the slow corner and at 0.295 and 0.401 ns
 at the fast one. The spread is wider than in release 1.2, partly because the
 predecode registers see the clock 0.08 ns late (see `Open items`_).
 
@@ -593,10 +593,10 @@ comment above it. On the views of run S7 it found these worst slacks:
 Level       Corner Setup, func   Hold, func   Setup, shift  Hold, shift
                    (ns)          (ns)         (ns)          (ns)
 =========== ====== ============= ============ ============= ============
-pec_tile    slow   +0.140        +0.358       +0.161        +0.358
-pec_tile    fast   +0.830        +0.122       +0.830        +0.123
-pec_cluster slow   +0.930        +0.291       +1.630        +0.291
-pec_cluster fast   +1.861        +0.111       +1.861        +0.111
+pec_tile    slow   +0.155        +0.371       +0.172        +0.371
+pec_tile    fast   +0.826        +0.128       +0.826        +0.128
+pec_cluster slow   +0.597        +0.300       +1.612        +0.300
+pec_cluster fast   +1.854        +0.114       +1.854        +0.114
 =========== ====== ============= ============ ============= ============
 
 Liberty models
@@ -647,10 +647,10 @@ model of run S7 holds, at a 0.1 ns input slew:
 ====== =========== ========== =========
 Corner Clock       Setup (ns) Hold (ns)
 ====== =========== ========== =========
-slow   ``clk``     2.734      0.488
-slow   ``cfg_clk`` 0.599      0.380
-fast   ``clk``     1.110      0.206
-fast   ``cfg_clk`` 0.222      0.186
+slow   ``clk``     2.731      0.426
+slow   ``cfg_clk`` 0.795      0.339
+fast   ``clk``     1.092      0.158
+fast   ``cfg_clk`` 0.297      0.159
 ====== =========== ========== =========
 
 The check times the routed cluster from its netlist and SPEF at each corner,
@@ -670,8 +670,8 @@ differences on run S7's layouts were:
 ====== ================ ============
 Corner Functional (ns)  Shift (ns)
 ====== ================ ============
-slow   0.008            0.002
-fast   0.002            0.001
+slow   0.008            0.003
+fast   0.002            0.002
 ====== ================ ============
 
 The tolerance is 20 ps. The model is a table of the timer's own results over a
@@ -727,10 +727,10 @@ Sign-off results
 Figure                                          pec_tile, run S7  pec_cluster, run S7
 =============================================== ================= ======================
 Verdict                                         SIGNOFF PASS      SIGNOFF PASS
-Setup slack, slow corner                        +0.153 ns         +1.016 ns
-Hold slack, fast corner                         +0.124 ns         +0.112 ns
-Power, typical corner, filter workload          9.945 mW          73.56 mW
-Static IR drop, VDD and VSS                     0.053%, 0.046%    0.171%, 0.162%
+Setup slack, slow corner                        +0.137 ns         +0.604 ns
+Hold slack, fast corner                         +0.122 ns         +0.111 ns
+Power, typical corner, filter workload          9.932 mW          73.65 mW
+Static IR drop, VDD and VSS                     0.053%, 0.047%    0.110%, 0.119%
 DRC and LVS                                     clean             clean
 =============================================== ================= ======================
 
@@ -760,13 +760,17 @@ The runs left these open:
   counts from a reference register with derated latency (see `Port timing`_).
   The two differ by about 0.07 ns at the slow corner and 0.03 ns at the fast
   one, and the mean arrivals on the hand-off parasitics differ from
-  sign-off's by up to 0.033 ns.
-* The worst-paths report (``build/reports/worst_paths/``) picks another
-  reference register for the tile's port budgets than sign-off does. At the
-  slow corner its register sees the clock 0.044 ns before the mean. Its tile
-  port figures therefore differ from sign-off's, by up to 0.068 ns on run S7
-  (``nbr_h_tx_data[12]``, output setup +0.108 ns against sign-off's
-  +0.176 ns). Sign-off's figures are the ones held to the limits.
+  sign-off's by up to 0.042 ns.
+* The worst-paths report (``build/reports/worst_paths/``) picks its own
+  reference register for the tile's port budgets, not the one sign-off
+  uses. On an earlier layout of this release it read an output port
+  0.07 ns below sign-off (``nbr_h_tx_data[12]``, output setup +0.108 ns
+  against +0.176 ns). On run S7's final layouts the worst paths agree. The
+  worst tile setup path at the slow corner is +0.137 ns in both, from
+  ``imem_rdata[29]`` into the predecode register ``u_fetch/queue_pre[3][4]``.
+  The output ports still read lower in the report than in sign-off, by the
+  same 0.07 ns (``nbr_h_tx_data[12]`` at +0.162 ns against +0.230 ns).
+  Sign-off's figures are the ones held to the limits.
 * The SRAM timing rests on the kit's Liberty models as given, at
   ``slow_1p08V_125C`` and ``fast_1p32V_m55C``. The kit's fast SRAM model is at
   -55 C while the cells' fast corner is at -40 C. The cluster's power counts
@@ -775,25 +779,25 @@ The runs left these open:
   at each level's pins.
 * The shift simulation through every chain and the flat timing across both
   levels (``make checks``) ran on the layouts of run S7 and passed: flat setup
-  slack +0.226 ns at slow and hold slack +0.089 ns at fast in ``func``. The
-  worst flat hold path ends at the output ``m_axis_tdata[31]``, whose budget
-  the flat session counts from a register inside tile SE. The flat session
-  has no parasitics for 68 of its 75,194 drivers, all of them unloaded.
+  slack +0.230 ns at slow and hold slack +0.071 ns at fast in ``func``. The
+  worst flat hold path ends at the output ``link_out_data[18]``, whose budget
+  the flat session counts from a register inside tile NW. The flat session
+  has no parasitics for 68 of its 75,799 drivers, all of them unloaded.
   These are the 64 unread ``A_DOUT`` outputs of the two stream buffers' SRAMs
   and the four unread ``s_axil`` address bits [1:0]. Release 1.2 had 16
   more, tie cells that scan stitching now takes out.
-* ``cfg_clk`` reaches its registers 0.046 ns after ``clk`` at the fast corner
-  by sign-off's means, and 0.026 ns after it at the slow one. The target for
-  this release was 0.03 ns, so the fast corner misses it. The balance aims at
+* ``cfg_clk`` reaches its registers 0.046 ns after ``clk`` at the slow corner
+  by sign-off's means, and 0.053 ns after it at the fast one. The target for
+  this release was 0.03 ns, and both corners miss it. The balance aims at
   the flow's estimates, and sign-off's extraction moves the two trees apart
   by a different amount at each corner (design plan, section Clock
   insertion).
 * The tile's clock skew at the slow corner grew from 0.113 ns in release 1.2
-  to 0.266 ns, of which 0.08 ns is the predecode registers' planned offset.
-  The registers see the clock from 0.720 to 0.986 ns, at a mean of 0.873 ns
-  (0.383 ns at the fast corner). The tile still has +0.153 ns of setup
-  and +0.124 ns of hold slack, and its port registers lie at most 0.117 ns
+  to 0.261 ns, of which 0.08 ns is the predecode registers' planned offset.
+  The registers see the clock from 0.717 to 0.979 ns, at a mean of 0.873 ns
+  (0.383 ns at the fast corner). The tile still has +0.137 ns of setup
+  and +0.122 ns of hold slack, and its port registers lie at most 0.111 ns
   from the mean.
-* The cluster's setup slack at the slow corner is +1.016 ns, against
-  +1.165 ns in release 1.2, on the path from ``u_cfg_xfer/height[0]`` to
-  ``u_stream_in/sbuf_read_addr[6]``.
+* The cluster's setup slack at the slow corner is +0.604 ns, against
+  +1.165 ns in release 1.2, on the path from ``u_cfg_xfer/height[5]`` to
+  ``u_stream_in/sbuf_read_addr[7]``.
