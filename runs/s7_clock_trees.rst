@@ -122,9 +122,9 @@ Worst paths (``make worst-paths`` on sign-off's parasitics, the same as
 sign-off's figures): setup at slow from ``imem_rdata[29]`` into
 ``u_fetch/queue_pre[3][4]`` (+0.137 ns); hold at fast from ``dmem_rdata[7]``
 into ``u_lsu/return_data[7]`` (+0.122 ns). ``make worst-paths`` times the
-port paths against a reference register that it picks for the mean itself;
-on an earlier layout of this release that was another register than
-sign-off's, and it read an output port 0.07 ns below sign-off.
+port paths against a reference register that it picks for the mean itself,
+another than sign-off's, so its output ports read about 0.07 ns below
+sign-off's (``nbr_h_tx_data[12]`` at +0.162 against +0.230 ns).
 
 The stricter antenna deck (``make tile-antennas-strict
 cluster-antennas-strict``) found no marker on either level's GDS. The kit's
