@@ -745,8 +745,8 @@ The runs left these open:
 
 * Sign-off's whole runs leave the kit's extra DRC rules out at the cluster,
   because they take 40 to 80 minutes, mostly on one core. They passed in
-  runs of sign-off's DRC alone on the cluster's GDS of runs S4, S5 and S6,
-  and have not been run on run S7's GDS.
+  runs of sign-off's DRC alone on the cluster's GDS of runs S4, S5, S6 and
+  S7 (2,196 s on S7's).
 * Sign-off's DRC did not check density at either level.
 * Sign-off's DRC and LVS of the cluster take the tile and the kit's SRAMs as
   black boxes. The tile passed both in its own run.

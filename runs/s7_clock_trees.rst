@@ -128,7 +128,9 @@ sign-off's (``nbr_h_tx_data[12]`` at +0.162 against +0.230 ns).
 
 The stricter antenna deck (``make tile-antennas-strict
 cluster-antennas-strict``) found no marker on either level's GDS. The kit's
-extra DRC rules were not run on these layouts.
+extra DRC rules passed with no marker on the cluster's GDS in a run of
+sign-off's DRC alone from a scratch checkout with ``[decks] extra_rules`` on
+and ``patience = 20`` (2,196 s).
 
 With one row fewer (``make tile-cts TILE_ROWS=168`` in a scratch folder, the
 die 650.40 x 650.16 um) the same scripts give the same levels, 396 tree cells
