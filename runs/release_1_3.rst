@@ -40,6 +40,9 @@ and views, both whole sign-offs, ``make checks``)
 ``make handoff-faults``                                  pass     45
 ======================================================= ======== =========
 
+CI (``.ci/run`` with HOME unset, from a fresh clone of 652297a, whose
+layout scripts are those of 308a83e) passed in 5 min 28 s.
+
 Excerpts
 --------
 
