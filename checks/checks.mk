@@ -9,6 +9,7 @@
 #   make check-flat-timing   the cluster with its tiles, from sign-off's netlists and parasitics
 #   make check-utilization   tile utilization at placement, and the routed figure beside it
 #   make check-channels      channels between the tiles on the final layout, by the cluster's floorplan check
+#   make check-spares        spare groups of both levels: share of the placed cells, reach, and free spares
 #   make check-faults        each check on a bad copy of its input, where it must fail
 #
 # CHECK_STAGE picks the flow's database (6_final by default, 3_place while the layout is young).
@@ -42,12 +43,12 @@ CHECK_SRAM_MODELS := $(SRAM_KIT)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 .PHONY: checks check-scan-shift check-scan-shift-tile check-scan-shift-cluster check-rf-gating check-chains \
 	check-chains-tile check-chains-cluster check-topmetal2 check-flat-timing check-utilization check-channels \
-	check-faults check-scan-shift-fault check-rf-gating-fault check-chains-fault check-topmetal2-fault \
-	check-flat-timing-fault check-utilization-fault check-channels-fault
+	check-spares check-faults check-scan-shift-fault check-rf-gating-fault check-chains-fault check-topmetal2-fault \
+	check-flat-timing-fault check-utilization-fault check-channels-fault check-spares-fault
 
 # Every check runs, and the target fails if any of them failed
 CHECKS := check-scan-shift-tile check-scan-shift-cluster check-rf-gating check-chains-tile check-chains-cluster \
-	check-topmetal2 check-flat-timing check-utilization check-channels
+	check-topmetal2 check-flat-timing check-utilization check-channels check-spares
 # A miss listed in signoff/pending is reported as open and does not fail the target.
 checks:
 	@mkdir -p $(CHECK_BUILD); failed=""; open=""; for check in $(CHECKS); do \
@@ -188,6 +189,21 @@ check-utilization:
 	@if [ -e $(TILE_RESULTS)/$(CHECK_STAGE).odb ]; then $(call check_script,checks/utilization.tcl,\
 		$(CHECK_TILE)/utilization_routed.log,DATABASE=$(TILE_RESULTS)/$(CHECK_STAGE).odb ROLE=routed); fi
 
+# Spares
+# The share and the reach are judged on the placed layouts, where the release asks for at least 1% of each
+# level's placed cells and, in the tile, no cell more than 120 um from a group. The chosen stage shows what is
+# still free. How it was seen to fail: check-spares-fault runs it on the tile before the spares go in.
+spare_report = ( $(call check_script,flow/common/spare_report.tcl,$(2).log,DATABASE=$(1) REPORT=$(2) $(3)) ) && cat $(2)
+
+check-spares:
+	@$(call require,$(TILE_RESULTS)/3_place.odb,spares)
+	@$(call require,$(CLUSTER_RESULTS)/3_place.odb,spares)
+	@mkdir -p $(CHECK_TILE) $(CHECK_CLUSTER)
+	@$(call spare_report,$(TILE_RESULTS)/3_place.odb,$(CHECK_TILE)/spares_placed.txt,MIN_SHARE=1.0 MAX_DISTANCE=120)
+	@$(call spare_report,$(CLUSTER_RESULTS)/3_place.odb,$(CHECK_CLUSTER)/spares_placed.txt,MIN_SHARE=1.0)
+	@$(call spare_report,$(TILE_RESULTS)/$(CHECK_STAGE).odb,$(CHECK_TILE)/spares.txt,)
+	@$(call spare_report,$(CLUSTER_RESULTS)/$(CHECK_STAGE).odb,$(CHECK_CLUSTER)/spares.txt,)
+
 # Only its four channel items are judged here; the rest of that check belongs to the placed layout.
 # $(call channels,DATABASE,OUT)
 channels = ( $(call check_script,checks/cluster_floorplan_check.tcl,$(2).log,DATABASE=$(1) CONFIG=$(CLUSTER_CONFIG)) ) \
@@ -206,7 +222,7 @@ FAULT_TILE_DATABASE = $(call latest_database,$(TILE_RESULTS))
 FAULT_CLUSTER_DATABASE = $(call latest_database,$(CLUSTER_RESULTS))
 
 check-faults: check-scan-shift-fault check-rf-gating-fault check-chains-fault check-topmetal2-fault \
-	check-flat-timing-fault check-utilization-fault check-channels-fault cluster-outline-fault
+	check-flat-timing-fault check-utilization-fault check-channels-fault check-spares-fault cluster-outline-fault
 
 $(FAULTS)/tile.v: FORCE
 	@test -n "$(FAULT_TILE_DATABASE)" || { echo "faults: no database of the tile"; exit 1; }
@@ -270,6 +286,12 @@ check-utilization-fault:
 		DATABASE=$(FAULT_TILE_DATABASE) OUT=$(FAULTS)/crowd_core.odb FAULT=crowd_core)
 	@$(call expect_failure,utilization,$(call check_script,checks/utilization.tcl,$(FAULTS)/utilization.run.log,\
 		DATABASE=$(FAULTS)/crowd_core.odb ROLE=placed PENDING=/dev/null),target 52% +- [0-9.]*: FAIL)
+
+check-spares-fault:
+	@$(call require,$(TILE_RESULTS)/3_3_place_gp.odb,spares)
+	@mkdir -p $(FAULTS)
+	@$(call expect_failure,spares,$(call spare_report,$(TILE_RESULTS)/3_3_place_gp.odb,$(FAULTS)/spares.txt,\
+		MIN_SHARE=1.0),no spare cells)
 
 check-channels-fault:
 	@test -n "$(FAULT_CLUSTER_DATABASE)" || { echo "faults: no database of the cluster"; exit 1; }

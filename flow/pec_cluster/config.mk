@@ -76,6 +76,20 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/place.tcl
 export POST_RESIZE_TCL = $(CLUSTER_FLOW)/repair.tcl
 
+# Spares
+# Eighteen groups, about 1% of the placed cells, shared out over the south channel, the north arm and the east
+# arm by their cells. Each holds the gates that small logic changes are made of and a scan flip-flop of the
+# design's own kind, whose clock pin is tied off until an ECO joins it to a leaf of clk or cfg_clk.
+export PRE_RESIZE_TCL = $(CLUSTER_FLOW)/spares.tcl
+export SPARE_GROUPS = 18
+export SPARE_FLOPS = 18
+export SPARE_CELLS = sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 \
+	sg13g2_xor2_1 1 sg13g2_mux2_1 1
+export SPARE_FLOP = sg13g2_sdfrbpq_1
+export SPARE_TIE_LOW = sg13g2_tielo
+export SPARE_TIE_HIGH = sg13g2_tiehi
+export SPARE_TIE_FANOUT = 8
+
 # Clock tree
 # Liberty's fanout limit of 8 holds on the tree too. Repair waits for the tree's own hook, which reads the
 # constraints again so that the port budgets follow the tree.

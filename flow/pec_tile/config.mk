@@ -47,7 +47,20 @@ export IO_PLACER_V = Metal2
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_RESIZE_TCL = $(TILE_FLOW)/scan_enable.tcl
+export PRE_RESIZE_TCL = $(TILE_FLOW)/resize_entry.tcl
+
+# Spares
+# Sixteen groups on a 4 x 4 grid, about 160 um apart, so that no cell is much more than 120 um from one. Every
+# group holds the gates that small logic changes are made of, and every second one a scan flip-flop of the
+# design's own kind.
+export SPARE_GRID = 4 4
+export SPARE_FLOPS = 8
+export SPARE_CELLS = sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 \
+	sg13g2_xor2_1 1 sg13g2_mux2_1 1
+export SPARE_FLOP = sg13g2_sdfrbpq_1
+export SPARE_TIE_LOW = sg13g2_tielo
+export SPARE_TIE_HIGH = sg13g2_tiehi
+export SPARE_TIE_FANOUT = 8
 export POST_RESIZE_TCL = $(TILE_FLOW)/place.tcl
 
 # Clock tree
