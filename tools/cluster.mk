@@ -47,7 +47,8 @@ CLUSTER_FLOORPLAN_INPUTS = $(CLUSTER_SYNTH)/pec_cluster.v $(CLUSTER_CONFIG) $(CL
 	$(addprefix flow/pec_cluster/,tracks.tcl fastroute.tcl floorplan.tcl pins.tcl macros.tcl rows.tcl pdn.tcl \
 	grid_check.tcl scan_swap.tcl)
 CLUSTER_PLACE_INPUTS = $(CLUSTER_RESULTS)/2_floorplan.odb $(CLUSTER_CONFIG) flow/pec_cluster/place.tcl \
-	flow/pec_cluster/scan_stitch.tcl flow/pec_cluster/repair.tcl $(CLUSTER_TILE_VIEWS)/pec_tile_fast.lib $(WIRE_ESTIMATES)
+	flow/pec_cluster/scan_stitch.tcl flow/pec_cluster/repair.tcl flow/pec_cluster/spares.tcl flow/common/spares.tcl \
+	$(CLUSTER_TILE_VIEWS)/pec_tile_fast.lib $(WIRE_ESTIMATES)
 
 $(eval $(call content_signature,$(CLUSTER_BUILD)/stamps/floorplan.md5,$(CLUSTER_FLOORPLAN_INPUTS),\
 	$(TOOL_THREADS) $(CLUSTER_TILE_VIEWS)))

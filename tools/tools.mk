@@ -84,7 +84,8 @@ TILE_FLOORPLAN_INPUTS := $(TILE_SYNTH)/pec_tile.v $(TILE_CONFIG) $(TILE_SDC) $(T
 	flow/pec_tile/tracks.tcl flow/pec_tile/pdn.tcl flow/common/check_grid.tcl flow/common/scan_cells.tcl \
 	flow/common/scan_swap.tcl
 TILE_PLACE_INPUTS := $(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc $(TILE_CONFIG) flow/pec_tile/pins.tcl \
-	flow/pec_tile/place.tcl flow/pec_tile/scan_enable.tcl flow/common/tree.tcl flow/common/scan_stitch.tcl $(WIRE_ESTIMATES)
+	flow/pec_tile/place.tcl flow/pec_tile/resize_entry.tcl flow/pec_tile/scan_enable.tcl \
+	flow/pec_tile/reset_tree.tcl flow/pec_tile/spares.tcl flow/common/spares.tcl flow/common/tree.tcl flow/common/scan_stitch.tcl $(WIRE_ESTIMATES)
 
 $(eval $(call content_signature,$(TILE_BUILD)/stamps/floorplan.md5,$(TILE_FLOORPLAN_INPUTS),$(TOOL_THREADS)))
 $(eval $(call content_signature,$(TILE_BUILD)/stamps/place.md5,$(TILE_PLACE_INPUTS),$(TOOL_THREADS)))
