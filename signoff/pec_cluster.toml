@@ -2,6 +2,10 @@
 include = "signoff/pec_cluster.limits.toml"
 design = "designs/pec_cluster.json"
 
+# The kit's extra DRC rules run on one core and took about 37 minutes on release 1.3's GDS, against a
+# time-out made for the standard deck, so every tool gets twenty times its time.
+patience = 20
+
 # cfg_clk is clk divided by two at the chip level and arrives edge-aligned, so paths between the two
 # domains are timed and need no synchronizer.
 related_clocks = [["clk", "cfg_clk"]]
@@ -73,8 +77,3 @@ from = ["cfg_rst_n"]
 to = ["u_rst_cfg.chain"]
 reason = "the configuration reset is asserted and released through a two-stage synchronizer of cfg_clk"
 
-# The kit's extra rules run on one core and take about 100 minutes on the 4.5 mm2 die. They ran once on
-# the GDS of run S4, with patience raised, and passed; a whole run leaves them out, as a release of over
-# 10,000 cells does.
-[decks]
-extra_rules = false
