@@ -164,9 +164,14 @@ set stream [open $::env(TABLE) w]
 foreach row $table { puts $stream [join $row " "] }
 close $stream
 
+# Spare flip-flops stay out of the chains until an ECO uses them.
 set scan_flops 0
-foreach inst [$block getInsts] { if {[regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} { incr scan_flops } }
-puts "scan flip-flops of $::env(TOP) on no chain: [expr {$scan_flops - $on_chain}] of $scan_flops"
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} continue
+    if {[string match spare_g* [$inst getName]]} { incr spare_flops } else { incr scan_flops }
+}
+puts "scan flip-flops of $::env(TOP) on no chain: [expr {$scan_flops - $on_chain}] of $scan_flops, and $spare_flops spares"
 
 if {![info exists ::env(TARGET)]} { exit 0 }
 

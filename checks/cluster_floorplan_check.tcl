@@ -362,8 +362,13 @@ proc chain_step {net {depth 0} {inverted 0}} {
     return {}
 }
 
+# Spare flip-flops stay out of the chains until an ECO uses them.
 set scan_flops 0
-foreach inst [$block getInsts] { if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops } }
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {[string match spare_g* [$inst getName]]} { incr spare_flops } else { incr scan_flops }
+}
 set lengths {}
 set chained 0
 for {set chain 16} {$chain <= 21} {incr chain} {
@@ -411,7 +416,7 @@ if {[llength $lengths]} {
     set mean [expr {double([tcl::mathop::+ {*}$lengths]) / [llength $lengths]}]
     check [expr {($longest - $shortest) <= 0.1 * $mean}] scan:balance [format "chains of %d to %d flip-flops, mean %.1f (within 10%%)" $shortest $longest $mean]
 }
-check [expr {$chained == $scan_flops}] scan:coverage "$chained of $scan_flops scan flip-flops of the top on its chains"
+check [expr {$chained == $scan_flops}] scan:coverage "$chained of $scan_flops scan flip-flops of the top on its chains, $spare_flops spares off them"
 
 puts [expr {$failures ? "Cluster floorplan check: $failures misses" : "Cluster floorplan check: all targets met"}]
 exit [expr {$failures ? 1 : 0}]

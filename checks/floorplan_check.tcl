@@ -183,8 +183,13 @@ proc loads_through_repeaters {net} {
 
 set chains [setting SCAN_CHAINS]
 figure "scan chains set" $chains 4 [expr {$chains == 4}]
+# Spare flip-flops stay out of the chains until an ECO uses them.
 set scan_flops 0
-foreach inst [$block getInsts] { if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops } }
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {[string match spare_g* [$inst getName]]} { incr spare_flops } else { incr scan_flops }
+}
 set lengths {}
 set broken {}
 for {set chain 0} {$chain < 4} {incr chain} {
@@ -257,6 +262,7 @@ set enabled 0
 set flop_enables 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_g* [$inst getName]]} continue
     if {[string match sg13g2_slgcp* $master] || [string match sg13g2_sdf* $master]} {
         set ok [expr {[from_port [[$inst findITerm SCE] getNet]] eq "scan_en"}]
         if {[string match sg13g2_slgcp* $master]} { incr gates; incr enabled $ok } else { incr flop_enables $ok }
@@ -264,6 +270,7 @@ foreach inst [$block getInsts] {
 }
 figure "clock gates on scan_en" "$enabled of $gates" "all" [expr {$enabled == $gates && $gates > 0}]
 figure "scan enables on scan_en" "$flop_enables of $scan_flops" "all" [expr {$flop_enables == $scan_flops}]
+figure "spare flip-flops, off the chains" $spare_flops "any" 1
 
 if {$failures} {
     puts "floorplan check: $failures failed"
