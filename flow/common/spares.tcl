@@ -1,7 +1,8 @@
 # Spare cell groups for metal-only changes
 
-# A group is the cells of SPARE_CELLS (master and count), a spare flip-flop in SPARE_FLOPS of the groups, and
-# the tie cells that hold their inputs. Cells are named spare_gNN_KIND_I, tie cells spare_gNN_tielo_I and
+# A group is the cells of SPARE_CELLS (master and count), a spare flip-flop in SPARE_FLOPS of the groups on
+# the clock SPARE_FLOP_CLOCK (a port, or nearest for the clock of the registers around it), and the tie cells
+# that hold their inputs. Cells are named spare_gNN_KIND_I, tie cells spare_gNN_tielo_I and
 # spare_gNN_tiehi_I, so that an ECO finds a group's cells by name and a free spare by its pins: every input
 # on a tie net and the output open.
 
@@ -167,8 +168,30 @@ proc spare_place {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-# One group at X Y, named spare_gINDEX_*; the flip-flop's reset pin is tied high and every other input low.
-proc spare_group {index x y cells flop} {
+# The clock port whose registers lie nearest X Y: of the sixteen nearest flip-flops clocked straight from a
+# port, the port that most of them use
+proc spare_clock {x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![llength [[$clock getNet] getBTerms]]} continue
+        lassign [$inst getLocation] ix iy
+        lappend found [list [expr {hypot($ix / double($dbu) - $x, $iy / double($dbu) - $y)}] \
+            [[lindex [[$clock getNet] getBTerms] 0] getName]]
+    }
+    if {![llength $found]} { error "spares: no flip-flop clocked from a port" }
+    set votes [dict create]
+    foreach entry [lrange [lsort -real -index 0 $found] 0 15] { dict incr votes [lindex $entry 1] }
+    lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0
+}
+
+# One group at X Y, named spare_gINDEX_*. The flip-flop's clock pin joins the clock port CLOCK, so that it is a
+# sink of the tree from the start and an ECO that uses it leaves the tree alone. Its reset pin is tied high and
+# every other input low. It is not held, because the tree builder must be free to move its clock pin.
+proc spare_group {index x y cells flop clock} {
     set block [ord::get_db_block]
     set prefix [format "spare_g%02d" $index]
     set low {}
@@ -182,8 +205,13 @@ proc spare_group {index x y cells flop} {
             spare_place $inst $x $y
             foreach iterm [$inst getITerms] {
                 if {![$iterm isInputSignal]} continue
-                if {[[$iterm getMTerm] getName] eq "RESET_B"} { lappend high $iterm } else { lappend low $iterm }
+                switch [[$iterm getMTerm] getName] {
+                    RESET_B { lappend high $iterm }
+                    CLK { $iterm connect [[$block findBTerm $clock] getNet] }
+                    default { lappend low $iterm }
+                }
             }
+            if {$cell ne $flop} { lappend ::spare_held $inst }
             lappend ::spare_insts $inst
         }
     }
@@ -196,6 +224,7 @@ proc spare_group {index x y cells flop} {
             [$inst findITerm $output] connect $net
             foreach iterm [lrange $pins [expr {$i * $fanout}] [expr {($i + 1) * $fanout - 1}]] { $iterm connect $net }
             $net setDoNotTouch 1
+            lappend ::spare_held $inst
             lappend ::spare_insts $inst
         }
     }
@@ -207,6 +236,7 @@ proc spare_group {index x y cells flop} {
 proc spare_insert {regions} {
     set block [ord::get_db_block]
     set ::spare_insts {}
+    set ::spare_held {}
     set centres {}
     set names {}
     foreach {name count points} $regions {
@@ -225,11 +255,13 @@ proc spare_insert {regions} {
     foreach centre $centres name $names {
         lassign $centre x y
         set flop [expr {$index in $flop_groups ? $::env(SPARE_FLOP) : ""}]
-        spare_group $index $x $y $::env(SPARE_CELLS) $flop
-        puts [format "Spares: group %02d in %s at (%.1f, %.1f)%s" $index $name $x $y [expr {$flop ne "" ? ", with a flip-flop" : ""}]]
+        set clock [expr {$flop ne "" && $::env(SPARE_FLOP_CLOCK) eq "nearest" ? [spare_clock $x $y] : $::env(SPARE_FLOP_CLOCK)}]
+        spare_group $index $x $y $::env(SPARE_CELLS) $flop $clock
+        puts [format "Spares: group %02d in %s at (%.1f, %.1f)%s" $index $name $x $y \
+            [expr {$flop ne "" ? ", with a flip-flop on $clock" : ""}]]
         incr index
     }
-    foreach inst $::spare_insts { $inst setDoNotTouch 1 }
+    foreach inst $::spare_held { $inst setDoNotTouch 1 }
     global_connect
 
     set dbu [$block getDbUnitsPerMicron]

@@ -18,7 +18,9 @@ set loads {}
 foreach iterm [$reset_net getITerms] {
     if {[$iterm isInputSignal]} { lappend loads $iterm }
 }
-set leaves [tree_level [tree_pin_items $loads] $inverters 8 1 300 75.0 reset_leaf]
+# As many leaves as eight loads each need, rather than the next power of two
+set leaf_count [expr {([llength $loads] + 7) / 8}]
+set leaves [tree_level [tree_pin_items $loads] $inverters 8 $leaf_count 300 75.0 reset_leaf]
 set branches [tree_level $leaves $inverters 8 1 600 75.0 reset_branch]
 tree_level $branches $buffers 8 1 1000 12.0 reset_trunk
 
