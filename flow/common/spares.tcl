@@ -168,24 +168,56 @@ proc spare_place {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-# The clock port whose registers lie nearest X Y: of the sixteen nearest flip-flops clocked straight from a
-# port, the port that most of them use
-proc spare_clock {x y} {
+# Clock of each spare flip-flop for SPARE_FLOP_CLOCK = nearest: the clock port of most of the sixteen
+# flip-flops nearest its group, among those clocked straight from a port, except that each clock first gets
+# the group nearest the centre of its own flip-flops, so that every clock domain has a spare
+proc spare_clocks {centres flop_groups} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set found {}
+    set registers {}
+    set sums [dict create]
     foreach inst [$block getInsts] {
         if {[string match spare_* [$inst getName]]} continue
         set clock [$inst findITerm CLK]
         if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![llength [[$clock getNet] getBTerms]]} continue
-        lassign [$inst getLocation] ix iy
-        lappend found [list [expr {hypot($ix / double($dbu) - $x, $iy / double($dbu) - $y)}] \
-            [[lindex [[$clock getNet] getBTerms] 0] getName]]
+        set port [[lindex [[$clock getNet] getBTerms] 0] getName]
+        lassign [$inst getLocation] x y
+        set x [expr {$x / double($dbu)}]
+        set y [expr {$y / double($dbu)}]
+        lappend registers [list $x $y $port]
+        if {![dict exists $sums $port]} { dict set sums $port {0.0 0.0 0} }
+        lassign [dict get $sums $port] sx sy n
+        dict set sums $port [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$n + 1}]]
     }
-    if {![llength $found]} { error "spares: no flip-flop clocked from a port" }
-    set votes [dict create]
-    foreach entry [lrange [lsort -real -index 0 $found] 0 15] { dict incr votes [lindex $entry 1] }
-    lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0
+    if {![llength $registers]} { error "spares: no flip-flop clocked from a port" }
+
+    set clocks [dict create]
+    foreach port [lsort [dict keys $sums]] {
+        lassign [dict get $sums $port] sx sy n
+        set best ""
+        set best_distance 0.0
+        foreach group $flop_groups {
+            if {[dict exists $clocks $group]} continue
+            lassign [lindex $centres $group] x y
+            set distance [expr {hypot($x - $sx / $n, $y - $sy / $n)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $group
+                set best_distance $distance
+            }
+        }
+        if {$best ne ""} { dict set clocks $best $port }
+    }
+    foreach group $flop_groups {
+        if {[dict exists $clocks $group]} continue
+        lassign [lindex $centres $group] x y
+        set found [lmap register $registers {
+            list [expr {hypot([lindex $register 0] - $x, [lindex $register 1] - $y)}] [lindex $register 2]
+        }]
+        set votes [dict create]
+        foreach entry [lrange [lsort -real -index 0 $found] 0 15] { dict incr votes [lindex $entry 1] }
+        dict set clocks $group [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    }
+    return $clocks
 }
 
 # One group at X Y, named spare_gINDEX_*. The flip-flop's clock pin joins the clock port CLOCK, so that it is a
@@ -239,9 +271,15 @@ proc spare_insert {regions} {
     set ::spare_held {}
     set centres {}
     set names {}
+    set checkerboard {}
     foreach {name count points} $regions {
         if {[llength $count] == 2} {
             set found [spare_grid_centres $points {*}$count]
+            for {set i 0} {$i < [llength $found]} {incr i} {
+                if {([lindex $count 0] % 2 == 0 && ($i / [lindex $count 0]) % 2) ? $i % 2 : ($i + 1) % 2} {
+                    lappend checkerboard [expr {[llength $centres] + $i}]
+                }
+            }
         } else {
             set found [spare_centres $points $count]
         }
@@ -250,12 +288,19 @@ proc spare_insert {regions} {
             lappend names $name
         }
     }
-    set flop_groups [spare_flop_groups $centres $::env(SPARE_FLOPS)]
+
+    # On a grid the flip-flops take alternate squares, which a slightly different outline leaves alone
+    if {[llength $checkerboard] >= $::env(SPARE_FLOPS)} {
+        set flop_groups [lrange $checkerboard 0 [expr {$::env(SPARE_FLOPS) - 1}]]
+    } else {
+        set flop_groups [spare_flop_groups $centres $::env(SPARE_FLOPS)]
+    }
+    if {$::env(SPARE_FLOP_CLOCK) eq "nearest"} { set clocks [spare_clocks $centres $flop_groups] }
     set index 0
     foreach centre $centres name $names {
         lassign $centre x y
         set flop [expr {$index in $flop_groups ? $::env(SPARE_FLOP) : ""}]
-        set clock [expr {$flop ne "" && $::env(SPARE_FLOP_CLOCK) eq "nearest" ? [spare_clock $x $y] : $::env(SPARE_FLOP_CLOCK)}]
+        set clock [expr {$flop ne "" && $::env(SPARE_FLOP_CLOCK) eq "nearest" ? [dict get $clocks $index] : $::env(SPARE_FLOP_CLOCK)}]
         spare_group $index $x $y $::env(SPARE_CELLS) $flop $clock
         puts [format "Spares: group %02d in %s at (%.1f, %.1f)%s" $index $name $x $y \
             [expr {$flop ne "" ? ", with a flip-flop on $clock" : ""}]]

@@ -80,6 +80,7 @@ export POST_RESIZE_TCL = $(CLUSTER_FLOW)/repair.tcl
 # Eighteen groups, about 1% of the placed cells, shared out over the south channel, the north arm and the east
 # arm by their cells. Each holds the gates that small logic changes are made of and a scan flip-flop of the
 # design's own kind, on the clock of the registers around it, so the tree reaches it like any other register.
+# The group nearest the centre of cfg_clk's registers takes cfg_clk, so that both domains have a spare.
 export PRE_RESIZE_TCL = $(CLUSTER_FLOW)/spares.tcl
 export SPARE_GROUPS = 18
 export SPARE_FLOPS = 18
