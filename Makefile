@@ -17,6 +17,7 @@
 #   make scan-enable-report  the tile's scan_en tree in shift mode at slow, after sign-off and hand-off
 #   make clock-tree-picture  the tile's clock tree drawn over its layout, after clock-tree-report
 #   make clock-reports-fault each of those reports on a spoiled input, where it must fail
+#   make spare-pictures      each level's spare cells drawn over its placed layout
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
@@ -71,6 +72,19 @@ pictures: $(CLUSTER_PICTURE_DEF) $(TILE_PICTURE_DEF)
 		--png doc/images/pec_cluster.png --width 480 && \
 	  $(PICTURE_PYTHON) flow/common/picture.py --routing --def $(TILE_PICTURE_DEF) --lef $(TECH_LEF) $(SC_LEF) \
 		--png doc/images/pec_tile.png --width 400; } > build/pictures.log 2>&1 || { tail build/pictures.log; exit 1; }
+
+# Spare cells over each level's placed layout
+SPARE_PICTURES := build/reports/spares
+
+.PHONY: spare-pictures
+spare-pictures:
+	@mkdir -p $(SPARE_PICTURES)
+	@{ $(PICTURE_PYTHON) flow/common/picture.py --spares --def $(TILE_RESULTS)/3_place.def --lef $(TECH_LEF) $(SC_LEF) \
+		--png $(SPARE_PICTURES)/pec_tile.png --width 420 && \
+	  $(PICTURE_PYTHON) flow/common/picture.py --spares --def $(CLUSTER_RESULTS)/3_place.def --lef $(PICTURE_LEFS) \
+		--png $(SPARE_PICTURES)/pec_cluster.png --width 460; } > $(SPARE_PICTURES)/pictures.log 2>&1 \
+		|| { tail $(SPARE_PICTURES)/pictures.log; exit 1; }
+	@echo "spare pictures: $(SPARE_PICTURES)/pec_tile.png $(SPARE_PICTURES)/pec_cluster.png"
 
 # Worst paths on sign-off's parasitics, from the last whole sign-off of each level
 WORST_PATHS := build/reports/worst_paths

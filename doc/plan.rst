@@ -315,12 +315,83 @@ enable of every clock gate. Global placement's repair used to string these
 through chains of up to 18 small buffers and inverters, so that the farthest
 pin saw ``scan_en`` 6.3 ns after the port and the shift model carried that as
 the port's setup. The tile's scan-enable hook takes those cells out before the
-first repair and builds a tree of four buffer levels with at most eight loads
-a net: a root at the pin, four trunks, 32 branches and 256 leaves, grouped by
-the same halving as the clock tree. ``scan_en`` changes only between shift and
-capture, so the leaves and branches are small, sized at 30 fF per unit of
-drive, and only the root and trunks are sized for speed. Its cells and nets
-are held against later repair, which otherwise splits the leaves' nets again.
+first repair and builds a tree with at most eight loads a net: a buffer root
+at the pin, buffer trunks, and two inverter levels of branches and leaves,
+grouped by the same halving as the clock tree into as many leaves as the
+loads need (235). ``scan_en`` changes only between shift and capture, so the
+leaves and branches are the smallest inverters that keep edges under about
+0.4 ns at the slow corner (75 fF per unit of drive), and only the root and
+trunks are sized for speed. Two inverter levels keep the sense and take about
+a third less area than buffers. Its cells and nets are held against later
+repair, which otherwise splits the leaves' nets again.
+
+Tile reset tree
+~~~~~~~~~~~~~~~
+
+The local reset register drives the reset pin of 1,815 flip-flops. Global
+placement's timing repair used to hang them on 283 buffers up to 15 levels
+deep. The same hook takes those out and builds the reset tree like the
+``scan_en`` tree: buffer trunks from the register, then branch and leaf
+inverters, 227 leaves of at most eight pins, so every pin is three cells from
+the register. The reset is released a whole cycle after its register's edge,
+so the small inverters serve. The tree takes about 700 um2 less than the
+repair's buffers, which the spares need (see `Spares`_).
+
+Spares
+~~~~~~
+
+Once the base layers are made, a functional fix can only be a change of the
+metal, so both levels carry spare cells for it. The cells are standard cells
+in the core, placed after global placement by a hook of each level (the tile's
+resize entry, the cluster's resize hook), and named by group:
+``spare_g07_nand2_1_0`` is the first NAND2 of group 7. Every group holds the
+same gates, which cover the small logic changes that an ECO makes: an
+inverter for sense, NAND2 and NOR2, AOI21 and OAI21 for two-level logic, an
+XOR2 for parity and compare logic, a MUX2 for selection and for a register's
+enable, and, in some groups, a scan flip-flop of the design's own kind.
+
+================= ======== =========== =================================================
+Cell              Each     Inputs      Why
+================= ======== =========== =================================================
+sg13g2_inv_1      2        tied low    sense, and a buffer from two
+sg13g2_nand2_1    2        tied low    the most common gate of the netlist
+sg13g2_nor2_1     1        tied low    NAND2's dual
+sg13g2_a21oi_1    1        tied low    and-or-invert, two levels in one cell
+sg13g2_o21ai_1    1        tied low    or-and-invert
+sg13g2_xor2_1     1        tied low    compare and parity
+sg13g2_mux2_1     1        tied low    select, or a register's enable
+sg13g2_sdfrbpq_1  0 or 1   see below   a new or moved register
+sg13g2_tielo      3        ``-``       low ties, at most eight inputs each
+sg13g2_tiehi      0 or 1   ``-``       the flip-flop's reset pin
+================= ======== =========== =================================================
+
+A spare flip-flop's ``D``, ``SCD`` and ``SCE`` are tied low and its
+``RESET_B`` high, so it never resets and stays out of the scan chains. Its
+``CLK`` joins a clock port before the tree is built, so the tree reaches it
+like any other register and an ECO that uses it leaves the tree alone. Its
+output is open. The gates, tie cells and tie nets carry ``dont_touch``, so
+that no repair moves or removes them. The flip-flops do not, because the tree
+builder must be free to connect their clock pins.
+
+In the tile, 16 groups stand on a 4 x 4 grid over the core, each moved to the
+placed cell nearest its grid point, about 160 um apart, so that no cell is
+more than about 120 um from a group. The groups on alternate squares of the
+grid have a flip-flop on ``clk``. That is 208 cells and 2,250 um2, 1.06% of
+the placed tile, at a placed utilization of 52.13%. At the top, 18 groups are shared out over the south channel (4), the
+north arm (7) and the east arm (7) in proportion to their cells, and spread
+over each region's cells by k-means. Every group has a flip-flop, on the
+clock of most of the sixteen registers around it, except that the group
+nearest the centre of the ``cfg_clk`` registers takes ``cfg_clk``. That is 252
+cells and 3,168 um2, 1.05% of the placed top. The cells in the channels
+between the tiles are the farthest from a group, up to about 740 um.
+
+Groups and their places follow from the placed cells alone: a rerun gives the
+same spares, and a smaller outline gives the same groups, cells and names at
+places that follow the cells. A spare is free while every input but a
+flip-flop's clock sits on a spare tie net and its output is open, so the ECO
+stage finds the nearest free spare of a kind from the database itself, with
+no list to keep. ``make check-spares`` reports the groups, their share of the
+placed cells, the largest distance from a cell to a group and the free spares.
 
 Cluster
 ~~~~~~~

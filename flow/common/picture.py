@@ -14,6 +14,7 @@ parser.add_argument("--width", type=int, default=480)
 parser.add_argument("--routing", action="store_true")
 parser.add_argument("--congestion", help="the global router's congestion report, drawn over the floorplan")
 parser.add_argument("--clock-tree", help="the clock tree report's table of cells and registers, drawn over the layout")
+parser.add_argument("--spares", action="store_true", help="the spare cells, drawn over the placed cells")
 args = parser.parse_args()
 
 TEXT_COLOR = "#1a1a1a"
@@ -285,7 +286,63 @@ def clock_tree():
     return layout, order, db.Box(die.left, bottom, die.right, die.top), 1
 
 
-if args.clock_tree:
+def spares():
+    # Die, notch, blocks and placed cells from the DEF, every cell faint
+    masters = read_masters()
+    text, units, die, components = read_def()
+
+    layout = db.Layout()
+    layout.dbu = 1.0 / units
+    top = layout.create_cell("spares")
+    pixel = die.width() / args.width
+    order = []
+
+    def layer(fill, frame=None, pattern=0):
+        index = layout.layer(len(order) + 1, 0)
+        order.append((index, fill, frame or fill, pattern))
+        return index
+
+    outline = layer("#fafafa", "#404040")
+    top.shapes(outline).insert(die)
+    blockages = re.search(r"^BLOCKAGES .*?^END BLOCKAGES", text, re.S | re.M)
+    notch = layer("#f2d6d6", "#a05050", 5)
+    for x0, y0, x1, y1 in re.findall(r"- PLACEMENT RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)",
+                                     blockages.group(0) if blockages else ""):
+        box = db.Box(int(x0), int(y0), int(x1), int(y1))
+        if box.right == die.right and box.top == die.top:
+            top.shapes(notch).insert(box)
+    blocks = layer("#dde6f2", "#3c5f8f")
+    cells = layer("#dcdcdc")
+    kinds = {"gate": layer("#e07b00"), "flop": layer("#c81e1e"), "tie": layer("#1f5fbf")}
+    count = 0
+    for name, master, x, y, orient in re.findall(
+            r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", components):
+        if master not in masters or re.search(r"fill|decap|antenna|tap", master, re.I):
+            continue
+        width, height = masters[master]["size"]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        box = db.Box(int(x), int(y), int(x) + round(width * units), int(y) + round(height * units))
+        if not name.startswith("spare_g"):
+            top.shapes(blocks if masters[master]["class"].startswith("BLOCK") else cells).insert(box)
+            continue
+        kind = "tie" if re.search(r"_tie(lo|hi)_", name) else ("flop" if "sdf" in master else "gate")
+        size = round((3.0 if kind == "flop" else 2.0) * pixel)
+        top.shapes(kinds[kind]).insert(db.Box(box.center().x - size, box.center().y - size,
+                                              box.center().x + size, box.center().y + size))
+        count += 1
+    if not count:
+        raise SystemExit(f"{args.def_file}: no spare cells")
+
+    legend = [("spare gates", "#e07b00"), ("spare flip-flops", "#c81e1e"), ("tie cells", "#1f5fbf"),
+              ("cells", "#dcdcdc"), ("blocks", "#dde6f2")]
+    bottom = draw_legend(layout, top, order, legend, die, pixel)
+    return layout, order, db.Box(die.left, bottom, die.right, die.top), 1
+
+
+if args.spares:
+    layout, order, area, resolution = spares()
+elif args.clock_tree:
     layout, order, area, resolution = clock_tree()
 elif args.routing:
     layout, order, area, resolution = routing()
