@@ -267,9 +267,9 @@ Branch                    4        the twigs of its quarter
 Twig                      16       up to eight clock gates or delay buffers
 Clock gate                64       one inverter beside it (gated registers only)
 Gate output               64       two leaves, one for each half of its register
-Delay buffer              27       one pre-leaf inverter (free registers only)
-Pre-leaf                  26       up to eight leaves
-Leaf                      266      up to eight registers (128 below gates)
+Delay buffer              19       one pre-leaf inverter (free registers only)
+Pre-leaf                  18       up to eight leaves
+Leaf                      244      up to eight registers (128 below gates)
 ========================= ======== ================================================
 
 Every level above the gates is an inverter, since an inverter here is about
@@ -283,15 +283,30 @@ its delay, and two inverters follow. Leaves at the registers are inverters
 rather than buffers, because a buffer's first stage toggles too, which cost
 0.6 mW of the tile's 10 mW when we tried them.
 
-Groups are made by halving the sinks along the longer side of their box until
-each holds at most eight (and a leaf spans at most 250 um, a pre-leaf 400 um),
-which keeps every group compact and nearly full. Each cell is first sized for
-20 fF of load per unit of drive (3 fF a pin and 0.2 fF a micron of its
-group's span). The delay buffers, pre-leaves, gate outputs and leaves are then
-resized one step up or down, lowest level last, so that each group's mean
-arrival meets the gated registers' mean at the slow corner, and a size whose
-edges at the registers pass 0.20 ns at slow is passed over. Sign-off holds the
-registers' clock pins to 150 ps at the typical corner, about 0.23 ns at slow.
+Groups are made by halving the sinks along the longer side of their box, which
+keeps every group compact. The free registers, and then their leaves, are
+split evenly into groups of about seven. A group is split again for its span
+(250 um for a leaf, 400 um for a pre-leaf) only while both halves keep three or
+more, so no leaf is left with one or two registers far from the rest. In run
+S7 such leaves came out up to 0.16 ns early. Each cell is first sized for 20 fF
+of load per unit of drive (3 fF a pin and 0.2 fF a micron of its group's
+span), and the trunk, branches and twigs are never smaller than
+``sg13g2_inv_4``, where one step of size moves the delay by more than the
+levels below can make up for.
+
+The tree is then balanced at the slow corner on the placement's wire estimates,
+from the top down. The branches and twigs are sized so that every clock gate
+and delay buffer sees the clock at one time. Sized for their load alone, the
+twigs of run S7 handed the clock on over 0.10 ns apart. The gate outputs, delay
+buffers and pre-leaves are then sized so that their registers' mean arrival
+meets the gated registers' mean, and each leaf so that all the registers of its
+driver come nearest that target, because a larger leaf delays its neighbours
+too. Three rounds settle the sizes, each cell moving at most two steps from its
+first size. Of two sizes within 5 ps of each other the smaller is kept, since
+the free registers' leaves and pre-leaves switch every cycle and take most of
+the tree's power. A size whose edges at the pins it drives pass 0.20 ns at slow
+is passed over. Sign-off holds the registers' clock pins to 150 ps at the
+typical corner, about 0.23 ns at slow.
 
 The fetch predecode registers (``u_fetch/queue_pre``) are the one exception.
 They take the returning word from the ``imem_rdata`` port through the

@@ -14,12 +14,15 @@ proc tree_pin_items {iterms} {
 }
 
 # Splits items into at least COUNT groups of at most CAPACITY items and SPAN microns (width plus height), by
-# halving along the longer side, so that every group is compact and the groups are nearly equally full. The
-# order depends on names and places only.
-proc tree_groups {items capacity count span} {
+# halving along the longer side, so that every group is compact and the groups are nearly equally full. A
+# group is split for its span only while both halves keep at least LEAST items. The order depends on names
+# and places only.
+proc tree_groups {items capacity count span {least 1}} {
     set size [llength $items]
     if {$count <= 1} {
-        if {$size <= 1 || ($size <= $capacity && [tree_span $items] <= $span)} { return [list $items] }
+        if {$size <= 1 || ($size <= $capacity && ([tree_span $items] <= $span || $size < 2 * $least))} {
+            return [list $items]
+        }
         set count 2
     }
     set xs [lmap item $items { lindex $item 1 }]
@@ -30,8 +33,8 @@ proc tree_groups {items capacity count span} {
     set sorted [lsort -real -index $axis $items]
     set first_count [expr {$count / 2}]
     set first_size [expr {int(round(double($size) * $first_count / $count))}]
-    concat [tree_groups [lrange $sorted 0 [expr {$first_size - 1}]] $capacity $first_count $span] \
-        [tree_groups [lrange $sorted $first_size end] $capacity [expr {$count - $first_count}] $span]
+    concat [tree_groups [lrange $sorted 0 [expr {$first_size - 1}]] $capacity $first_count $span $least] \
+        [tree_groups [lrange $sorted $first_size end] $capacity [expr {$count - $first_count}] $span $least]
 }
 
 proc tree_span {items} {
@@ -54,12 +57,12 @@ proc tree_centre {items} {
 # one net. Each is the smallest of CELLS (named *_STRENGTH) that drives at most EFFORT fF per unit of strength,
 # the load being 3 fF a pin and 0.2 fF a micron of the group's span and of the way to its centre. Returns the
 # new cells' inputs as items for the level above.
-proc tree_level {items cells capacity count span effort prefix} {
+proc tree_level {items cells capacity count span effort prefix {least 1}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set inputs {}
     set index 0
-    foreach group [tree_groups $items $capacity $count $span] {
+    foreach group [tree_groups $items $capacity $count $span $least] {
         if {![llength $group]} continue
         lassign [tree_centre $group] x y
         set reach 0.0
@@ -205,7 +208,8 @@ proc tree_depths {net {kinds {sg13g2_buf_* sg13g2_inv_* sg13g2_*lgcp*}}} {
     return $depths
 }
 
-# Mean clock arrival at pins, midway between early and late, in one scene (all scenes if SCENE is empty)
+# Mean arrival of the clock's rising edge at pins, midway between early and late, in one scene (all scenes
+# if SCENE is empty). Behind an odd number of inverters the pins fall at that edge.
 proc tree_arrival {pins clock scene} {
     set total 0.0
     set count 0
@@ -213,8 +217,9 @@ proc tree_arrival {pins clock scene} {
         set command [list report_arrival -digits 4 $pin]
         if {$scene ne ""} { lappend command -scene $scene }
         with_output_to_variable text $command
-        if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
-            error "tree: no rising arrival of $clock at [get_full_name $pin]"
+        if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]
+            && ![regexp "\\($clock \\^\\) r \[-:\]+ f (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
+            error "tree: no arrival of $clock at [get_full_name $pin]"
         }
         set total [expr {$total + ($early + $late) / 2.0}]
         incr count
@@ -222,10 +227,45 @@ proc tree_arrival {pins clock scene} {
     expr {$total / $count}
 }
 
+# Root mean square of the arrivals at pins about a target
+proc tree_deviation {pins clock target scene} {
+    set sum 0.0
+    foreach pin $pins {
+        set arrival [tree_arrival [list $pin] $clock $scene]
+        set sum [expr {$sum + ($arrival - $target) ** 2}]
+    }
+    expr {sqrt($sum / [llength $pins])}
+}
+
 # Register clock pins below a tree cell
 proc tree_sinks {inst} {
     set pins {}
     foreach entry [tree_depths [tree_output_net $inst]] { lappend pins [get_pins [lindex $entry 0]] }
+    return $pins
+}
+
+# Tree cell or gate that drives a tree cell
+proc tree_driver {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach pin [[$iterm getNet] getITerms] {
+            if {[$pin isOutputSignal]} { return [$pin getInst] }
+        }
+    }
+    error "tree: nothing drives [$inst getName]"
+}
+
+# Register clock pins below the cell that drives a tree cell, its neighbours' included
+proc tree_sibling_sinks {inst} {
+    tree_sinks [tree_driver $inst]
+}
+
+# Pins that a tree cell drives
+proc tree_loads {inst} {
+    set pins {}
+    foreach iterm [[tree_output_net $inst] getITerms] {
+        if {[$iterm isInputSignal]} { lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
+    }
     return $pins
 }
 
@@ -240,20 +280,20 @@ proc tree_slew {inst} {
     return $worst
 }
 
-# Gives each cell of INSTS the size that brings the mean arrival at its registers nearest TARGET, from its own
-# size in CELLS (ordered by strength) and the sizes next to it, so that no stage is loaded more than twice
-# or less than half as much as its load asks for. A size whose edges are slower than SLEW at the pins it
-# drives is passed over, unless no size is faster.
-proc tree_balance {insts cells clock target scene slew} {
+# Gives each cell of INSTS the size that brings the arrivals at its registers (or at the pins that PINS
+# returns for it) nearest TARGET in the root mean square, from its own size in CELLS (ordered by strength)
+# and the REACH sizes on either side of it. The smallest size within SPARE ns of the nearest is taken, to
+# save power. A size whose edges are slower than SLEW at the pins it drives is passed over, unless no size
+# is faster.
+proc tree_balance {insts cells clock target scene slew {reach 1} {pins tree_sinks} {spare 0.0}} {
     foreach inst $insts {
-        set pins [tree_sinks $inst]
+        set measured [$pins $inst]
         set at [lsearch -exact $cells [[$inst getMaster] getName]]
         if {$at < 0} { error "tree: [$inst getName] is no [join $cells {, }]" }
-        set best ""
-        set best_error 0.0
+        set errors {}
         set fastest ""
         set fastest_slew 0.0
-        foreach cell [lrange $cells [expr {max(0, $at - 1)}] [expr {$at + 1}]] {
+        foreach cell [lrange $cells [expr {max(0, $at - $reach)}] [expr {$at + $reach}]] {
             $inst swapMaster [[ord::get_db] findMaster $cell]
             set edge [tree_slew $inst]
             if {$fastest eq "" || $edge < $fastest_slew} {
@@ -261,13 +301,13 @@ proc tree_balance {insts cells clock target scene slew} {
                 set fastest_slew $edge
             }
             if {$edge > $slew} continue
-            set error [expr {abs([tree_arrival $pins $clock $scene] - $target)}]
-            if {$best eq "" || $error < $best_error} {
-                set best $cell
-                set best_error $error
-            }
+            dict set errors $cell [tree_deviation $measured $clock $target $scene]
         }
-        if {$best eq ""} { set best $fastest }
+        set best $fastest
+        if {[dict size $errors]} {
+            set nearest [tcl::mathfunc::min {*}[dict values $errors]]
+            set best [lindex [dict filter $errors script {cell error} { expr {$error <= $nearest + $spare} }] 0]
+        }
         $inst swapMaster [[ord::get_db] findMaster $best]
     }
 }

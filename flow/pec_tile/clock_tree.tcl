@@ -57,20 +57,29 @@ foreach gate [lsort -command {apply {{a b} { string compare [[$a getInst] getNam
 # Two inverter levels drive them, and a buffer ahead of each pre-leaf inverter stands where the gated
 # registers have their gate, which it matches in delay. Inverters rather than buffers at the leaves save
 # about a third of the leaves' power, because a buffer's first stage toggles too.
-set leaves [tree_level [tree_pin_items $registers] $inverters 8 1 250 $effort clk_leaf]
-set pre_leaves [tree_level $leaves $inverters 8 1 400 $effort clk_pre]
+# Leaves and pre-leaves are filled evenly, seven to a group, and a group is split for its span only into
+# halves of three or more. In run S7 a leaf with one or two registers, far from the rest, came out up to
+# 0.16 ns early. Groups of eight needed larger leaves, which cost more power than the extra leaves.
+proc even_level {items span prefix} {
+    upvar inverters inverters effort effort
+    tree_level $items $inverters 8 [expr {([llength $items] + 6) / 7}] $span $effort $prefix 3
+}
+set leaves [even_level [tree_pin_items $registers] 250 clk_leaf]
+set pre_leaves [even_level $leaves 400 clk_pre]
 set delays [tree_level $pre_leaves $buffers 1 1 0 $effort clk_delay]
-set late_leaves [tree_level [tree_pin_items $predecode] $inverters 8 1 250 $effort clk_late_leaf]
-set late_pre [tree_level $late_leaves $inverters 8 1 400 $effort clk_late_pre]
+set late_leaves [even_level [tree_pin_items $predecode] 250 clk_late_leaf]
+set late_pre [even_level $late_leaves 400 clk_late_pre]
 set late_delay [tree_level $late_pre $buffers 1 1 0 $effort clk_late_delay]
 lappend delays {*}[tree_level $late_delay $buffers 1 1 0 $effort clk_late_extra]
 
 # Upper levels
 # Inverters, which are about twice as fast as buffers of the same size here. There are four of them, so the
-# gates see a rising edge.
-set twigs [tree_level [concat [tree_pin_items $gates] $delays] $inverters 8 1 1000 $effort clk_twig]
-set branches [tree_level $twigs $inverters 8 4 1000 $effort clk_branch]
-set trunk [tree_level $branches $inverters 8 1 2000 $effort clk_trunk]
+# gates see a rising edge. Below a quarter of the largest size a step changes their delay by more than the
+# lower levels can make up for, so they get no smaller.
+set upper_cells [lrange $inverters 2 end]
+set twigs [tree_level [concat [tree_pin_items $gates] $delays] $upper_cells 8 1 1000 $effort clk_twig]
+set branches [tree_level $twigs $upper_cells 8 4 1000 $effort clk_branch]
+set trunk [tree_level $branches $upper_cells 8 1 2000 $effort clk_trunk]
 
 # Root
 # The root stands inside the core below the clk pin, and drives the trunk at the centre of the branches.
@@ -94,29 +103,55 @@ foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b get
 }
 
 # Balance
-# The free registers' delay buffers and inverters and each gate's two inverters are sized, lowest level last,
-# so that every group of registers meets the gated registers' mean arrival at the slow corner.
 set scene [expr {"slow" in [lmap item [sta::scenes] { $item name }] ? "slow" : ""}]
 detailed_placement
 set_propagated_clock [get_clocks clk]
 estimate_parasitics -placement
+
+# Sign-off holds clock pins to 150 ps at the typical corner, about 0.23 ns at the slow one.
+set slew 0.20
+
+proc level_loads {insts} {
+    set pins {}
+    foreach inst $insts { lappend pins {*}[tree_loads $inst] }
+    return $pins
+}
+
+# Branches and twigs
+# They are sized so that every gate and delay buffer sees the clock at one time, their mean arrival as the
+# twigs were first sized, kept fixed from round to round. Sized for their load alone, the twigs of run S7
+# handed the clock on over 0.10 ns apart.
+proc twig_loads {branch} {
+    set block [ord::get_db_block]
+    level_loads [lmap pin [tree_loads $branch] { $block findInst [get_full_name [get_cells -of_objects $pin]] }]
+}
+set gate_time [tree_arrival [level_loads [dict get $by_level clk_twig]] clk $scene]
+foreach round {1 2 3} {
+    tree_balance [dict get $by_level clk_branch] $upper_cells clk $gate_time $scene $slew 2 twig_loads
+    tree_balance [dict get $by_level clk_twig] $upper_cells clk $gate_time $scene $slew 2 tree_loads
+}
+
+# Gates, delay buffers and leaves
+# Every register meets the gated registers' mean arrival at the slow corner. A leaf is judged by all the
+# registers of its driver, because a larger leaf loads the driver and delays its neighbours. The free
+# registers' leaves and pre-leaves switch every cycle and take most of the tree's power, so of two sizes
+# within 5 ps of each other the smaller is kept.
 set gated_pins {}
 foreach gate $gates { lappend gated_pins {*}[tree_sinks [$gate getInst]] }
 set target [tree_arrival $gated_pins clk $scene]
 set late [expr {$target + $predecode_skew}]
 
-# Sign-off holds clock pins to 150 ps at the typical corner, about 0.23 ns at the slow one.
-set slew 0.20
-foreach round {1 2} {
-    tree_balance [dict get $by_level clk_gate_output] $inverters clk $target $scene $slew
-    tree_balance [dict get $by_level clk_delay] $delay_cells clk $target $scene $slew
-    tree_balance [dict get $by_level clk_late_extra] $delay_cells clk $late $scene $slew
-    tree_balance [dict get $by_level clk_late_delay] $delay_cells clk $late $scene $slew
-    tree_balance [dict get $by_level clk_pre] $inverters clk $target $scene $slew
-    tree_balance [dict get $by_level clk_late_pre] $inverters clk $late $scene $slew
-    tree_balance [dict get $by_level clk_gate_leaf] $inverters clk $target $scene $slew
-    tree_balance [dict get $by_level clk_leaf] $inverters clk $target $scene $slew
-    tree_balance [dict get $by_level clk_late_leaf] $inverters clk $late $scene $slew
+set spare 0.005
+foreach round {1 2 3} {
+    tree_balance [dict get $by_level clk_gate_output] $inverters clk $target $scene $slew 2 tree_sinks $spare
+    tree_balance [dict get $by_level clk_delay] $delay_cells clk $target $scene $slew 2 tree_sinks $spare
+    tree_balance [dict get $by_level clk_pre] $inverters clk $target $scene $slew 2 tree_sinks $spare
+    tree_balance [dict get $by_level clk_late_extra] $delay_cells clk $late $scene $slew 2 tree_sinks $spare
+    tree_balance [dict get $by_level clk_late_delay] $delay_cells clk $late $scene $slew 2 tree_sinks $spare
+    tree_balance [dict get $by_level clk_late_pre] $inverters clk $late $scene $slew 2 tree_sinks $spare
+    tree_balance [dict get $by_level clk_gate_leaf] $inverters clk $target $scene $slew 2 tree_sibling_sinks $spare
+    tree_balance [dict get $by_level clk_leaf] $inverters clk $target $scene $slew 2 tree_sibling_sinks $spare
+    tree_balance [dict get $by_level clk_late_leaf] $inverters clk $late $scene $slew 2 tree_sibling_sinks $spare
 }
 proc pins_of {iterms} { lmap iterm $iterms { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" } }
 puts [format "Clock tree: target %.3f ns, gated %.3f ns, free %.3f ns, predecode %.3f ns" $target \
