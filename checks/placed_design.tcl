@@ -37,6 +37,15 @@ set setup [string trim [sta::redirect_string_end]]
 # The router notes tied inputs of a block's timing model (STA-3793). The tiles' rtr_rx_kind inputs are tied on
 # purpose, since the router only ever delivers kind 0 to a PE, so that note is not a constraint problem.
 set setup [string trim [join [lsearch -all -inline -not -regexp [split $setup "\n"] {STA-3793}] "\n"]]
+# Spare flip-flops have their clock pins tied off until an ECO uses them, so they alone may be unclocked.
+set lines [split $setup "\n"]
+set spares [lsearch -all -inline -regexp $lines {^\s+spare_g[0-9]+_\S+/CLK$}]
+if {[llength $spares]} {
+    puts "[llength $spares] unclocked clock pins of spare flip-flops, tied off"
+    set lines [lsearch -all -inline -not -regexp $lines {^\s+spare_g[0-9]+_\S+/CLK$}]
+    set lines [lsearch -all -inline -not -regexp $lines "^Warning: There are [llength $spares] unclocked register/latch pins\\.$"]
+    set setup [string trim [join $lines "\n"]]
+}
 if {$setup ne ""} { puts $setup }
 judge "check_setup clean" [expr {$setup eq ""}] "[llength [split $setup \n]] lines"
 

@@ -64,7 +64,7 @@ foreach cell $cells {
     }
 }
 
-# Free spares: every input but a flip-flop's clock on a tie net, and the output open
+# Free spares: every input on a tie net and the output open
 set free 0
 set used {}
 foreach inst [$block getInsts] {
@@ -72,7 +72,6 @@ foreach inst [$block getInsts] {
     if {![regexp {^spare_g[0-9]+_} $name] || [regexp {_tie(lo|hi)_[0-9]+$} $name]} continue
     set tied 1
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] eq "CLK"} continue
         if {[$iterm isInputSignal]} {
             set net [$iterm getNet]
             if {$net eq "NULL" || ![regexp {^spare_g[0-9]+_tie(lo|hi)_[0-9]+_net$} [$net getName]]} { set tied 0 }

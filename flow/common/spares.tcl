@@ -1,8 +1,7 @@
 # Spare cell groups for metal-only changes
 
-# A group is the cells of SPARE_CELLS (master and count), a spare flip-flop in SPARE_FLOPS of the groups on
-# the clock SPARE_FLOP_CLOCK (a port, or nearest for the clock of the registers around it), and the tie cells
-# that hold their inputs. Cells are named spare_gNN_KIND_I, tie cells spare_gNN_tielo_I and
+# A group is the cells of SPARE_CELLS (master and count), a spare flip-flop in SPARE_FLOPS of the groups, and
+# the tie cells that hold their inputs. Cells are named spare_gNN_KIND_I, tie cells spare_gNN_tielo_I and
 # spare_gNN_tiehi_I, so that an ECO finds a group's cells by name and a free spare by its pins: every input
 # on a tie net and the output open.
 
@@ -168,62 +167,9 @@ proc spare_place {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-# Clock of each spare flip-flop for SPARE_FLOP_CLOCK = nearest: the clock port of most of the sixteen
-# flip-flops nearest its group, among those clocked straight from a port, except that each clock first gets
-# the group nearest the centre of its own flip-flops, so that every clock domain has a spare
-proc spare_clocks {centres flop_groups} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set registers {}
-    set sums [dict create]
-    foreach inst [$block getInsts] {
-        if {[string match spare_* [$inst getName]]} continue
-        set clock [$inst findITerm CLK]
-        if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![llength [[$clock getNet] getBTerms]]} continue
-        set port [[lindex [[$clock getNet] getBTerms] 0] getName]
-        lassign [$inst getLocation] x y
-        set x [expr {$x / double($dbu)}]
-        set y [expr {$y / double($dbu)}]
-        lappend registers [list $x $y $port]
-        if {![dict exists $sums $port]} { dict set sums $port {0.0 0.0 0} }
-        lassign [dict get $sums $port] sx sy n
-        dict set sums $port [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$n + 1}]]
-    }
-    if {![llength $registers]} { error "spares: no flip-flop clocked from a port" }
-
-    set clocks [dict create]
-    foreach port [lsort [dict keys $sums]] {
-        lassign [dict get $sums $port] sx sy n
-        set best ""
-        set best_distance 0.0
-        foreach group $flop_groups {
-            if {[dict exists $clocks $group]} continue
-            lassign [lindex $centres $group] x y
-            set distance [expr {hypot($x - $sx / $n, $y - $sy / $n)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $group
-                set best_distance $distance
-            }
-        }
-        if {$best ne ""} { dict set clocks $best $port }
-    }
-    foreach group $flop_groups {
-        if {[dict exists $clocks $group]} continue
-        lassign [lindex $centres $group] x y
-        set found [lmap register $registers {
-            list [expr {hypot([lindex $register 0] - $x, [lindex $register 1] - $y)}] [lindex $register 2]
-        }]
-        set votes [dict create]
-        foreach entry [lrange [lsort -real -index 0 $found] 0 15] { dict incr votes [lindex $entry 1] }
-        dict set clocks $group [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-    }
-    return $clocks
-}
-
-# One group at X Y, named spare_gINDEX_*. The flip-flop's clock pin joins the clock port CLOCK, so that it is a
-# sink of the tree from the start and an ECO that uses it leaves the tree alone. Its reset pin is tied high and
-# every other input low. It is not held, because the tree builder must be free to move its clock pin.
-proc spare_group {index x y cells flop clock} {
+# One group at X Y, named spare_gINDEX_*. The flip-flop's reset pin is tied high and every other input low,
+# its clock too: on the tree, the tile's eight spare clock pins and their leaves took 0.03 mW at the workload.
+proc spare_group {index x y cells flop} {
     set block [ord::get_db_block]
     set prefix [format "spare_g%02d" $index]
     set low {}
@@ -237,13 +183,9 @@ proc spare_group {index x y cells flop clock} {
             spare_place $inst $x $y
             foreach iterm [$inst getITerms] {
                 if {![$iterm isInputSignal]} continue
-                switch [[$iterm getMTerm] getName] {
-                    RESET_B { lappend high $iterm }
-                    CLK { $iterm connect [[$block findBTerm $clock] getNet] }
-                    default { lappend low $iterm }
-                }
+                if {[[$iterm getMTerm] getName] eq "RESET_B"} { lappend high $iterm } else { lappend low $iterm }
             }
-            if {$cell ne $flop} { lappend ::spare_held $inst }
+            lappend ::spare_held $inst
             lappend ::spare_insts $inst
         }
     }
@@ -295,15 +237,13 @@ proc spare_insert {regions} {
     } else {
         set flop_groups [spare_flop_groups $centres $::env(SPARE_FLOPS)]
     }
-    if {$::env(SPARE_FLOP_CLOCK) eq "nearest"} { set clocks [spare_clocks $centres $flop_groups] }
     set index 0
     foreach centre $centres name $names {
         lassign $centre x y
         set flop [expr {$index in $flop_groups ? $::env(SPARE_FLOP) : ""}]
-        set clock [expr {$flop ne "" && $::env(SPARE_FLOP_CLOCK) eq "nearest" ? [dict get $clocks $index] : $::env(SPARE_FLOP_CLOCK)}]
-        spare_group $index $x $y $::env(SPARE_CELLS) $flop $clock
+        spare_group $index $x $y $::env(SPARE_CELLS) $flop
         puts [format "Spares: group %02d in %s at (%.1f, %.1f)%s" $index $name $x $y \
-            [expr {$flop ne "" ? ", with a flip-flop on $clock" : ""}]]
+            [expr {$flop ne "" ? ", with a flip-flop" : ""}]]
         incr index
     }
     foreach inst $::spare_held { $inst setDoNotTouch 1 }

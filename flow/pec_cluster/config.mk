@@ -79,12 +79,10 @@ export POST_RESIZE_TCL = $(CLUSTER_FLOW)/repair.tcl
 # Spares
 # Eighteen groups, about 1% of the placed cells, shared out over the south channel, the north arm and the east
 # arm by their cells. Each holds the gates that small logic changes are made of and a scan flip-flop of the
-# design's own kind, on the clock of the registers around it, so the tree reaches it like any other register.
-# The group nearest the centre of cfg_clk's registers takes cfg_clk, so that both domains have a spare.
+# design's own kind, whose clock pin is tied off until an ECO joins it to a leaf of clk or cfg_clk.
 export PRE_RESIZE_TCL = $(CLUSTER_FLOW)/spares.tcl
 export SPARE_GROUPS = 18
 export SPARE_FLOPS = 18
-export SPARE_FLOP_CLOCK = nearest
 export SPARE_CELLS = sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 \
 	sg13g2_xor2_1 1 sg13g2_mux2_1 1
 export SPARE_FLOP = sg13g2_sdfrbpq_1

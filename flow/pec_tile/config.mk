@@ -52,10 +52,9 @@ export PRE_RESIZE_TCL = $(TILE_FLOW)/resize_entry.tcl
 # Spares
 # Sixteen groups on a 4 x 4 grid, about 160 um apart, so that no cell is much more than 120 um from one. Every
 # group holds the gates that small logic changes are made of, and every second one a scan flip-flop of the
-# design's own kind, which the clock tree reaches like any other register.
+# design's own kind, whose clock pin is tied off until an ECO joins it to a leaf of the tree.
 export SPARE_GRID = 4 4
 export SPARE_FLOPS = 8
-export SPARE_FLOP_CLOCK = clk
 export SPARE_CELLS = sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 \
 	sg13g2_xor2_1 1 sg13g2_mux2_1 1
 export SPARE_FLOP = sg13g2_sdfrbpq_1
