@@ -1,0 +1,424 @@
+#!/usr/bin/env python3
+"""Plan a metal-only change: the registers whose next state differs between the routed database and a new
+netlist, and the gates of their fan-in cones that the database lacks, mapped onto the spare kinds."""
+
+import argparse
+import fnmatch
+import random
+import re
+import sys
+
+
+# Liberty
+def liberty_groups(text, kind):
+    """Yield (name, body) of every group of this kind, such as cell or pin."""
+    for match in re.finditer(r'\b%s\s*\(\s*"?([\w$]+)"?\s*\)\s*\{' % kind, text):
+        depth = 1
+        position = match.end()
+        while depth:
+            brace = re.compile(r'[{}]').search(text, position)
+            depth += 1 if brace.group() == '{' else -1
+            position = brace.end()
+        yield match.group(1), text[match.end():position - 1]
+
+
+def read_liberty(path):
+    """Cells as {name: {'pins': {pin: direction}, 'functions': {pin: expression}, 'next_state': expression,
+    'state': (iq, iqn)}}."""
+    text = re.sub(r'/\*.*?\*/', '', open(path).read(), flags=re.S)
+    cells = {}
+    for name, body in liberty_groups(text, 'cell'):
+        cell = {'pins': {}, 'functions': {}, 'next_state': None, 'state': None}
+        for pin, section in liberty_groups(body, 'pin'):
+            direction = re.search(r'\bdirection\s*:\s*"?(\w+)', section)
+            cell['pins'][pin] = direction.group(1) if direction else 'input'
+            function = re.search(r'\bfunction\s*:\s*"([^"]*)"', section)
+            if function:
+                cell['functions'][pin] = function.group(1)
+        flop = re.search(r'\bff\s*\(\s*"?(\w+)"?\s*,\s*"?(\w+)"?\s*\)\s*\{([^}]*)\}', body)
+        if flop:
+            cell['state'] = (flop.group(1), flop.group(2))
+            cell['next_state'] = re.search(r'next_state\s*:\s*"([^"]*)"', flop.group(3)).group(1)
+        elif re.search(r'\b(latch|statetable)\s*\(', body):
+            cell['state'] = ('latch', 'latch')
+        cells[name] = cell
+    return cells
+
+
+def compile_function(expression):
+    """Python code for a Liberty expression over the names in it, on integers masked by M."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[!'*&+|^()01]", expression)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == '!':
+            code = '(M & ~%s)' % primary()
+        elif token == '(':
+            code = expr_or()
+            take()
+        elif token in ('0', '1'):
+            code = '0' if token == '0' else 'M'
+        else:
+            code = 'v[%r]' % token
+        while peek() == "'":
+            take()
+            code = '(M & ~%s)' % code
+        return code
+
+    def expr_and():
+        code = primary()
+        while peek() is not None and peek() not in ('+', '|', '^', ')'):
+            if peek() in ('*', '&'):
+                take()
+            code = '(%s & %s)' % (code, primary())
+        return code
+
+    def expr_xor():
+        code = expr_and()
+        while peek() == '^':
+            take()
+            code = '(%s ^ %s)' % (code, expr_and())
+        return code
+
+    def expr_or():
+        code = expr_xor()
+        while peek() in ('+', '|'):
+            take()
+            code = '(%s | %s)' % (code, expr_xor())
+        return code
+
+    return expr_or()
+
+
+# Netlists
+class Netlist:
+    def __init__(self, path):
+        self.ports = {}
+        self.nets = {}
+        self.insts = {}
+        self.pins = {}
+        for line in open(path):
+            fields = line.rstrip('\n').split('\t')
+            if fields[0] == 'port':
+                self.ports[fields[1]] = (fields[2], fields[3])
+            elif fields[0] == 'net':
+                self.nets[fields[1]] = {'dont_touch': fields[2] == '1', 'type': fields[3]}
+            elif fields[0] == 'inst':
+                self.insts[fields[1]] = {'master': fields[2], 'x': float(fields[3]), 'y': float(fields[4]),
+                                         'dont_touch': fields[5] == '1'}
+                self.pins[fields[1]] = {}
+            elif fields[0] == 'pin':
+                self.pins[fields[1]][fields[2]] = (fields[3], fields[4])
+        self.driver = {}
+        self.loads = {}
+        for name, (direction, net) in self.ports.items():
+            if net == '-':
+                continue
+            if direction == 'INPUT':
+                self.driver[net] = ('port', name)
+            else:
+                self.loads.setdefault(net, []).append(('port', name))
+        for inst, pins in self.pins.items():
+            for pin, (direction, net) in pins.items():
+                if net == '-':
+                    continue
+                if direction == 'OUTPUT':
+                    self.driver[net] = (inst, pin)
+                else:
+                    self.loads.setdefault(net, []).append((inst, pin))
+
+
+def register_key(name):
+    """A register's name without escapes and the suffix that synthesis adds, so both netlists agree."""
+    return re.sub(r'\$_.*$', '', name.replace('\\', ''))
+
+
+class Simulator:
+    """Bit-parallel values of every net, with register outputs, ports and macro outputs as free inputs."""
+
+    def __init__(self, netlist, cells, sources, mask, hold):
+        self.netlist = netlist
+        self.cells = cells
+        self.sources = sources
+        self.mask = mask
+        self.hold = hold
+        self.values = {}
+        self.compiled = {}
+
+    def source(self, key):
+        if key not in self.sources:
+            self.sources[key] = random_word(self.mask)
+        return self.sources[key]
+
+    def function(self, master, pin):
+        if (master, pin) not in self.compiled:
+            self.compiled[(master, pin)] = eval('lambda v, M: ' + compile_function(
+                self.cells[master]['functions'][pin]))
+        return self.compiled[(master, pin)]
+
+    def value(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            driver = self.netlist.driver.get(current)
+            if driver is None:
+                self.values[current] = 0
+                stack.pop()
+                continue
+            inst, pin = driver
+            if inst == 'port':
+                if pin in self.hold:
+                    self.values[current] = self.mask if self.hold[pin] else 0
+                else:
+                    self.values[current] = self.source('port:' + pin)
+                stack.pop()
+                continue
+            master = self.netlist.insts[inst]['master']
+            cell = self.cells.get(master)
+            if cell is None or cell['state'] is not None or pin not in cell['functions']:
+                self.values[current] = self.state_output(inst, pin, cell)
+                stack.pop()
+                continue
+            inputs = {}
+            missing = []
+            for name, (direction, input_net) in self.netlist.pins[inst].items():
+                if direction != 'INPUT':
+                    continue
+                if input_net == '-':
+                    inputs[name] = 0
+                elif input_net in self.values:
+                    inputs[name] = self.values[input_net]
+                else:
+                    missing.append(input_net)
+            if missing:
+                if len(stack) > 200000:
+                    raise RuntimeError('combinational loop at ' + current)
+                stack.extend(missing)
+                continue
+            self.values[current] = self.function(master, pin)(inputs, self.mask)
+            stack.pop()
+        return self.values[net]
+
+    def state_output(self, inst, pin, cell):
+        key = register_key(inst)
+        if cell is not None and cell['state'] is not None and cell['state'][0] != 'latch':
+            function = cell['functions'].get(pin, '')
+            if function == cell['state'][1]:
+                return self.mask & ~self.source('reg:' + key)
+            return self.source('reg:' + key)
+        return self.source('out:%s/%s' % (key, pin))
+
+    def next_state(self, inst):
+        master = self.netlist.insts[inst]['master']
+        expression = self.cells[master]['next_state']
+        inputs = {}
+        for name in re.findall(r'[A-Za-z_]\w*', expression):
+            net = self.netlist.pins[inst].get(name, ('', '-'))[1]
+            inputs[name] = 0 if net == '-' else self.value(net)
+        return eval('lambda v, M: ' + compile_function(expression))(inputs, self.mask)
+
+
+def random_word(mask):
+    """Random bits, a quarter each with ones at 1/2, 1/8, 7/8 and 1/32, so that wide compares are hit."""
+    width = mask.bit_length()
+    quarter = width // 4
+    word = 0
+    for index, share in enumerate((0.5, 0.125, 0.875, 1.0 / 32)):
+        for bit in range(quarter):
+            if random.random() < share:
+                word |= 1 << (index * quarter + bit)
+    return word
+
+
+def registers(netlist, cells):
+    found = {}
+    for inst, info in netlist.insts.items():
+        cell = cells.get(info['master'])
+        if cell and cell['next_state'] and not inst.startswith('spare_'):
+            found[register_key(inst)] = inst
+    return found
+
+
+# Planning
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--base', required=True, help='flat dump of the routed database')
+    parser.add_argument('--new', required=True, help='flat dump of the new netlist, mapped onto spare kinds')
+    parser.add_argument('--liberty', required=True)
+    parser.add_argument('--spare-kinds', required=True, help='masters that spares provide')
+    parser.add_argument('--hold', default='', help='ports held constant, as NAME=0 NAME=1')
+    parser.add_argument('--skip-outputs', default='', help='output ports not compared, such as scan_out*')
+    parser.add_argument('--patterns', type=int, default=4096)
+    parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--plan', required=True, help='Tcl file of gates and endpoints')
+    parser.add_argument('--report', required=True)
+    arguments = parser.parse_args()
+
+    random.seed(arguments.seed)
+    cells = read_liberty(arguments.liberty)
+    base = Netlist(arguments.base)
+    new = Netlist(arguments.new)
+    mask = (1 << arguments.patterns) - 1
+    hold = {}
+    for item in arguments.hold.split():
+        name, value = item.split('=')
+        hold[name] = int(value)
+    spare_kinds = arguments.spare_kinds.split()
+
+    sources = {}
+    base_sim = Simulator(base, cells, sources, mask, hold)
+    new_sim = Simulator(new, cells, sources, mask, hold)
+    base_registers = registers(base, cells)
+    new_registers = registers(new, cells)
+    report = open(arguments.report, 'w')
+
+    def fail(message):
+        report.write('error ' + message + '\n')
+        report.close()
+        sys.exit('cone plan: ' + message)
+
+    # Registers and outputs
+    added = sorted(set(new_registers) - set(base_registers))
+    if added:
+        fail('registers that the database lacks: %s' % ' '.join(added[:10]))
+    changed = []
+    for key in sorted(new_registers):
+        if key not in base_registers:
+            continue
+        if base_sim.next_state(base_registers[key]) != new_sim.next_state(new_registers[key]):
+            changed.append(key)
+    for name, (direction, net) in sorted(new.ports.items()):
+        skipped = any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.skip_outputs.split())
+        if direction == 'OUTPUT' and not skipped and name in base.ports and base.ports[name][1] != '-':
+            if new_sim.value(net) != base_sim.value(base.ports[name][1]):
+                fail('output %s changed; only register inputs can be patched' % name)
+    if not changed:
+        fail('no register changed its next state')
+
+    # Base nets by value
+    spare_net = re.compile(r'^spare_g\d+_')
+    by_value = {}
+    for net in base.nets:
+        driver = base.driver.get(net)
+        if driver is None or spare_net.match(net) or base.nets[net]['type'] in ('CLOCK', 'RESET'):
+            continue
+        if driver[0] != 'port' and spare_net.match(driver[0]):
+            continue
+        by_value.setdefault(base_sim.value(net), []).append(net)
+
+    def location(netlist, net):
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] == 'port':
+            return None
+        info = netlist.insts[driver[0]]
+        return info['x'], info['y']
+
+    def nearest_base(value, x, y):
+        candidates = by_value.get(value, [])
+        if not candidates:
+            return None
+
+        def cost(net):
+            place = location(base, net)
+            distance = 1e9 if place is None else abs(place[0] - x) + abs(place[1] - y)
+            return (base.nets[net]['dont_touch'], distance, net)
+        return min(candidates, key=cost)
+
+    # Cones
+    gates = []
+    memo = {}
+    endpoints = []
+
+    def map_net(net, x, y):
+        if net in memo:
+            return memo[net]
+        value = new_sim.value(net)
+        if value in (0, mask):
+            reference = ('tie', 1 if value else 0)
+        else:
+            match = nearest_base(value, x, y)
+            inverse = nearest_base(mask & ~value, x, y) if match is None else None
+            if match is not None:
+                reference = ('base', match)
+            elif inverse is not None:
+                gates.append({'kind': 'sg13g2_inv_1', 'inputs': {'A': ('base', inverse)}, 'x': x, 'y': y})
+                reference = ('gate', len(gates) - 1)
+            else:
+                driver = new.driver.get(net)
+                if driver is None or driver[0] == 'port':
+                    fail('net %s of the new netlist has no counterpart in the database' % net)
+                inst, pin = driver
+                master = new.insts[inst]['master']
+                cell = cells.get(master)
+                if cell is None or cell['state'] is not None:
+                    fail('%s (%s) of the new netlist has no counterpart in the database' % (inst, master))
+                if re.match(r'sg13g2_buf_', master):
+                    reference = map_net(new.pins[inst]['A'][1], x, y)
+                elif master not in spare_kinds:
+                    fail('%s needs %s, which no spare group holds' % (inst, master))
+                else:
+                    inputs = {}
+                    for name, (direction, input_net) in sorted(new.pins[inst].items()):
+                        if direction == 'INPUT':
+                            inputs[name] = map_net(input_net, x, y)
+                    gates.append({'kind': master, 'inputs': inputs, 'x': x, 'y': y, 'from': inst})
+                    reference = ('gate', len(gates) - 1)
+        memo[net] = reference
+        return reference
+
+    for key in changed:
+        inst = base_registers[key]
+        info = base.insts[inst]
+        new_inst = new_registers[key]
+        master = new.insts[new_inst]['master']
+        data_pin = 'D' if 'D' in cells[master]['pins'] else None
+        if data_pin is None or 'D' not in cells[info['master']]['pins']:
+            fail('register %s has no D pin' % key)
+        reference = map_net(new.pins[new_inst]['D'][1], info['x'], info['y'])
+        endpoints.append((inst, 'D', reference, base.pins[inst]['D'][1]))
+
+    # Plan
+    def tcl_reference(reference):
+        return '{%s %s}' % reference
+
+    with open(arguments.plan, 'w') as plan:
+        plan.write('set eco_gates {\n')
+        for index, gate in enumerate(gates):
+            inputs = ' '.join('%s %s' % (pin, tcl_reference(ref)) for pin, ref in sorted(gate['inputs'].items()))
+            plan.write('    {%d %s {%s} %.2f %.2f}\n' % (index, gate['kind'], inputs, gate['x'], gate['y']))
+        plan.write('}\nset eco_endpoints {\n')
+        for inst, pin, reference, old_net in endpoints:
+            plan.write('    {{%s} %s %s {%s}}\n' % (inst, pin, tcl_reference(reference), old_net))
+        plan.write('}\n')
+
+    kinds = {}
+    for gate in gates:
+        kinds[gate['kind']] = kinds.get(gate['kind'], 0) + 1
+    report.write('patterns %d\n' % arguments.patterns)
+    report.write('registers compared %d changed %d\n' % (len(set(new_registers) & set(base_registers)), len(changed)))
+    for key in changed:
+        report.write('changed %s\n' % key)
+    report.write('gates %d\n' % len(gates))
+    for kind in sorted(kinds):
+        report.write('kind %s %d\n' % (kind, kinds[kind]))
+    cuts = sorted({ref[1] for gate in gates for ref in gate['inputs'].values() if ref[0] == 'base'})
+    report.write('cut nets %d\n' % len(cuts))
+    for net in cuts:
+        report.write('cut %s\n' % net)
+    report.close()
+
+
+if __name__ == '__main__':
+    main()
