@@ -1,0 +1,87 @@
+{
+  "top": "pec_tile",
+  "files": [
+    "build/eco/pec_tile_trial/rtl/pec_pkg.sv",
+    "build/eco/pec_tile_trial/rtl/pec_clock_gate.sv",
+    "build/eco/pec_tile_trial/rtl/pec_regfile.sv",
+    "build/eco/pec_tile_trial/rtl/pec_alu.sv",
+    "build/eco/pec_tile_trial/rtl/pec_mul.sv",
+    "build/eco/pec_tile_trial/rtl/pec_comm.sv",
+    "build/eco/pec_tile_trial/rtl/pec_lsu.sv",
+    "build/eco/pec_tile_trial/rtl/pec_decode.sv",
+    "build/eco/pec_tile_trial/rtl/pec_fetch.sv",
+    "build/eco/pec_tile_trial/rtl/pec_sched.sv",
+    "build/eco/pec_tile_trial/rtl/pec_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "pec_cluster_tb",
+    "files": [
+      "rtl/pec_reset_sync.sv",
+      "rtl/pec_sram_1p256x32.sv",
+      "rtl/pec_sram_1p256x16.sv",
+      "rtl/pec_sram_2p256x32.sv",
+      "rtl/pec_pe_mem.sv",
+      "rtl/pec_axil_slave.sv",
+      "rtl/pec_cfg_xfer.sv",
+      "rtl/pec_router.sv",
+      "rtl/pec_stream_in.sv",
+      "rtl/pec_stream_out.sv",
+      "rtl/pec_cluster.sv",
+      "tb/pec_isa_pkg.sv",
+      "tb/pec_ref_model.sv",
+      "tb/pec_cluster_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/filter_image.hex",
+      "tests/cases/filter_kernel.hex"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_tile_sw",
+    "plusargs": [
+      "+test=workload",
+      "+test=isa",
+      "+test=comm",
+      "+test=stall_edge",
+      "+test=link",
+      "+test=host",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=min_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=tall"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/pec_ref_model.sv",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/pec_tile/config.mk",
+    "sdc": [
+      "constraints/pec_tile/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
