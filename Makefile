@@ -18,6 +18,8 @@
 #   make clock-tree-picture  the tile's clock tree drawn over its layout, after clock-tree-report
 #   make clock-reports-fault each of those reports on a spoiled input, where it must fail
 #   make spare-pictures      each level's spare cells drawn over its placed layout
+#   make eco-trial       the trial ECO of each level on the routed databases, with their sign-off runs
+#   make eco-fault       the ECO stage on a change that no spare within reach can take, where it must fail
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
@@ -36,6 +38,7 @@ include tools/sim.mk
 include model/model.mk
 include checks/checks.mk
 include formal/formal.mk
+include tools/eco.mk
 
 .PHONY: help early early-tile early-cluster signoff-function ci
 
