@@ -145,7 +145,8 @@ def register_key(name):
 class Simulator:
     """Bit-parallel values of every net, with register outputs, ports and macro outputs as free inputs."""
 
-    def __init__(self, netlist, cells, sources, mask, hold):
+    def __init__(self, netlist, cells, sources, mask, hold, witnesses):
+        self.witnesses = witnesses
         self.netlist = netlist
         self.cells = cells
         self.sources = sources
@@ -156,7 +157,12 @@ class Simulator:
 
     def source(self, key):
         if key not in self.sources:
-            self.sources[key] = random_word(self.mask)
+            word = random_word(self.mask, len(self.witnesses))
+            for index, witness in enumerate(self.witnesses):
+                if key in witness:
+                    bit = self.mask.bit_length() - 1 - index
+                    word = word | (1 << bit) if witness[key] else word & ~(1 << bit)
+            self.sources[key] = word
         return self.sources[key]
 
     def function(self, master, pin):
@@ -230,15 +236,19 @@ class Simulator:
         return eval('lambda v, M: ' + compile_function(expression))(inputs, self.mask)
 
 
-def random_word(mask):
-    """Random bits, a quarter each with ones at 1/2, 1/8, 7/8 and 1/32, so that wide compares are hit."""
-    width = mask.bit_length()
+def random_word(mask, witnesses):
+    """Random bits, a quarter each with ones at 1/2, 1/8, 7/8 and 1/32, so that wide compares are hit; the top
+    bits, one for each witness of a difference, are random until the witness sets them."""
+    width = mask.bit_length() - witnesses
     quarter = width // 4
     word = 0
     for index, share in enumerate((0.5, 0.125, 0.875, 1.0 / 32)):
         for bit in range(quarter):
             if random.random() < share:
                 word |= 1 << (index * quarter + bit)
+    for bit in range(width, width + witnesses):
+        if random.random() < 0.5:
+            word |= 1 << bit
     return word
 
 
@@ -259,6 +269,9 @@ def main():
     parser.add_argument('--liberty', required=True)
     parser.add_argument('--spare-kinds', required=True, help='masters that spares provide')
     parser.add_argument('--hold', default='', help='ports held constant, as NAME=0 NAME=1')
+    parser.add_argument('--changes', required=True,
+                        help='registers that differ, proved by the equivalence check, and its witnesses')
+    parser.add_argument('--max-fanout', type=int, default=8)
     parser.add_argument('--skip-outputs', default='', help='output ports not compared, such as scan_out*')
     parser.add_argument('--patterns', type=int, default=4096)
     parser.add_argument('--seed', type=int, default=1)
@@ -270,7 +283,20 @@ def main():
     cells = read_liberty(arguments.liberty)
     base = Netlist(arguments.base)
     new = Netlist(arguments.new)
-    mask = (1 << arguments.patterns) - 1
+    proved = []
+    witnesses = []
+    for line in open(arguments.changes):
+        fields = line.split()
+        if fields[0] == 'register':
+            proved.append(register_key(fields[1]))
+        elif fields[0] == 'witness':
+            index = int(fields[1])
+            while len(witnesses) <= index:
+                witnesses.append({})
+            name = fields[2]
+            key = 'reg:' + register_key(name[:-2]) if name.endswith(':q') else 'port:' + name
+            witnesses[index][key] = int(fields[3])
+    mask = (1 << (arguments.patterns + len(witnesses))) - 1
     hold = {}
     for item in arguments.hold.split():
         name, value = item.split('=')
@@ -278,8 +304,8 @@ def main():
     spare_kinds = arguments.spare_kinds.split()
 
     sources = {}
-    base_sim = Simulator(base, cells, sources, mask, hold)
-    new_sim = Simulator(new, cells, sources, mask, hold)
+    base_sim = Simulator(base, cells, sources, mask, hold, witnesses)
+    new_sim = Simulator(new, cells, sources, mask, hold, witnesses)
     base_registers = registers(base, cells)
     new_registers = registers(new, cells)
     report = open(arguments.report, 'w')
@@ -293,12 +319,18 @@ def main():
     added = sorted(set(new_registers) - set(base_registers))
     if added:
         fail('registers that the database lacks: %s' % ' '.join(added[:10]))
+    unknown = [key for key in proved if key not in base_registers or key not in new_registers]
+    if unknown:
+        fail('registers of the equivalence check that a netlist lacks: %s' % ' '.join(unknown[:10]))
     changed = []
     for key in sorted(new_registers):
         if key not in base_registers:
             continue
-        if base_sim.next_state(base_registers[key]) != new_sim.next_state(new_registers[key]):
+        if key in proved or base_sim.next_state(base_registers[key]) != new_sim.next_state(new_registers[key]):
             changed.append(key)
+    unproved = [key for key in changed if key not in proved]
+    if unproved:
+        fail('registers that differ in simulation but not in the equivalence check: %s' % ' '.join(unproved[:10]))
     for name, (direction, net) in sorted(new.ports.items()):
         skipped = any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.skip_outputs.split())
         if direction == 'OUTPUT' and not skipped and name in base.ports and base.ports[name][1] != '-':
@@ -325,8 +357,13 @@ def main():
         info = netlist.insts[driver[0]]
         return info['x'], info['y']
 
+    added_loads = {}
+
+    def room(net):
+        return len(base.loads.get(net, [])) + added_loads.get(net, 0) < arguments.max_fanout
+
     def nearest_base(value, x, y):
-        candidates = by_value.get(value, [])
+        candidates = [net for net in by_value.get(value, []) if room(net)]
         if not candidates:
             return None
 
@@ -353,6 +390,7 @@ def main():
             if match is not None:
                 reference = ('base', match)
             elif inverse is not None:
+                added_loads[inverse] = added_loads.get(inverse, 0) + 1
                 gates.append({'kind': 'sg13g2_inv_1', 'inputs': {'A': ('base', inverse)}, 'x': x, 'y': y})
                 reference = ('gate', len(gates) - 1)
             else:
@@ -373,6 +411,8 @@ def main():
                     for name, (direction, input_net) in sorted(new.pins[inst].items()):
                         if direction == 'INPUT':
                             inputs[name] = map_net(input_net, x, y)
+                            if inputs[name][0] == 'base':
+                                added_loads[inputs[name][1]] = added_loads.get(inputs[name][1], 0) + 1
                     gates.append({'kind': master, 'inputs': inputs, 'x': x, 'y': y, 'from': inst})
                     reference = ('gate', len(gates) - 1)
         memo[net] = reference
@@ -388,6 +428,11 @@ def main():
             fail('register %s has no D pin' % key)
         reference = map_net(new.pins[new_inst]['D'][1], info['x'], info['y'])
         endpoints.append((inst, 'D', reference, base.pins[inst]['D'][1]))
+
+    crowded = [net for net, count in added_loads.items()
+               if len(base.loads.get(net, [])) + count > arguments.max_fanout]
+    if crowded:
+        fail('nets over the fanout limit of %d: %s' % (arguments.max_fanout, ' '.join(crowded[:10])))
 
     # Plan
     def tcl_reference(reference):
@@ -406,7 +451,7 @@ def main():
     kinds = {}
     for gate in gates:
         kinds[gate['kind']] = kinds.get(gate['kind'], 0) + 1
-    report.write('patterns %d\n' % arguments.patterns)
+    report.write('patterns %d random, %d witnesses\n' % (arguments.patterns, len(witnesses)))
     report.write('registers compared %d changed %d\n' % (len(set(new_registers) & set(base_registers)), len(changed)))
     for key in changed:
         report.write('changed %s\n' % key)
