@@ -1,16 +1,17 @@
 # Metal-only ECOs on the routed databases of both levels, and their trial patches
 # Uses the variables and macros of tools/tools.mk, tools/cluster.mk and checks/checks.mk.
 #
-#   make eco-tile-trial      the tile's trial patch through the ECO stage, its views and its sign-off
-#   make eco-cluster-trial   the cluster's trial patch through the ECO stage and its sign-off
+#   make eco-tile-trial          the tile's trial patch through the ECO stage, its views and its sign-off
+#   make eco-cluster-trial       the cluster's trial patch through the ECO stage and its sign-off
 #   make eco-tile-views-signoff  the cluster's base layout with the tile trial's views, judged at the cluster
-#   make eco-trial           all three
-#   make eco-fault           the tile stage with too short a reach, where it must refuse the change
+#   make eco-trial               all three
+#   make eco-fault               the tile stage with too short a reach, where it must refuse the change
 
 ECO_BUILD := build/eco
 ECO_SIGNOFF := build/signoff
 ECO_PYTHON ?= python3
 ECO_VARIANT := eco_trial
+ECO_CHECKS := frozen,equiv,rtl,routing,antenna,drc,lvs,timing
 
 # Spare kinds, and synthesis restricted to them for mapping the cones
 ECO_SPARE_KINDS := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_mux2_1
@@ -28,17 +29,60 @@ eco_timed = start=$$(date +%s.%N); $(3); status=$$?; \
 eco_patch = rm -rf $(1)/rtl && mkdir -p $(1) && cp -r rtl $(1)/rtl && \
 	patch --no-backup-if-mismatch -s -p1 -d $(1) < $(2)
 
-# $(call eco_dump,DATABASE or NETLIST setting,OUT)
-eco_dump = $(call layout_script,flow/eco/netlist_dump.tcl,$(2).log,$(1) OUT=$(2) TOP=$(3) LEFS='$(TECH_LEF) $(SC_LEF) $(4)')
+# $(call eco_dump,SOURCE,OUT,TOP,MACRO_LEFS), where SOURCE is DATABASE=X.odb or NETLIST=X.v
+eco_dump = $(call layout_script,flow/eco/netlist_dump.tcl,$(strip $(2)).log,\
+	$(1) OUT=$(strip $(2)) TOP=$(strip $(3)) LEFS='$(TECH_LEF) $(SC_LEF) $(4)')
+
+# $(call eco_netlist,SOURCE,OUT,TOP,MACRO_LEFS) writes a netlist without the scan outputs
+eco_netlist = $(call layout_script,flow/eco/write_netlist.tcl,$(strip $(2)).log,\
+	$(1) OUT=$(strip $(2)) TOP=$(strip $(3)) LEFS='$(TECH_LEF) $(SC_LEF) $(4)' REMOVE_PORTS=scan_out)
+
+# $(call eco_job,FOLDER,TOP,LIBERTY,CLOCKS,MORE) writes eqcheck's job for in/golden.v against in/candidate.v
+eco_job = printf '%s\n' "input_paths: ['in/golden.v', 'in/candidate.v']" \
+	"verilog_design1_top: $(2)" "verilog_design2_top: $(2)" "liberty_files: [$(subst $(space),$(comma) ,$(strip $(3)))]" \
+	"registers: paired" "clock: [$(subst $(space),$(comma) ,$(strip $(4)))]" "constants: {scan_en: 0}" $(5) \
+	"report_json: 'report.json'" "log_file: 'eqcheck.log'" "threads: $(TOOL_THREADS)" "budget_wall_s: 1800" \
+	> $(1)/job.yaml
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# $(call eco_equiv,FOLDER) runs the job; exit 0 is equal, 1 unequal, anything else no answer
+eco_equiv = cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	cd $(CURDIR); tail -4 $(1)/eqcheck.out
 
 # $(call eco_plan,FOLDER)
 eco_plan = $(ECO_PYTHON) flow/eco/cone_plan.py --base $(1)/base.txt --new $(1)/new.txt --liberty $(SLOW_LIB) \
-	--spare-kinds '$(ECO_SPARE_KINDS)' --hold 'scan_en=0' --skip-outputs 'scan_out*' \
+	--changes $(1)/changes.txt --spare-kinds '$(ECO_SPARE_KINDS)' --hold 'scan_en=0' --skip-outputs 'scan_out*' \
 	--plan $(1)/plan.tcl --report $(1)/plan.txt > $(1)/plan.log 2>&1 || { cat $(1)/plan.log; exit 1; }
 
 # $(call eco_apply,DATABASE,FOLDER,RESULTS,SDC,REACH,LOG)
 eco_apply = mkdir -p $(3) && $(call layout_script,flow/eco/eco.tcl,$(6),\
-	DATABASE=$(strip $(1)) PLAN=$(strip $(2))/plan.tcl REACH=$(strip $(5)) RESULTS=$(strip $(3)) SDC=$(strip $(4)) REPORT=$(strip $(2))/eco.txt)
+	DATABASE=$(strip $(1)) PLAN=$(strip $(2))/plan.tcl REACH=$(strip $(5)) RESULTS=$(strip $(3)) SDC=$(strip $(4)) \
+	REPORT=$(strip $(2))/eco.txt)
+
+# $(call eco_changes,FOLDER,SPARE_NETLIST,DATABASE,TOP,MACRO_LEFS,LIBERTY,CLOCKS,MORE)
+# The registers whose next state differs are found by proof, between the patched RTL mapped onto the spare kinds
+# and the routed database; the witnesses of each difference join the planner's random patterns.
+eco_changes = rm -rf $(1)/changes && mkdir -p $(1)/changes/in && \
+	$(call eco_netlist,NETLIST=$(strip $(2)),$(1)/changes/in/golden.v,$(4),$(5)) && \
+	$(call eco_netlist,DATABASE=$(strip $(3)),$(1)/changes/in/candidate.v,$(4),$(5)) && \
+	$(call eco_job,$(1)/changes,$(4),$(6),$(7),$(8)) && \
+	$(call eco_equiv,$(1)/changes); [ $$status -le 1 ] && \
+	$(ECO_PYTHON) tools/eco_changes.py $(1)/changes/report.json $(1)/changes.txt
+
+# $(call eco_proof,FOLDER,SYNTH_NETLIST,DATABASE,TOP,MACRO_LEFS,LIBERTY,CLOCKS,MORE)
+# The changed database against the patched RTL's own synthesis, register by register
+eco_proof = rm -rf $(1)/proof && mkdir -p $(1)/proof/in && \
+	$(call eco_netlist,NETLIST=$(strip $(2)),$(1)/proof/in/golden.v,$(4),$(5)) && \
+	$(call eco_netlist,DATABASE=$(strip $(3)),$(1)/proof/in/candidate.v,$(4),$(5)) && \
+	$(call eco_job,$(1)/proof,$(4),$(6),$(7),$(8)) && \
+	$(call eco_equiv,$(1)/proof); [ $$status -eq 0 ]
+
+.PHONY: eco-trial eco-tile-trial eco-tile-layout eco-tile-views eco-tile-signoff eco-tile-views-signoff \
+	eco-cluster-trial eco-cluster-layout eco-cluster-signoff eco-fault
+
+eco-trial: eco-tile-trial eco-cluster-trial eco-tile-views-signoff
 
 # Tile
 ECO_TILE := $(ECO_BUILD)/pec_tile_trial
@@ -47,11 +91,6 @@ ECO_TILE_RESULTS := $(TILE_WORK)/results/ihp-sg13g2/pec_tile/$(ECO_VARIANT)
 ECO_TILE_REACH ?= 200
 ECO_TILE_TIMES := $(ECO_TILE)/times.txt
 
-.PHONY: eco-trial eco-tile-trial eco-tile-layout eco-tile-signoff eco-tile-views eco-tile-views-signoff \
-	eco-cluster-trial eco-cluster-layout eco-cluster-signoff eco-fault
-
-eco-trial: eco-tile-trial eco-cluster-trial eco-tile-views-signoff
-
 $(eval $(call content_signature,$(ECO_TILE)/rtl.md5,$(TILE_FILELIST) $(TILE_RTL) $(ECO_TILE_PATCH),))
 
 $(ECO_TILE)/files.f: $(ECO_TILE)/rtl.md5
@@ -59,7 +98,7 @@ $(ECO_TILE)/files.f: $(ECO_TILE)/rtl.md5
 	$(call eco_patch,$(ECO_TILE),$(ECO_TILE_PATCH))
 	sed -e 's,//.*,,' -e 's,#.*,,' -e '/^ *$$/d' -e 's,^rtl/,$(abspath $(ECO_TILE))/rtl/,' $(TILE_FILELIST) > $@
 
-# Project synthesis, which sign-off's equiv compares the ECO's netlist with
+# The project's synthesis, which sign-off's equiv compares the changed layout with
 $(ECO_TILE)/synth/pec_tile.v: $(ECO_TILE)/files.f $(TILE_SDC) tools/synth.tcl
 	@$(call eco_timed,$(ECO_TILE_TIMES),synthesis,\
 	  $(call synthesize,pec_tile,$(ECO_TILE)/files.f,$(TILE_SDC),$(ECO_TILE)/synth,NUM_REGS=$(NUM_REGS),,,rst_n))
@@ -69,9 +108,14 @@ $(ECO_TILE)/spare_synth/pec_tile.v: $(ECO_TILE)/files.f $(TILE_SDC) tools/synth.
 	@$(call eco_timed,$(ECO_TILE_TIMES),spare_synthesis,\
 	  $(call synthesize,pec_tile,$(ECO_TILE)/files.f,$(TILE_SDC),$(ECO_TILE)/spare_synth,NUM_REGS=$(NUM_REGS),,,rst_n))
 
-# Cones and their spares
-$(ECO_TILE)/plan.tcl: $(ECO_TILE)/spare_synth/pec_tile.v $(TILE_RESULTS)/6_final.odb flow/eco/netlist_dump.tcl \
-		flow/eco/cone_plan.py
+# Changed registers, their cones and the spares for them
+$(ECO_TILE)/changes.txt: $(ECO_TILE)/spare_synth/pec_tile.v $(TILE_RESULTS)/6_final.odb flow/eco/write_netlist.tcl \
+		tools/eco_changes.py
+	@$(call eco_timed,$(ECO_TILE_TIMES),changed_registers,$(call eco_changes,$(ECO_TILE),\
+	  $(ECO_TILE)/spare_synth/pec_tile.v,$(TILE_RESULTS)/6_final.odb,pec_tile,,$(SLOW_LIB),clk,))
+	@grep -c "^register" $@
+
+$(ECO_TILE)/plan.tcl: $(ECO_TILE)/changes.txt flow/eco/netlist_dump.tcl flow/eco/cone_plan.py
 	@$(call eco_timed,$(ECO_TILE_TIMES),plan,\
 	  $(call eco_dump,DATABASE=$(TILE_RESULTS)/6_final.odb,$(ECO_TILE)/base.txt,pec_tile) && \
 	  $(call eco_dump,NETLIST=$(ECO_TILE)/spare_synth/pec_tile.v,$(ECO_TILE)/new.txt,pec_tile) && \
@@ -88,7 +132,7 @@ $(ECO_TILE_RESULTS)/6_1_fill.odb: $(ECO_TILE)/layout.md5
 	cp $(TILE_RESULTS)/6_final.sdc $(ECO_TILE_RESULTS)/6_final.sdc
 	@grep -E "^(spares|cells|nets_rerouted)" $(ECO_TILE)/eco.txt
 
-# The flow's own final report and GDS, in the trial's variant
+# The flow's own final report and GDS, in the trial's variant, and the proof against the patched RTL
 $(ECO_TILE_RESULTS)/6_final.gds: $(ECO_TILE_RESULTS)/6_1_fill.odb
 	@$(call eco_timed,$(ECO_TILE_TIMES),final_report_and_gds,\
 	  $(call layout,$(TILE_CONFIG),$(TILE_WORK),$(TILE_SYNTH)/pec_tile.v) FLOW_VARIANT=$(ECO_VARIANT) \
@@ -96,7 +140,11 @@ $(ECO_TILE_RESULTS)/6_final.gds: $(ECO_TILE_RESULTS)/6_1_fill.odb
 
 $(ECO_TILE_RESULTS)/6_final.def $(ECO_TILE_RESULTS)/6_final.odb: $(ECO_TILE_RESULTS)/6_final.gds
 
-eco-tile-layout: $(ECO_TILE_RESULTS)/6_final.gds $(ECO_TILE)/synth/pec_tile.v
+$(ECO_TILE)/proof/report.json: $(ECO_TILE_RESULTS)/6_final.odb $(ECO_TILE)/synth/pec_tile.v
+	@$(call eco_timed,$(ECO_TILE_TIMES),proof,\
+	  $(call eco_proof,$(ECO_TILE),$(ECO_TILE)/synth/pec_tile.v,$(ECO_TILE_RESULTS)/6_final.odb,pec_tile,,$(SLOW_LIB),clk,))
+
+eco-tile-layout: $(ECO_TILE_RESULTS)/6_final.gds $(ECO_TILE)/proof/report.json
 
 # Views of the trial tile, as the base's are made, one corner a session
 $(ECO_TILE_RESULTS)/pec_tile_%.lib: $(ECO_TILE_RESULTS)/6_final.odb $(TILE_VIEWS)/views.sdc flow/common/views.tcl \
@@ -118,14 +166,13 @@ ECO_TILE_VIEWS := $(foreach corner,slow typ fast,$(ECO_TILE_RESULTS)/pec_tile_$(
 
 eco-tile-views: $(ECO_TILE_VIEWS)
 
-# Sign-off of the trial, in its own folder
-ECO_CHECKS := frozen,equiv,rtl,routing,antenna,drc,lvs,timing
+# $(call eco_signoff,CONFIG,NAME,TIMES,CHECKS)
+eco_signoff = $(call eco_timed,$(3),signoff,\
+	signoff run $(1) --only $(4) --out $(ECO_SIGNOFF)/$(2) -j $(TOOL_THREADS) > $(ECO_BUILD)/$(2)_signoff.log 2>&1; \
+	grep -E "^(PASS|FAIL|SIGNOFF)" $(ECO_BUILD)/$(2)_signoff.log; grep -q "^SIGNOFF PARTIAL" $(ECO_BUILD)/$(2)_signoff.log)
 
 eco-tile-signoff: eco-tile-layout
-	@$(call eco_timed,$(ECO_TILE_TIMES),signoff,\
-	  signoff run signoff/pec_tile_trial.toml --only $(ECO_CHECKS) --out $(ECO_SIGNOFF)/pec_tile_trial \
-	    -j $(TOOL_THREADS) > $(ECO_TILE)/signoff.log 2>&1; tail -3 $(ECO_TILE)/signoff.log; \
-	  grep -q "^SIGNOFF PARTIAL" $(ECO_TILE)/signoff.log)
+	@$(call eco_signoff,signoff/pec_tile_trial.toml,pec_tile_trial,$(ECO_TILE_TIMES),$(ECO_CHECKS))
 
 eco-tile-trial: eco-tile-layout eco-tile-views eco-tile-signoff
 	@cat $(ECO_TILE_TIMES)
