@@ -157,12 +157,7 @@ class Simulator:
 
     def source(self, key):
         if key not in self.sources:
-            word = random_word(self.mask, len(self.witnesses))
-            for index, witness in enumerate(self.witnesses):
-                if key in witness:
-                    bit = self.mask.bit_length() - 1 - index
-                    word = word | (1 << bit) if witness[key] else word & ~(1 << bit)
-            self.sources[key] = word
+            self.sources[key] = random_word(self.mask, self.witnesses, key)
         return self.sources[key]
 
     def function(self, master, pin):
@@ -236,19 +231,34 @@ class Simulator:
         return eval('lambda v, M: ' + compile_function(expression))(inputs, self.mask)
 
 
-def random_word(mask, witnesses):
-    """Random bits, a quarter each with ones at 1/2, 1/8, 7/8 and 1/32, so that wide compares are hit; the top
-    bits, one for each witness of a difference, are random until the witness sets them."""
-    width = mask.bit_length() - witnesses
+WITNESS_EXACT = 256
+WITNESS_NEAR = 768
+WITNESS_BLOCK = WITNESS_EXACT + WITNESS_NEAR
+
+
+def random_word(mask, witnesses, key):
+    """Random bits, a quarter each with ones at 1/2, 1/8, 7/8 and 1/32, so that wide compares are hit, then a
+    block for each witness of a difference. A witness names only some sources and shows the old function's
+    value, not the new one's, so its block completes it at random and then flips each named source with a
+    chance of 1/12, which reaches the inputs near it where the new function takes its other value."""
+    width = mask.bit_length() - WITNESS_BLOCK * len(witnesses)
     quarter = width // 4
     word = 0
     for index, share in enumerate((0.5, 0.125, 0.875, 1.0 / 32)):
         for bit in range(quarter):
             if random.random() < share:
                 word |= 1 << (index * quarter + bit)
-    for bit in range(width, width + witnesses):
-        if random.random() < 0.5:
-            word |= 1 << bit
+    for index, witness in enumerate(witnesses):
+        if key in witness:
+            value = (1 << WITNESS_BLOCK) - 1 if witness[key] else 0
+            flips = 0
+            for bit in range(WITNESS_EXACT, WITNESS_BLOCK):
+                if random.random() < 1.0 / 12:
+                    flips |= 1 << bit
+            block = value ^ flips
+        else:
+            block = random.getrandbits(WITNESS_BLOCK)
+        word |= block << (width + index * WITNESS_BLOCK)
     return word
 
 
@@ -296,7 +306,7 @@ def main():
             name = fields[2]
             key = 'reg:' + register_key(name[:-2]) if name.endswith(':q') else 'port:' + name
             witnesses[index][key] = int(fields[3])
-    mask = (1 << (arguments.patterns + len(witnesses))) - 1
+    mask = (1 << (arguments.patterns + WITNESS_BLOCK * len(witnesses))) - 1
     hold = {}
     for item in arguments.hold.split():
         name, value = item.split('=')

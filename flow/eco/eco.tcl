@@ -16,10 +16,12 @@ foreach inst [$block getInsts] {
 }
 
 # Free spares
-# A spare is free when every signal input is on a spare tie net and its output is open.
+# A spare is free when every signal input is on a spare tie net and its output is open. A spare flip-flop's
+# clock pin is on the tree from the start and does not count.
 proc spare_free {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} continue
         if {[$iterm isInputSignal]} {
             if {$net eq "NULL" || ![regexp {^spare_g[0-9]+_tie(lo|hi)_[0-9]+_net$} [$net getName]]} { return 0 }
         } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
@@ -44,10 +46,10 @@ proc centre {inst} {
 }
 
 # Spares for the gates
-# Each gate takes the nearest free spare to the register that it feeds, of its own kind or of one that does
-# the same with an input doubled (a21oi as nor2, o21ai as nand2, either as an inverter). A substitute counts
-# 20 um further away, so that the scarce kinds stay for the gates that need them. A gate with no spare within
-# the reach stops the change, because a spare further away would cost more wire than the patch is worth.
+# A gate may take a spare of its own kind or one that does the same with an input doubled or tied (a21oi as
+# nor2, or as nand2 with B1 low; o21ai as nand2, or as nor2 with B1 high; xor2 with B high as an inverter).
+# An input marked 0 stays on its group's low tie net, and one marked 1 moves to the group's high tie net. A
+# substitute counts 20 um further away, so that the scarce kinds stay for the gates that need them.
 set substitutes {
     sg13g2_inv_1 {
         sg13g2_inv_1 {A A}
@@ -55,47 +57,83 @@ set substitutes {
         sg13g2_nor2_1 {A A B A}
         sg13g2_a21oi_1 {A1 A A2 A B1 A}
         sg13g2_o21ai_1 {A1 A A2 A B1 A}
+        sg13g2_xor2_1 {A A B 1}
     }
     sg13g2_nand2_1 {
         sg13g2_nand2_1 {A A B B}
         sg13g2_o21ai_1 {A1 A A2 A B1 B}
+        sg13g2_a21oi_1 {A1 A A2 B B1 0}
     }
     sg13g2_nor2_1 {
         sg13g2_nor2_1 {A A B B}
         sg13g2_a21oi_1 {A1 A A2 A B1 B}
+        sg13g2_o21ai_1 {A1 A A2 B B1 1}
     }
 }
 set penalty 20.0
 
-set used {}
-set touched [dict create]
+# The group's high tie net, for a substitute that needs a constant 1
+proc high_tie {inst} {
+    regexp {^(spare_g[0-9]+)_} [$inst getName] -> group
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match "${group}_tiehi_*_net" [$net getName]] && [llength [$net getITerms]] < 9} { return $net }
+    }
+    return ""
+}
+
+# Options of each gate within the reach, cheapest first
+set options [dict create]
 foreach gate $eco_gates {
     lassign $gate index kind inputs x y
     set choices [expr {[dict exists $substitutes $kind] ? [dict get $substitutes $kind] : [list $kind {}]}]
-    set best ""
-    set best_cost 0.0
+    set found {}
     foreach inst $free {
         set master [[$inst getMaster] getName]
-        if {![dict exists $choices $master] || $inst in $used} continue
+        if {![dict exists $choices $master]} continue
+        if {"1" in [dict values [dict get $choices $master]] && [high_tie $inst] eq ""} continue
         lassign [centre $inst] sx sy
         set distance [expr {hypot($sx - $x, $sy - $y)}]
-        set cost [expr {$distance + ($master eq $kind ? 0.0 : $penalty)}]
-        if {$distance <= $reach && ($best eq "" || $cost < $best_cost)} {
-            set best $inst
-            set best_cost $cost
-            set best_distance $distance
-        }
+        if {$distance > $reach} continue
+        lappend found [list [expr {$distance + ($master eq $kind ? 0.0 : $penalty)}] $distance $inst]
     }
-    if {$best eq ""} {
+    if {![llength $found]} {
         error [format "ECO: no free spare %s within %s um of (%.1f, %.1f), for gate %d" $kind $reach $x $y $index]
     }
+    dict set options $index [lsort -real -index 0 $found]
+    set choice($index) $choices
+}
+
+# Assignment
+# The gate whose best spare is the nearest goes first, again and again, so that a spare goes to the gate
+# beside it before one further away takes it.
+set used {}
+set touched [dict create]
+while {[dict size $options]} {
+    set next ""
+    foreach index [dict keys $options] {
+        set left {}
+        foreach option [dict get $options $index] {
+            if {[lindex $option 2] ni $used} { lappend left $option }
+        }
+        if {![llength $left]} {
+            lassign [lindex $eco_gates $index] - kind - x y
+            error [format "ECO: no free spare %s within %s um of (%.1f, %.1f), for gate %d" $kind $reach $x $y $index]
+        }
+        dict set options $index $left
+        if {$next eq "" || [lindex $left 0 0] < $next_cost} {
+            set next $index
+            set next_cost [lindex $left 0 0]
+        }
+    }
+    lassign [lindex [dict get $options $next] 0] - distance best
+    dict unset options $next
     lappend used $best
-    set spare($index) $best
-    set pins($index) [dict get $choices [[$best getMaster] getName]]
+    set spare($next) $best
+    set pins($next) [dict get $choice($next) [[$best getMaster] getName]]
     set net [odb::dbNet_create $block "eco_[$best getName]"]
-    set output($index) $net
+    set output($next) $net
     dict set touched [$net getName] 1
-    puts [format "ECO: gate %d %s on %s, %.1f um away" $index $kind [$best getName] $best_distance]
+    puts [format "ECO: gate %d %s on %s, %.1f um away" $next [lindex $eco_gates $next 1] [$best getName] $distance]
 }
 
 proc reference_net {reference} {
@@ -120,8 +158,20 @@ foreach gate $eco_gates {
     $inst setDoNotTouch 0
     set pin_map [expr {[llength $pins($index)] ? $pins($index) : [concat {*}[lmap {pin reference} $inputs { list $pin $pin }]]}]
     foreach {pin from} $pin_map {
-        set reference [dict get $inputs $from]
+        if {$from eq "0"} continue
         set iterm [$inst findITerm $pin]
+        if {$from eq "1"} {
+            set tie [$iterm getNet]
+            $tie setDoNotTouch 0
+            dict set touched [$tie getName] 1
+            $iterm disconnect
+            set high [high_tie $inst]
+            $high setDoNotTouch 0
+            $iterm connect $high
+            dict set touched [$high getName] 1
+            continue
+        }
+        set reference [dict get $inputs $from]
         set tie [$iterm getNet]
         $tie setDoNotTouch 0
         dict set touched [$tie getName] 1

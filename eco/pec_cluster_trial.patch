@@ -1,0 +1,13 @@
+--- a/rtl/pec_cfg_xfer.sv
++++ b/rtl/pec_cfg_xfer.sv
+@@ -171,8 +171,9 @@
+                   default: ;
+                 endcase
+               end
++              // TCTL operation 3 does nothing, so it is not passed to the tile.
+               if (req_we && byte_addr[15:8] == 8'h21 && !byte_addr[2]) begin
+-                ctl_valid[pe] <= 1'b1;
++                ctl_valid[pe] <= req_wdata[21:20] != 2'd3;
+                 ctl_data      <= req_wdata[15:0];
+                 ctl_thread    <= req_wdata[18:16];
+                 ctl_op        <= req_wdata[21:20];
