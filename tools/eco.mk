@@ -37,10 +37,10 @@ eco_dump = $(call layout_script,flow/eco/netlist_dump.tcl,$(strip $(2)).log,\
 eco_netlist = $(call layout_script,flow/eco/write_netlist.tcl,$(strip $(2)).log,\
 	$(1) OUT=$(strip $(2)) TOP=$(strip $(3)) LEFS='$(TECH_LEF) $(SC_LEF) $(4)' REMOVE_PORTS=scan_out)
 
-# $(call eco_job,FOLDER,TOP,LIBERTY,CLOCKS,MORE) writes eqcheck's job for in/golden.v against in/candidate.v
+# $(call eco_job,FOLDER,TOP,LIBERTY,CLOCKS,SETTINGS) writes eqcheck's job for in/golden.v against in/candidate.v
 eco_job = printf '%s\n' "input_paths: ['in/golden.v', 'in/candidate.v']" \
-	"verilog_design1_top: $(2)" "verilog_design2_top: $(2)" "liberty_files: [$(subst $(space),$(comma) ,$(strip $(3)))]" \
-	"registers: paired" "clock: [$(subst $(space),$(comma) ,$(strip $(4)))]" "constants: {scan_en: 0}" $(5) \
+	"verilog_design1_top: $(2)" "verilog_design2_top: $(2)" "liberty_files: [$(subst $(space),$(comma) ,$(abspath $(strip $(3))))]" \
+	"clock: [$(subst $(space),$(comma) ,$(strip $(4)))]" "constants: {scan_en: 0}" $(5) \
 	"report_json: 'report.json'" "log_file: 'eqcheck.log'" "threads: $(TOOL_THREADS)" "budget_wall_s: 1800" \
 	> $(1)/job.yaml
 comma := ,
@@ -61,18 +61,19 @@ eco_apply = mkdir -p $(3) && $(call layout_script,flow/eco/eco.tcl,$(6),\
 	DATABASE=$(strip $(1)) PLAN=$(strip $(2))/plan.tcl REACH=$(strip $(5)) RESULTS=$(strip $(3)) SDC=$(strip $(4)) \
 	REPORT=$(strip $(2))/eco.txt)
 
-# $(call eco_changes,FOLDER,SPARE_NETLIST,DATABASE,TOP,MACRO_LEFS,LIBERTY,CLOCKS,MORE)
+# $(call eco_changes,FOLDER,SPARE_NETLIST,BASE_NETLIST,TOP,MACRO_LEFS,LIBERTY,CLOCKS,SETTINGS)
 # The registers whose next state differs are found by proof, between the patched RTL mapped onto the spare kinds
-# and the routed database; the witnesses of each difference join the planner's random patterns.
+# and the base's own synthesis, which its sign-off proved equal to its layout. Both come from synthesis, so
+# registers pair by name. The witnesses of each difference join the planner's random patterns.
 eco_changes = rm -rf $(1)/changes && mkdir -p $(1)/changes/in && \
 	$(call eco_netlist,NETLIST=$(strip $(2)),$(1)/changes/in/golden.v,$(4),$(5)) && \
-	$(call eco_netlist,DATABASE=$(strip $(3)),$(1)/changes/in/candidate.v,$(4),$(5)) && \
-	$(call eco_job,$(1)/changes,$(4),$(6),$(7),$(8)) && \
+	$(call eco_netlist,NETLIST=$(strip $(3)),$(1)/changes/in/candidate.v,$(4),$(5)) && \
+	$(call eco_job,$(1)/changes,$(4),$(6),$(7),"registers: paired" $(8)) && \
 	$(call eco_equiv,$(1)/changes); [ $$status -le 1 ] && \
 	$(ECO_PYTHON) tools/eco_changes.py $(1)/changes/report.json $(1)/changes.txt
 
-# $(call eco_proof,FOLDER,SYNTH_NETLIST,DATABASE,TOP,MACRO_LEFS,LIBERTY,CLOCKS,MORE)
-# The changed database against the patched RTL's own synthesis, register by register
+# $(call eco_proof,FOLDER,SYNTH_NETLIST,DATABASE,TOP,MACRO_LEFS,LIBERTY,CLOCKS,SETTINGS)
+# The changed database against the patched RTL's own synthesis
 eco_proof = rm -rf $(1)/proof && mkdir -p $(1)/proof/in && \
 	$(call eco_netlist,NETLIST=$(strip $(2)),$(1)/proof/in/golden.v,$(4),$(5)) && \
 	$(call eco_netlist,DATABASE=$(strip $(3)),$(1)/proof/in/candidate.v,$(4),$(5)) && \
@@ -109,13 +110,13 @@ $(ECO_TILE)/spare_synth/pec_tile.v: $(ECO_TILE)/files.f $(TILE_SDC) tools/synth.
 	  $(call synthesize,pec_tile,$(ECO_TILE)/files.f,$(TILE_SDC),$(ECO_TILE)/spare_synth,NUM_REGS=$(NUM_REGS),,,rst_n))
 
 # Changed registers, their cones and the spares for them
-$(ECO_TILE)/changes.txt: $(ECO_TILE)/spare_synth/pec_tile.v $(TILE_RESULTS)/6_final.odb flow/eco/write_netlist.tcl \
+$(ECO_TILE)/changes.txt: $(ECO_TILE)/spare_synth/pec_tile.v $(TILE_SYNTH)/pec_tile.v flow/eco/write_netlist.tcl \
 		tools/eco_changes.py
 	@$(call eco_timed,$(ECO_TILE_TIMES),changed_registers,$(call eco_changes,$(ECO_TILE),\
-	  $(ECO_TILE)/spare_synth/pec_tile.v,$(TILE_RESULTS)/6_final.odb,pec_tile,,$(SLOW_LIB),clk,))
+	  $(ECO_TILE)/spare_synth/pec_tile.v,$(TILE_SYNTH)/pec_tile.v,pec_tile,,$(SLOW_LIB),clk,))
 	@grep -c "^register" $@
 
-$(ECO_TILE)/plan.tcl: $(ECO_TILE)/changes.txt flow/eco/netlist_dump.tcl flow/eco/cone_plan.py
+$(ECO_TILE)/plan.tcl: $(ECO_TILE)/changes.txt $(TILE_RESULTS)/6_final.odb flow/eco/netlist_dump.tcl flow/eco/cone_plan.py
 	@$(call eco_timed,$(ECO_TILE_TIMES),plan,\
 	  $(call eco_dump,DATABASE=$(TILE_RESULTS)/6_final.odb,$(ECO_TILE)/base.txt,pec_tile) && \
 	  $(call eco_dump,NETLIST=$(ECO_TILE)/spare_synth/pec_tile.v,$(ECO_TILE)/new.txt,pec_tile) && \
@@ -142,7 +143,8 @@ $(ECO_TILE_RESULTS)/6_final.def $(ECO_TILE_RESULTS)/6_final.odb: $(ECO_TILE_RESU
 
 $(ECO_TILE)/proof/report.json: $(ECO_TILE_RESULTS)/6_final.odb $(ECO_TILE)/synth/pec_tile.v
 	@$(call eco_timed,$(ECO_TILE_TIMES),proof,\
-	  $(call eco_proof,$(ECO_TILE),$(ECO_TILE)/synth/pec_tile.v,$(ECO_TILE_RESULTS)/6_final.odb,pec_tile,,$(SLOW_LIB),clk,))
+	  $(call eco_proof,$(ECO_TILE),$(ECO_TILE)/synth/pec_tile.v,$(ECO_TILE_RESULTS)/6_final.odb,pec_tile,,$(SLOW_LIB),clk,\
+	    "registers: paired"))
 
 eco-tile-layout: $(ECO_TILE_RESULTS)/6_final.gds $(ECO_TILE)/proof/report.json
 
@@ -185,3 +187,98 @@ eco-fault: $(ECO_TILE)/plan.tcl
 	@cp $(ECO_TILE)/plan.tcl $(ECO_FAULT)/plan.tcl
 	@$(call expect_failure,eco_reach,$(call eco_apply,$(TILE_RESULTS)/6_final.odb,$(ECO_FAULT),\
 		$(ECO_FAULT)/results,$(TILE_RESULTS)/6_final.sdc,20,$(ECO_FAULT)/eco.log),no free spare)
+
+# Cluster
+# The tiles and SRAMs stay black boxes, and the tile's base views stand in the layout.
+ECO_CLUSTER := $(ECO_BUILD)/pec_cluster_trial
+ECO_CLUSTER_PATCH := eco/pec_cluster_trial.patch
+ECO_CLUSTER_RESULTS := $(CLUSTER_WORK)/results/ihp-sg13g2/pec_cluster/$(ECO_VARIANT)
+ECO_CLUSTER_REACH ?= 300
+ECO_CLUSTER_TIMES := $(ECO_CLUSTER)/times.txt
+ECO_CLUSTER_LEFS = $(foreach macro,$(CLUSTER_SRAMS),$(SRAM_KIT)/lef/$(macro).lef) $(CLUSTER_TILE_VIEWS)/pec_tile.lef
+ECO_CLUSTER_LIBS = $(SLOW_LIB) $(CLUSTER_MACRO_LIBS)
+ECO_CLUSTER_CLOCKS := clk cfg_clk
+# The cluster's lockup latches and spare flip-flops have no partner, so its proof lets registers pair by
+# behaviour.
+ECO_CLUSTER_JOB := "control_rule: off"
+ECO_CLUSTER_PROOF := "registers: free" "mode: replace" "control_rule: off"
+
+$(eval $(call content_signature,$(ECO_CLUSTER)/rtl.md5,$(TILE_FILELIST) $(TILE_RTL) $(CLUSTER_FILELIST) $(CLUSTER_RTL) \
+	$(ECO_CLUSTER_PATCH),))
+
+$(ECO_CLUSTER)/files.f: $(ECO_CLUSTER)/rtl.md5
+	@rm -f $(ECO_CLUSTER_TIMES)
+	$(call eco_patch,$(ECO_CLUSTER),$(ECO_CLUSTER_PATCH))
+	printf '%s\n' $(abspath $(TILE_RTL) $(CLUSTER_RTL)) | awk '!seen[$$0]++' \
+		| sed 's,^$(abspath rtl)/,$(abspath $(ECO_CLUSTER))/rtl/,' > $@
+
+$(ECO_CLUSTER)/synth/pec_cluster.v: $(ECO_CLUSTER)/files.f $(CLUSTER_SDC) $(CLUSTER_MACRO_LIBS) tools/synth.tcl
+	@$(call eco_timed,$(ECO_CLUSTER_TIMES),synthesis,\
+	  $(call synthesize,pec_cluster,$(ECO_CLUSTER)/files.f,$(CLUSTER_SDC),$(ECO_CLUSTER)/synth,,pec_tile,\
+	    $(CLUSTER_MACRO_LIBS),rst_n cfg_rst_n))
+
+$(ECO_CLUSTER)/spare_synth/pec_cluster.v: SYNTH_DONT_USE := $(ECO_SPARE_DONT_USE)
+$(ECO_CLUSTER)/spare_synth/pec_cluster.v: $(ECO_CLUSTER)/files.f $(CLUSTER_SDC) $(CLUSTER_MACRO_LIBS) tools/synth.tcl
+	@$(call eco_timed,$(ECO_CLUSTER_TIMES),spare_synthesis,\
+	  $(call synthesize,pec_cluster,$(ECO_CLUSTER)/files.f,$(CLUSTER_SDC),$(ECO_CLUSTER)/spare_synth,,pec_tile,\
+	    $(CLUSTER_MACRO_LIBS),rst_n cfg_rst_n))
+
+$(ECO_CLUSTER)/changes.txt: $(ECO_CLUSTER)/spare_synth/pec_cluster.v $(CLUSTER_SYNTH)/pec_cluster.v \
+		flow/eco/write_netlist.tcl tools/eco_changes.py
+	@$(call eco_timed,$(ECO_CLUSTER_TIMES),changed_registers,$(call eco_changes,$(ECO_CLUSTER),\
+	  $(ECO_CLUSTER)/spare_synth/pec_cluster.v,$(CLUSTER_SYNTH)/pec_cluster.v,pec_cluster,$(ECO_CLUSTER_LEFS),\
+	  $(ECO_CLUSTER_LIBS),$(ECO_CLUSTER_CLOCKS),$(ECO_CLUSTER_JOB)))
+	@grep -c "^register" $@
+
+$(ECO_CLUSTER)/plan.tcl: $(ECO_CLUSTER)/changes.txt $(CLUSTER_RESULTS)/6_final.def flow/eco/netlist_dump.tcl \
+		flow/eco/cone_plan.py
+	@$(call eco_timed,$(ECO_CLUSTER_TIMES),plan,\
+	  $(call eco_dump,DATABASE=$(CLUSTER_RESULTS)/6_final.odb,$(ECO_CLUSTER)/base.txt,pec_cluster,$(ECO_CLUSTER_LEFS)) && \
+	  $(call eco_dump,NETLIST=$(ECO_CLUSTER)/spare_synth/pec_cluster.v,$(ECO_CLUSTER)/new.txt,pec_cluster,$(ECO_CLUSTER_LEFS)) && \
+	  $(call eco_plan,$(ECO_CLUSTER)))
+	@grep -E "^(registers|gates|kind)" $(ECO_CLUSTER)/plan.txt
+
+$(eval $(call content_signature,$(ECO_CLUSTER)/layout.md5,$(ECO_CLUSTER)/plan.tcl $(CLUSTER_RESULTS)/6_final.odb \
+	$(CLUSTER_RESULTS)/6_final.sdc flow/eco/eco.tcl,$(ECO_CLUSTER_REACH) $(TOOL_THREADS)))
+
+$(ECO_CLUSTER_RESULTS)/6_1_fill.odb: $(ECO_CLUSTER)/layout.md5
+	@$(call eco_timed,$(ECO_CLUSTER_TIMES),spares_and_route,\
+	  $(call eco_apply,$(CLUSTER_RESULTS)/6_final.odb,$(ECO_CLUSTER),$(ECO_CLUSTER_RESULTS),$(CLUSTER_RESULTS)/6_final.sdc,\
+	    $(ECO_CLUSTER_REACH),$(ECO_CLUSTER)/eco.log))
+	cp $(CLUSTER_RESULTS)/6_final.sdc $(ECO_CLUSTER_RESULTS)/6_final.sdc
+	@grep -E "^(spares|cells|nets_rerouted)" $(ECO_CLUSTER)/eco.txt
+
+$(ECO_CLUSTER_RESULTS)/6_final.gds: $(ECO_CLUSTER_RESULTS)/6_1_fill.odb
+	@$(call eco_timed,$(ECO_CLUSTER_TIMES),final_report_and_gds,\
+	  $(call layout,$(CLUSTER_CONFIG),$(CLUSTER_WORK),$(CLUSTER_SYNTH)/pec_cluster.v) $(CLUSTER_LAYOUT_VARS) \
+	    FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds > $(ECO_CLUSTER)/finish.log 2>&1 \
+	    || { tail -20 $(ECO_CLUSTER)/finish.log; exit 1; })
+
+$(ECO_CLUSTER_RESULTS)/6_final.def $(ECO_CLUSTER_RESULTS)/6_final.odb: $(ECO_CLUSTER_RESULTS)/6_final.gds
+
+$(ECO_CLUSTER)/proof/report.json: $(ECO_CLUSTER_RESULTS)/6_final.odb $(ECO_CLUSTER)/synth/pec_cluster.v
+	@$(call eco_timed,$(ECO_CLUSTER_TIMES),proof,\
+	  $(call eco_proof,$(ECO_CLUSTER),$(ECO_CLUSTER)/synth/pec_cluster.v,$(ECO_CLUSTER_RESULTS)/6_final.odb,pec_cluster,\
+	    $(ECO_CLUSTER_LEFS),$(ECO_CLUSTER_LIBS),$(ECO_CLUSTER_CLOCKS),$(ECO_CLUSTER_PROOF)))
+
+eco-cluster-layout: $(ECO_CLUSTER_RESULTS)/6_final.gds $(ECO_CLUSTER)/proof/report.json
+
+eco-cluster-signoff: eco-cluster-layout
+	@$(call eco_signoff,signoff/pec_cluster_trial.toml,pec_cluster_trial,$(ECO_CLUSTER_TIMES),$(ECO_CHECKS))
+
+eco-cluster-trial: eco-cluster-layout eco-cluster-signoff
+	@cat $(ECO_CLUSTER_TIMES)
+
+# The cluster's base layout with the tile trial's views: the GDS merged again in a variant of its own
+ECO_TILE_AT_CLUSTER := $(CLUSTER_WORK)/results/ihp-sg13g2/pec_cluster/tile_$(ECO_VARIANT)
+
+$(ECO_TILE_AT_CLUSTER)/6_final.gds: $(CLUSTER_RESULTS)/6_final.def $(ECO_TILE_VIEWS)
+	mkdir -p $(@D)
+	cp $(addprefix $(CLUSTER_RESULTS)/6_final.,odb def sdc v) $(@D)
+	$(call layout,$(CLUSTER_CONFIG),$(CLUSTER_WORK),$(CLUSTER_SYNTH)/pec_cluster.v) \
+		CLUSTER_TILE_VIEWS=$(abspath $(ECO_TILE_RESULTS)) FLOW_VARIANT=tile_$(ECO_VARIANT) do-gds \
+		> $(ECO_TILE)/cluster_gds.log 2>&1 || { tail -20 $(ECO_TILE)/cluster_gds.log; exit 1; }
+
+eco-tile-views-signoff: $(ECO_TILE_AT_CLUSTER)/6_final.gds
+	@$(call eco_signoff,signoff/pec_cluster_tile_trial.toml,pec_cluster_tile_trial,$(ECO_TILE_TIMES),\
+	  frozen,drc,lvs,timing)

@@ -5,7 +5,6 @@ import json
 import sys
 
 report = json.load(open(sys.argv[1]))
-out = open(sys.argv[2], 'w')
 verdict = report['verdict']
 comparison = report.get('comparison', {})
 if verdict == 'EQUIVALENT':
@@ -14,6 +13,7 @@ if verdict != 'NOT-EQUIVALENT':
     sys.exit('eco changes: eqcheck gave %s: %s' % (verdict, report.get('why', '')))
 if comparison.get('differences_truncated'):
     sys.exit('eco changes: eqcheck cut its list of differences short')
+out = open(sys.argv[2], 'w')
 for index, difference in enumerate(comparison['differences']):
     point = difference['golden']
     if point.endswith(':data'):
