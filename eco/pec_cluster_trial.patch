@@ -1,3 +1,5 @@
+Trial ECO of the cluster: a TCTL write with operation 3, which does nothing, raises no ctl_valid.
+
 --- a/rtl/pec_cfg_xfer.sv
 +++ b/rtl/pec_cfg_xfer.sv
 @@ -171,8 +171,9 @@

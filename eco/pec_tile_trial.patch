@@ -1,3 +1,5 @@
+Trial ECO of the tile: a valid pulse only from an empty transmit register, a credit only for a held word.
+
 --- a/rtl/pec_comm.sv
 +++ b/rtl/pec_comm.sv
 @@ -82,6 +82,14 @@

@@ -439,6 +439,20 @@ def main():
         reference = map_net(new.pins[new_inst]['D'][1], info['x'], info['y'])
         endpoints.append((inst, 'D', reference, base.pins[inst]['D'][1]))
 
+    # Each gate is placed for the registers that it feeds, at their centre.
+    fed = {index: [] for index in range(len(gates))}
+    for inst, pin, reference, old_net in endpoints:
+        stack = [reference]
+        while stack:
+            kind, value = stack.pop()
+            if kind != 'gate' or inst in fed[value]:
+                continue
+            fed[value].append(inst)
+            stack.extend(gates[value]['inputs'].values())
+    for index, gate in enumerate(gates):
+        gate['x'] = sum(base.insts[inst]['x'] for inst in fed[index]) / len(fed[index])
+        gate['y'] = sum(base.insts[inst]['y'] for inst in fed[index]) / len(fed[index])
+
     crowded = [net for net, count in added_loads.items()
                if len(base.loads.get(net, [])) + count > arguments.max_fanout]
     if crowded:

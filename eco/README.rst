@@ -1,0 +1,78 @@
+Metal-only ECOs
+===============
+
+Once the base layers of a level are out for masks, a logic fix can only go into the metal. Both levels carry
+spare groups for this (``flow/common/spares.tcl``): inverters, nand2, nor2, a21oi, o21ai, xor2 and mux2
+cells and a scan flip-flop, with their inputs on tie cells and their outputs open. An ECO rewires some of
+them into the fix and routes again only the nets that it touched. The frozen RTL and layout scripts stay as
+they are, so make still rebuilds the released database, and the fix is a patch in this folder that make
+applies to a copy of ``rtl/`` under ``build/eco/``.
+
+How the stage works
+-------------------
+
+The stage (``tools/eco.mk``, with ``flow/eco/``) starts from the level's routed database of the base variant
+and takes these steps:
+
+1. The patched RTL is synthesised twice: once as the base is, which sign-off's ``equiv`` compares the
+   result with, and once onto the spare kinds alone, which gives the cones that the spares are to copy.
+2. The equivalence checker compares the second netlist with the base's own synthesis, register by register.
+   The registers that it finds different are the ones whose next state the patch changed.
+3. ``cone_plan.py`` walks back from each such register's data input through the new netlist. Each net is
+   simulated on random patterns, and on patterns around the checker's witnesses, in both netlists. Where a
+   net's values equal those of a net of the database (or their complement, at the cost of an inverter), the
+   walk stops there and the database's net is used. The gates passed on the way are the cone to build.
+   A reused net may not go over the fanout limit of 8.
+4. ``eco.tcl`` gives each gate the nearest free spare that can do its job, within a reach, unties the spare's
+   inputs, connects it and moves the register's data pin to the new cone. Every touched net loses its wires
+   and is routed again in an incremental session of the router. The script stops if any cell was added,
+   removed, resized or moved.
+5. The result is written as ``6_1_fill.odb`` of the flow variant ``eco_trial`` under the level's own
+   ``WORK_HOME``, and the flow's own final report and GDS steps run in that variant.
+6. The checker proves the new database equal to the patched RTL's synthesis, and sign-off then judges it
+   with its own configuration (``signoff/NAME_trial.toml``), whose ``[frozen]`` section holds the base
+   layers, ports, pin shapes and outline to the base DEF.
+
+A gate may go onto a spare of another kind that does the same job with an input doubled or tied: a21oi or
+o21ai as nor2 or nand2, and any of them or xor2 as an inverter. The substitute counts 20 um further away, so
+that the scarcer kinds stay for gates that need them. The gate whose nearest spare is closest is placed
+first. Old logic that the fix no longer uses stays in place and connected.
+
+The stage refuses a change when a gate has no free spare of a kind that can do its job within the reach. The
+reach is 200 um in the tile, whose groups stand about 160 um apart, and 450 um at the cluster, whose groups
+along the south channel stand 300 to 500 um apart. ``make eco-fault`` runs the tile's trial plan with a reach
+of 20 um, where the stage must stop with ``no free spare``.
+
+Trial patches
+-------------
+
+The trials are not released. They show that the stage works at each level, and ``make eco-trial`` rebuilds
+them, their sign-off runs included, from the committed files.
+
+============================ ================== ======================================================
+Patch                        Module             Change
+============================ ================== ======================================================
+``pec_tile_trial.patch``     ``pec_comm``       valid pulses only from an empty transmit register, and
+                                                credits only for a word that is held
+``pec_cluster_trial.patch``  ``pec_cfg_xfer``   a TCTL write with operation 3 raises no ``ctl_valid``
+============================ ================== ======================================================
+
+The tile's patch guards the link protocol inside the tile. In normal operation RD stalls a SEND while the
+transmit register is full and a RECV while the receive register is empty, so the pulses never differ. If a
+stall were ever missed, the tile would still neither overrun a neighbour nor return a credit for a word that
+it never took. It changes the next state of the six valid and credit registers of the three links.
+
+The cluster's patch stops passing TCTL operation 3, which does nothing, on to the tiles. The tile's
+scheduler ignores it already, so the change only keeps a command that has no effect out of the tiles. It
+changes the next state of the four ``ctl_valid`` registers of ``u_cfg_xfer``.
+
+Both patches leave the behaviour that the testbench checks unchanged, so the testbench is not patched.
+
+Running
+-------
+
+``make eco-tile-trial`` and ``make eco-cluster-trial`` run each level's stage, the tile's views and each
+sign-off, and ``make eco-tile-views-signoff`` judges the cluster's base layout with the tile trial's views
+(frozen, drc, lvs and timing). ``build/eco/LEVEL_trial/`` then holds the plan (``plan.txt``), the spares
+used and nets rerouted (``eco.txt``), the proof and each step's wall time (``times.txt``). A cluster drc
+takes about 40 minutes with the kit's extra rules.
