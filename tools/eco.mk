@@ -89,6 +89,7 @@ eco-trial: eco-tile-trial eco-cluster-trial eco-tile-views-signoff
 ECO_TILE := $(ECO_BUILD)/pec_tile_trial
 ECO_TILE_PATCH := eco/pec_tile_trial.patch
 ECO_TILE_RESULTS := $(TILE_WORK)/results/ihp-sg13g2/pec_tile/$(ECO_VARIANT)
+# The tile's groups stand about 160 um apart on their grid, so every register has several within 200 um.
 ECO_TILE_REACH ?= 200
 ECO_TILE_TIMES := $(ECO_TILE)/times.txt
 
@@ -193,7 +194,9 @@ eco-fault: $(ECO_TILE)/plan.tcl
 ECO_CLUSTER := $(ECO_BUILD)/pec_cluster_trial
 ECO_CLUSTER_PATCH := eco/pec_cluster_trial.patch
 ECO_CLUSTER_RESULTS := $(CLUSTER_WORK)/results/ihp-sg13g2/pec_cluster/$(ECO_VARIANT)
-ECO_CLUSTER_REACH ?= 300
+# The cluster's groups along the south channel stand 300 to 500 um apart, so a gate shared by registers
+# between two of them needs 450 um.
+ECO_CLUSTER_REACH ?= 450
 ECO_CLUSTER_TIMES := $(ECO_CLUSTER)/times.txt
 ECO_CLUSTER_LEFS = $(foreach macro,$(CLUSTER_SRAMS),$(SRAM_KIT)/lef/$(macro).lef) $(CLUSTER_TILE_VIEWS)/pec_tile.lef
 ECO_CLUSTER_LIBS = $(SLOW_LIB) $(CLUSTER_MACRO_LIBS)
@@ -279,6 +282,7 @@ $(ECO_TILE_AT_CLUSTER)/6_final.gds: $(CLUSTER_RESULTS)/6_final.def $(ECO_TILE_VI
 		CLUSTER_TILE_VIEWS=$(abspath $(ECO_TILE_RESULTS)) FLOW_VARIANT=tile_$(ECO_VARIANT) do-gds \
 		> $(ECO_TILE)/cluster_gds.log 2>&1 || { tail -20 $(ECO_TILE)/cluster_gds.log; exit 1; }
 
-eco-tile-views-signoff: $(ECO_TILE_AT_CLUSTER)/6_final.gds
+# The tile trial's own run must have passed drc and lvs on the same GDS, so it goes first.
+eco-tile-views-signoff: $(ECO_TILE_AT_CLUSTER)/6_final.gds eco-tile-trial
 	@$(call eco_signoff,signoff/pec_cluster_tile_trial.toml,pec_cluster_tile_trial,$(ECO_TILE_TIMES),\
 	  frozen,drc,lvs,timing)
