@@ -80,6 +80,19 @@ eco_proof = rm -rf $(1)/proof && mkdir -p $(1)/proof/in && \
 	$(call eco_job,$(1)/proof,$(4),$(6),$(7),$(8)) && \
 	$(call eco_equiv,$(1)/proof); [ $$status -eq 0 ]
 
+# $(call eco_slack,FOLDER,BASE_RESULTS,ECO_RESULTS,SDC,SLOW_LIBERTY,FAST_LIBERTY)
+# Setup at the slow corner and hold at the fast one, at the rewired registers, before and after, on the flow's
+# own extraction of each layout
+eco_slack = $(foreach variant,base eco,$(foreach check,setup hold,\
+	$(call layout_script,flow/eco/endpoint_slack.tcl,$(1)/slack_$(variant)_$(check).log,\
+	  LIBERTY='$(if $(filter setup,$(check)),$(5),$(6))' \
+	  DATABASE=$(if $(filter base,$(variant)),$(2),$(3))/6_final.odb \
+	  SPEF=$(if $(filter base,$(variant)),$(2),$(3))/6_final.spef SDC=$(abspath $(4)) PLAN=$(1)/plan.tcl \
+	  CHECK=$(check) REPORT=$(1)/slack_$(variant)_$(check).txt) &&)) \
+	{ echo "check register before_ns after_ns"; \
+	  paste -d ' ' $(1)/slack_base_setup.txt $(1)/slack_eco_setup.txt | awk '{ print $$1, $$3, $$2, $$5 }'; \
+	  paste -d ' ' $(1)/slack_base_hold.txt $(1)/slack_eco_hold.txt | awk '{ print $$1, $$3, $$2, $$5 }'; } > $(1)/slack.txt
+
 .PHONY: eco-trial eco-tile-trial eco-tile-layout eco-tile-views eco-tile-signoff eco-tile-views-signoff \
 	eco-cluster-trial eco-cluster-layout eco-cluster-signoff eco-fault
 
@@ -177,8 +190,11 @@ eco_signoff = $(call eco_timed,$(3),signoff,\
 eco-tile-signoff: eco-tile-layout
 	@$(call eco_signoff,signoff/pec_tile_trial.toml,pec_tile_trial,$(ECO_TILE_TIMES),$(ECO_CHECKS))
 
-eco-tile-trial: eco-tile-layout eco-tile-views eco-tile-signoff
-	@cat $(ECO_TILE_TIMES)
+$(ECO_TILE)/slack.txt: $(ECO_TILE_RESULTS)/6_final.odb flow/eco/endpoint_slack.tcl
+	@$(call eco_slack,$(ECO_TILE),$(TILE_RESULTS),$(ECO_TILE_RESULTS),$(TILE_SDC),$(SLOW_LIB),$(FAST_LIB))
+
+eco-tile-trial: eco-tile-layout eco-tile-views eco-tile-signoff $(ECO_TILE)/slack.txt
+	@cat $(ECO_TILE_TIMES) $(ECO_TILE)/slack.txt
 
 # The stage with a reach shorter than the distance from any register to its nearest group
 ECO_FAULT := $(ECO_BUILD)/fault
@@ -269,8 +285,12 @@ eco-cluster-layout: $(ECO_CLUSTER_RESULTS)/6_final.gds $(ECO_CLUSTER)/proof/repo
 eco-cluster-signoff: eco-cluster-layout
 	@$(call eco_signoff,signoff/pec_cluster_trial.toml,pec_cluster_trial,$(ECO_CLUSTER_TIMES),$(ECO_CHECKS))
 
-eco-cluster-trial: eco-cluster-layout eco-cluster-signoff
-	@cat $(ECO_CLUSTER_TIMES)
+$(ECO_CLUSTER)/slack.txt: $(ECO_CLUSTER_RESULTS)/6_final.odb flow/eco/endpoint_slack.tcl
+	@$(call eco_slack,$(ECO_CLUSTER),$(CLUSTER_RESULTS),$(ECO_CLUSTER_RESULTS),$(CLUSTER_SDC),\
+	  $(SLOW_LIB) $(CLUSTER_MACRO_LIBS),$(FAST_LIB) $(CLUSTER_MACRO_LIBS_FAST))
+
+eco-cluster-trial: eco-cluster-layout eco-cluster-signoff $(ECO_CLUSTER)/slack.txt
+	@cat $(ECO_CLUSTER_TIMES) $(ECO_CLUSTER)/slack.txt
 
 # The cluster's base layout with the tile trial's views: the GDS merged again in a variant of its own
 ECO_TILE_AT_CLUSTER := $(CLUSTER_WORK)/results/ihp-sg13g2/pec_cluster/tile_$(ECO_VARIANT)
