@@ -296,7 +296,7 @@ eco-cluster-trial: eco-cluster-layout eco-cluster-signoff $(ECO_CLUSTER)/slack.t
 ECO_TILE_AT_CLUSTER := $(CLUSTER_WORK)/results/ihp-sg13g2/pec_cluster/tile_$(ECO_VARIANT)
 
 $(ECO_TILE_AT_CLUSTER)/6_final.gds: $(CLUSTER_RESULTS)/6_final.def $(ECO_TILE_VIEWS)
-	mkdir -p $(@D)
+	mkdir -p $(@D) $(CLUSTER_WORK)/logs/ihp-sg13g2/pec_cluster/tile_$(ECO_VARIANT)
 	cp $(addprefix $(CLUSTER_RESULTS)/6_final.,odb def sdc v) $(@D)
 	$(call layout,$(CLUSTER_CONFIG),$(CLUSTER_WORK),$(CLUSTER_SYNTH)/pec_cluster.v) \
 		CLUSTER_TILE_VIEWS=$(abspath $(ECO_TILE_RESULTS)) FLOW_VARIANT=tile_$(ECO_VARIANT) do-gds \
