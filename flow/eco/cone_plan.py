@@ -294,18 +294,20 @@ def main():
     base = Netlist(arguments.base)
     new = Netlist(arguments.new)
     proved = []
+    outputs = []
     witnesses = []
     for line in open(arguments.changes):
         fields = line.split()
         if fields[0] == 'register':
             proved.append(register_key(fields[1]))
+        elif fields[0] == 'output':
+            outputs.append(fields[1])
         elif fields[0] == 'witness':
             index = int(fields[1])
             while len(witnesses) <= index:
                 witnesses.append({})
-            name = fields[2]
-            key = 'reg:' + register_key(name[:-2]) if name.endswith(':q') else 'port:' + name
-            witnesses[index][key] = int(fields[3])
+            prefix = 'reg:' if fields[2] == 'register' else 'port:'
+            witnesses[index][prefix + register_key(fields[3])] = int(fields[4])
     mask = (1 << (arguments.patterns + WITNESS_BLOCK * len(witnesses))) - 1
     hold = {}
     for item in arguments.hold.split():
@@ -326,6 +328,8 @@ def main():
         sys.exit('cone plan: ' + message)
 
     # Registers and outputs
+    if outputs:
+        fail('outputs changed: %s; only register inputs can be patched' % ' '.join(outputs[:10]))
     added = sorted(set(new_registers) - set(base_registers))
     if added:
         fail('registers that the database lacks: %s' % ' '.join(added[:10]))
@@ -423,7 +427,7 @@ def main():
                             inputs[name] = map_net(input_net, x, y)
                             if inputs[name][0] == 'base':
                                 added_loads[inputs[name][1]] = added_loads.get(inputs[name][1], 0) + 1
-                    gates.append({'kind': master, 'inputs': inputs, 'x': x, 'y': y, 'from': inst})
+                    gates.append({'kind': master, 'inputs': inputs, 'x': x, 'y': y})
                     reference = ('gate', len(gates) - 1)
         memo[net] = reference
         return reference
