@@ -20,6 +20,10 @@ for index, difference in enumerate(comparison['differences']):
         out.write('register %s\n' % point[:-len(':data')])
     else:
         out.write('output %s\n' % point)
+    # Register outputs end in :q; the outputs of black boxes are left to chance.
     for name, value in sorted(difference.get('witness', {}).items()):
-        out.write('witness %d %s %d\n' % (index, name, value))
+        if name.endswith(':q'):
+            out.write('witness %d register %s %d\n' % (index, name[:-len(':q')], value))
+        elif not name.startswith('$'):
+            out.write('witness %d port %s %d\n' % (index, name, value))
 out.close()
