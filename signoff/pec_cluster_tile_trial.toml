@@ -11,10 +11,10 @@ patience = 20
 # domains are timed and need no synchronizer.
 related_clocks = [["clk", "cfg_clk"]]
 
-# The release's layout, its GDS merged again with the trial tile's
+# A copy of the release's layout in a variant of its own, its GDS merged again with the trial tile's
 [files]
 synth = "build/flow/pec_cluster/synth/pec_cluster.v"
-def = "build/flow/pec_cluster/orfs/results/ihp-sg13g2/pec_cluster/base/6_final.def"
+def = "build/flow/pec_cluster/orfs/results/ihp-sg13g2/pec_cluster/tile_eco_trial/6_final.def"
 gds = "build/flow/pec_cluster/orfs/results/ihp-sg13g2/pec_cluster/tile_eco_trial/6_final.gds"
 
 # The cluster itself is unchanged: every cell, fill included, stays where the release put it, with the same
