@@ -292,12 +292,16 @@ $(ECO_CLUSTER)/slack.txt: $(ECO_CLUSTER_RESULTS)/6_final.odb flow/eco/endpoint_s
 eco-cluster-trial: eco-cluster-layout eco-cluster-signoff $(ECO_CLUSTER)/slack.txt
 	@cat $(ECO_CLUSTER_TIMES) $(ECO_CLUSTER)/slack.txt
 
-# The cluster's base layout with the tile trial's views: the GDS merged again in a variant of its own
+# The cluster's base layout with the tile trial's views, in a variant of its own: the DEF read with the
+# trial's abstract and written again, and the GDS merged with the trial's
 ECO_TILE_AT_CLUSTER := $(CLUSTER_WORK)/results/ihp-sg13g2/pec_cluster/tile_$(ECO_VARIANT)
 
-$(ECO_TILE_AT_CLUSTER)/6_final.gds: $(CLUSTER_RESULTS)/6_final.def $(ECO_TILE_VIEWS)
+$(ECO_TILE_AT_CLUSTER)/6_final.gds: $(CLUSTER_RESULTS)/6_final.def $(ECO_TILE_VIEWS) flow/eco/rewrite_def.tcl
 	mkdir -p $(@D) $(CLUSTER_WORK)/logs/ihp-sg13g2/pec_cluster/tile_$(ECO_VARIANT)
-	cp $(addprefix $(CLUSTER_RESULTS)/6_final.,odb def sdc v) $(@D)
+	$(call layout_script,flow/eco/rewrite_def.tcl,$(@D)/6_final.def.log,\
+		LEFS='$(TECH_LEF) $(SC_LEF) $(foreach macro,$(CLUSTER_SRAMS),$(SRAM_KIT)/lef/$(macro).lef) \
+		$(ECO_TILE_RESULTS)/pec_tile.lef' DEF=$(CLUSTER_RESULTS)/6_final.def OUT=$(@D)/6_final.def)
+	cp $(addprefix $(CLUSTER_RESULTS)/6_final.,sdc v) $(@D)
 	$(call layout,$(CLUSTER_CONFIG),$(CLUSTER_WORK),$(CLUSTER_SYNTH)/pec_cluster.v) \
 		CLUSTER_TILE_VIEWS=$(abspath $(ECO_TILE_RESULTS)) FLOW_VARIANT=tile_$(ECO_VARIANT) do-gds \
 		> $(ECO_TILE)/cluster_gds.log 2>&1 || { tail -20 $(ECO_TILE)/cluster_gds.log; exit 1; }
