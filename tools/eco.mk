@@ -78,7 +78,7 @@ eco_proof = rm -rf $(1)/proof && mkdir -p $(1)/proof/in && \
 	$(call eco_netlist,NETLIST=$(strip $(2)),$(1)/proof/in/golden.v,$(4),$(5)) && \
 	$(call eco_netlist,DATABASE=$(strip $(3)),$(1)/proof/in/candidate.v,$(4),$(5)) && \
 	$(call eco_job,$(1)/proof,$(4),$(6),$(7),$(8)) && \
-	$(call eco_equiv,$(1)/proof); [ $$status -eq 0 ]
+	$(call eco_equiv,$(1)/proof); [ $$status -eq 0 ] && touch $(1)/proof/passed
 
 # $(call eco_slack,FOLDER,BASE_RESULTS,ECO_RESULTS,SDC,SLOW_LIBERTY,FAST_LIBERTY)
 # Setup at the slow corner and hold at the fast one, at the rewired registers, before and after, on the flow's
@@ -155,12 +155,12 @@ $(ECO_TILE_RESULTS)/6_final.gds: $(ECO_TILE_RESULTS)/6_1_fill.odb
 
 $(ECO_TILE_RESULTS)/6_final.def $(ECO_TILE_RESULTS)/6_final.odb: $(ECO_TILE_RESULTS)/6_final.gds
 
-$(ECO_TILE)/proof/report.json: $(ECO_TILE_RESULTS)/6_final.odb $(ECO_TILE)/synth/pec_tile.v
+$(ECO_TILE)/proof/passed: $(ECO_TILE_RESULTS)/6_final.odb $(ECO_TILE)/synth/pec_tile.v
 	@$(call eco_timed,$(ECO_TILE_TIMES),proof,\
 	  $(call eco_proof,$(ECO_TILE),$(ECO_TILE)/synth/pec_tile.v,$(ECO_TILE_RESULTS)/6_final.odb,pec_tile,,$(SLOW_LIB),clk,\
 	    "registers: paired"))
 
-eco-tile-layout: $(ECO_TILE_RESULTS)/6_final.gds $(ECO_TILE)/proof/report.json
+eco-tile-layout: $(ECO_TILE_RESULTS)/6_final.gds $(ECO_TILE)/proof/passed
 
 # Views of the trial tile, as the base's are made, one corner a session
 $(ECO_TILE_RESULTS)/pec_tile_%.lib: $(ECO_TILE_RESULTS)/6_final.odb $(TILE_VIEWS)/views.sdc flow/common/views.tcl \
@@ -275,12 +275,12 @@ $(ECO_CLUSTER_RESULTS)/6_final.gds: $(ECO_CLUSTER_RESULTS)/6_1_fill.odb
 
 $(ECO_CLUSTER_RESULTS)/6_final.def $(ECO_CLUSTER_RESULTS)/6_final.odb: $(ECO_CLUSTER_RESULTS)/6_final.gds
 
-$(ECO_CLUSTER)/proof/report.json: $(ECO_CLUSTER_RESULTS)/6_final.odb $(ECO_CLUSTER)/synth/pec_cluster.v
+$(ECO_CLUSTER)/proof/passed: $(ECO_CLUSTER_RESULTS)/6_final.odb $(ECO_CLUSTER)/synth/pec_cluster.v
 	@$(call eco_timed,$(ECO_CLUSTER_TIMES),proof,\
 	  $(call eco_proof,$(ECO_CLUSTER),$(ECO_CLUSTER)/synth/pec_cluster.v,$(ECO_CLUSTER_RESULTS)/6_final.odb,pec_cluster,\
 	    $(ECO_CLUSTER_LEFS),$(ECO_CLUSTER_LIBS),$(ECO_CLUSTER_CLOCKS),$(ECO_CLUSTER_PROOF)))
 
-eco-cluster-layout: $(ECO_CLUSTER_RESULTS)/6_final.gds $(ECO_CLUSTER)/proof/report.json
+eco-cluster-layout: $(ECO_CLUSTER_RESULTS)/6_final.gds $(ECO_CLUSTER)/proof/passed
 
 eco-cluster-signoff: eco-cluster-layout
 	@$(call eco_signoff,signoff/pec_cluster_trial.toml,pec_cluster_trial,$(ECO_CLUSTER_TIMES),$(ECO_CHECKS))
