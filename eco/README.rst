@@ -73,6 +73,8 @@ Running
 
 ``make eco-tile-trial`` and ``make eco-cluster-trial`` run each level's stage, the tile's views and each
 sign-off, and ``make eco-tile-views-signoff`` judges the cluster's base layout with the tile trial's views
-(frozen, drc, lvs and timing). ``build/eco/LEVEL_trial/`` then holds the plan (``plan.txt``), the spares
+(frozen, drc, lvs and timing). The cluster trial's lvs takes the tile as proved clean by the tile's own
+sign-off run in ``build/signoff/pec_tile``, which ``make signoff`` leaves, and the run with the tile trial's
+views takes the tile trial's run. ``build/eco/LEVEL_trial/`` then holds the plan (``plan.txt``), the spares
 used and nets rerouted (``eco.txt``), the proof and each step's wall time (``times.txt``). A cluster drc
 takes about 40 minutes with the kit's extra rules.

@@ -52,6 +52,7 @@ name = "pec_tile"
 lef = "build/flow/pec_tile/views/pec_tile.lef"
 gds = "build/flow/pec_tile/views/pec_tile.gds"
 lib = { slow = "build/flow/pec_tile/views/pec_tile_slow.lib", typical = "build/flow/pec_tile/views/pec_tile_typ.lib", fast = "build/flow/pec_tile/views/pec_tile_fast.lib" }
+report = "build/signoff/pec_tile/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
