@@ -12,6 +12,7 @@ ECO_SIGNOFF := build/signoff
 ECO_PYTHON ?= python3
 ECO_VARIANT := eco_trial
 ECO_CHECKS := frozen,equiv,rtl,routing,antenna,drc,lvs,timing
+ECO_VIEW_CHECKS := frozen,drc,lvs,timing
 
 # Spare kinds, and synthesis restricted to them for mapping the cones
 ECO_SPARE_KINDS := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_mux2_1
@@ -308,5 +309,4 @@ $(ECO_TILE_AT_CLUSTER)/6_final.gds: $(CLUSTER_RESULTS)/6_final.def $(ECO_TILE_VI
 
 # The tile trial's own run must have passed drc and lvs on the same GDS, so it goes first.
 eco-tile-views-signoff: $(ECO_TILE_AT_CLUSTER)/6_final.gds eco-tile-trial
-	@$(call eco_signoff,signoff/pec_cluster_tile_trial.toml,pec_cluster_tile_trial,$(ECO_TILE_TIMES),\
-	  frozen,drc,lvs,timing)
+	@$(call eco_signoff,signoff/pec_cluster_tile_trial.toml,pec_cluster_tile_trial,$(ECO_TILE_TIMES),$(ECO_VIEW_CHECKS))
