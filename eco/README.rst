@@ -23,7 +23,8 @@ and takes these steps:
    net's values equal those of a net of the database (or their complement, at the cost of an inverter), the
    walk stops there and the database's net is used. The gates passed on the way are the cone to build.
    A reused net may not go over the fanout limit of 8.
-4. ``eco.tcl`` gives each gate the nearest free spare that can do its job, within a reach, unties the spare's
+4. ``eco.tcl`` gives each gate the free spare nearest to the centre of the registers that the gate feeds,
+   among those that can do its job within a reach, unties the spare's
    inputs, connects it and moves the register's data pin to the new cone. Every touched net loses its wires
    and is routed again in an incremental session of the router. The script stops if any cell was added,
    removed, resized or moved.
