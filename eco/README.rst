@@ -24,10 +24,9 @@ and takes these steps:
    walk stops there and the database's net is used. The gates passed on the way are the cone to build.
    A reused net may not go over the fanout limit of 8.
 4. ``eco.tcl`` gives each gate the free spare nearest to the centre of the registers that the gate feeds,
-   among those that can do its job within a reach, unties the spare's
-   inputs, connects it and moves the register's data pin to the new cone. Every touched net loses its wires
-   and is routed again in an incremental session of the router. The script stops if any cell was added,
-   removed, resized or moved.
+   among those within a reach that can do its job. It unties the spare's inputs, connects it and moves the
+   register's data pin to the new cone. Every touched net loses its wires and is routed again in an
+   incremental session of the router. The script stops if any cell was added, removed, resized or moved.
 5. The result is written as ``6_1_fill.odb`` of the flow variant ``eco_trial`` under the level's own
    ``WORK_HOME``, and the flow's own final report and GDS steps run in that variant.
 6. The checker proves the new database equal to the patched RTL's synthesis, and sign-off then judges it
