@@ -142,7 +142,13 @@ require_sections = for section in $(2); do grep -q "^$$section" $(1) || \
 # $(call clock_tree,CORNER,DATABASE,REPORT,TABLE)
 clock_tree = $(call layout_script,flow/common/clock_tree_report.tcl,$(patsubst %.txt,%.log,$(strip $(3))),\
 	LIBERTY='$(call corner_liberty,$(1))' DATABASE=$(strip $(2)) SDC=$(abspath $(TILE_SDC)) CLOCK=clk CORNER=$(1) \
-	SPEF=$(TILE_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(1)).spef REPORT=$(strip $(3)) TREE=$(strip $(4)))
+	SPEF=$(TILE_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(1)).spef REPORT=$(strip $(3)) TREE=$(strip $(4)) \
+	OFFSET='$(CLOCK_OFFSET_$(1))')
+
+# The fetch predecode registers see the clock late by plan (design plan, Tile clock tree): 0.08 ns at slow.
+# At fast the same delay cells give 0.038 ns, as run S8 measured.
+CLOCK_OFFSET_slow := u_fetch/queue_pre* 0.080
+CLOCK_OFFSET_fast := u_fetch/queue_pre* 0.038
 
 # The power session runs in OpenROAD, whose power figures sign-off reports (tools/README.rst).
 # $(call clock_power,SPEF,REPORT)

@@ -18,8 +18,16 @@ set label "$clock at $::env(CORNER)"
 # Tree from the port, through buffers, inverters and clock gates
 lassign [fanout_tree $clock 1] cells sinks
 set registers {}
-# Every register counts, clocked or not, so that one cut off from the tree shows as unreached.
-foreach pin [all_registers -clock_pins] { dict set registers [get_full_name $pin] 1 }
+# Every register counts, clocked or not, so that one cut off from the tree shows as unreached. Spare
+# flip-flops (spare_g*) have their clocks tied off until an ECO uses them, and are counted apart.
+set spares 0
+foreach pin [all_registers -clock_pins] {
+    if {[string match spare_g* [get_full_name $pin]]} {
+        incr spares
+        continue
+    }
+    dict set registers [get_full_name $pin] 1
+}
 if {![dict size $registers]} { puts "clock tree $label: FAIL, no register in $::env(DATABASE)"; exit 1 }
 
 # Levels of the registers' clock pins
@@ -50,7 +58,11 @@ proc rising_arrival {pin clock} {
     list [expr {($early + $late) / 2}] $early $late
 }
 
+# OFFSET names registers that see the clock late by plan, as PATTERN NS; their arrivals less NS give the skew
+# of the tree itself.
+lassign [expr {[info exists ::env(OFFSET)] ? $::env(OFFSET) : ""}] offset_pattern offset_ns
 set arrivals {}
+set planned {}
 set earliest ""
 set latest ""
 set untimed {}
@@ -59,13 +71,14 @@ foreach name [dict keys $reached] {
     if {$arrival eq ""} { lappend untimed $name; continue }
     lassign $arrival middle early late
     lappend arrivals $middle
+    lappend planned [expr {$offset_pattern ne "" && [string match $offset_pattern $name] ? $middle - $offset_ns : $middle}]
     if {$earliest eq "" || $early < $earliest} { set earliest $early }
     if {$latest eq "" || $late > $latest} { set latest $late }
 }
 
 # Report
 set file [open $::env(REPORT) w]
-puts $file "clock tree of $label: [llength $cells] cells, [dict size $reached] of [dict size $registers] registers reached"
+puts $file "clock tree of $label: [llength $cells] cells, [dict size $reached] of [dict size $registers] registers reached, $spares spare flip-flops off the tree"
 puts $file ""
 puts $file "levels (cells from the port to a register clock pin, clock gates included)"
 foreach level [lsort -integer [dict keys $levels]] {
@@ -84,6 +97,11 @@ if {[llength $arrivals]} {
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     puts $file [format "  min %.3f  mean %.3f  max %.3f  skew %.3f" $low $mean $high [expr {$high - $low}]]
     puts $file [format "  earliest early arrival %.3f, latest late arrival %.3f" $earliest $latest]
+    if {$offset_pattern ne ""} {
+        set low [tcl::mathfunc::min {*}$planned]
+        set high [tcl::mathfunc::max {*}$planned]
+        puts $file [format "  skew %.3f with %s taken %.3f ns earlier, as planned" [expr {$high - $low}] $offset_pattern $offset_ns]
+    }
 }
 puts $file ""
 
