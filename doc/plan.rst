@@ -380,13 +380,14 @@ sg13g2_tielo      3        ``-``       low ties, at most eight inputs each
 sg13g2_tiehi      0 or 1   ``-``       the flip-flop's reset pin
 ================= ======== =========== =================================================
 
-A spare flip-flop's ``D``, ``SCD`` and ``SCE`` are tied low and its
-``RESET_B`` high, so it never resets and stays out of the scan chains. Its
-``CLK`` joins a clock port before the tree is built, so the tree reaches it
-like any other register and an ECO that uses it leaves the tree alone. Its
-output is open. The gates, tie cells and tie nets carry ``dont_touch``, so
-that no repair moves or removes them. The flip-flops do not, because the tree
-builder must be free to connect their clock pins.
+A spare flip-flop's ``D``, ``SCD``, ``SCE`` and ``CLK`` are tied low and its
+``RESET_B`` high, so it stays out of the scan chains and off the clock tree,
+and its output is open. On the tree, the tile's eight spare flip-flops and
+the leaves that they needed took 0.03 mW at the workload, which the tile's
+power budget does not have. An ECO that uses one joins its clock pin to the
+nearest leaf net of the register's clock and its reset pin to the domain's
+reset. The spare cells, tie cells and tie nets carry ``dont_touch``, so that
+no repair moves, sizes or removes them.
 
 In the tile, 16 groups stand on a 4 x 4 grid over the core, each moved to the
 placed cell nearest its grid point, about 160 um apart, so that no cell is
@@ -394,16 +395,15 @@ more than about 120 um from a group. The groups on alternate squares of the
 grid have a flip-flop on ``clk``. That is 208 cells and 2,250 um2, 1.06% of
 the placed tile, at a placed utilization of 52.13%. At the top, 18 groups are shared out over the south channel (4), the
 north arm (7) and the east arm (7) in proportion to their cells, and spread
-over each region's cells by k-means. Every group has a flip-flop, on the
-clock of most of the sixteen registers around it, except that the group
-nearest the centre of the ``cfg_clk`` registers takes ``cfg_clk``. That is 252
-cells and 3,168 um2, 1.05% of the placed top. The cells in the channels
+over each region's cells by k-means. Every group has a flip-flop, which an
+ECO can put on ``clk`` or ``cfg_clk``. That is 252 cells and 3,168 um2, 1.05%
+of the placed top. The cells in the channels
 between the tiles are the farthest from a group, up to about 740 um.
 
 Groups and their places follow from the placed cells alone: a rerun gives the
 same spares, and a smaller outline gives the same groups, cells and names at
-places that follow the cells. A spare is free while every input but a
-flip-flop's clock sits on a spare tie net and its output is open, so the ECO
+places that follow the cells. A spare is free while every input sits on a
+spare tie net and its output is open, so the ECO
 stage finds the nearest free spare of a kind from the database itself, with
 no list to keep. ``make check-spares`` reports the groups, their share of the
 placed cells, the largest distance from a cell to a group and the free spares.
