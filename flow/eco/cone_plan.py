@@ -282,6 +282,9 @@ def main():
     parser.add_argument('--changes', required=True,
                         help='registers that differ, proved by the equivalence check, and its witnesses')
     parser.add_argument('--max-fanout', type=int, default=8)
+    parser.add_argument('--net-slack', help='worst setup slack of each net of the database, as NAME NS')
+    parser.add_argument('--min-slack', type=float, default=0.0,
+                        help='setup slack in ns that a net must have to be tapped')
     parser.add_argument('--skip-outputs', default='', help='output ports not compared, such as scan_out*')
     parser.add_argument('--patterns', type=int, default=4096)
     parser.add_argument('--seed', type=int, default=1)
@@ -373,11 +376,24 @@ def main():
 
     added_loads = {}
 
-    def room(net):
+    # A tap hangs a wire of up to the reach on the net. On the tile of run S8 one such tap on a net driven by
+    # an inv_1 cost 0.5 ns, so a net with less slack than --min-slack is not tapped and the cone goes on
+    # through its driver instead.
+    net_slack = {}
+    if arguments.net_slack:
+        for line in open(arguments.net_slack):
+            name, value = line.split()
+            net_slack[name] = float(value)
+    narrow = set()
+
+    def room(net, strict):
+        if strict and net_slack.get(net, 1e9) < arguments.min_slack:
+            narrow.add(net)
+            return False
         return len(base.loads.get(net, [])) + added_loads.get(net, 0) < arguments.max_fanout
 
-    def nearest_base(value, x, y):
-        candidates = [net for net in by_value.get(value, []) if room(net)]
+    def nearest_base(value, x, y, strict=True):
+        candidates = [net for net in by_value.get(value, []) if room(net, strict)]
         if not candidates:
             return None
 
@@ -401,7 +417,26 @@ def main():
         else:
             match = nearest_base(value, x, y)
             inverse = nearest_base(mask & ~value, x, y) if match is None else None
-            if match is not None:
+            # A register's output or a port can't be gone round, so it is tapped whatever its slack.
+            driver = new.driver.get(net)
+            forced = None
+            if match is None and inverse is None and (driver is None or driver[0] == 'port' or
+                                                      cells.get(new.insts[driver[0]]['master'], {}).get('state')):
+                match = nearest_base(value, x, y, strict=False)
+                inverse = nearest_base(mask & ~value, x, y, strict=False) if match is None else None
+                forced = match if match is not None else inverse
+            # Such a net with little slack is tapped once, by inverters at its driver, so that it carries one
+            # short wire more and the long wires hang on the inverters.
+            if forced is not None and net_slack.get(forced, 1e9) < arguments.min_slack:
+                place = location(base, forced) or (x, y)
+                added_loads[forced] = added_loads.get(forced, 0) + 1
+                gates.append({'kind': 'sg13g2_inv_1', 'inputs': {'A': ('base', forced)},
+                              'x': place[0], 'y': place[1], 'fixed': True})
+                if match is not None:
+                    gates.append({'kind': 'sg13g2_inv_1', 'inputs': {'A': ('gate', len(gates) - 1)},
+                                  'x': place[0], 'y': place[1], 'fixed': True})
+                reference = ('gate', len(gates) - 1)
+            elif match is not None:
                 reference = ('base', match)
             elif inverse is not None:
                 added_loads[inverse] = added_loads.get(inverse, 0) + 1
@@ -454,6 +489,8 @@ def main():
             fed[value].append(inst)
             stack.extend(gates[value]['inputs'].values())
     for index, gate in enumerate(gates):
+        if gate.get('fixed'):
+            continue
         gate['x'] = sum(base.insts[inst]['x'] for inst in fed[index]) / len(fed[index])
         gate['y'] = sum(base.insts[inst]['y'] for inst in fed[index]) / len(fed[index])
 
@@ -487,6 +524,9 @@ def main():
     for kind in sorted(kinds):
         report.write('kind %s %d\n' % (kind, kinds[kind]))
     cuts = sorted({ref[1] for gate in gates for ref in gate['inputs'].values() if ref[0] == 'base'})
+    report.write('nets passed over for slack under %.2f ns: %d\n' % (arguments.min_slack, len(narrow)))
+    for net in sorted(narrow):
+        report.write('narrow %s %.3f\n' % (net, net_slack[net]))
     report.write('cut nets %d\n' % len(cuts))
     for net in cuts:
         report.write('cut %s\n' % net)
