@@ -54,8 +54,17 @@ eco_equiv = cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml > eqcheck.out
 
 # $(call eco_plan,FOLDER)
 eco_plan = $(ECO_PYTHON) flow/eco/cone_plan.py --base $(1)/base.txt --new $(1)/new.txt --liberty $(SLOW_LIB) \
+	--net-slack $(1)/net_slack.txt --min-slack $(ECO_TAP_SLACK) \
 	--changes $(1)/changes.txt --spare-kinds '$(ECO_SPARE_KINDS)' --hold 'scan_en=0' --skip-outputs 'scan_out*' \
 	--plan $(1)/plan.tcl --report $(1)/plan.txt > $(1)/plan.log 2>&1 || { cat $(1)/plan.log; exit 1; }
+
+# A net is tapped only with this much setup slack on the base layout: a tap's wire to a spare up to the reach
+# away cost 0.5 ns on a net driven by an inv_1 in the tile of run S8, which leaves 0.1 ns.
+ECO_TAP_SLACK ?= 0.6
+
+# $(call eco_net_slack,FOLDER,RESULTS,SDC,SLOW_LIBERTY) on the flow's own extraction of the base
+eco_net_slack = $(call layout_script,flow/eco/net_slack.tcl,$(1)/net_slack.log,\
+	LIBERTY='$(4)' DATABASE=$(2)/6_final.odb SPEF=$(2)/6_final.spef SDC=$(abspath $(3)) REPORT=$(1)/net_slack.txt)
 
 # $(call eco_apply,DATABASE,FOLDER,RESULTS,SDC,REACH,LOG)
 eco_apply = mkdir -p $(3) && $(call layout_script,flow/eco/eco.tcl,$(6),\
@@ -131,8 +140,10 @@ $(ECO_TILE)/changes.txt: $(ECO_TILE)/spare_synth/pec_tile.v $(TILE_SYNTH)/pec_ti
 	  $(ECO_TILE)/spare_synth/pec_tile.v,$(TILE_SYNTH)/pec_tile.v,pec_tile,,$(SLOW_LIB),clk,))
 	@grep -c "^register" $@
 
-$(ECO_TILE)/plan.tcl: $(ECO_TILE)/changes.txt $(TILE_RESULTS)/6_final.odb flow/eco/netlist_dump.tcl flow/eco/cone_plan.py
+$(ECO_TILE)/plan.tcl: $(ECO_TILE)/changes.txt $(TILE_RESULTS)/6_final.odb flow/eco/netlist_dump.tcl flow/eco/cone_plan.py \
+		flow/eco/net_slack.tcl
 	@$(call eco_timed,$(ECO_TILE_TIMES),plan,\
+	  $(call eco_net_slack,$(ECO_TILE),$(TILE_RESULTS),$(TILE_SDC),$(SLOW_LIB)) && \
 	  $(call eco_dump,DATABASE=$(TILE_RESULTS)/6_final.odb,$(ECO_TILE)/base.txt,pec_tile) && \
 	  $(call eco_dump,NETLIST=$(ECO_TILE)/spare_synth/pec_tile.v,$(ECO_TILE)/new.txt,pec_tile) && \
 	  $(call eco_plan,$(ECO_TILE)))
@@ -251,8 +262,9 @@ $(ECO_CLUSTER)/changes.txt: $(ECO_CLUSTER)/spare_synth/pec_cluster.v $(CLUSTER_S
 	@grep -c "^register" $@
 
 $(ECO_CLUSTER)/plan.tcl: $(ECO_CLUSTER)/changes.txt $(CLUSTER_RESULTS)/6_final.def flow/eco/netlist_dump.tcl \
-		flow/eco/cone_plan.py
+		flow/eco/cone_plan.py flow/eco/net_slack.tcl
 	@$(call eco_timed,$(ECO_CLUSTER_TIMES),plan,\
+	  $(call eco_net_slack,$(ECO_CLUSTER),$(CLUSTER_RESULTS),$(CLUSTER_SDC),$(SLOW_LIB) $(CLUSTER_MACRO_LIBS)) && \
 	  $(call eco_dump,DATABASE=$(CLUSTER_RESULTS)/6_final.odb,$(ECO_CLUSTER)/base.txt,pec_cluster,$(ECO_CLUSTER_LEFS)) && \
 	  $(call eco_dump,NETLIST=$(ECO_CLUSTER)/spare_synth/pec_cluster.v,$(ECO_CLUSTER)/new.txt,pec_cluster,$(ECO_CLUSTER_LEFS)) && \
 	  $(call eco_plan,$(ECO_CLUSTER)))
