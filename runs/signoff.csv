@@ -1,28 +1,28 @@
 name,figure,value
 pec_cluster,bench_cycles_per_pixel,5.565
-pec_cluster,cell_area_um2,330072
+pec_cluster,cell_area_um2,333911
 pec_cluster,core_area_um2,4.04251e+06
 pec_cluster,die_area_um2,4.0804e+06
 pec_cluster,excepted_endpoints,8
 pec_cluster,exceptions,6
-pec_cluster,hold_slack_ns,0.1113
+pec_cluster,hold_slack_ns,0.110174
 pec_cluster,max_delays_ns,2
 pec_cluster,period_ns,7.518
-pec_cluster,power_mw,73.6523
-pec_cluster,setup_slack_ns,0.604304
-pec_cluster,synth_cells,12051
-pec_cluster,timed_endpoints,14978
-pec_cluster,wire_length_um,2.6299e+06
+pec_cluster,power_mw,73.6004
+pec_cluster,setup_slack_ns,1.05634
+pec_cluster,synth_cells,12040
+pec_cluster,timed_endpoints,14980
+pec_cluster,wire_length_um,2.60289e+06
 pec_tile,bench_cycles_per_pixel,5.565
-pec_tile,cell_area_um2,223102
+pec_tile,cell_area_um2,222964
 pec_tile,core_area_um2,408129
 pec_tile,die_area_um2,427834
 pec_tile,excepted_endpoints,0
 pec_tile,exceptions,2
-pec_tile,hold_slack_ns,0.121812
+pec_tile,hold_slack_ns,0.116662
 pec_tile,period_ns,7.518
-pec_tile,power_mw,9.93153
-pec_tile,setup_slack_ns,0.137449
+pec_tile,power_mw,10.0043
+pec_tile,setup_slack_ns,0.167141
 pec_tile,synth_cells,11256
 pec_tile,timed_endpoints,11284
-pec_tile,wire_length_um,683014
+pec_tile,wire_length_um,694103
