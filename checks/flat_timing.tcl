@@ -30,14 +30,36 @@ set_propagated_clock [all_clocks]
 set failures 0
 
 # Annotation
-# A tile whose names miss its SPEF leaves thousands of drivers bare, so more than 1% fails.
+# A tile whose names miss its SPEF leaves thousands of drivers bare, so more than 1% fails. A driver with no
+# load has no wire to extract (the spare cells' open outputs, unread SRAM outputs and ports), so those are
+# counted apart.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
     puts "flat timing $label: FAIL, no annotation report"
     exit 1
 }
+set bare 0
+set unloaded 0
+set seen 0
+foreach line [split $annotation "\n"] {
+    set name [lindex [string trim $line] 0]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} { set pin [get_ports -quiet $name] }
+    if {![llength $pin]} continue
+    incr seen
+    set loads 0
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net]} { set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] }
+    if {$loads} { incr bare } else { incr unloaded }
+}
+if {$seen < $listed} {
+    puts "flat timing $label: FAIL, $listed unannotated drivers reported and only $seen read"
+    exit 1
+}
+puts "flat timing $label: $unloaded drivers without parasitics have no load"
 set drivers 0
 foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
@@ -46,7 +68,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set verdict [expr {$drivers && $bare <= 0.01 * $drivers ? "pass" : "FAIL"}]
 if {$verdict ne "pass"} { incr failures }
-puts "flat timing $label: $bare of $drivers drivers without parasitics, at most 1%: $verdict"
+puts "flat timing $label: $bare of $drivers loaded drivers without parasitics, at most 1%: $verdict"
 
 # Setup and hold
 foreach {check side} {setup max hold min} {

@@ -448,6 +448,57 @@ cycle late without a hold miss.
 analysis, so no mode times a change of it, and it must settle before the
 clocks run in the new mode.
 
+Spares and metal-only changes
+-----------------------------
+
+Both levels carry spare cells in their base layers, so that a functional fix
+found after the base masks are made can be a change of metal alone. The
+design plan (section Spares) gives the mix, the groups and how their inputs
+are tied. In short:
+
+=========== ======= ============================================================= =========
+Level       Groups  Cells in each group                                           Area
+=========== ======= ============================================================= =========
+pec_tile    16      2 inv_1, 2 nand2_1, nor2_1, a21oi_1, o21ai_1, xor2_1, mux2_1;  2,250 um2
+                    sdfrbpq_1 in the 8 groups on alternate squares of a 4 x 4
+                    grid; 3 tielo, and a tiehi beside each flip-flop
+pec_cluster 18      the same gates and a sdfrbpq_1 in every group; 4 in the south  3,168 um2
+                    channel, 7 in the north arm and 7 in the east arm
+=========== ======= ============================================================= =========
+
+Spare cells are named ``spare_gNN_KIND_I`` (``spare_g05_nor2_1_0``), tie cells
+``spare_gNN_tielo_I`` and ``spare_gNN_tiehi_I``, and every input of a spare is
+on one of its group's tie nets until a change uses it. The spare flip-flops
+have ``CLK``, ``D``, ``SCD`` and ``SCE`` tied low and ``RESET_B`` tied high:
+they are off the clock tree and off the scan chains. In the tile no cell is
+more than 116 um from a group; at the top the cells in the channels between
+the tiles are the farthest, up to about 740 um. Each level's netlist in the
+hand-off holds its spares. They have no function, and sign-off's equivalence
+checks against the RTL pass with them in place.
+
+A metal-only change is made by the ECO stage (``eco/README.rst``), which
+starts from the level's routed database of the release, rebuilt from its
+commit. The change is written as a patch to the RTL in ``eco/``, which make
+applies to a copy. The stage synthesizes the patched RTL, finds the
+registers whose next state changed by an equivalence proof, takes their
+fan-in cones back to nets that the database already has, and puts each gate
+of the cones on the nearest free spare that can do its job, within 200 um in
+the tile and 450 um at the top. A net with less than 0.6 ns of setup slack
+is not tapped, and a register output of that kind is tapped once through an
+inverter pair at its driver. Only the touched nets are routed again, and the
+stage refuses the change if a cell was added, removed, resized or moved, or if
+no spare of a needed kind is in reach. The result is a flow variant of its
+own (``eco_trial`` for the trials), with its own views, and sign-off judges it
+with a configuration whose ``[frozen]`` table holds the base layers, ports,
+pins and outline to the release's DEF.
+
+A chip team that takes a change at the tile must take the tile's new GDS,
+netlist and timing views together; the tile's LEF and pins are unchanged, so
+the cluster's own layout stands and only its GDS is merged again. The stage
+does not yet use the spare flip-flops: a change that needs a new register is
+refused. Joining a spare flip-flop needs its clock pin on a leaf of the tree
+and its reset on the domain's reset net, which the stage does not do.
+
 Hand-off views
 --------------
 
