@@ -51,7 +51,26 @@ step "read netlist" {
 step "read SPEF" { read_spef $::env(SPEF) }
 step "read [file tail $::env(SDC)]" { read_sdc $::env(SDC) }
 step "propagate clocks" { set_propagated_clock [all_clocks] }
-set report [step "check_setup" { check_setup -verbose }]
+# Spare flip-flops have their clocks tied off until an ECO uses them, so they alone may be unclocked.
+sta::redirect_string_begin
+set failed [catch { check_setup -verbose } message]
+set report [sta::redirect_string_end]
+if {$failed} { append report "Error: $message\n" }
+set lines [split $report "\n"]
+set spares [lsearch -all -inline -regexp $lines {^\s+spare_g[0-9]+_\S+/CLK$}]
+if {[llength $spares]} {
+    set lines [lsearch -all -inline -not -regexp $lines {^\s+spare_g[0-9]+_\S+/CLK$}]
+    set lines [lsearch -all -inline -not -regexp $lines "^Warning: There are [llength $spares] unclocked register/latch pins\\.$"]
+    set report [join $lines "\n"]
+}
+set problems [lsearch -all -inline -regexp $lines {(?i)^\s*(\[?(warning|error))}]
+if {[llength $problems]} {
+    incr failures [llength $problems]
+    puts "FAIL check_setup: [llength $problems] warnings or errors"
+    foreach line [lrange $problems 0 19] { puts "    $line" }
+} else {
+    puts "ok   check_setup, [llength $spares] unclocked clock pins of spare flip-flops"
+}
 if {[string trim $report] ne "" && ![regexp -nocase {warning|error} $report]} {
     incr failures
     puts "FAIL check_setup is not clean:"
