@@ -471,8 +471,8 @@ Spare cells are named ``spare_gNN_KIND_I`` (``spare_g05_nor2_1_0``), tie cells
 on one of its group's tie nets until a change uses it. The spare flip-flops
 have ``CLK``, ``D``, ``SCD`` and ``SCE`` tied low and ``RESET_B`` tied high:
 they are off the clock tree and off the scan chains. In the tile no cell is
-more than 116 um from a group; at the top the cells in the channels between
-the tiles are the farthest, up to about 740 um. Each level's netlist in the
+more than 115 um from a group; at the top the cells in the channels between
+the tiles are the farthest, up to about 830 um. Each level's netlist in the
 hand-off holds its spares. They have no function, and sign-off's equivalence
 checks against the RTL pass with them in place.
 

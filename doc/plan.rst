@@ -393,12 +393,12 @@ In the tile, 16 groups stand on a 4 x 4 grid over the core, each moved to the
 placed cell nearest its grid point, about 160 um apart, so that no cell is
 more than about 120 um from a group. The groups on alternate squares of the
 grid have a flip-flop on ``clk``. That is 208 cells and 2,250 um2, 1.06% of
-the placed tile, at a placed utilization of 52.13%. At the top, 18 groups are shared out over the south channel (4), the
+the placed tile, at a placed utilization of 52.23%. At the top, 18 groups are shared out over the south channel (4), the
 north arm (7) and the east arm (7) in proportion to their cells, and spread
 over each region's cells by k-means. Every group has a flip-flop, which an
 ECO can put on ``clk`` or ``cfg_clk``. That is 252 cells and 3,168 um2, 1.05%
 of the placed top. The cells in the channels
-between the tiles are the farthest from a group, up to about 740 um.
+between the tiles are the farthest from a group, up to about 830 um.
 
 Groups and their places follow from the placed cells alone: a rerun gives the
 same spares, and a smaller outline gives the same groups, cells and names at

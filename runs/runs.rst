@@ -350,3 +350,25 @@ the clock tree is not meaningful and is left out.
      - 0 (main rules)
      - 330,072 (cells), outline 4,080,400
      - `Release 1.3 <release_1_3.rst>`_
+   * - S8-tile
+     - 8e1ec16
+     - pec_tile
+     - whole sign-off with spares, the kit's extra DRC rules and --record, SIGNOFF PASS; trial ECO passed
+     - +0.167
+     - 0
+     - +0.117
+     - 2 edges, 2 tracks (global route)
+     - 0 (extra rules on)
+     - 222,964 (52.2% placed, 54.6% routed)
+     - `S8 <s8_spares_eco.rst>`_
+   * - S8-cluster
+     - 8e1ec16
+     - pec_cluster
+     - whole sign-off on the tile of S8, the kit's extra DRC rules and --record, SIGNOFF PASS
+     - +1.056
+     - 0
+     - +0.110
+     - 235 edges, 257 tracks (global route, all with free tracks)
+     - 0 (extra rules on)
+     - 333,911 (cells), outline 4,080,400
+     - `S8 <s8_spares_eco.rst>`_
