@@ -11,21 +11,18 @@ around the inter-cluster router, which sits in the notch of each cluster's
 outline.
 
 The ports, registers and protocols are given in the interface specification
-and are not repeated here. These notes describe release 1.3 on the layouts of
-run S7 (commit 308a83e). Release 1.3 keeps release 1.2's RTL, ports, tile
+and are not repeated here. These notes describe release 1.4 on the layouts of
+run S8 (commit 8e1ec16). Release 1.4 keeps release 1.3's RTL, ports, tile
 outline and pins, and the cluster's outline, SRAM placement, power grid and
-pins. What changed is the clocking. The tile's clock tree and ``scan_en``
-tree are now built from the plan (design plan, sections Tile clock tree and
-Tile scan enable), and the tile's fetch predecode registers see the clock
-0.08 ns after its other registers. In the cluster, ``cfg_clk`` is balanced
-against ``clk`` at both corners, the tree is built without the data paths'
-timing, hold and setup are repaired again on the routed wires, and the layout
-pads the crossings between the two clocks for skew between the chip's two
-clock pins (see `Clocks`_). The layout, sign-off and hand-off figures below
-are from run S7.
+pins. What changed is that both levels carry spare cells for metal-only
+changes (see `Spares and metal-only changes`_), the tile's reset tree is built
+by plan, and the tile's clock tree is balanced again, with a skew at the slow
+corner of 0.103 ns with its planned predecode offset taken out. The layout,
+sign-off and hand-off figures below are from run S8 where they say so, and
+from run S7 where a section has not been measured again.
 
 A chip takes the release whose notch suits its inter-cluster router, and
-releases 1.2 and 1.3 share one outline:
+releases 1.2, 1.3 and 1.4 share one outline:
 
 =========== ======= ========================== ============== =================
 Release     Commit  Cluster outline            Notch          Tile die
@@ -34,6 +31,7 @@ Release     Commit  Cluster outline            Notch          Tile die
 1.1         add4caf square of side 2,130 um    639 x 639 um   654.24 x 653.94 um
 1.2         fdb5cf4 square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
 1.3         308a83e square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
+1.4         8e1ec16 square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
 =========== ======= ========================== ============== =================
 
 Where four clusters abut around the inter-cluster router, releases 1.2 and
@@ -355,10 +353,10 @@ uses. The kit's TM2.bR rule (5 um between TopMetal2 lines where one is wider
 than 5 um and they run side by side for over 50 um) applies to the chip's own
 TopMetal2, its straps and rings included. No shape of ours takes part in it.
 
-Sign-off measured 73.65 mW for the cluster on the streamed 3x3 filter at
+Sign-off measured 73.60 mW for the cluster on the streamed 3x3 filter at
 WIDTH = 340 (the testbench's ``test=workload``, 71.4 us of activity) at the
-typical corner, 1.20 V and 25 C (run S7). That is an average current of
-61.4 mA at 1.20 V. The figure includes the four tiles at the 9.932 mW of the
+typical corner, 1.20 V and 25 C (run S8). That is an average current of
+61.3 mA at 1.20 V. The figure includes the four tiles at the 10.004 mW of the
 tile's own run each, and the SRAMs by the kit's typical models. The activity
 comes from a simulation without cell delays, so glitch power is left out. No
 power figure was made at the slow or fast corner.
@@ -373,18 +371,18 @@ VSS shapes on Metal5.
 =========== ====== ================== =======
 Level       Rail   Drop               Limit
 =========== ====== ================== =======
-pec_tile    VDD    0.053% (0.637 mV)  1.5%
-pec_tile    VSS    0.047% (0.568 mV)  1.5%
-pec_cluster VDD    0.110% (1.32 mV)   1.5%
-pec_cluster VSS    0.119% (1.43 mV)   1.5%
+pec_tile    VDD    0.063% (0.760 mV)  1.5%
+pec_tile    VSS    0.049% (0.591 mV)  1.5%
+pec_cluster VDD    0.153% (1.84 mV)   1.5%
+pec_cluster VSS    0.103% (1.23 mV)   1.5%
 =========== ====== ================== =======
 
-Both levels' figures are from run S7. The cluster's TopMetal1 straps stand
+Both levels' figures are from run S8. The cluster's TopMetal1 straps stand
 twice as far apart as release 1.1's (0.053% and 0.044% there). Its worst
-points are at the clock buffers ``clkbuf_4_0_0_clk`` on VDD, about
-(350, 1,838) um, and ``clkbuf_leaf_32_clk`` on VSS, about (8, 1,841) um.
-Release 1.2 dropped 0.188% on VDD and 0.110% on VSS. The two levels together
-drop 0.16% on VDD and 0.17% on VSS. The drop in the chip's grid, and along
+points are at the clock buffer ``clkbuf_4_6_0_clk`` on VDD, about
+(1,758, 211) um, and in the router on VSS, about (1,367, 919) um.
+Release 1.3 dropped 0.110% on VDD and 0.119% on VSS. The two levels together
+drop 0.22% on VDD and 0.15% on VSS. The drop in the chip's grid, and along
 our straps between the chip's vias, is not in these figures, because the
 analysis held the straps at the ideal voltage over their whole length.
 
@@ -506,8 +504,10 @@ Hand-off views
 manifest, and then checks them. ``pec_tile`` is handed off beside the cluster
 because the cluster's netlist instantiates it four times. Release 1.1 adds
 the shift-mode models and the netlists with supply ports to the views of
-release 1.0. The figures below are from the hand-off of run S7, which holds
-both levels' views of that run.
+release 1.0. The hand-off of run S8 passed every check and fault. Its SDC
+check's slacks below are from run S8; the Liberty models' tables and the
+abstract's figures further down are from the hand-off of run S7 and were not
+read again on run S8's views.
 
 ============================================== ========================================
 File                                           Contents
@@ -638,16 +638,18 @@ The check reads each file in a fresh OpenSTA session with the hand-off
 netlist, the kit's cells, the SRAMs' Liberty, the tile's model and the SPEF,
 and fails on any warning or error, on an endpoint that ``check_setup`` finds
 unconstrained, on any ``source`` or other Tcl, and on an exception without a
-comment above it. On the views of run S7 it found these worst slacks:
+comment above it. The spare flip-flops' tied-off clock pins are the one kind
+of unclocked pin that it takes, and it counts them. On the views of run S8 it
+found these worst slacks:
 
 =========== ====== ============= ============ ============= ============
 Level       Corner Setup, func   Hold, func   Setup, shift  Hold, shift
                    (ns)          (ns)         (ns)          (ns)
 =========== ====== ============= ============ ============= ============
-pec_tile    slow   +0.155        +0.371       +0.172        +0.371
-pec_tile    fast   +0.826        +0.128       +0.826        +0.128
-pec_cluster slow   +0.597        +0.300       +1.612        +0.300
-pec_cluster fast   +1.854        +0.114       +1.854        +0.114
+pec_tile    slow   +0.171        +0.385       +0.204        +0.385
+pec_tile    fast   +0.840        +0.133       +0.840        +0.133
+pec_cluster slow   +1.072        +0.296       +1.552        +0.296
+pec_cluster fast   +1.834        +0.112       +1.834        +0.112
 =========== ====== ============= ============ ============= ============
 
 Liberty models
@@ -775,29 +777,31 @@ Sign-off results
 ----------------
 
 =============================================== ================= ======================
-Figure                                          pec_tile, run S7  pec_cluster, run S7
+Figure                                          pec_tile, run S8  pec_cluster, run S8
 =============================================== ================= ======================
 Verdict                                         SIGNOFF PASS      SIGNOFF PASS
-Setup slack, slow corner                        +0.137 ns         +0.604 ns
-Hold slack, fast corner                         +0.122 ns         +0.111 ns
-Power, typical corner, filter workload          9.932 mW          73.65 mW
-Static IR drop, VDD and VSS                     0.053%, 0.047%    0.110%, 0.119%
-DRC and LVS                                     clean             clean
+Setup slack, slow corner                        +0.167 ns         +1.056 ns
+Hold slack, fast corner                         +0.117 ns         +0.110 ns
+Power, typical corner, filter workload          10.004 mW         73.60 mW
+Static IR drop, worst rail                      0.063%            0.153%
+DRC (the kit's extra rules too) and LVS         clean             clean
 =============================================== ================= ======================
 
 The stricter antenna deck (``make tile-antennas-strict`` and ``make
-cluster-antennas-strict``) found no marker on either level's GDS of these
-layouts.
+cluster-antennas-strict``) found no marker on either level's GDS of run S7. It
+was not run on run S8's.
 
 Open items
 ----------
 
 The runs left these open:
 
-* Sign-off's whole runs leave the kit's extra DRC rules out at the cluster,
-  because they take 40 to 80 minutes, mostly on one core. They passed in
-  runs of sign-off's DRC alone on the cluster's GDS of runs S4, S5, S6 and
-  S7 (2,196 s on S7's).
+* Sign-off's whole runs check the kit's extra DRC rules at both levels since
+  release 1.4 (2,416 s of the cluster's run). A ``--release`` run of a design
+  of over 10,000 cells leaves them out, as sign-off does for every release.
+* The ECO stage does not use the spare flip-flops, and it chooses spares by
+  distance and taps by slack only. The cluster's trial kept little of its
+  setup margin on an earlier base (+0.097 ns from +1.054 ns).
 * Sign-off's DRC did not check density at either level.
 * Sign-off's DRC and LVS of the cluster take the tile and the kit's SRAMs as
   black boxes. The tile passed both in its own run.
@@ -816,12 +820,11 @@ The runs left these open:
   reference register for the tile's port budgets, not the one sign-off
   uses. On an earlier layout of this release it read an output port
   0.07 ns below sign-off (``nbr_h_tx_data[12]``, output setup +0.108 ns
-  against +0.176 ns). On run S7's final layouts the worst paths agree. The
-  worst tile setup path at the slow corner is +0.137 ns in both, from
-  ``imem_rdata[29]`` into the predecode register ``u_fetch/queue_pre[3][4]``.
-  The output ports still read lower in the report than in sign-off, by the
-  same 0.07 ns (``nbr_h_tx_data[12]`` at +0.162 ns against +0.230 ns).
-  Sign-off's figures are the ones held to the limits.
+  against +0.176 ns). On run S8's layouts the worst tile setup path at the
+  slow corner is +0.167 ns in both, from ``imem_rdata[29]`` into the
+  predecode register ``u_fetch/queue_pre[3][4]``, while the report puts the
+  output port ``nbr_h_tx_data[3]`` first at +0.164 ns, against sign-off's
+  +0.228 ns. Sign-off's figures are the ones held to the limits.
 * The SRAM timing rests on the kit's Liberty models as given, at
   ``slow_1p08V_125C`` and ``fast_1p32V_m55C``. The kit's fast SRAM model is at
   -55 C while the cells' fast corner is at -40 C. The cluster's power counts
@@ -829,26 +832,17 @@ The runs left these open:
 * The IR-drop figures are static, at the typical corner, with ideal supplies
   at each level's pins.
 * The shift simulation through every chain and the flat timing across both
-  levels (``make checks``) ran on the layouts of run S7 and passed: flat setup
-  slack +0.230 ns at slow and hold slack +0.071 ns at fast in ``func``. The
-  worst flat hold path ends at the output ``link_out_data[18]``, whose budget
-  the flat session counts from a register inside tile NW. The flat session
-  has no parasitics for 68 of its 75,799 drivers, all of them unloaded.
-  These are the 64 unread ``A_DOUT`` outputs of the two stream buffers' SRAMs
-  and the four unread ``s_axil`` address bits [1:0]. Release 1.2 had 16
-  more, tie cells that scan stitching now takes out.
-* ``cfg_clk`` reaches its registers 0.046 ns after ``clk`` at the slow corner
-  by sign-off's means, and 0.053 ns after it at the fast one. The target for
-  this release was 0.03 ns, and both corners miss it. The balance aims at
+  levels (``make checks``) ran on the layouts of run S8 and passed: flat setup
+  slack +0.248 ns at slow and hold slack +0.110 ns at fast in ``func``. The
+  flat session has no parasitics for 856 of its 75,102 drivers, none of
+  them with a load: the spare cells' open outputs (152 in each tile and 180
+  at the top), the 64 unread ``A_DOUT`` outputs of the two stream buffers'
+  SRAMs and the four unread ``s_axil`` address bits [1:0].
+* ``cfg_clk`` reaches its registers 0.069 ns after ``clk`` at the slow corner
+  by sign-off's means, and 0.026 ns after it at the fast one. Release 1.3's
+  target was 0.03 ns at both, and the slow corner still misses it. The balance aims at
   the flow's estimates, and sign-off's extraction moves the two trees apart
   by a different amount at each corner (design plan, section Clock
   insertion).
-* The tile's clock skew at the slow corner grew from 0.113 ns in release 1.2
-  to 0.261 ns, of which 0.08 ns is the predecode registers' planned offset.
-  The registers see the clock from 0.717 to 0.979 ns, at a mean of 0.873 ns
-  (0.383 ns at the fast corner). The tile still has +0.137 ns of setup
-  and +0.122 ns of hold slack, and its port registers lie at most 0.111 ns
-  from the mean.
-* The cluster's setup slack at the slow corner is +0.604 ns, against
-  +1.165 ns in release 1.2, on the path from ``u_cfg_xfer/height[5]`` to
-  ``u_stream_in/sbuf_read_addr[7]``.
+* The tile's hold slack at the fast corner is +0.117 ns, against +0.122 ns in
+  release 1.3, on a register-file path from thread 5 to thread 6.
