@@ -141,40 +141,39 @@ The cluster's own trees carry each clock from its pin to the registers. The
 hand-off constraints count the port budgets from the mean arrival at the
 cluster's registers, measured on the hand-off parasitics (see `Port
 timing`_). Sign-off extracts its own parasitics, and its means differ from
-the hand-off's by up to 0.042 ns. The last column gives how far the farthest
+the hand-off's by up to 0.035 ns. The last column gives how far the farthest
 register on a port path lies from the mean, as sign-off measured it.
 
 ====== =========== ================ ============== ========================
 Corner Clock       Mean, hand-off   Mean, sign-off Port registers, farthest
-                   SDC (ns)         S7 (ns)        from the mean (ns)
+                   SDC (ns)         S8 (ns)        from the mean (ns)
 ====== =========== ================ ============== ========================
-slow   ``clk``     1.384            1.342          0.073
-slow   ``cfg_clk`` 1.378            1.388          0.024
-fast   ``clk``     0.527            0.544          0.024
-fast   ``cfg_clk`` 0.572            0.597          0.017
+slow   ``clk``     1.523            1.500          0.088
+slow   ``cfg_clk`` 1.570            1.569          0.016
+fast   ``clk``     0.588            0.623          0.042
+fast   ``cfg_clk`` 0.633            0.649          0.020
 ====== =========== ================ ============== ========================
 
-Note that the two sets of means order the clocks differently at the slow
-corner. On the hand-off parasitics ``cfg_clk`` arrives 0.006 ns before
-``clk``, and by sign-off's it arrives 0.046 ns after.
+Both sets of means put ``cfg_clk`` after ``clk``: by 0.047 and 0.069 ns at
+the slow corner, and by 0.045 and 0.026 ns at the fast one.
 
 The chip's clock tree must do two things:
 
 * Bring ``clk`` and ``cfg_clk`` to the cluster's pins edge-aligned. Inside,
-  the ``cfg_clk`` registers then see the clock 0.046 ns after the ``clk``
-  registers at the slow corner and 0.053 ns after them at the fast one, by
+  the ``cfg_clk`` registers then see the clock 0.069 ns after the ``clk``
+  registers at the slow corner and 0.026 ns after them at the fast one, by
   sign-off's means. Sign-off timed the crossings with the pins aligned, with
   225 ps of setup and 50 ps of hold uncertainty. Timed register to register
   on the hand-off views with the functional hand-off SDC (``make
-  handoff-check-sdc`` prints them), the worst crossing has 0.279 ns of hold
-  slack at the fast corner from ``clk`` to ``cfg_clk`` and 0.291 ns from
-  ``cfg_clk`` to ``clk`` (0.924 and 0.662 ns at the slow corner), with setup
-  slack above 1.7 ns. Any skew or jitter between the two pins beyond those
+  handoff-check-sdc`` prints them), the worst crossing has 0.250 ns of hold
+  slack at the fast corner from ``clk`` to ``cfg_clk`` and 0.345 ns from
+  ``cfg_clk`` to ``clk`` (0.804 and 0.859 ns at the slow corner), with setup
+  slack above 1.8 ns (run S8). Any skew or jitter between the two pins beyond those
   uncertainties comes out of these hold slacks. The layout allows for such
   skew. Once the tree is built, its constraints add 0.10 ns of hold
   uncertainty to every path between the two clocks, on top of the 50 ps, and
-  hold repair keeps its own margin beyond that. With 0.279 ns left at the
-  fast corner, the skew between the two pins must stay under about 0.25 ns.
+  hold repair keeps its own margin beyond that. With 0.250 ns left at the
+  fast corner, the skew between the two pins must stay under about 0.22 ns.
 * Reach the cluster's ``clk`` pin early by the cluster's insertion delay, so
   that the cluster's registers and the chip's registers at the other end of
   each interface see the same edge together. The budgets below assume this.
