@@ -56,21 +56,22 @@ proc spare_centres {points count} {
         }
         set centres $moved
     }
-    set snapped {}
-    foreach centre $centres {
-        lassign $centre cx cy
-        set best ""
-        set best_distance 0.0
-        foreach point $points {
-            set distance [expr {hypot([lindex $point 0] - $cx, [lindex $point 1] - $cy)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $point
-                set best_distance $distance
-            }
-        }
-        lappend snapped $best
-    }
+    set snapped [lmap centre $centres { spare_snap $points {*}$centre }]
     lsort -real -index 0 [lsort -real -index 1 $snapped]
+}
+
+# The point of POINTS nearest X Y
+proc spare_snap {points x y} {
+    set best ""
+    set best_distance 0.0
+    foreach point $points {
+        set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $point
+            set best_distance $distance
+        }
+    }
+    return $best
 }
 
 # NX by NY centres, one in the middle of each cell of a grid over the box of POINTS, each moved to its nearest
@@ -86,18 +87,8 @@ proc spare_grid_centres {points nx ny} {
     set centres {}
     for {set row 0} {$row < $ny} {incr row} {
         for {set column 0} {$column < $nx} {incr column} {
-            set cx [expr {$x0 + ($column + 0.5) * $width}]
-            set cy [expr {$y0 + ($row + 0.5) * $height}]
-            set best ""
-            set best_distance 0.0
-            foreach point $points {
-                set distance [expr {hypot([lindex $point 0] - $cx, [lindex $point 1] - $cy)}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best $point
-                    set best_distance $distance
-                }
-            }
-            lappend centres $best
+            lappend centres [spare_snap $points [expr {$x0 + ($column + 0.5) * $width}] \
+                [expr {$y0 + ($row + 0.5) * $height}]]
         }
     }
     return $centres

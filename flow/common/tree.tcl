@@ -311,3 +311,33 @@ proc tree_balance {insts cells clock target scene slew {reach 1} {pins tree_sink
         $inst swapMaster [[ord::get_db] findMaster $best]
     }
 }
+
+# A slow signal's tree below NET: leaves and branches of inverters at 75 fF per unit of drive, as many leaves
+# as eight loads each need, then buffer trunks sized for speed. Returns the trunks' inputs as items.
+proc tree_slow_signal {net prefix} {
+    set inverters {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
+    set buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set leaf_count [expr {([llength $loads] + 7) / 8}]
+    set leaves [tree_level [tree_pin_items $loads] $inverters 8 $leaf_count 300 75.0 ${prefix}_leaf]
+    set branches [tree_level $leaves $inverters 8 1 600 75.0 ${prefix}_branch]
+    tree_level $branches $buffers 8 1 1000 12.0 ${prefix}_trunk
+}
+
+# Holds the buffers and inverters below NET and their nets against later repair, and stops unless every load
+# is the same number of cells from NET. Returns that histogram.
+proc tree_hold {net label} {
+    set tree [tree_buffers $net]
+    foreach inst $tree {
+        $inst setDoNotTouch 1
+        [tree_output_net $inst] setDoNotTouch 1
+    }
+    set histogram {}
+    foreach entry [tree_depths $net {sg13g2_buf_* sg13g2_inv_*}] { dict incr histogram [lindex $entry 1] }
+    puts "$label: [llength $tree] buffers and inverters, loads by cell levels: $histogram"
+    if {[llength [dict keys $histogram]] != 1} { error "$label: loads at uneven levels ($histogram)" }
+    return $histogram
+}

@@ -12,17 +12,7 @@ puts "Scan enable: [tree_flatten $enable_net] buffers and inverters taken out"
 # edges, at 75 fF per unit of drive, and only the trunks are sized for speed. A leaf then drives edges of about
 # 0.4 ns at the slow corner, within the flow's 0.75 ns. Two inverter levels keep the sense and take a third less
 # area than buffers.
-set inverters {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
-set buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set loads {}
-foreach iterm [$enable_net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
-}
-# As many leaves as eight loads each need, rather than the next power of two
-set leaf_count [expr {([llength $loads] + 7) / 8}]
-set leaves [tree_level [tree_pin_items $loads] $inverters 8 $leaf_count 300 75.0 scan_en_leaf]
-set branches [tree_level $leaves $inverters 8 1 600 75.0 scan_en_branch]
-set trunks [tree_level $branches $buffers 8 1 1000 12.0 scan_en_trunk]
+set trunks [tree_slow_signal $enable_net scan_en]
 
 # Root at the pin
 set dbu [$block getDbUnitsPerMicron]
@@ -38,12 +28,4 @@ global_connect
 # Keep the tree
 # Its nets are held too: the repair after global routing otherwise split 89 of the leaves' nets again, so
 # that pins sat up to seven cells from the port.
-set tree [tree_buffers $enable_net]
-foreach inst $tree {
-    $inst setDoNotTouch 1
-    [tree_output_net $inst] setDoNotTouch 1
-}
-set histogram {}
-foreach entry [tree_depths $enable_net {sg13g2_buf_* sg13g2_inv_*}] { dict incr histogram [lindex $entry 1] }
-puts "Scan enable: [llength $tree] buffers and inverters, loads by cell levels from scan_en: $histogram"
-if {[llength [dict keys $histogram]] != 1} { error "scan enable: loads at uneven levels ($histogram)" }
+tree_hold $enable_net "Scan enable"
