@@ -1,13 +1,7 @@
 # Flat netlist of a database or a Verilog netlist, one line a port, net, cell and pin, for the cone planner
 # DATABASE=X.odb, or NETLIST=X.v with TOP and LEFS; OUT=file
 
-if {[info exists ::env(DATABASE)] && $::env(DATABASE) ne ""} {
-    read_db $::env(DATABASE)
-} else {
-    foreach lef $::env(LEFS) { read_lef $lef }
-    read_verilog $::env(NETLIST)
-    link_design $::env(TOP)
-}
+source [file join [file dirname [info script]] read_design.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set out [open $::env(OUT) w]

@@ -1,13 +1,7 @@
 # Netlist of a database or of a synthesised netlist, without the ports named in REMOVE_PORTS
 # DATABASE=X.odb, or NETLIST=X.v with TOP and LEFS; OUT=file
 
-if {[info exists ::env(DATABASE)] && $::env(DATABASE) ne ""} {
-    read_db $::env(DATABASE)
-} else {
-    foreach lef $::env(LEFS) { read_lef $lef }
-    read_verilog $::env(NETLIST)
-    link_design $::env(TOP)
-}
+source [file join [file dirname [info script]] read_design.tcl]
 set block [ord::get_db_block]
 foreach pattern $::env(REMOVE_PORTS) {
     foreach bterm [$block getBTerms] {
