@@ -106,6 +106,9 @@ $(CLUSTER_RESULTS)/6_final.def: $(CLUSTER_RESULTS)/5_route.odb $(CLUSTER_TILE_VI
 	$(call layout,$(CLUSTER_CONFIG),$(CLUSTER_WORK),$(CLUSTER_SYNTH)/pec_cluster.v) $(CLUSTER_LAYOUT_VARS) do-finish
 	$(call layout,$(CLUSTER_CONFIG),$(CLUSTER_WORK),$(CLUSTER_SYNTH)/pec_cluster.v) $(CLUSTER_LAYOUT_VARS) do-gds
 
+$(CLUSTER_RESULTS)/6_final.odb $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_RESULTS)/6_final.v $(CLUSTER_RESULTS)/6_final.sdc \
+		$(CLUSTER_RESULTS)/6_final.spef: $(CLUSTER_RESULTS)/6_final.def
+
 cluster-gds: $(CLUSTER_RESULTS)/6_final.def
 
 # Hand-off views: the abstract with the notch, Liberty and parasitics at the slow and fast corners, each

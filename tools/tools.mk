@@ -149,7 +149,8 @@ $(eval $(call content_signature,$(TILE_BUILD)/stamps/final.md5,$(TILE_RESULTS)/5
 $(TILE_RESULTS)/6_final.gds: $(TILE_BUILD)/stamps/final.md5
 	$(call layout,$(TILE_CONFIG),$(TILE_WORK),$(TILE_SYNTH)/pec_tile.v) do-finish do-gds
 
-$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.v: $(TILE_RESULTS)/6_final.gds
+$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.sdc \
+		$(TILE_RESULTS)/6_final.spef: $(TILE_RESULTS)/6_final.gds
 
 # Extraction at a corner: nominal rules, with the kit's spread of capacitance at slow and fast
 EXTRACTION_RULES := $(IHP_PLATFORM)/IHP_rcx_patterns.rules
