@@ -37,9 +37,10 @@ synthesize = mkdir -p $(4) && \
 	$(SYNTH) tools/synth.tcl > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
 
 # $(call layout,CONFIG,WORK,NETLIST) runs OpenROAD-flow-scripts with the router in OpenROAD's place
-# Its wire estimates forecast extraction (tools/estimates.tcl).
+# Its wire estimates forecast extraction (tools/estimates.tcl). The stages named on one call run in turn,
+# also under make -j, because each reads the database that the one before it wrote.
 WIRE_ESTIMATES := tools/estimates.tcl
-layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
+layout = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
 	WORK_HOME=$(abspath $(2)) FLOW_VARIANT=base OPENROAD_EXE=$(shell command -v $(PNR)) \
 	LAYER_PARASITICS_FILE=$(abspath $(WIRE_ESTIMATES)) \
 	NUM_CORES=$(TOOL_THREADS) SYNTH_NETLIST_FILES=$(abspath $(3))
