@@ -295,7 +295,14 @@ $(ECO_CLUSTER)/proof/passed: $(ECO_CLUSTER_RESULTS)/6_final.odb $(ECO_CLUSTER)/s
 
 eco-cluster-layout: $(ECO_CLUSTER_RESULTS)/6_final.gds $(ECO_CLUSTER)/proof/passed
 
-eco-cluster-signoff: eco-cluster-layout
+# Like the cluster's own sign-off, the trial reads the tile's views at every corner and the tile's whole
+# sign-off report, so an empty build folder runs that first.
+TILE_SIGNOFF_REPORT := $(ECO_SIGNOFF)/pec_tile/report.json
+
+$(TILE_SIGNOFF_REPORT): $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.def
+	$(MAKE) tile-signoff
+
+eco-cluster-signoff: eco-cluster-layout tile-views $(TILE_SIGNOFF_REPORT)
 	@$(call eco_signoff,signoff/pec_cluster_trial.toml,pec_cluster_trial,$(ECO_CLUSTER_TIMES),$(ECO_CHECKS))
 
 $(ECO_CLUSTER)/slack.txt: $(ECO_CLUSTER_RESULTS)/6_final.odb flow/eco/endpoint_slack.tcl
