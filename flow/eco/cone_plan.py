@@ -284,7 +284,11 @@ def main():
     parser.add_argument('--max-fanout', type=int, default=8)
     parser.add_argument('--net-slack', help='worst setup slack of each net of the database, as NAME NS')
     parser.add_argument('--min-slack', type=float, default=0.0,
-                        help='setup slack in ns that a net must have to be tapped')
+                        help='setup slack in ns that a net must keep after its tap')
+    parser.add_argument('--wire-capacitance', type=float, default=0.18,
+                        help='fF per um of routed wire at the slow corner')
+    parser.add_argument('--max-tap-delay', type=float, default=1.0,
+                        help='largest delay in ns that a tap may add at its driver')
     parser.add_argument('--skip-outputs', default='', help='output ports not compared, such as scan_out*')
     parser.add_argument('--patterns', type=int, default=4096)
     parser.add_argument('--seed', type=int, default=1)
@@ -376,24 +380,36 @@ def main():
 
     added_loads = {}
 
-    # A tap hangs a wire of up to the reach on the net. On the tile of run S8 one such tap on a net driven by
-    # an inv_1 cost 0.5 ns, so a net with less slack than --min-slack is not tapped and the cone goes on
-    # through its driver instead.
+    # A tap hangs a wire from the net's driver to the new gate. Its cost is taken as the driver's drive
+    # resistance times that wire's capacitance, half again for the slower edge that the next gate sees. On
+    # the cluster of run S8 a tap 520 um from a nor4_1 (25 kohm) put 134 fF on it, for a slew of 3.5 ns and
+    # 2.8 ns of delay, though the net had 2.6 ns of slack. A net is tapped only where its slack after that
+    # cost stays at --min-slack and the cost is under --max-tap-delay; otherwise the cone goes on through its
+    # driver instead.
     net_slack = {}
+    drive_resistance = {}
     if arguments.net_slack:
         for line in open(arguments.net_slack):
-            name, value = line.split()
-            net_slack[name] = float(value)
-    narrow = set()
+            fields = line.split()
+            net_slack[fields[0]] = float(fields[1])
+            drive_resistance[fields[0]] = float(fields[2])
+    narrow = {}
 
-    def room(net, strict):
-        if strict and net_slack.get(net, 1e9) < arguments.min_slack:
-            narrow.add(net)
-            return False
+    def tap_delay(net, x, y):
+        place = location(base, net)
+        distance = 0.0 if place is None else abs(place[0] - x) + abs(place[1] - y)
+        return drive_resistance.get(net, 0.0) * (arguments.wire_capacitance * distance + 5.0) / 1000.0
+
+    def room(net, strict, x, y):
+        if strict:
+            cost = tap_delay(net, x, y)
+            if net_slack.get(net, 1e9) - 1.5 * cost < arguments.min_slack or cost > arguments.max_tap_delay:
+                narrow[net] = max(narrow.get(net, 0.0), cost)
+                return False
         return len(base.loads.get(net, [])) + added_loads.get(net, 0) < arguments.max_fanout
 
     def nearest_base(value, x, y, strict=True):
-        candidates = [net for net in by_value.get(value, []) if room(net, strict)]
+        candidates = [net for net in by_value.get(value, []) if room(net, strict, x, y)]
         if not candidates:
             return None
 
@@ -425,9 +441,9 @@ def main():
                 match = nearest_base(value, x, y, strict=False)
                 inverse = nearest_base(mask & ~value, x, y, strict=False) if match is None else None
                 forced = match if match is not None else inverse
-            # Such a net with little slack is tapped once, by inverters at its driver, so that it carries one
-            # short wire more and the long wires hang on the inverters.
-            if forced is not None and net_slack.get(forced, 1e9) < arguments.min_slack:
+            # Such a net with too little slack or drive is tapped once, by inverters at its driver, so that it
+            # carries one short wire more and the long wires hang on the inverters.
+            if forced is not None and forced in narrow:
                 place = location(base, forced) or (x, y)
                 added_loads[forced] = added_loads.get(forced, 0) + 1
                 gates.append({'kind': 'sg13g2_inv_1', 'inputs': {'A': ('base', forced)},
@@ -467,6 +483,51 @@ def main():
         memo[net] = reference
         return reference
 
+    # Where the new next state is the old one with a term more (old and X, or old or X), the old cone stays:
+    # the register's own D net is tapped beside it and two gates add X, taken from whichever net of the new
+    # netlist agrees with the new next state wherever the old one leaves it open and has the smallest cone.
+    # The cluster's trial had rebuilt a cone of 15 to 24 gates that four registers 660 um apart shared, and
+    # the spares' weak outputs on the long wires between its groups missed setup by up to 1.5 ns.
+    def fan_in(net, limit=200):
+        seen = set()
+        stack = [net]
+        while stack and len(seen) < limit:
+            driver = new.driver.get(stack.pop())
+            if driver is None or driver[0] == 'port' or driver[0] in seen:
+                continue
+            if cells.get(new.insts[driver[0]]['master'], {}).get('state') is not None:
+                continue
+            seen.add(driver[0])
+            stack.extend(net for direction, net in new.pins[driver[0]].values() if direction == 'INPUT')
+        return len(seen)
+
+    rectified = []
+
+    def rectify(old_net, new_net, x, y):
+        old = base_sim.value(old_net)
+        target = new_sim.value(new_net)
+        if target & ~old & mask == 0:
+            kind, care = 'sg13g2_nand2_1', old
+        elif old & ~target & mask == 0:
+            kind, care = 'sg13g2_nor2_1', mask & ~old
+        else:
+            return None
+        if not room(old_net, True, x, y):
+            return None
+        want = target & care
+        candidates = [net for net in new.nets
+                      if new_sim.value(net) != target and new_sim.value(net) & care == want]
+        if not candidates:
+            return None
+        term = map_net(min(candidates, key=lambda net: (fan_in(net), net)), x, y)
+        added_loads[old_net] = added_loads.get(old_net, 0) + 1
+        if term[0] == 'base':
+            added_loads[term[1]] = added_loads.get(term[1], 0) + 1
+        gates.append({'kind': kind, 'inputs': {'A': ('base', old_net), 'B': term}, 'x': x, 'y': y})
+        gates.append({'kind': 'sg13g2_inv_1', 'inputs': {'A': ('gate', len(gates) - 1)}, 'x': x, 'y': y})
+        rectified.append(old_net)
+        return ('gate', len(gates) - 1)
+
     for key in changed:
         inst = base_registers[key]
         info = base.insts[inst]
@@ -475,8 +536,12 @@ def main():
         data_pin = 'D' if 'D' in cells[master]['pins'] else None
         if data_pin is None or 'D' not in cells[info['master']]['pins']:
             fail('register %s has no D pin' % key)
-        reference = map_net(new.pins[new_inst]['D'][1], info['x'], info['y'])
-        endpoints.append((inst, 'D', reference, base.pins[inst]['D'][1]))
+        new_net = new.pins[new_inst]['D'][1]
+        old_net = base.pins[inst]['D'][1]
+        reference = rectify(old_net, new_net, info['x'], info['y'])
+        if reference is None:
+            reference = map_net(new_net, info['x'], info['y'])
+        endpoints.append((inst, 'D', reference, old_net))
 
     # Each gate is placed for the registers that it feeds, at their centre.
     fed = {index: [] for index in range(len(gates))}
@@ -520,13 +585,15 @@ def main():
     report.write('registers compared %d changed %d\n' % (len(set(new_registers) & set(base_registers)), len(changed)))
     for key in changed:
         report.write('changed %s\n' % key)
+    report.write('registers kept on their old cone %d\n' % len(rectified))
     report.write('gates %d\n' % len(gates))
     for kind in sorted(kinds):
         report.write('kind %s %d\n' % (kind, kinds[kind]))
     cuts = sorted({ref[1] for gate in gates for ref in gate['inputs'].values() if ref[0] == 'base'})
-    report.write('nets passed over for slack under %.2f ns: %d\n' % (arguments.min_slack, len(narrow)))
+    report.write('nets passed over for slack under %.2f ns after the tap, or a tap over %.2f ns: %d\n'
+                 % (arguments.min_slack, arguments.max_tap_delay, len(narrow)))
     for net in sorted(narrow):
-        report.write('narrow %s %.3f\n' % (net, net_slack[net]))
+        report.write('narrow %s slack %.3f tap %.3f\n' % (net, net_slack.get(net, 1e9), narrow[net]))
     report.write('cut nets %d\n' % len(cuts))
     for net in cuts:
         report.write('cut %s\n' % net)
