@@ -58,8 +58,9 @@ eco_plan = $(ECO_PYTHON) flow/eco/cone_plan.py --base $(1)/base.txt --new $(1)/n
 	--changes $(1)/changes.txt --spare-kinds '$(ECO_SPARE_KINDS)' --hold 'scan_en=0' --skip-outputs 'scan_out*' \
 	--plan $(1)/plan.tcl --report $(1)/plan.txt > $(1)/plan.log 2>&1 || { cat $(1)/plan.log; exit 1; }
 
-# A net is tapped only with this much setup slack on the base layout: a tap's wire to a spare up to the reach
-# away cost 0.5 ns on a net driven by an inv_1 in the tile of run S8, which leaves 0.1 ns.
+# The setup slack that a tapped net must keep after its tap's estimated delay (flow/eco/cone_plan.py). The
+# estimate leaves out the wire's own resistance and the next gate's slower edge beyond a half, so the margin
+# stays at what the tile of run S8 needed before there was one: a tap 160 um from an inv_1 cost 0.5 ns.
 ECO_TAP_SLACK ?= 0.6
 
 # $(call eco_net_slack,FOLDER,RESULTS,SDC,SLOW_LIBERTY) on the flow's own extraction of the base
@@ -165,7 +166,9 @@ $(ECO_TILE_RESULTS)/6_final.gds: $(ECO_TILE_RESULTS)/6_1_fill.odb
 	  $(call layout,$(TILE_CONFIG),$(TILE_WORK),$(TILE_SYNTH)/pec_tile.v) FLOW_VARIANT=$(ECO_VARIANT) \
 	    do-6_report do-gds > $(ECO_TILE)/finish.log 2>&1 || { tail -20 $(ECO_TILE)/finish.log; exit 1; })
 
+# The final report writes these before the GDS; touched after it, so that a rerun retimes and proves the new ones
 $(ECO_TILE_RESULTS)/6_final.def $(ECO_TILE_RESULTS)/6_final.odb: $(ECO_TILE_RESULTS)/6_final.gds
+	@touch $@
 
 $(ECO_TILE)/proof/passed: $(ECO_TILE_RESULTS)/6_final.odb $(ECO_TILE)/synth/pec_tile.v
 	@$(call eco_timed,$(ECO_TILE_TIMES),proof,\
@@ -287,6 +290,7 @@ $(ECO_CLUSTER_RESULTS)/6_final.gds: $(ECO_CLUSTER_RESULTS)/6_1_fill.odb
 	    || { tail -20 $(ECO_CLUSTER)/finish.log; exit 1; })
 
 $(ECO_CLUSTER_RESULTS)/6_final.def $(ECO_CLUSTER_RESULTS)/6_final.odb: $(ECO_CLUSTER_RESULTS)/6_final.gds
+	@touch $@
 
 $(ECO_CLUSTER)/proof/passed: $(ECO_CLUSTER_RESULTS)/6_final.odb $(ECO_CLUSTER)/synth/pec_cluster.v
 	@$(call eco_timed,$(ECO_CLUSTER_TIMES),proof,\
