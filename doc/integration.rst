@@ -12,7 +12,7 @@ outline.
 
 The ports, registers and protocols are given in the interface specification
 and are not repeated here. These notes describe release 1.4 on the layouts of
-run S8 (commit 8e1ec16). Release 1.4 keeps release 1.3's RTL, ports, tile
+run S8 (commit 8e1ec16), which release 1.4 (commit a08e6a3) rebuilds with the same sign-off figures. Release 1.4 keeps release 1.3's RTL, ports, tile
 outline and pins, and the cluster's outline, SRAM placement, power grid and
 pins. What changed is that both levels carry spare cells for metal-only
 changes (see `Spares and metal-only changes`_), the tile's reset tree is built
@@ -31,7 +31,7 @@ Release     Commit  Cluster outline            Notch          Tile die
 1.1         add4caf square of side 2,130 um    639 x 639 um   654.24 x 653.94 um
 1.2         fdb5cf4 square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
 1.3         308a83e square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
-1.4         8e1ec16 square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
+1.4         a08e6a3 square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
 =========== ======= ========================== ============== =================
 
 Where four clusters abut around the inter-cluster router, releases 1.2 and
@@ -480,9 +480,12 @@ applies to a copy. The stage synthesizes the patched RTL, finds the
 registers whose next state changed by an equivalence proof, takes their
 fan-in cones back to nets that the database already has, and puts each gate
 of the cones on the nearest free spare that can do its job, within 200 um in
-the tile and 450 um at the top. A net with less than 0.6 ns of setup slack
-is not tapped, and a register output of that kind is tapped once through an
-inverter pair at its driver. Only the touched nets are routed again, and the
+the tile and 450 um at the top. A net is tapped only if it keeps 0.6 ns of
+setup slack after the tap's delay, estimated from its driver's drive
+resistance and the wire, and a register output that can't is tapped once
+through an inverter pair at its driver. A register whose new next state is
+the old one with a term more keeps its old cone, and two gates beside it add
+the term. Only the touched nets are routed again, and the
 stage refuses the change if a cell was added, removed, resized or moved, or if
 no spare of a needed kind is in reach. The result is a flow variant of its
 own (``eco_trial`` for the trials), with its own views, and sign-off judges it

@@ -23,6 +23,17 @@ and takes these steps:
    net's values equal those of a net of the database (or their complement, at the cost of an inverter), the
    walk stops there and the database's net is used. The gates passed on the way are the cone to build.
    A reused net may not go over the fanout limit of 8.
+
+   A net is tapped only where its setup slack on the base layout, less one and a half times the tap's
+   estimated delay, stays at 0.6 ns, and where that delay is under 1 ns. The estimate is the driver's drive
+   resistance at the slow corner times the capacitance of a wire (0.18 fF/um) from the driver to the
+   register served, plus one input. Otherwise the walk goes on through the net's driver. A register output
+   or port that fails the rule is tapped once, by an inverter pair in the group nearest its driver.
+
+   Where the new next state is the old one with a term more (old and X, or old or X, on every pattern),
+   the register keeps its old cone. Its own data net is tapped beside it, and a nand2 or nor2 with an
+   inverter adds X, taken from the net of the new netlist with the smallest cone that agrees with the new
+   next state wherever the old one leaves it open.
 4. ``eco.tcl`` gives each gate the free spare nearest to the centre of the registers that the gate feeds,
    among those within a reach that can do its job. It unties the spare's inputs, connects it and moves the
    register's data pin to the new cone. Every touched net loses its wires and is routed again in an

@@ -8,8 +8,10 @@ rebuilt on the new tile views. The whole sign-off of each level with
 ``--record``, the kit's extra DRC rules included at both levels, gives
 SIGNOFF PASS, and ``make checks``, ``make handoff`` with its checks and
 ``make handoff-faults`` pass with nothing pending. The layouts are those of
-commit 8e1ec16 (release 1.4). A trial ECO at each level went through the new
-ECO stage on these databases and passed its sign-off checks.
+commit 8e1ec16, which release 1.4 (a08e6a3) rebuilds with the same figures.
+The tile's trial ECO went through the new ECO stage on these databases and
+passed its sign-off checks; the cluster's failed setup until the planner was
+changed (release record).
 
 Causes and fixes
 ----------------
@@ -151,7 +153,9 @@ Trial ECOs
 
 Each trial patch (``eco/``) went through the ECO stage on these databases,
 and sign-off judged the result with its own configuration, whose ``[frozen]``
-section holds base layers, ports, pins and outline to the base DEF.
+section holds base layers, ports, pins and outline to the base DEF. The
+figures below are those of the stage as run S8 left it, the tile's from this
+run and the cluster's from the release run, which rebuilt the same databases.
 
 =============================================== ====================== ======================
 Figure                                          Tile                   Cluster
@@ -163,27 +167,32 @@ Patch                                           ``pec_comm``: valid    ``pec_cfg
 Registers whose next state changed              6                      4
 Gates on spares                                 21                     15
 Cells added, removed, resized, moved            0, 0, 0, 0             0, 0, 0, 0
-Nets rerouted (sign-off's count)                53                     see the release record
-Setup at slow, base / after (ns)                +0.167 / +0.107        +1.056 / see the release
-Hold at fast, base / after (ns)                 +0.117 / +0.117        +0.110 / see the release
-Sign-off (frozen, equiv, rtl, routing,          PASS every item        see the release record
-antenna, drc, lvs, timing)
+Nets rerouted (sign-off's count)                53                     64
+Setup at slow, base / after (ns)                +0.167 / +0.107        +1.056 / -0.954
+Hold at fast, base / after (ns)                 +0.117 / +0.117        +0.110 / +0.110
+Sign-off (frozen, equiv, rtl, routing,          PASS every item        FAIL slack and
+antenna, drc, lvs, timing)                                             electrical (slew)
 =============================================== ====================== ======================
 
 The tile's spares came from groups 0, 1, 4, 5, 8 and 12: seven inverters,
 four NAND2 and five NOR2, and standing in for others, two A21OI and an O21AI
 as NOR2, and an O21AI and an XOR2 as inverters. Four of the inverters are the
-pairs at the drivers of two register outputs with little slack. The stage itself takes about 20 s, sign-off's
-checks about 4 minutes. The release record gives the trials as the release
-run rebuilt them from the committed files.
+pairs at the drivers of two register outputs with little slack. The stage
+itself takes about 20 s, sign-off's checks about 4 minutes at the tile and an
+hour at the cluster, most of it the kit's extra DRC rules.
+
+The cluster's trial failed at the slow corner: a tap on a ``nor4_1``'s
+output 520 um from its spare (slew 3.5 ns), and a cone of 15 gates shared by
+four registers 660 um apart on spares of three groups. The release record
+(``runs/release_1_4.rst``) gives the cause in full, the three changes of the
+planner that were tried, and the trials as they passed with the stage that
+was kept.
 
 Open and not run
 ----------------
 
-* The cluster trial loses most of its setup margin: on an earlier base its
-  shared NAND2 stood 347 um from the four ``ctl_valid`` registers that it feeds
-  over about 700 um, and setup fell from +1.054 to +0.097 ns. The stage has no
-  timing-driven choice of spares, only the slack rule for taps.
+* The stage has no timing-driven choice of spares, only the rules for taps
+  and for keeping an old cone (release record).
 * The stage does not use the spare flip-flops. A change that needs a new
   register is refused.
 * The cluster's spare groups leave the cells in the channels between the tiles
