@@ -12,7 +12,8 @@ outline.
 
 The ports, registers and protocols are given in the interface specification
 and are not repeated here. These notes describe release 1.4 on the layouts of
-run S8 (commit 8e1ec16), which release 1.4 (commit a08e6a3) rebuilds with the same sign-off figures. Release 1.4 keeps release 1.3's RTL, ports, tile
+run S8 (commit 8e1ec16), which release 1.4 (commit a08e6a3) rebuilds with
+the same sign-off figures. Release 1.4 keeps release 1.3's RTL, ports, tile
 outline and pins, and the cluster's outline, SRAM placement, power grid and
 pins. What changed is that both levels carry spare cells for metal-only
 changes (see `Spares and metal-only changes`_), the tile's reset tree is built
