@@ -502,6 +502,7 @@ def main():
         return len(seen)
 
     rectified = []
+    buffered_terms = {}
 
     def rectify(old_net, new_net, x, y):
         old = base_sim.value(old_net)
@@ -520,10 +521,16 @@ def main():
         if not candidates:
             return None
         term = map_net(min(candidates, key=lambda net: (fan_in(net), net)), x, y)
+        # The term can reach several registers far apart, so a buffer drives it, on a spare mux2, the
+        # strongest output among the spares (6.3 kohm against 12.6 for an a21oi). Driven by the a21oi, the
+        # cluster trial's term put a slew of 2.7 ns on four registers 775 um apart.
+        if term not in buffered_terms:
+            if term[0] == 'base':
+                added_loads[term[1]] = added_loads.get(term[1], 0) + 1
+            gates.append({'kind': 'sg13g2_buf_1', 'inputs': {'A': term}, 'x': x, 'y': y})
+            buffered_terms[term] = ('gate', len(gates) - 1)
         added_loads[old_net] = added_loads.get(old_net, 0) + 1
-        if term[0] == 'base':
-            added_loads[term[1]] = added_loads.get(term[1], 0) + 1
-        gates.append({'kind': kind, 'inputs': {'A': ('base', old_net), 'B': term}, 'x': x, 'y': y})
+        gates.append({'kind': kind, 'inputs': {'A': ('base', old_net), 'B': buffered_terms[term]}, 'x': x, 'y': y})
         gates.append({'kind': 'sg13g2_inv_1', 'inputs': {'A': ('gate', len(gates) - 1)}, 'x': x, 'y': y})
         rectified.append(old_net)
         return ('gate', len(gates) - 1)

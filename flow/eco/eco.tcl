@@ -47,7 +47,8 @@ proc centre {inst} {
 
 # Spares for the gates
 # A gate may take a spare of its own kind or one that does the same with an input doubled or tied (a21oi as
-# nor2, or as nand2 with B1 low; o21ai as nand2, or as nor2 with B1 high; xor2 with B high as an inverter).
+# nor2, or as nand2 with B1 low; o21ai as nand2, or as nor2 with B1 high; xor2 with B high as an inverter;
+# mux2 with S low as a buffer).
 # An input marked 0 stays on its group's low tie net, and one marked 1 moves to the group's high tie net. A
 # substitute counts 20 um further away, so that the scarce kinds stay for the gates that need them.
 set substitutes {
@@ -68,6 +69,9 @@ set substitutes {
         sg13g2_nor2_1 {A A B B}
         sg13g2_a21oi_1 {A1 A A2 A B1 B}
         sg13g2_o21ai_1 {A1 A A2 B B1 1}
+    }
+    sg13g2_buf_1 {
+        sg13g2_mux2_1 {A0 A A1 0 S 0}
     }
 }
 set penalty 20.0
