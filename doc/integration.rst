@@ -486,7 +486,7 @@ setup slack after the tap's delay, estimated from its driver's drive
 resistance and the wire, and a register output that can't is tapped once
 through an inverter pair at its driver. A register whose new next state is
 the old one with a term more keeps its old cone, and two gates beside it add
-the term. Only the touched nets are routed again, and the
+the term, which is built once and driven by a spare mux2 as a buffer. Only the touched nets are routed again, and the
 stage refuses the change if a cell was added, removed, resized or moved, or if
 no spare of a needed kind is in reach. The result is a flow variant of its
 own (``eco_trial`` for the trials), with its own views, and sign-off judges it

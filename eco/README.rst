@@ -33,7 +33,8 @@ and takes these steps:
    Where the new next state is the old one with a term more (old and X, or old or X, on every pattern),
    the register keeps its old cone. Its own data net is tapped beside it, and a nand2 or nor2 with an
    inverter adds X, taken from the net of the new netlist with the smallest cone that agrees with the new
-   next state wherever the old one leaves it open.
+   next state wherever the old one leaves it open. X is built once for every register that shares it and
+   driven by a buffer, a spare mux2 with its select low, whose output is the strongest among the spares.
 4. ``eco.tcl`` gives each gate the free spare nearest to the centre of the registers that the gate feeds,
    among those within a reach that can do its job. It unties the spare's inputs, connects it and moves the
    register's data pin to the new cone. Every touched net loses its wires and is routed again in an
@@ -45,7 +46,7 @@ and takes these steps:
    layers, ports, pin shapes and outline to the base DEF.
 
 A gate may go onto a spare of another kind that does the same job with an input doubled or tied: a21oi or
-o21ai as nor2 or nand2, and any of them or xor2 as an inverter. The substitute counts 20 um further away, so
+o21ai as nor2 or nand2, any of them or xor2 as an inverter, and mux2 as a buffer. The substitute counts 20 um further away, so
 that the scarcer kinds stay for gates that need them. The gate whose nearest spare is closest is placed
 first. Old logic that the fix no longer uses stays in place and connected.
 
