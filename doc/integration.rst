@@ -803,8 +803,10 @@ The runs left these open:
   release 1.4 (2,416 s of the cluster's run). A ``--release`` run of a design
   of over 10,000 cells leaves them out, as sign-off does for every release.
 * The ECO stage does not use the spare flip-flops, and it chooses spares by
-  distance and taps by slack only. The cluster's trial kept little of its
-  setup margin on an earlier base (+0.097 ns from +1.054 ns).
+  distance, not by timing. The spares are all of drive 1, so a long ECO wire
+  at the top is slow: the cluster's trial passed only once its shared term
+  was driven by a spare mux2 (release record). A stronger spare kind would
+  need a change of the base layers.
 * Sign-off's DRC did not check density at either level.
 * Sign-off's DRC and LVS of the cluster take the tile and the kit's SRAMs as
   black boxes. The tile passed both in its own run.

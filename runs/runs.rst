@@ -372,3 +372,69 @@ the clock tree is not meaningful and is left out.
      - 0 (extra rules on)
      - 333,911 (cells), outline 4,080,400
      - `S8 <s8_spares_eco.rst>`_
+   * - Release 1.4, tile
+     - a08e6a3
+     - pec_tile
+     - clean rebuild, whole sign-off with the kit's extra DRC rules and release sign-off, SIGNOFF PASS
+     - +0.167
+     - 0
+     - +0.117
+     - as S8 (same figures)
+     - 0 (extra rules on)
+     - 222,964 (52.2% placed, 54.6% routed)
+     - `Release 1.4 <release_1_4.rst>`_
+   * - Release 1.4, cluster
+     - a08e6a3
+     - pec_cluster
+     - clean rebuild, whole sign-off with the kit's extra DRC rules and release sign-off, SIGNOFF PASS
+     - +1.056
+     - 0
+     - +0.110
+     - as S8 (same figures)
+     - 0 (extra rules on in the whole run)
+     - 333,911 (cells), outline 4,080,400
+     - `Release 1.4 <release_1_4.rst>`_
+   * - E1-tile
+     - a08e6a3
+     - pec_tile
+     - trial ECO on the release's database (21 spares), sign-off checks PASS
+     - +0.107
+     - 0
+     - +0.117
+     - 53 nets rerouted
+     - 0 (extra rules on)
+     - 222,964 (unchanged)
+     - `Release 1.4 <release_1_4.rst>`_
+   * - E1-cluster
+     - a08e6a3
+     - pec_cluster
+     - trial ECO on the release's database (15 spares), sign-off checks FAIL (slack, slew)
+     - -0.954
+     - -14.85
+     - +0.110
+     - 64 nets rerouted
+     - 0 (extra rules on)
+     - 333,911 (unchanged)
+     - `Release 1.4 <release_1_4.rst>`_
+   * - E2-tile
+     - af6fddc
+     - pec_tile
+     - trial ECO with the changed planner (27 spares), fresh clone, sign-off checks PASS
+     - +0.142
+     - 0
+     - +0.117
+     - 59 nets rerouted
+     - 0 (extra rules on)
+     - 222,964 (unchanged)
+     - `Release 1.4 <release_1_4.rst>`_
+   * - E2-cluster
+     - af6fddc
+     - pec_cluster
+     - trial ECO with the changed planner (16 spares, old cones kept), fresh clone, sign-off checks PASS
+     - +1.056
+     - 0
+     - +0.110
+     - 49 nets rerouted
+     - 0 (extra rules on)
+     - 333,911 (unchanged)
+     - `Release 1.4 <release_1_4.rst>`_
