@@ -113,7 +113,8 @@ Trial ECOs
 ``make -j2 eco-trial`` in the release clone took each level's trial patch
 through the ECO stage of a08e6a3 on the release's routed databases and ran
 its sign-off checks (``--only`` with their own ``--out``). The tile's trial
-and the cluster's checks on the tile trial's views passed. The cluster's
+(21 spares, setup +0.107 ns, as in run S8's record) and the cluster's checks
+on the tile trial's views passed. The cluster's
 trial failed setup and slew at the slow corner:
 
 ::
@@ -134,11 +135,11 @@ slack; the wire put 134 fF on it, for a slew of 3.5 ns and 2.8 ns of delay.
 And the planner had rebuilt the whole new next state of the four
 ``ctl_valid`` registers, 660 um apart along the south channel, as one cone
 of 15 gates on spares of three groups, so long wires on the spares' weak
-outputs took another 3 ns. On the earlier base of run S8's record the same
-patch had kept +0.097 ns.
+outputs took another 3 ns. On an earlier base during run S8 the same patch
+had kept +0.097 ns.
 
-Four changes of the planner were tried on the flow's own extraction of the
-cluster, each judged at the rewired registers (worst setup at slow, base
+Four changes of the planner, and a variant of the last, were tried on the
+flow's own extraction of the cluster, each judged at the rewired registers (worst setup at slow, base
 +3.05 ns) and, for the last two, by sign-off or the slew on the shared term:
 
 ============================================== ====== ============== =========
@@ -259,4 +260,9 @@ Left out or open
 * The two surviving mutants are proved equivalent by ``make formal``, which
   is not part of sign-off.
 * The ECO stage does not use the spare flip-flops, so a change that needs a
-  new register is refused.
+  new register is refused. It chooses spares by distance, not by timing, and
+  every spare has a drive of 1, so long wires at the top stay slow.
+* Release 1.4's commit holds the ECO stage whose cluster trial failed. The
+  whole release sequence was not repeated on af6fddc; its trials ran from a
+  fresh clone of af6fddc with an empty build folder, whose base DEFs are
+  byte-identical to the release run's.
