@@ -394,12 +394,28 @@ Address         Name    Access   Contents
                                  bits 18:16 thread, bits 21:20 operation
 0x2104 + 0x10p  TSTSp   R        bits 7:0 running threads, bits 15:8 waiting
                                  threads of PE p
-0x3000          CFGSTS  R        bit 0: the core domain is in reset
+0x3000          CFGSTS  R, W1C   bit 0: the core domain is in reset; bit 1
+                                 resp_err (sticky; writing 1 clears; release
+                                 1.4.1 only, see below)
 =============== ======= ======== ==============================================
 
 Reads of TCTLp return 0. All registers but CFGSTS live in the core domain and
 are cleared only by ``rst_n``; CFGSTS is in the configuration domain and is
-the only address that is served while the core domain is in reset.
+the only mapped address that is served while the core domain is in reset.
+An unmapped address is answered DECERR then too.
+
+CFGSTS bit 1, ``resp_err``, tells a host driver that some access has failed
+since it last looked. It is set when the slave ends an access with SLVERR or
+DECERR, a read or a write at any address, also while the core domain is in
+reset, and a read of CFGSTS taken after that access returns it as 1. A
+write to CFGSTS with data bit 1 set clears it, so that a later read returns 0
+unless an access in between ended with an error; a write with bit 1 clear
+leaves it as it is, and bit 0 and bits 31:2 ignore writes. Such a write is
+answered OKAY, whatever ``wstrb`` holds. ``cfg_rst_n`` clears the bit and
+``rst_n`` leaves it alone. An error response and a CFGSTS write never end in
+the same cycle, because the slave takes one access at a time; were they to
+meet, the set would win. Release 1.4.1 has the bit. Release 1.4 and earlier
+read bit 1 as 0 and ignore writes to CFGSTS.
 
 TCTL operations: 0 START (the thread's PC is set to data[4:0] and it runs; a
 running or waiting thread restarts there), 1 STOP (the thread stops; words of
@@ -482,9 +498,10 @@ so it is in reset from the second or third ``cfg_clk`` edge after
 ``cfg_rst_n`` falls until the second or third after it rises.
 
 While the core domain is in reset the AXI4-Lite slave accepts no access to a
-core address (the ready outputs stay 0 for it), still serves CFGSTS, and ends
-an access that it had already accepted with SLVERR; a write so ended may or
-may not have taken effect. ``s_axis_tready``, ``link_in_ready``,
+core address (the ready outputs stay 0 for it), still serves CFGSTS, still
+answers an unmapped address with DECERR, and ends an access that it had
+already accepted with SLVERR; a write so ended may or may not have taken
+effect. ``s_axis_tready``, ``link_in_ready``,
 ``m_axis_tvalid`` and ``link_out_valid`` are 0. While the configuration domain
 is in reset the core ignores configuration requests, and the slave's ready and
 valid outputs are 0; a configuration access that the core had already taken
