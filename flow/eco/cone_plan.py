@@ -290,6 +290,10 @@ def main():
     parser.add_argument('--max-tap-delay', type=float, default=1.0,
                         help='largest delay in ns that a tap may add at its driver')
     parser.add_argument('--skip-outputs', default='', help='output ports not compared, such as scan_out*')
+    parser.add_argument('--spare-flop', default='', help='master of the spare flip-flops, for new registers')
+    parser.add_argument('--flop-reach', type=float, default=0.0,
+                        help='largest wire distance (x plus y) in um from a new register\'s cone to its spare flip-flop')
+    parser.add_argument('--scan-enable', default='', help='scan enable port, whose tree a new register joins')
     parser.add_argument('--patterns', type=int, default=4096)
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--plan', required=True, help='Tcl file of gates and endpoints')
@@ -338,9 +342,9 @@ def main():
     if outputs:
         fail('outputs changed: %s; only register inputs can be patched' % ' '.join(outputs[:10]))
     added = sorted(set(new_registers) - set(base_registers))
-    if added:
+    if added and not arguments.spare_flop:
         fail('registers that the database lacks: %s' % ' '.join(added[:10]))
-    unknown = [key for key in proved if key not in base_registers or key not in new_registers]
+    unknown = [key for key in proved if key not in added and (key not in base_registers or key not in new_registers)]
     if unknown:
         fail('registers of the equivalence check that a netlist lacks: %s' % ' '.join(unknown[:10]))
     changed = []
@@ -357,7 +361,7 @@ def main():
         if direction == 'OUTPUT' and not skipped and name in base.ports and base.ports[name][1] != '-':
             if new_sim.value(net) != base_sim.value(base.ports[name][1]):
                 fail('output %s changed; only register inputs can be patched' % name)
-    if not changed:
+    if not changed and not added:
         fail('no register changed its next state')
 
     # Base nets by value
@@ -535,6 +539,171 @@ def main():
         rectified.append(old_net)
         return ('gate', len(gates) - 1)
 
+    # New registers
+    # Each goes on the free spare flip-flop nearest the registers that its cone reads and feeds. Its clock pin
+    # joins the nearest leaf of the tree that clocks the registers beside it in the new netlist, its reset pin
+    # the nearest branch of their reset, and its scan enable the nearest branch of the scan enable tree. It
+    # enters a scan chain between two flip-flops of its own clock, where that costs the least wire, so that
+    # no chain changes clock more often than before.
+    def distance(first, second):
+        return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+    def net_distance(net, place):
+        points = [base.insts[inst] for inst, pin in base.loads.get(net, []) + [base.driver.get(net, ('port', ''))]
+                  if inst != 'port']
+        return min((distance((point['x'], point['y']), place) for point in points), default=1e9)
+
+    def is_register(netlist, inst):
+        return inst != 'port' and cells.get(netlist.insts[inst]['master'], {}).get('next_state') is not None
+
+    def neighbour_nets(new_inst, pin):
+        net = new.pins[new_inst].get(pin, ('', '-'))[1]
+        if net == '-':
+            fail('register %s has no %s net' % (new_inst, pin))
+        nets = set()
+        for inst, load_pin in new.loads.get(net, []):
+            key = register_key(inst) if inst != 'port' else None
+            if load_pin == pin and key in base_registers:
+                nets.add(base.pins[base_registers[key]][pin][1])
+        nets.discard('-')
+        if not nets:
+            fail('no register of the database shares the %s net of %s' % (pin, new_inst))
+        return nets
+
+    def cone_registers(new_inst):
+        found = set()
+        stack = [net for name, (direction, net) in new.pins[new_inst].items() if name == 'D']
+        seen = set()
+        while stack:
+            driver = new.driver.get(stack.pop())
+            if driver is None or driver[0] == 'port' or driver[0] in seen:
+                continue
+            seen.add(driver[0])
+            if is_register(new, driver[0]):
+                found.add(driver[0])
+            else:
+                stack.extend(net for direction, net in new.pins[driver[0]].values() if direction == 'INPUT')
+        stack = [net for direction, net in new.pins[new_inst].values() if direction == 'OUTPUT' and net != '-']
+        seen = set()
+        while stack:
+            for inst, pin in new.loads.get(stack.pop(), []):
+                if inst == 'port' or inst in seen:
+                    continue
+                seen.add(inst)
+                if is_register(new, inst):
+                    found.add(inst)
+                else:
+                    stack.extend(net for direction, net in new.pins[inst].values()
+                                 if direction == 'OUTPUT' and net != '-')
+        return [base_registers[register_key(inst)] for inst in found if register_key(inst) in base_registers]
+
+    def tie_only(inst):
+        for pin, (direction, net) in base.pins[inst].items():
+            if direction == 'INPUT' and not re.match(r'^spare_g\d+_tie(lo|hi)_\d+_net$', net):
+                return False
+            if direction == 'OUTPUT' and net != '-':
+                return False
+        return True
+
+    free_flops = sorted(inst for inst, info in base.insts.items()
+                        if info['master'] == arguments.spare_flop and spare_net.match(inst) and tie_only(inst))
+
+    def scan_enable_nets():
+        port = base.ports.get(arguments.scan_enable, ('', '-'))[1]
+        if port == '-':
+            fail('no scan enable port %s in the database' % arguments.scan_enable)
+        found = []
+        stack = [(port, 0)]
+        seen = set()
+        while stack:
+            net, inverted = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if not inverted and any(pin == 'SCE' for inst, pin in base.loads.get(net, [])):
+                found.append(net)
+            for inst, pin in base.loads.get(net, []):
+                master = base.insts[inst]['master'] if inst != 'port' else ''
+                if re.match(r'sg13g2_(buf|inv)_\d+$', master):
+                    for name, (direction, output) in base.pins[inst].items():
+                        if direction == 'OUTPUT' and output != '-':
+                            stack.append((output, inverted ^ master.startswith('sg13g2_inv')))
+        return found
+
+    def nearest_net(nets, place, what):
+        candidates = [net for net in nets if room(net, False, 0.0, 0.0)]
+        if not candidates:
+            fail('no %s net with room for another load' % what)
+        return min(candidates, key=lambda net: (net_distance(net, place), net))
+
+    flops = []
+    for key in added:
+        new_inst = new_registers[key]
+        if 'D' not in new.pins[new_inst] or 'RESET_B' not in new.pins[new_inst]:
+            fail('new register %s (%s) has no D or RESET_B pin' % (key, new.insts[new_inst]['master']))
+        neighbours = cone_registers(new_inst)
+        if not neighbours:
+            fail('new register %s reads and feeds no register of the database' % key)
+        centre = (sum(base.insts[inst]['x'] for inst in neighbours) / len(neighbours),
+                  sum(base.insts[inst]['y'] for inst in neighbours) / len(neighbours))
+        reachable = [inst for inst in free_flops if inst not in [flop['spare'] for flop in flops] and
+                     distance((base.insts[inst]['x'], base.insts[inst]['y']), centre) <= arguments.flop_reach]
+        if not reachable:
+            fail('no free spare flip-flop within %.0f um of (%.1f, %.1f), for new register %s'
+                 % (arguments.flop_reach, centre[0], centre[1], key))
+        spare = min(reachable, key=lambda inst: (distance((base.insts[inst]['x'], base.insts[inst]['y']), centre),
+                                                 inst))
+        place = (base.insts[spare]['x'], base.insts[spare]['y'])
+        clock_nets = neighbour_nets(new_inst, 'CLK')
+        clock = nearest_net(clock_nets, place, 'clock leaf')
+        reset = nearest_net(neighbour_nets(new_inst, 'RESET_B'), place, 'reset')
+        scan_enable = nearest_net(scan_enable_nets(), place, 'scan enable')
+        for net in (clock, reset, scan_enable):
+            added_loads[net] = added_loads.get(net, 0) + 1
+
+        # Chain cut: a scan flip-flop whose scan input comes straight from another, both on this clock's leaves
+        pairs = []
+        for inst, info in base.insts.items():
+            if spare_net.match(inst) or 'SCD' not in base.pins[inst]:
+                continue
+            scan_net = base.pins[inst]['SCD'][1]
+            driver = base.driver.get(scan_net)
+            if driver is None or not is_register(base, driver[0]) or 'CLK' not in base.pins[driver[0]]:
+                continue
+            if base.pins[inst]['CLK'][1] in clock_nets and base.pins[driver[0]]['CLK'][1] in clock_nets:
+                previous = base.insts[driver[0]]
+                cost = distance((previous['x'], previous['y']), place) + distance((info['x'], info['y']), place)
+                pairs.append((cost, driver[0], inst, scan_net))
+        if not pairs:
+            fail('no scan chain link between two flip-flops of the clock of new register %s' % key)
+        cost, previous, following, scan_net = min(pairs)
+
+        gates.append({'kind': arguments.spare_flop, 'x': place[0], 'y': place[1], 'fixed': True, 'spare': spare,
+                      'inputs': {'CLK': ('base', clock), 'RESET_B': ('base', reset), 'SCE': ('base', scan_enable),
+                                 'SCD': ('base', scan_net)}})
+        index = len(gates) - 1
+        for name, (direction, net) in new.pins[new_inst].items():
+            if direction != 'OUTPUT' or net == '-':
+                continue
+            function = cells[new.insts[new_inst]['master']]['functions'].get(name, '')
+            if function == cells[new.insts[new_inst]['master']]['state'][0]:
+                memo[net] = ('gate', index)
+            else:
+                gates.append({'kind': 'sg13g2_inv_1', 'inputs': {'A': ('gate', index)}, 'x': place[0],
+                              'y': place[1]})
+                memo[net] = ('gate', len(gates) - 1)
+        endpoints.append((following, 'SCD', ('gate', index), scan_net))
+        flops.append({'key': key, 'new': new_inst, 'spare': spare, 'index': index, 'centre': centre,
+                      'clock': clock, 'reset': reset, 'scan_enable': scan_enable, 'previous': previous,
+                      'following': following, 'scan_net': scan_net, 'cost': cost})
+
+    for flop in flops:
+        place = (gates[flop['index']]['x'], gates[flop['index']]['y'])
+        gates[flop['index']]['inputs']['D'] = map_net(new.pins[flop['new']]['D'][1], *place)
+        if gates[flop['index']]['inputs']['D'][0] == 'base':
+            net = gates[flop['index']]['inputs']['D'][1]
+            added_loads[net] = added_loads.get(net, 0) + 1
+
     for key in changed:
         inst = base_registers[key]
         info = base.insts[inst]
@@ -551,17 +720,21 @@ def main():
         endpoints.append((inst, 'D', reference, old_net))
 
     # Each gate is placed for the registers that it feeds, at their centre.
+    # A spare flip-flop counts as a register there, and the gates of its cone are placed for it.
     fed = {index: [] for index in range(len(gates))}
-    for inst, pin, reference, old_net in endpoints:
+    feeds = [(inst, reference) for inst, pin, reference, old_net in endpoints]
+    feeds += [(flop['spare'], gates[flop['index']]['inputs']['D']) for flop in flops]
+    for inst, reference in feeds:
         stack = [reference]
         while stack:
             kind, value = stack.pop()
             if kind != 'gate' or inst in fed[value]:
                 continue
             fed[value].append(inst)
-            stack.extend(gates[value]['inputs'].values())
+            if 'spare' not in gates[value]:
+                stack.extend(gates[value]['inputs'].values())
     for index, gate in enumerate(gates):
-        if gate.get('fixed'):
+        if gate.get('fixed') or not fed[index]:
             continue
         gate['x'] = sum(base.insts[inst]['x'] for inst in fed[index]) / len(fed[index])
         gate['y'] = sum(base.insts[inst]['y'] for inst in fed[index]) / len(fed[index])
@@ -579,7 +752,8 @@ def main():
         plan.write('set eco_gates {\n')
         for index, gate in enumerate(gates):
             inputs = ' '.join('%s %s' % (pin, tcl_reference(ref)) for pin, ref in sorted(gate['inputs'].items()))
-            plan.write('    {%d %s {%s} %.2f %.2f}\n' % (index, gate['kind'], inputs, gate['x'], gate['y']))
+            chosen = ' ' + gate['spare'] if 'spare' in gate else ''
+            plan.write('    {%d %s {%s} %.2f %.2f%s}\n' % (index, gate['kind'], inputs, gate['x'], gate['y'], chosen))
         plan.write('}\nset eco_endpoints {\n')
         for inst, pin, reference, old_net in endpoints:
             plan.write('    {{%s} %s %s {%s}}\n' % (inst, pin, tcl_reference(reference), old_net))
@@ -592,6 +766,17 @@ def main():
     report.write('registers compared %d changed %d\n' % (len(set(new_registers) & set(base_registers)), len(changed)))
     for key in changed:
         report.write('changed %s\n' % key)
+    report.write('registers added %d\n' % len(flops))
+    for flop in flops:
+        report.write('flop %s on %s, %.1f um from its cone at (%.1f, %.1f)\n'
+                     % (flop['key'], flop['spare'], distance((gates[flop['index']]['x'], gates[flop['index']]['y']),
+                                                             flop['centre']), *flop['centre']))
+        report.write('flop_clock %s %.1f um\n' % (flop['clock'], net_distance(flop['clock'], (
+            gates[flop['index']]['x'], gates[flop['index']]['y']))))
+        report.write('flop_reset %s\n' % flop['reset'])
+        report.write('flop_scan_enable %s\n' % flop['scan_enable'])
+        report.write('flop_chain %s -> %s -> %s on %s, %.1f um of detour\n'
+                     % (flop['previous'], flop['spare'], flop['following'], flop['scan_net'], flop['cost']))
     report.write('registers kept on their old cone %d\n' % len(rectified))
     report.write('gates %d\n' % len(gates))
     for kind in sorted(kinds):

@@ -85,10 +85,31 @@ proc high_tie {inst} {
     return ""
 }
 
-# Options of each gate within the reach, cheapest first
+# Spares that the plan chose itself: the flip-flops of new registers
+set used {}
+set touched [dict create]
+foreach gate $eco_gates {
+    lassign $gate index kind inputs x y chosen
+    if {$chosen eq ""} continue
+    set inst [$block findInst $chosen]
+    if {$inst eq "NULL" || $inst ni $free || [[$inst getMaster] getName] ne $kind || $inst in $used} {
+        error "ECO: $chosen is not a free spare $kind, for gate $index"
+    }
+    lappend used $inst
+    set spare($index) $inst
+    set pins($index) {}
+    set spare_distance($index) 0.0
+    set net [odb::dbNet_create $block "eco_$chosen"]
+    set output($index) $net
+    dict set touched [$net getName] 1
+    puts "ECO: gate $index $kind on $chosen, chosen by the plan"
+}
+
+# Options of each other gate within the reach, cheapest first
 set options [dict create]
 foreach gate $eco_gates {
-    lassign $gate index kind inputs x y
+    lassign $gate index kind inputs x y chosen
+    if {$chosen ne ""} continue
     set choices [expr {[dict exists $substitutes $kind] ? [dict get $substitutes $kind] : [list $kind {}]}]
     set found {}
     foreach inst $free {
@@ -110,8 +131,6 @@ foreach gate $eco_gates {
 # Assignment
 # The gate whose best spare is the nearest goes first, again and again, so that a spare goes to the gate
 # beside it before one further away takes it.
-set used {}
-set touched [dict create]
 while {[dict size $options]} {
     set next ""
     foreach index [dict keys $options] {
@@ -133,6 +152,7 @@ while {[dict size $options]} {
     dict unset options $next
     lappend used $best
     set spare($next) $best
+    set spare_distance($next) $distance
     set pins($next) [dict get $choice($next) [[$best getMaster] getName]]
     set net [odb::dbNet_create $block "eco_[$best getName]"]
     set output($next) $net
@@ -242,10 +262,14 @@ file copy -force $::env(SDC) $::env(RESULTS)/6_1_fill.sdc
 
 set report [open $::env(REPORT) w]
 puts $report "spares [llength $used]"
+set largest 0.0
 foreach gate $eco_gates {
     lassign $gate index kind
-    puts $report "spare [$spare($index) getName] [[$spare($index) getMaster] getName] as $kind"
+    puts $report [format "spare %s %s as %s %.1f um" [$spare($index) getName] [[$spare($index) getMaster] getName] \
+        $kind $spare_distance($index)]
+    set largest [expr {max($largest, $spare_distance($index))}]
 }
+puts $report [format "largest_distance_um %.1f" $largest]
 puts $report "cells_added 0"
 puts $report "cells_removed 0"
 puts $report "nets_rerouted [dict size $touched]"
