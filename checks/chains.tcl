@@ -164,12 +164,16 @@ set stream [open $::env(TABLE) w]
 foreach row $table { puts $stream [join $row " "] }
 close $stream
 
-# Spare flip-flops stay out of the chains until an ECO uses them.
+# Spare flip-flops stay out of the chains until an ECO uses them, which joins their output to a net.
 set scan_flops 0
 set spare_flops 0
 foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} continue
-    if {[string match spare_g* [$inst getName]]} { incr spare_flops } else { incr scan_flops }
+    if {[string match spare_g* [$inst getName]] && [[$inst findITerm Q] getNet] eq "NULL"} {
+        incr spare_flops
+    } else {
+        incr scan_flops
+    }
 }
 puts "scan flip-flops of $::env(TOP) on no chain: [expr {$scan_flops - $on_chain}] of $scan_flops, and $spare_flops spares"
 
