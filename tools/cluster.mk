@@ -119,13 +119,17 @@ $(CLUSTER_VIEWS)/views.sdc: $(CLUSTER_SDC)
 	@mkdir -p $(@D)
 	grep -v "^set_driving_cell" $< > $@
 
+# $(call cluster_view,RESULTS,VIEWS,CORNER) writes one corner's Liberty model and SPEF, and at slow the LEF
+cluster_view = $(call layout_script,flow/pec_cluster/views.tcl,$(2)/views_$(3).log,\
+	LIBERTY='$(if $(filter slow,$(3)),$(SLOW_LIB) $(CLUSTER_MACRO_LIBS),$(FAST_LIB) $(CLUSTER_MACRO_LIBS_FAST))' \
+	DATABASE=$(1)/6_final.odb SDC=$(abspath $(CLUSTER_VIEWS)/views.sdc) RC=$(IHP_PLATFORM)/setRC.tcl \
+	RCX=$(EXTRACTION_RULES) CAPACITANCE_SCALE=$(call capacitance_scale,$(3)) CORNER=$(3) \
+	LIB_OUT=$(2)/pec_cluster_$(3).lib SPEF_OUT=$(2)/pec_cluster_$(3).spef \
+	LEF_OUT=$(if $(filter slow,$(3)),$(2)/pec_cluster.lef))
+
 $(CLUSTER_VIEWS)/pec_cluster_%.lib: $(CLUSTER_RESULTS)/6_final.def $(CLUSTER_VIEWS)/views.sdc flow/pec_cluster/views.tcl \
 		flow/common/parasitics.tcl
-	$(call layout_script,flow/pec_cluster/views.tcl,$(CLUSTER_VIEWS)/views_$*.log,\
-		LIBERTY='$(if $(filter slow,$*),$(SLOW_LIB) $(CLUSTER_MACRO_LIBS),$(FAST_LIB) $(CLUSTER_MACRO_LIBS_FAST))' \
-		DATABASE=$(CLUSTER_RESULTS)/6_final.odb SDC=$(abspath $(CLUSTER_VIEWS)/views.sdc) RC=$(IHP_PLATFORM)/setRC.tcl \
-		RCX=$(EXTRACTION_RULES) CAPACITANCE_SCALE=$(call capacitance_scale,$*) CORNER=$* LIB_OUT=$@ SPEF_OUT=$(CLUSTER_VIEWS)/pec_cluster_$*.spef \
-		LEF_OUT=$(if $(filter slow,$*),$(CLUSTER_VIEWS)/pec_cluster.lef))
+	$(call cluster_view,$(CLUSTER_RESULTS),$(CLUSTER_VIEWS),$*)
 
 cluster-views: $(CLUSTER_VIEWS)/pec_cluster_slow.lib $(CLUSTER_VIEWS)/pec_cluster_fast.lib
 	cp $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_VIEWS)/pec_cluster.gds

@@ -16,6 +16,7 @@ ECO_VIEW_CHECKS := frozen,drc,lvs,timing
 
 # Spare kinds, and synthesis restricted to them for mapping the cones
 ECO_SPARE_KINDS := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_mux2_1
+ECO_SPARE_FLOP := sg13g2_sdfrbpq_1
 ECO_SYNTH_KEEP := $(ECO_SPARE_KINDS) sg13g2_buf_1 sg13g2_tielo sg13g2_tiehi sg13g2_dfrbpq_1 sg13g2_dfrbp_1 \
 	sg13g2_slgcp_1 sg13g2_dllrq_1
 ECO_LIB_CELLS := $(shell grep -E '^ *cell *.' $(SLOW_LIB) | grep -o 'sg13g2_[a-z0-9_]*' | sort -u)
@@ -26,8 +27,8 @@ ECO_SPARE_DONT_USE := $(SYNTH_DONT_USE) $(filter-out $(ECO_SYNTH_KEEP),$(ECO_LIB
 eco_timed = start=$$(date +%s.%N); $(3); status=$$?; \
 	echo "$(2) $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }")" >> $(1); exit $$status
 
-# $(call eco_patch,FOLDER,PATCH) copies rtl/ into FOLDER and applies PATCH there
-eco_patch = rm -rf $(1)/rtl && mkdir -p $(1) && cp -r rtl $(1)/rtl && \
+# $(call eco_patch,FOLDER,PATCH) copies rtl/ and tb/ into FOLDER and applies PATCH there
+eco_patch = rm -rf $(1)/rtl $(1)/tb && mkdir -p $(1) && cp -r rtl tb $(1)/ && \
 	patch --no-backup-if-mismatch -s -p1 -d $(1) < $(2)
 
 # $(call eco_dump,SOURCE,OUT,TOP,MACRO_LEFS), where SOURCE is DATABASE=X.odb or NETLIST=X.v
@@ -52,9 +53,10 @@ space := $(empty) $(empty)
 eco_equiv = cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	cd $(CURDIR); tail -4 $(1)/eqcheck.out
 
-# $(call eco_plan,FOLDER)
+# $(call eco_plan,FOLDER,FLOP_REACH)
 eco_plan = $(ECO_PYTHON) flow/eco/cone_plan.py --base $(1)/base.txt --new $(1)/new.txt --liberty $(SLOW_LIB) \
 	--net-slack $(1)/net_slack.txt --min-slack $(ECO_TAP_SLACK) \
+	--spare-flop $(ECO_SPARE_FLOP) --flop-reach $(2) --scan-enable scan_en \
 	--changes $(1)/changes.txt --spare-kinds '$(ECO_SPARE_KINDS)' --hold 'scan_en=0' --skip-outputs 'scan_out*' \
 	--plan $(1)/plan.tcl --report $(1)/plan.txt > $(1)/plan.log 2>&1 || { cat $(1)/plan.log; exit 1; }
 
@@ -75,10 +77,13 @@ eco_apply = mkdir -p $(3) && $(call layout_script,flow/eco/eco.tcl,$(6),\
 # $(call eco_changes,FOLDER,SPARE_NETLIST,BASE_NETLIST,TOP,MACRO_LEFS,LIBERTY,CLOCKS,SETTINGS)
 # The registers whose next state differs are found by proof, between the patched RTL mapped onto the spare kinds
 # and the base's own synthesis, which its sign-off proved equal to its layout. Both come from synthesis, so
-# registers pair by name. The witnesses of each difference join the planner's random patterns.
+# registers pair by name. A new register gets a placeholder in the base's netlist (flow/eco/placeholders.py).
+# The witnesses of each difference join the planner's random patterns.
 eco_changes = rm -rf $(1)/changes && mkdir -p $(1)/changes/in && \
 	$(call eco_netlist,NETLIST=$(strip $(2)),$(1)/changes/in/golden.v,$(4),$(5)) && \
-	$(call eco_netlist,NETLIST=$(strip $(3)),$(1)/changes/in/candidate.v,$(4),$(5)) && \
+	$(call eco_netlist,NETLIST=$(strip $(3)),$(1)/changes/base.v,$(4),$(5)) && \
+	$(ECO_PYTHON) flow/eco/placeholders.py $(1)/changes/in/golden.v $(1)/changes/base.v $(1)/changes/in/candidate.v \
+	  > $(1)/changes/placeholders.txt && \
 	$(call eco_job,$(1)/changes,$(4),$(6),$(7),"registers: paired" $(8)) && \
 	$(call eco_equiv,$(1)/changes); [ $$status -le 1 ] && \
 	$(ECO_PYTHON) tools/eco_changes.py $(1)/changes/report.json $(1)/changes.txt
@@ -136,7 +141,7 @@ $(ECO_TILE)/spare_synth/pec_tile.v: $(ECO_TILE)/files.f $(TILE_SDC) tools/synth.
 
 # Changed registers, their cones and the spares for them
 $(ECO_TILE)/changes.txt: $(ECO_TILE)/spare_synth/pec_tile.v $(TILE_SYNTH)/pec_tile.v flow/eco/write_netlist.tcl \
-		tools/eco_changes.py
+		flow/eco/placeholders.py tools/eco_changes.py
 	@$(call eco_timed,$(ECO_TILE_TIMES),changed_registers,$(call eco_changes,$(ECO_TILE),\
 	  $(ECO_TILE)/spare_synth/pec_tile.v,$(TILE_SYNTH)/pec_tile.v,pec_tile,,$(SLOW_LIB),clk,))
 	@grep -c "^register" $@
@@ -147,7 +152,7 @@ $(ECO_TILE)/plan.tcl: $(ECO_TILE)/changes.txt $(TILE_RESULTS)/6_final.odb flow/e
 	  $(call eco_net_slack,$(ECO_TILE),$(TILE_RESULTS),$(TILE_SDC),$(SLOW_LIB)) && \
 	  $(call eco_dump,DATABASE=$(TILE_RESULTS)/6_final.odb,$(ECO_TILE)/base.txt,pec_tile) && \
 	  $(call eco_dump,NETLIST=$(ECO_TILE)/spare_synth/pec_tile.v,$(ECO_TILE)/new.txt,pec_tile) && \
-	  $(call eco_plan,$(ECO_TILE)))
+	  $(call eco_plan,$(ECO_TILE),$(ECO_TILE_REACH)))
 	@grep -E "^(registers|gates|kind)" $(ECO_TILE)/plan.txt
 
 $(eval $(call content_signature,$(ECO_TILE)/layout.md5,$(ECO_TILE)/plan.tcl $(TILE_RESULTS)/6_final.odb \
@@ -214,7 +219,7 @@ eco-tile-trial: eco-tile-layout eco-tile-views eco-tile-signoff $(ECO_TILE)/slac
 # The stage with a reach shorter than the distance from any register to its nearest group
 ECO_FAULT := $(ECO_BUILD)/fault
 
-eco-fault: $(ECO_TILE)/plan.tcl
+eco-fault: $(ECO_TILE)/plan.tcl release-1.4.1-fault
 	@mkdir -p $(CHECK_BUILD)/faults $(ECO_FAULT)
 	@cp $(ECO_TILE)/plan.tcl $(ECO_FAULT)/plan.tcl
 	@$(call expect_failure,eco_reach,$(call eco_apply,$(TILE_RESULTS)/6_final.odb,$(ECO_FAULT),\
@@ -222,13 +227,9 @@ eco-fault: $(ECO_TILE)/plan.tcl
 
 # Cluster
 # The tiles and SRAMs stay black boxes, and the tile's base views stand in the layout.
-ECO_CLUSTER := $(ECO_BUILD)/pec_cluster_trial
-ECO_CLUSTER_PATCH := eco/pec_cluster_trial.patch
-ECO_CLUSTER_RESULTS := $(CLUSTER_WORK)/results/ihp-sg13g2/pec_cluster/$(ECO_VARIANT)
 # The cluster's groups along the south channel stand 300 to 500 um apart, so a gate shared by registers
 # between two of them needs 450 um.
 ECO_CLUSTER_REACH ?= 450
-ECO_CLUSTER_TIMES := $(ECO_CLUSTER)/times.txt
 ECO_CLUSTER_LEFS = $(foreach macro,$(CLUSTER_SRAMS),$(SRAM_KIT)/lef/$(macro).lef) $(CLUSTER_TILE_VIEWS)/pec_tile.lef
 ECO_CLUSTER_LIBS = $(SLOW_LIB) $(CLUSTER_MACRO_LIBS)
 ECO_CLUSTER_CLOCKS := clk cfg_clk
@@ -237,84 +238,179 @@ ECO_CLUSTER_CLOCKS := clk cfg_clk
 ECO_CLUSTER_JOB := "control_rule: off"
 ECO_CLUSTER_PROOF := "registers: free" "mode: replace" "control_rule: off"
 
-$(eval $(call content_signature,$(ECO_CLUSTER)/rtl.md5,$(TILE_FILELIST) $(TILE_RTL) $(CLUSTER_FILELIST) $(CLUSTER_RTL) \
-	$(ECO_CLUSTER_PATCH),))
-
-$(ECO_CLUSTER)/files.f: $(ECO_CLUSTER)/rtl.md5
-	@rm -f $(ECO_CLUSTER_TIMES)
-	$(call eco_patch,$(ECO_CLUSTER),$(ECO_CLUSTER_PATCH))
-	printf '%s\n' $(abspath $(TILE_RTL) $(CLUSTER_RTL)) | awk '!seen[$$0]++' \
-		| sed 's,^$(abspath rtl)/,$(abspath $(ECO_CLUSTER))/rtl/,' > $@
-
-$(ECO_CLUSTER)/synth/pec_cluster.v: $(ECO_CLUSTER)/files.f $(CLUSTER_SDC) $(CLUSTER_MACRO_LIBS) tools/synth.tcl
-	@$(call eco_timed,$(ECO_CLUSTER_TIMES),synthesis,\
-	  $(call synthesize,pec_cluster,$(ECO_CLUSTER)/files.f,$(CLUSTER_SDC),$(ECO_CLUSTER)/synth,,pec_tile,\
-	    $(CLUSTER_MACRO_LIBS),rst_n cfg_rst_n))
-
-$(ECO_CLUSTER)/spare_synth/pec_cluster.v: SYNTH_DONT_USE := $(ECO_SPARE_DONT_USE)
-$(ECO_CLUSTER)/spare_synth/pec_cluster.v: $(ECO_CLUSTER)/files.f $(CLUSTER_SDC) $(CLUSTER_MACRO_LIBS) tools/synth.tcl
-	@$(call eco_timed,$(ECO_CLUSTER_TIMES),spare_synthesis,\
-	  $(call synthesize,pec_cluster,$(ECO_CLUSTER)/files.f,$(CLUSTER_SDC),$(ECO_CLUSTER)/spare_synth,,pec_tile,\
-	    $(CLUSTER_MACRO_LIBS),rst_n cfg_rst_n))
-
-$(ECO_CLUSTER)/changes.txt: $(ECO_CLUSTER)/spare_synth/pec_cluster.v $(CLUSTER_SYNTH)/pec_cluster.v \
-		flow/eco/write_netlist.tcl tools/eco_changes.py
-	@$(call eco_timed,$(ECO_CLUSTER_TIMES),changed_registers,$(call eco_changes,$(ECO_CLUSTER),\
-	  $(ECO_CLUSTER)/spare_synth/pec_cluster.v,$(CLUSTER_SYNTH)/pec_cluster.v,pec_cluster,$(ECO_CLUSTER_LEFS),\
-	  $(ECO_CLUSTER_LIBS),$(ECO_CLUSTER_CLOCKS),$(ECO_CLUSTER_JOB)))
-	@grep -c "^register" $@
-
-$(ECO_CLUSTER)/plan.tcl: $(ECO_CLUSTER)/changes.txt $(CLUSTER_RESULTS)/6_final.def flow/eco/netlist_dump.tcl \
-		flow/eco/cone_plan.py flow/eco/net_slack.tcl
-	@$(call eco_timed,$(ECO_CLUSTER_TIMES),plan,\
-	  $(call eco_net_slack,$(ECO_CLUSTER),$(CLUSTER_RESULTS),$(CLUSTER_SDC),$(SLOW_LIB) $(CLUSTER_MACRO_LIBS)) && \
-	  $(call eco_dump,DATABASE=$(CLUSTER_RESULTS)/6_final.odb,$(ECO_CLUSTER)/base.txt,pec_cluster,$(ECO_CLUSTER_LEFS)) && \
-	  $(call eco_dump,NETLIST=$(ECO_CLUSTER)/spare_synth/pec_cluster.v,$(ECO_CLUSTER)/new.txt,pec_cluster,$(ECO_CLUSTER_LEFS)) && \
-	  $(call eco_plan,$(ECO_CLUSTER)))
-	@grep -E "^(registers|gates|kind)" $(ECO_CLUSTER)/plan.txt
-
-$(eval $(call content_signature,$(ECO_CLUSTER)/layout.md5,$(ECO_CLUSTER)/plan.tcl $(CLUSTER_RESULTS)/6_final.odb \
-	$(CLUSTER_RESULTS)/6_final.sdc flow/eco/eco.tcl,$(ECO_CLUSTER_REACH) $(TOOL_THREADS)))
-
-$(ECO_CLUSTER_RESULTS)/6_1_fill.odb: $(ECO_CLUSTER)/layout.md5
-	@$(call eco_timed,$(ECO_CLUSTER_TIMES),spares_and_route,\
-	  $(call eco_apply,$(CLUSTER_RESULTS)/6_final.odb,$(ECO_CLUSTER),$(ECO_CLUSTER_RESULTS),$(CLUSTER_RESULTS)/6_final.sdc,\
-	    $(ECO_CLUSTER_REACH),$(ECO_CLUSTER)/eco.log))
-	cp $(CLUSTER_RESULTS)/6_final.sdc $(ECO_CLUSTER_RESULTS)/6_final.sdc
-	@grep -E "^(spares|cells|nets_rerouted)" $(ECO_CLUSTER)/eco.txt
-
-$(ECO_CLUSTER_RESULTS)/6_final.gds: $(ECO_CLUSTER_RESULTS)/6_1_fill.odb
-	@$(call eco_timed,$(ECO_CLUSTER_TIMES),final_report_and_gds,\
-	  $(call layout,$(CLUSTER_CONFIG),$(CLUSTER_WORK),$(CLUSTER_SYNTH)/pec_cluster.v) $(CLUSTER_LAYOUT_VARS) \
-	    FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds > $(ECO_CLUSTER)/finish.log 2>&1 \
-	    || { tail -20 $(ECO_CLUSTER)/finish.log; exit 1; })
-
-$(ECO_CLUSTER_RESULTS)/6_final.def $(ECO_CLUSTER_RESULTS)/6_final.odb: $(ECO_CLUSTER_RESULTS)/6_final.gds
-	@touch $@
-
-$(ECO_CLUSTER)/proof/passed: $(ECO_CLUSTER_RESULTS)/6_final.odb $(ECO_CLUSTER)/synth/pec_cluster.v
-	@$(call eco_timed,$(ECO_CLUSTER_TIMES),proof,\
-	  $(call eco_proof,$(ECO_CLUSTER),$(ECO_CLUSTER)/synth/pec_cluster.v,$(ECO_CLUSTER_RESULTS)/6_final.odb,pec_cluster,\
-	    $(ECO_CLUSTER_LEFS),$(ECO_CLUSTER_LIBS),$(ECO_CLUSTER_CLOCKS),$(ECO_CLUSTER_PROOF)))
-
-eco-cluster-layout: $(ECO_CLUSTER_RESULTS)/6_final.gds $(ECO_CLUSTER)/proof/passed
-
-# Like the cluster's own sign-off, the trial reads the tile's views at every corner and the tile's whole
+# Like the cluster's own sign-off, a cluster ECO reads the tile's views at every corner and the tile's whole
 # sign-off report, so an empty build folder runs that first.
 TILE_SIGNOFF_REPORT := $(ECO_SIGNOFF)/pec_tile/report.json
 
 $(TILE_SIGNOFF_REPORT): $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.def
 	$(MAKE) tile-signoff
 
+# $(call cluster_eco,FOLDER,PATCH,VARIANT,FLOP_REACH) gives the rules of one patch on the cluster's routed
+# database, from the patched copy of rtl/ and tb/ in FOLDER to the variant's final layout, its proof against
+# the patched RTL's synthesis and the slack at its registers. A new register goes on the free spare
+# flip-flop nearest its cone within FLOP_REACH um.
+define cluster_eco
+$(1)_RESULTS := $$(CLUSTER_WORK)/results/ihp-sg13g2/pec_cluster/$(3)
+$(1)_TIMES := $(1)/times.txt
+
+$$(eval $$(call content_signature,$(1)/rtl.md5,$$(TILE_FILELIST) $$(TILE_RTL) $$(CLUSTER_FILELIST) $$(CLUSTER_RTL) \
+	$$(BENCH_FILES) $(2),))
+
+$(1)/files.f: $(1)/rtl.md5
+	@rm -f $$($(1)_TIMES)
+	$$(call eco_patch,$(1),$(2))
+	printf '%s\n' $$(abspath $$(TILE_RTL) $$(CLUSTER_RTL)) | awk '!seen[$$$$0]++' \
+		| sed 's,^$$(abspath rtl)/,$$(abspath $(1))/rtl/,' > $$@
+
+$(1)/synth/pec_cluster.v: $(1)/files.f $$(CLUSTER_SDC) $$(CLUSTER_MACRO_LIBS) tools/synth.tcl
+	@$$(call eco_timed,$$($(1)_TIMES),synthesis,\
+	  $$(call synthesize,pec_cluster,$(1)/files.f,$$(CLUSTER_SDC),$(1)/synth,,pec_tile,\
+	    $$(CLUSTER_MACRO_LIBS),rst_n cfg_rst_n))
+
+$(1)/spare_synth/pec_cluster.v: SYNTH_DONT_USE := $$(ECO_SPARE_DONT_USE)
+$(1)/spare_synth/pec_cluster.v: $(1)/files.f $$(CLUSTER_SDC) $$(CLUSTER_MACRO_LIBS) tools/synth.tcl
+	@$$(call eco_timed,$$($(1)_TIMES),spare_synthesis,\
+	  $$(call synthesize,pec_cluster,$(1)/files.f,$$(CLUSTER_SDC),$(1)/spare_synth,,pec_tile,\
+	    $$(CLUSTER_MACRO_LIBS),rst_n cfg_rst_n))
+
+$(1)/changes.txt: $(1)/spare_synth/pec_cluster.v $$(CLUSTER_SYNTH)/pec_cluster.v \
+		flow/eco/write_netlist.tcl flow/eco/placeholders.py tools/eco_changes.py
+	@$$(call eco_timed,$$($(1)_TIMES),changed_registers,$$(call eco_changes,$(1),\
+	  $(1)/spare_synth/pec_cluster.v,$$(CLUSTER_SYNTH)/pec_cluster.v,pec_cluster,$$(ECO_CLUSTER_LEFS),\
+	  $$(ECO_CLUSTER_LIBS),$$(ECO_CLUSTER_CLOCKS),$$(ECO_CLUSTER_JOB)))
+	@grep -c "^register" $$@
+
+$(1)/plan.tcl: $(1)/changes.txt $$(CLUSTER_RESULTS)/6_final.def flow/eco/netlist_dump.tcl \
+		flow/eco/cone_plan.py flow/eco/net_slack.tcl
+	@$$(call eco_timed,$$($(1)_TIMES),plan,\
+	  $$(call eco_net_slack,$(1),$$(CLUSTER_RESULTS),$$(CLUSTER_SDC),$$(SLOW_LIB) $$(CLUSTER_MACRO_LIBS)) && \
+	  $$(call eco_dump,DATABASE=$$(CLUSTER_RESULTS)/6_final.odb,$(1)/base.txt,pec_cluster,$$(ECO_CLUSTER_LEFS)) && \
+	  $$(call eco_dump,NETLIST=$(1)/spare_synth/pec_cluster.v,$(1)/new.txt,pec_cluster,$$(ECO_CLUSTER_LEFS)) && \
+	  $$(call eco_plan,$(1),$(4)))
+	@grep -E "^(registers|gates|kind|flop)" $(1)/plan.txt
+
+$$(eval $$(call content_signature,$(1)/layout.md5,$(1)/plan.tcl $$(CLUSTER_RESULTS)/6_final.odb \
+	$$(CLUSTER_RESULTS)/6_final.sdc flow/eco/eco.tcl,$$(ECO_CLUSTER_REACH) $$(TOOL_THREADS)))
+
+$$($(1)_RESULTS)/6_1_fill.odb: $(1)/layout.md5
+	@$$(call eco_timed,$$($(1)_TIMES),spares_and_route,\
+	  $$(call eco_apply,$$(CLUSTER_RESULTS)/6_final.odb,$(1),$$($(1)_RESULTS),$$(CLUSTER_RESULTS)/6_final.sdc,\
+	    $$(ECO_CLUSTER_REACH),$(1)/eco.log))
+	cp $$(CLUSTER_RESULTS)/6_final.sdc $$($(1)_RESULTS)/6_final.sdc
+	@grep -E "^(spares|cells|nets_rerouted|largest)" $(1)/eco.txt
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_1_fill.odb
+	@$$(call eco_timed,$$($(1)_TIMES),final_report_and_gds,\
+	  $$(call layout,$$(CLUSTER_CONFIG),$$(CLUSTER_WORK),$$(CLUSTER_SYNTH)/pec_cluster.v) $$(CLUSTER_LAYOUT_VARS) \
+	    FLOW_VARIANT=$(3) do-6_report do-gds > $(1)/finish.log 2>&1 \
+	    || { tail -20 $(1)/finish.log; exit 1; })
+
+# The final report writes these before the GDS; touched after it, so that a rerun retimes and proves the new ones
+$$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/6_final.gds
+	@touch $$@
+
+$(1)/proof/passed: $$($(1)_RESULTS)/6_final.odb $(1)/synth/pec_cluster.v
+	@$$(call eco_timed,$$($(1)_TIMES),proof,\
+	  $$(call eco_proof,$(1),$(1)/synth/pec_cluster.v,$$($(1)_RESULTS)/6_final.odb,pec_cluster,\
+	    $$(ECO_CLUSTER_LEFS),$$(ECO_CLUSTER_LIBS),$$(ECO_CLUSTER_CLOCKS),$$(ECO_CLUSTER_PROOF)))
+
+$(1)/slack.txt: $$($(1)_RESULTS)/6_final.odb flow/eco/endpoint_slack.tcl
+	@$$(call eco_slack,$(1),$$(CLUSTER_RESULTS),$$($(1)_RESULTS),$$(CLUSTER_SDC),\
+	  $$(SLOW_LIB) $$(CLUSTER_MACRO_LIBS),$$(FAST_LIB) $$(CLUSTER_MACRO_LIBS_FAST))
+endef
+
+# Trial: a TCTL write with operation 3 raises no ctl_valid
+ECO_CLUSTER := $(ECO_BUILD)/pec_cluster_trial
+ECO_CLUSTER_PATCH := eco/pec_cluster_trial.patch
+$(eval $(call cluster_eco,$(ECO_CLUSTER),$(ECO_CLUSTER_PATCH),$(ECO_VARIANT),$(ECO_CLUSTER_REACH)))
+ECO_CLUSTER_RESULTS := $($(ECO_CLUSTER)_RESULTS)
+ECO_CLUSTER_TIMES := $($(ECO_CLUSTER)_TIMES)
+
+eco-cluster-layout: $(ECO_CLUSTER_RESULTS)/6_final.gds $(ECO_CLUSTER)/proof/passed
+
 eco-cluster-signoff: eco-cluster-layout tile-views $(TILE_SIGNOFF_REPORT)
 	@$(call eco_signoff,signoff/pec_cluster_trial.toml,pec_cluster_trial,$(ECO_CLUSTER_TIMES),$(ECO_CHECKS))
 
-$(ECO_CLUSTER)/slack.txt: $(ECO_CLUSTER_RESULTS)/6_final.odb flow/eco/endpoint_slack.tcl
-	@$(call eco_slack,$(ECO_CLUSTER),$(CLUSTER_RESULTS),$(ECO_CLUSTER_RESULTS),$(CLUSTER_SDC),\
-	  $(SLOW_LIB) $(CLUSTER_MACRO_LIBS),$(FAST_LIB) $(CLUSTER_MACRO_LIBS_FAST))
-
 eco-cluster-trial: eco-cluster-layout eco-cluster-signoff $(ECO_CLUSTER)/slack.txt
 	@cat $(ECO_CLUSTER_TIMES) $(ECO_CLUSTER)/slack.txt
+
+# Release 1.4.1: the configuration slave's sticky error flag (CFGSTS bit 1) on release 1.4's routed cluster,
+# with its own whole sign-off. The patch changes the RTL, the reference model and the testbench of a copy.
+ECO_RELEASE := $(ECO_BUILD)/pec_cluster_1_4_1
+ECO_RELEASE_PATCH := eco/pec_cluster_1_4_1.patch
+ECO_RELEASE_SIGNOFF := $(ECO_SIGNOFF)/pec_cluster_1_4_1
+$(eval $(call cluster_eco,$(ECO_RELEASE),$(ECO_RELEASE_PATCH),eco_1_4_1,$(ECO_CLUSTER_REACH)))
+ECO_RELEASE_RESULTS := $($(ECO_RELEASE)_RESULTS)
+ECO_RELEASE_TIMES := $($(ECO_RELEASE)_TIMES)
+
+.PHONY: release-1.4.1-copy release-1.4.1-layout release-1.4.1-signoff release-1.4.1-function release-1.4.1-fault \
+	release-1.4.1-views release-1.4.1-report
+
+release-1.4.1-copy: $(ECO_RELEASE)/files.f
+
+release-1.4.1-layout: $(ECO_RELEASE_RESULTS)/6_final.gds $(ECO_RELEASE)/proof/passed $(ECO_RELEASE)/slack.txt
+	@cat $(ECO_RELEASE_TIMES) $(ECO_RELEASE)/slack.txt
+
+# The whole run, which the base cluster's own run may share the machine with: each takes SIGNOFF_THREADS
+SIGNOFF_THREADS ?= 6
+
+release-1.4.1-signoff: release-1.4.1-layout tile-views $(TILE_SIGNOFF_REPORT)
+	@$(call eco_timed,$(ECO_RELEASE_TIMES),signoff,signoff run signoff/pec_cluster_1_4_1.toml \
+	  --out $(ECO_RELEASE_SIGNOFF) -j $(SIGNOFF_THREADS) > $(ECO_BUILD)/pec_cluster_1_4_1_signoff.log 2>&1; \
+	  grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" $(ECO_BUILD)/pec_cluster_1_4_1_signoff.log; \
+	  grep -q "^SIGNOFF PASS" $(ECO_BUILD)/pec_cluster_1_4_1_signoff.log)
+
+# Views of release 1.4.1's cluster for its hand-off, as the base's are made
+ECO_RELEASE_VIEWS := $(ECO_RELEASE)/views
+
+$(ECO_RELEASE_VIEWS)/pec_cluster_%.lib: $(ECO_RELEASE_RESULTS)/6_final.def $(CLUSTER_VIEWS)/views.sdc \
+		flow/pec_cluster/views.tcl flow/common/parasitics.tcl
+	@mkdir -p $(@D)
+	$(call cluster_view,$(ECO_RELEASE_RESULTS),$(ECO_RELEASE_VIEWS),$*)
+
+release-1.4.1-views: $(ECO_RELEASE_VIEWS)/pec_cluster_slow.lib $(ECO_RELEASE_VIEWS)/pec_cluster_fast.lib
+	cp $(ECO_RELEASE_RESULTS)/6_final.gds $(ECO_RELEASE_VIEWS)/pec_cluster.gds
+	cp $(ECO_RELEASE_RESULTS)/6_final.v $(ECO_RELEASE_VIEWS)/pec_cluster.v
+	cp $(CLUSTER_SDC) $(ECO_RELEASE_VIEWS)/pec_cluster.sdc
+
+# Report of the ECO: the plan and its spares, the slack at the changed registers, the new register's clock at
+# both corners on sign-off's parasitics, the GDS layers that differ from release 1.4's, and the checksums
+ECO_RELEASE_REPORT := $(ECO_RELEASE)/report.txt
+ECO_KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+ECO_PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+
+# $(call flop_clock,CORNER,LIBERTY)
+flop_clock = $(call layout_script,flow/eco/flop_clock.tcl,$(ECO_RELEASE)/clock_$(1).log,\
+	LIBERTY='$(2)' DATABASE=$(ECO_RELEASE_RESULTS)/6_final.odb PLAN=$(ECO_RELEASE)/plan.tcl CLOCK=cfg_clk CORNER=$(1) \
+	SPEF=$(ECO_RELEASE_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(1)).spef SDC=$(abspath $(CLUSTER_SDC)) \
+	REPORT=$(ECO_RELEASE)/clock_$(1).txt)
+
+release-1.4.1-report: release-1.4.1-layout
+	@$(call require,$(ECO_RELEASE_SIGNOFF)/report.json,release 1.4.1 report)
+	@$(call flop_clock,slow,$(SLOW_LIB) $(CLUSTER_MACRO_LIBS))
+	@$(call flop_clock,fast,$(FAST_LIB) $(CLUSTER_MACRO_LIBS_FAST))
+	@$(ECO_PYTHON_KLAYOUT) flow/eco/gds_layers.py --base $(CLUSTER_RESULTS)/6_final.gds \
+		--changed $(ECO_RELEASE_RESULTS)/6_final.gds --map $(ECO_KLAYOUT_TECH)/sg13g2.map \
+		--properties $(ECO_KLAYOUT_TECH)/sg13g2.lyp --report $(ECO_RELEASE)/masks.txt > /dev/null
+	@{ echo "== plan"; grep -v -e '^witness' -e '^cut ' -e '^narrow ' $(ECO_RELEASE)/plan.txt; \
+	   echo "== spares"; grep -v '^net ' $(ECO_RELEASE)/eco.txt; \
+	   echo "== slack at the changed registers, flow's extraction"; cat $(ECO_RELEASE)/slack.txt; \
+	   echo "== clock of the new register, sign-off's parasitics"; cat $(ECO_RELEASE)/clock_slow.txt $(ECO_RELEASE)/clock_fast.txt; \
+	   echo "== GDS layers against release 1.4"; cat $(ECO_RELEASE)/masks.txt; \
+	   echo "== SHA-256"; sha256sum $(addprefix $(CLUSTER_RESULTS)/6_final.,def gds) $(addprefix $(ECO_RELEASE_RESULTS)/6_final.,def gds); \
+	   echo "== stage times, s"; cat $(ECO_RELEASE_TIMES); } > $(ECO_RELEASE_REPORT)
+	@cat $(ECO_RELEASE_REPORT)
+
+# What CI runs of it: the lock, the patched design and its testbench
+release-1.4.1-function: release-1.4.1-copy
+	signoff run signoff/pec_cluster_1_4_1.toml --only lock,design,bench --out $(ECO_SIGNOFF)/pec_cluster_1_4_1_function
+
+# The plan with a reach for the new register shorter than the distance to any spare flip-flop
+release-1.4.1-fault: $(ECO_RELEASE)/plan.tcl
+	@mkdir -p $(CHECK_BUILD)/faults $(ECO_FAULT)/flop
+	@cp $(ECO_RELEASE)/changes.txt $(ECO_RELEASE)/base.txt $(ECO_RELEASE)/new.txt $(ECO_RELEASE)/net_slack.txt \
+		$(ECO_FAULT)/flop
+	@$(call expect_failure,eco_flop_reach,$(call eco_plan,$(ECO_FAULT)/flop,20),no free spare flip-flop)
 
 # The cluster's base layout with the tile trial's views, in a variant of its own: the DEF read with the
 # trial's abstract and written again, and the GDS merged with the trial's
