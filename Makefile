@@ -7,7 +7,7 @@
 #   make cluster-place   cluster from synthesis through placement
 #   make early           sign-off's early checks on both levels
 #   make ci              what CI runs on every landing
-#   make signoff         both levels to GDS, both sign-offs and the own checks
+#   make signoff         both levels to GDS, release 1.4.1's ECO, the three sign-offs and the own checks
 #   make handoff         hand-off views of both levels in build/handoff, and their checks
 #   make handoff-faults  each hand-off check on a spoiled view, where it must fail
 #   make worst-paths     worst ten setup and hold paths of each level, mode and corner, after sign-off
@@ -20,6 +20,10 @@
 #   make spare-pictures      each level's spare cells drawn over its placed layout
 #   make eco-trial       the trial ECO of each level on the routed databases, with their sign-off runs
 #   make eco-fault       the ECO stage on a change that no spare within reach can take, where it must fail
+#   make release-1.4.1-layout   release 1.4.1's ECO (eco/pec_cluster_1_4_1.patch) on release 1.4's cluster
+#   make release-1.4.1-signoff  its whole sign-off run, on its own configuration
+#   make release-1.4.1-report   its spares, clock, slack, changed GDS layers and checksums, after sign-off
+#   make handoff-1.4.1   hand-off views of release 1.4.1 in build/handoff_1_4_1, and their checks
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
@@ -58,7 +62,8 @@ early-cluster: $(CLUSTER_RESULTS)/3_place.odb $(TILE_VIEWS)/pec_tile_typ.lib
 signoff-function:
 	signoff run signoff/pec_cluster.toml --only lock,design,bench,coverage,mutants
 
-ci: signoff-function tile-place tile-equiv tile-check-floorplan cluster-place cluster-check-floorplan check-placed early
+ci: signoff-function release-1.4.1-function tile-place tile-equiv tile-check-floorplan cluster-place \
+	cluster-check-floorplan check-placed early
 
 # Layout pictures for the documents: the cluster's floorplan and the routed tile
 CLUSTER_PICTURE_DEF ?= $(CLUSTER_RESULTS)/6_final.def
@@ -209,8 +214,16 @@ include flow/handoff/handoff.mk
 
 .PHONY: signoff
 
-# Every level from its sources to GDS, both whole sign-off runs (one at a time) and the own checks
-signoff: tile-gds tile-views cluster-gds cluster-views
+# Every level of release 1.4 from its sources to GDS, release 1.4.1's ECO on that layout, the tile's whole
+# sign-off run, then the cluster's and release 1.4.1's side by side, since each spends most of its hour in
+# the single-threaded DRC, and the own checks
+signoff: tile-gds tile-views cluster-gds cluster-views release-1.4.1-layout
 	signoff run signoff/pec_tile.toml
-	signoff run signoff/pec_cluster.toml
+	$(MAKE) --no-print-directory -j2 cluster-whole-signoff release-1.4.1-signoff
+	$(MAKE) --no-print-directory release-1.4.1-report
 	$(MAKE) --no-print-directory checks
+
+.PHONY: cluster-whole-signoff
+cluster-whole-signoff:
+	signoff run signoff/pec_cluster.toml -j $(SIGNOFF_THREADS) > build/signoff_pec_cluster.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" build/signoff_pec_cluster.log; exit $$status

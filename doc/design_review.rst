@@ -251,3 +251,72 @@ work, by one reviewer with only the requirements and the plan.
      - Run S6: the worst SW memory path and the worst southern router path
        at the slow corner, and the east-arm SRAM pins' hold at the fast
        corner, on sign-off's parasitics.
+
+Findings on the first functional metal-only change (release 1.4.1)
+-------------------------------------------------------------------
+
+The plan for release 1.4.1, a sticky error flag in CFGSTS carried into
+release 1.4's routed cluster on its spares, was reviewed in the same way
+before it was written up as work, by one reviewer with the requirements, the
+plan and the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With the change in the RTL and testbench of the main line, CI places
+       and proves a 1.4.1 RTL whose layout is never made, the base has to
+       come from history, nothing signs off the base any more, and the
+       first testbench edit breaks the lock check.
+     - high
+     - ``rtl/``, ``tb/`` and the model stay release 1.4's. The change is a
+       patch in ``eco/`` that make applies to a copy, with its own sign-off
+       configuration (locked limits, ``[frozen]``, own goals), and CI also
+       runs that configuration's lock, design and bench checks.
+     - One ``make signoff`` that signs off both base levels and release
+       1.4.1's configuration (run S9, release record of 1.4.1);
+       ``make ci`` with ``release-1.4.1-function``.
+   * - E2
+     - The chain pair nearest the south channel's spare flip-flop is two
+       ``u_cfg_xfer`` registers on ``clk``; a ``cfg_clk`` register between
+       them makes a chain go ``clk``, ``cfg_clk``, ``clk`` with no lockup
+       latch, and there is no spare latch.
+     - medium
+     - The stage cuts a chain only between two flip-flops on leaves of the
+       new register's own clock (here ``u_axil/state[2]`` and
+       ``u_axil/state[1]``, both on ``cfg_clk``).
+     - ``make checks``: chain trace and shift simulation through all 22
+       chains of release 1.4.1; shift-mode hold at fast in its sign-off.
+   * - E3
+     - With the core domain in reset, a read of an unmapped address is
+       taken and answered DECERR, so "CFGSTS is the only address served"
+       would make a testbench expect it refused.
+     - low
+     - The interface specification says CFGSTS is the only mapped address
+       served then, and an unmapped address is still answered DECERR and
+       sets the flag.
+     - The core-reset run of the patched testbench.
+   * - E4
+     - No DEF or checksum of release 1.4's release run was kept, and release
+       1.4's commit holds an ECO stage whose cluster trial failed, so "the
+       same base" and "the released stage" rest on nothing checkable.
+     - low
+     - The base is main's own rebuild of release 1.4's sources, whose
+       sign-off figures equal release 1.4's record; run S9 gives the
+       SHA-256 of the base and final DEF and GDS; the release run runs the
+       stage of the released commit.
+     - The release run's record check; the S9 record's checksums.
+   * - E5
+     - A figure that moves in the release clone, recorded there again, makes
+       ``--release`` compare a run with itself, while the released commit
+       still holds run S9's figures.
+     - low
+     - Figures are recorded only in run S9 and committed; a moved figure in
+       the release run is a failure to explain.
+     - The release record of 1.4.1.

@@ -6,7 +6,7 @@ spare groups for this (``flow/common/spares.tcl``): inverters, nand2, nor2, a21o
 cells and a scan flip-flop, with their inputs on tie cells and their outputs open. An ECO rewires some of
 them into the fix and routes again only the nets that it touched. The frozen RTL and layout scripts stay as
 they are, so make still rebuilds the released database, and the fix is a patch in this folder that make
-applies to a copy of ``rtl/`` under ``build/eco/``.
+applies to a copy of ``rtl/`` and ``tb/`` under ``build/eco/``.
 
 How the stage works
 -------------------
@@ -45,6 +45,31 @@ and takes these steps:
    with its own configuration (``signoff/NAME_trial.toml``), whose ``[frozen]`` section holds the base
    layers, ports, pin shapes and outline to the base DEF.
 
+A register that the patch adds has no counterpart in the database. For step 2 the base's netlist gets a
+placeholder of it (``placeholders.py``): a flip-flop of the same name, clock and reset that holds its own
+value, so that the checker pairs it and reports it, and every register that reads it, as changed. The
+planner then puts it on the free spare flip-flop nearest to the registers that its cone reads and feeds,
+by wire distance (x plus y), within the flip-flop reach, and builds its data cone on spares placed at that
+flip-flop, as for any other register. Its pins are joined as follows:
+
+=========== =========================================================================================
+Pin         Net
+=========== =========================================================================================
+``CLK``     the nearest leaf of the tree that clocks the registers that share its clock in the new
+            netlist, with room for one more load
+``RESET_B`` the nearest branch of the reset that those registers share
+``SCE``     the nearest branch of the ``scan_en`` tree that drives scan enables, traced from the port
+            through buffers and an even number of inverters
+``SCD``     the net that fed the scan input of the next flip-flop of the cheapest chain link between
+            two flip-flops of its own clock; that flip-flop's scan input moves to the new output
+``Q``       the cones that read the new register
+=========== =========================================================================================
+
+The chain is cut only between two flip-flops on leaves of the new register's own clock, so no chain
+changes clock more often than before, and none needs a lockup latch, of which no spare exists. The stage
+refuses a new register with no free spare flip-flop within its reach; ``make release-1.4.1-fault`` plans
+release 1.4.1 with a reach of 20 um, where the planner must stop with ``no free spare flip-flop``.
+
 A gate may go onto a spare of another kind that does the same job with an input doubled or tied: a21oi or
 o21ai as nor2 or nand2, any of them or xor2 as an inverter, and mux2 as a buffer. The substitute counts 20 um further away, so
 that the scarcer kinds stay for gates that need them. The gate whose nearest spare is closest is placed
@@ -79,6 +104,31 @@ scheduler ignores it already, so the change only keeps a command that has no eff
 changes the next state of the four ``ctl_valid`` registers of ``u_cfg_xfer``.
 
 Both patches leave the behaviour that the testbench checks unchanged, so the testbench is not patched.
+
+Release 1.4.1
+-------------
+
+``pec_cluster_1_4_1.patch`` is a released change: release 1.4.1 is release 1.4's cluster with this patch
+carried into its routed layout on spares, with the tile, its layout and views unchanged. It adds CFGSTS
+bit 1, ``resp_err`` (interface specification, Address map), so that a host driver learns of a failed
+access without checking every response. The patch changes the RTL of ``pec_axil_slave``, the reference
+model and the testbench, whose new checks sit in the host, core-reset and configuration-reset runs beside
+the existing ones.
+
+In the RTL the flag is set while the slave presents a write or read response with bit 1 set (SLVERR or
+DECERR) and cleared while it presents the OKAY response of a CFGSTS write whose data bit 1 was set; a set
+and a clear never meet, since both happen in the response phase of one access. The CFGSTS read data take
+the flag into bit 1. Its next state reads only the slave's own response, target and write-data registers,
+so its cone stays small. The change adds one register and changes the next state of ``s_axil_rdata[1]``.
+
+``make release-1.4.1-layout`` runs the stage, ``make release-1.4.1-signoff`` the whole sign-off run of
+``signoff/pec_cluster_1_4_1.toml`` (its ``[frozen]`` section keeps base layers, ports, pin shapes, pin
+order and outline against release 1.4's DEF, and its goals keep release 1.4's margins and power), and
+``make release-1.4.1-report`` collects the spares used, the slack at the changed registers, the new
+register's clock arrival at both corners on sign-off's parasitics, the GDS layers that differ from release
+1.4's GDS (``flow/eco/gds_layers.py``, cell by cell) and the checksums of both layouts. ``make signoff``
+runs all three, the cluster's own run beside release 1.4.1's, and ``make handoff-1.4.1`` writes its
+hand-off into ``build/handoff_1_4_1``.
 
 Running
 -------
