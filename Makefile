@@ -81,6 +81,16 @@ pictures: $(CLUSTER_PICTURE_DEF) $(TILE_PICTURE_DEF)
 	  $(PICTURE_PYTHON) flow/common/picture.py --routing --def $(TILE_PICTURE_DEF) --lef $(TECH_LEF) $(SC_LEF) \
 		--png doc/images/pec_tile.png --width 400; } > build/pictures.log 2>&1 || { tail build/pictures.log; exit 1; }
 
+# Release 1.4.1's change in the south channel: the spares that it used and the nets that it routed again
+ECO_PICTURE_WINDOW := 860 0 1540 160
+
+.PHONY: release-1.4.1-picture
+release-1.4.1-picture: $(ECO_RELEASE_RESULTS)/6_final.def
+	@mkdir -p doc/images
+	$(PICTURE_PYTHON) flow/common/picture.py --eco $(ECO_RELEASE)/eco.txt --window $(ECO_PICTURE_WINDOW) \
+		--def $< --lef $(PICTURE_LEFS) --png doc/images/pec_cluster_1_4_1_eco.png --width 640 \
+		> build/pictures_1_4_1.log 2>&1 || { tail build/pictures_1_4_1.log; exit 1; }
+
 # Spare cells over each level's placed layout
 SPARE_PICTURES := build/reports/spares
 

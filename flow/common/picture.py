@@ -15,6 +15,8 @@ parser.add_argument("--routing", action="store_true")
 parser.add_argument("--congestion", help="the global router's congestion report, drawn over the floorplan")
 parser.add_argument("--clock-tree", help="the clock tree report's table of cells and registers, drawn over the layout")
 parser.add_argument("--spares", action="store_true", help="the spare cells, drawn over the placed cells")
+parser.add_argument("--eco", help="an ECO stage's report: its spares and rerouted nets, drawn over the cells")
+parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"), help="the part drawn, in um")
 args = parser.parse_args()
 
 TEXT_COLOR = "#1a1a1a"
@@ -340,7 +342,89 @@ def spares():
     return layout, order, db.Box(die.left, bottom, die.right, die.top), 1
 
 
-if args.spares:
+def routed_segments(text, nets):
+    """Wire segments of the named nets in the DEF's NETS section, as (layer, points) in DEF units."""
+    section = re.search(r"^NETS .*?^END NETS", text, re.S | re.M).group(0)
+    segments = []
+    for match in re.finditer(r"^ *- (\S+)(.*?);\s*$", section, re.S | re.M):
+        if match.group(1).replace("\\", "") not in nets:
+            continue
+        for part in re.split(r"\+ ROUTED|\bNEW\b", match.group(2))[1:]:
+            words = part.split()
+            if not words:
+                continue
+            points = []
+            for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", part):
+                last = points[-1] if points else (0, 0)
+                points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+            if len(points) > 1:
+                segments.append((words[0], points))
+    return segments
+
+
+def eco():
+    # Cells faint, the ECO's spares over them, the rest of the spares pale, and the rerouted nets' wires
+    masters = read_masters()
+    text, units, die, components = read_def()
+    used = {line.split()[1] for line in open(args.eco) if line.startswith("spare ")}
+    nets = {line.split()[1] for line in open(args.eco) if line.startswith("net ")}
+    if not used or not nets:
+        raise SystemExit(f"{args.eco}: no spares or nets")
+
+    layout = db.Layout()
+    layout.dbu = 1.0 / units
+    top = layout.create_cell("eco")
+    window = db.Box(*(round(value * units) for value in args.window)) if args.window else die
+    pixel = window.width() / args.width
+    order = []
+
+    def layer(fill, frame=None):
+        index = layout.layer(len(order) + 1, 0)
+        order.append((index, fill, frame or fill, 0))
+        return index
+
+    outline = layer("#fafafa", "#404040")
+    top.shapes(outline).insert(window)
+    cells = layer("#e4e4e4")
+    free = layer("#9fc3e8")
+    spare_gates = layer("#e07b00")
+    spare_flops = layer("#c81e1e")
+    wires = {name: layer(fill) for name, fill in (("Metal1", "#a8b0c0"), ("Metal2", "#4a78c2"),
+                                                  ("Metal3", "#3f9a4a"), ("Metal4", "#8e44ad"),
+                                                  ("Metal5", "#e6a23c"), ("TopMetal1", "#d62728"))}
+    for name, master, x, y, orient in re.findall(
+            r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", components):
+        if master not in masters or re.search(r"fill|decap|antenna|tap", master, re.I):
+            continue
+        width, height = masters[master]["size"]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        box = db.Box(int(x), int(y), int(x) + round(width * units), int(y) + round(height * units))
+        if not box.overlaps(window):
+            continue
+        if name in used:
+            size = round((4.0 if "sdf" in master else 3.0) * pixel)
+            top.shapes(spare_flops if "sdf" in master else spare_gates).insert(
+                db.Box(box.center().x - size, box.center().y - size, box.center().x + size, box.center().y + size))
+        elif name.startswith("spare_g") and not re.search(r"_tie(lo|hi)_", name):
+            top.shapes(free).insert(box.enlarged(round(pixel)))
+        else:
+            top.shapes(cells).insert(box)
+    for name, points in routed_segments(text, nets):
+        if name in wires:
+            top.shapes(wires[name]).insert(db.Path([db.Point(x, y) for x, y in points], round(1.2 * pixel)))
+    order[:] = order[:2] + order[6:] + order[2:6]
+
+    legend = [("used spare flip-flop", "#c81e1e"), ("used spare gates", "#e07b00"), ("free spares", "#9fc3e8")] + \
+        [(name, fill) for name, fill in (("M1", "#a8b0c0"), ("M2", "#4a78c2"), ("M3", "#3f9a4a"), ("M4", "#8e44ad"),
+                                         ("M5", "#e6a23c"), ("TM1", "#d62728"))]
+    bottom = draw_legend(layout, top, order, legend, window, pixel)
+    return layout, order, db.Box(window.left, bottom, window.right, window.top), 1
+
+
+if args.eco:
+    layout, order, area, resolution = eco()
+elif args.spares:
     layout, order, area, resolution = spares()
 elif args.clock_tree:
     layout, order, area, resolution = clock_tree()
