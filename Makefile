@@ -11,6 +11,7 @@
 #   make handoff         hand-off views of both levels in build/handoff, and their checks
 #   make handoff-faults  each hand-off check on a spoiled view, where it must fail
 #   make worst-paths     worst ten setup and hold paths of each level, mode and corner, after sign-off
+#   make release-1.4.1-worst-paths   the same on release 1.4.1's cluster, after its sign-off
 #   make hop-paths       worst hops between the southern tiles and their SRAMs or the router, after sign-off
 #   make crossings       signals between the cluster's floorplan regions, as the plan counts them
 #   make clock-tree-report   the tile's clock tree at slow and fast and its power at typical, after sign-off
@@ -112,16 +113,26 @@ worst_paths_liberty = $(if $(filter pec_tile,$(1)),$(call corner_liberty,$(2)),\
 	$(if $(filter slow,$(2)),$(SLOW_LIB) $(CLUSTER_MACRO_LIBS),$(FAST_LIB) $(CLUSTER_MACRO_LIBS_FAST)))
 worst_paths_database = $(if $(filter pec_tile,$(1)),$(TILE_RESULTS),$(CLUSTER_RESULTS))/6_final.odb
 
-.PHONY: worst-paths
+# $(call worst_paths_run,LEVEL,MODE,CORNER,DATABASE,SIGNOFF_FOLDER,NAME)
+worst_paths_run = $(call layout_script,flow/common/worst_paths.tcl,$(WORST_PATHS)/$(strip $(6))_$(2)_$(3).log,\
+	LIBERTY='$(call worst_paths_liberty,$(1),$(3))' DATABASE=$(strip $(4)) SDC=$(abspath constraints/$(1)/$(2).sdc) \
+	COUNT=10 SPEF=$(strip $(5))/parasitics/$(SIGNOFF_CORNER_$(3)).spef REPORT=$(WORST_PATHS)/$(strip $(6))_$(2)_$(3).txt)
+
+.PHONY: worst-paths release-1.4.1-worst-paths
 worst-paths:
 	@mkdir -p $(WORST_PATHS)
 	@$(foreach level,pec_tile pec_cluster,$(foreach mode,func shift,$(foreach corner,slow fast,\
-	  $(call layout_script,flow/common/worst_paths.tcl,$(WORST_PATHS)/$(level)_$(mode)_$(corner).log,\
-	    LIBERTY='$(call worst_paths_liberty,$(level),$(corner))' DATABASE=$(call worst_paths_database,$(level)) \
-	    SDC=$(abspath constraints/$(level)/$(mode).sdc) COUNT=10 \
-	    SPEF=build/signoff/$(level)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
-	    REPORT=$(WORST_PATHS)/$(level)_$(mode)_$(corner).txt) &&))) true
-	@grep -H "largest" $(WORST_PATHS)/*_slow.txt
+	  $(call worst_paths_run,$(level),$(mode),$(corner),$(call worst_paths_database,$(level)),\
+	    build/signoff/$(level),$(level)) &&))) true
+	@grep -H "largest" $(WORST_PATHS)/pec_tile_*_slow.txt $(WORST_PATHS)/pec_cluster_*_slow.txt
+
+# The same on release 1.4.1's cluster and its own sign-off run
+release-1.4.1-worst-paths:
+	@mkdir -p $(WORST_PATHS)
+	@$(foreach mode,func shift,$(foreach corner,slow fast,\
+	  $(call worst_paths_run,pec_cluster,$(mode),$(corner),$(ECO_RELEASE_RESULTS)/6_final.odb,\
+	    $(ECO_RELEASE_SIGNOFF),pec_cluster_1_4_1) &&)) true
+	@grep -H "largest" $(WORST_PATHS)/pec_cluster_1_4_1_*.txt
 
 # Signals between the cluster's floorplan regions, on the floorplan's netlist
 .PHONY: crossings

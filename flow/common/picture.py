@@ -215,21 +215,27 @@ def routing():
     return layout, order, db.Box(die.left, bottom, die.right, die.top), 1
 
 
+def canvas(name, units):
+    """An empty picture: its layout and top cell, the drawing order, and a function that adds a layer to it."""
+    layout = db.Layout()
+    layout.dbu = 1.0 / units
+    top = layout.create_cell(name)
+    order = []
+
+    def layer(fill, frame=None, pattern=0):
+        index = layout.layer(len(order) + 1, 0)
+        order.append((index, fill, frame or fill, pattern))
+        return index
+    return layout, top, order, layer
+
+
 def clock_tree():
     # Die and placed cells from the DEF, every cell faint
     masters = read_masters()
     text, units, die, components = read_def()
 
-    layout = db.Layout()
-    layout.dbu = 1.0 / units
-    top = layout.create_cell("clock_tree")
+    layout, top, order, layer = canvas("clock_tree", units)
     pixel = die.width() / args.width
-    order = []
-
-    def layer(fill, frame=None):
-        index = layout.layer(len(order) + 1, 0)
-        order.append((index, fill, frame or fill, 0))
-        return index
 
     outline = layer("#fafafa", "#404040")
     top.shapes(outline).insert(die)
@@ -288,21 +294,25 @@ def clock_tree():
     return layout, order, db.Box(die.left, bottom, die.right, die.top), 1
 
 
+def placed_boxes(components, masters, units):
+    """Name, master and box of each placed cell but fill, decap, antenna and tap cells."""
+    for name, master, x, y, orient in re.findall(
+            r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", components):
+        if master not in masters or re.search(r"fill|decap|antenna|tap", master, re.I):
+            continue
+        width, height = masters[master]["size"]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        yield name, master, db.Box(int(x), int(y), int(x) + round(width * units), int(y) + round(height * units))
+
+
 def spares():
     # Die, notch, blocks and placed cells from the DEF, every cell faint
     masters = read_masters()
     text, units, die, components = read_def()
 
-    layout = db.Layout()
-    layout.dbu = 1.0 / units
-    top = layout.create_cell("spares")
+    layout, top, order, layer = canvas("spares", units)
     pixel = die.width() / args.width
-    order = []
-
-    def layer(fill, frame=None, pattern=0):
-        index = layout.layer(len(order) + 1, 0)
-        order.append((index, fill, frame or fill, pattern))
-        return index
 
     outline = layer("#fafafa", "#404040")
     top.shapes(outline).insert(die)
@@ -317,14 +327,7 @@ def spares():
     cells = layer("#dcdcdc")
     kinds = {"gate": layer("#e07b00"), "flop": layer("#c81e1e"), "tie": layer("#1f5fbf")}
     count = 0
-    for name, master, x, y, orient in re.findall(
-            r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", components):
-        if master not in masters or re.search(r"fill|decap|antenna|tap", master, re.I):
-            continue
-        width, height = masters[master]["size"]
-        if orient in ("E", "W", "FE", "FW"):
-            width, height = height, width
-        box = db.Box(int(x), int(y), int(x) + round(width * units), int(y) + round(height * units))
+    for name, master, box in placed_boxes(components, masters, units):
         if not name.startswith("spare_g"):
             top.shapes(blocks if masters[master]["class"].startswith("BLOCK") else cells).insert(box)
             continue
@@ -371,17 +374,9 @@ def eco():
     if not used or not nets:
         raise SystemExit(f"{args.eco}: no spares or nets")
 
-    layout = db.Layout()
-    layout.dbu = 1.0 / units
-    top = layout.create_cell("eco")
+    layout, top, order, layer = canvas("eco", units)
     window = db.Box(*(round(value * units) for value in args.window)) if args.window else die
     pixel = window.width() / args.width
-    order = []
-
-    def layer(fill, frame=None):
-        index = layout.layer(len(order) + 1, 0)
-        order.append((index, fill, frame or fill, 0))
-        return index
 
     outline = layer("#fafafa", "#404040")
     top.shapes(outline).insert(window)
@@ -392,14 +387,7 @@ def eco():
     wires = {name: layer(fill) for name, fill in (("Metal1", "#a8b0c0"), ("Metal2", "#4a78c2"),
                                                   ("Metal3", "#3f9a4a"), ("Metal4", "#8e44ad"),
                                                   ("Metal5", "#e6a23c"), ("TopMetal1", "#d62728"))}
-    for name, master, x, y, orient in re.findall(
-            r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", components):
-        if master not in masters or re.search(r"fill|decap|antenna|tap", master, re.I):
-            continue
-        width, height = masters[master]["size"]
-        if orient in ("E", "W", "FE", "FW"):
-            width, height = height, width
-        box = db.Box(int(x), int(y), int(x) + round(width * units), int(y) + round(height * units))
+    for name, master, box in placed_boxes(components, masters, units):
         if not box.overlaps(window):
             continue
         if name in used:
