@@ -22,8 +22,15 @@ corner of 0.103 ns with its planned predecode offset taken out. The layout,
 sign-off and hand-off figures below are from run S8 where they say so, and
 from run S7 where a section has not been measured again.
 
+Release 1.4.1 is release 1.4 with one functional change carried into its
+routed cluster in metal alone: CFGSTS bit 1, a sticky error flag for the host
+driver (see `Configuration errors`_). Its base layers, ports, pins, outline,
+tile and timing views are release 1.4's, and its cluster GDS, netlists,
+parasitics, constraints and Liberty models are its own (see `Release 1.4.1
+masks and spares`_). The figures of release 1.4.1 below are from run S9.
+
 A chip takes the release whose notch suits its inter-cluster router, and
-releases 1.2, 1.3 and 1.4 share one outline:
+releases 1.2, 1.3, 1.4 and 1.4.1 share one outline:
 
 =========== ======= ========================== ============== =================
 Release     Commit  Cluster outline            Notch          Tile die
@@ -33,6 +40,7 @@ Release     Commit  Cluster outline            Notch          Tile die
 1.2         fdb5cf4 square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
 1.3         308a83e square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
 1.4         a08e6a3 square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
+1.4.1       main    square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
 =========== ======= ========================== ============== =================
 
 Where four clusters abut around the inter-cluster router, releases 1.2 and
@@ -235,6 +243,21 @@ a write so ended may or may not have taken effect. A host that releases
 reset. While the configuration domain is in reset, the core ignores
 configuration requests and the slave's ready and valid outputs are 0. A
 configuration access that the core had already taken completes in the core.
+
+Configuration errors
+--------------------
+
+From release 1.4.1, CFGSTS (0x3000) bit 1, ``resp_err``, is set whenever the
+slave ends an access with SLVERR or DECERR, read or write, whatever the
+address, and also while the core domain is in reset. It stays set until the
+host writes CFGSTS with bit 1 set, or until ``cfg_rst_n``; a core reset
+leaves it alone. A driver can therefore run a batch of accesses, read CFGSTS
+once, and clear the flag by writing 0x2 (write 1 to clear; bit 0 and the
+other bits ignore writes, and the write is answered OKAY). A driver that must
+run on release 1.4 as well sees bit 1 read as 0 there, so it must not take a
+clear bit 1 as proof that every access succeeded unless it knows the release.
+With the core domain in reset, CFGSTS is the only mapped address that is
+served, and an unmapped address is still answered DECERR and sets the flag.
 
 Port timing
 -----------
@@ -495,16 +518,71 @@ pins and outline to the release's DEF.
 
 A chip team that takes a change at the tile must take the tile's new GDS,
 netlist and timing views together; the tile's LEF and pins are unchanged, so
-the cluster's own layout stands and only its GDS is merged again. The stage
-does not yet use the spare flip-flops: a change that needs a new register is
-refused. Joining a spare flip-flop needs its clock pin on a leaf of the tree
-and its reset on the domain's reset net, which the stage does not do.
+the cluster's own layout stands and only its GDS is merged again. A change
+that adds a register puts it on the free spare flip-flop nearest its cone,
+with its clock pin on the nearest leaf of its neighbours' clock tree, its
+reset on their reset, its scan enable on the ``scan_en`` tree, and a place in
+a scan chain between two flip-flops of its own clock.
+
+Release 1.4.1 masks and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4.1's change went through the stage as follows (run S9):
+
+#. The patched RTL was synthesized as the base is and onto the spare kinds.
+   The proof against release 1.4's synthesis found two registers changed:
+   the new ``u_axil/resp_err`` and ``u_axil/s_axil_rdata[1]``.
+#. ``resp_err`` went onto ``spare_g02_sdfrbpq_1_0`` in the south channel,
+   193 um (x plus y) from the centre of the registers that its cone reads and
+   feeds. Its clock pin joined ``clknet_leaf_19_cfg_clk``, 46 um away, its
+   reset the configuration domain's reset branch ``net13058``, and its scan
+   enable the ``scan_en`` branch ``net11984``. It sits in chain 18 between
+   ``u_axil/state[2]`` and ``u_axil/state[1]``, both ``cfg_clk`` flip-flops,
+   so the chain grows from 448 to 449 flip-flops and changes clock no more
+   often than before.
+#. ``s_axil_rdata[1]`` kept its old cone, and a nor2 and an inverter beside
+   it add the term that reads ``resp_err`` in a CFGSTS read.
+#. The cones took 14 spare gates of groups 01, 02 and 03, the farthest
+   287 um from its planned place; 36 nets were routed again, and no cell was
+   added, removed, resized or moved.
+
+======================================= =================================================
+Item                                    Release 1.4.1
+======================================= =================================================
+Spares used                             1 sdfrbpq_1 (group 02); 14 gates: group 01 2 inv_1,
+                                        2 nand2_1, nor2_1, a21oi_1 as nor2, o21ai_1 as
+                                        nand2, mux2_1 as buffer; group 02 inv_1, 2 nand2_1,
+                                        a21oi_1, o21ai_1; group 03 nand2_1
+Spares left                             165 of 180 at the top: 17 flip-flops, and every
+                                        spare of the other 15 groups; the tile's are all
+                                        free
+Mask layers that change                 Metal1 to Metal5, TopMetal1, and Via1 to Via4 and
+                                        TopVia1 (11 layers)
+Mask layers that stay                   every base layer (Activ, GatPoly, Cont, NWell,
+                                        pSD and the rest), and TopMetal2, which the
+                                        cluster does not use
+======================================= =================================================
+
+Metal1 and TopMetal1 change because the router, routing the touched nets
+again, also moves a few pieces of wire of their neighbours (27 and 11 shapes
+added). A chip team orders the eleven metal and via masks for release 1.4.1
+and keeps every base mask of release 1.4. The layer-by-layer comparison of
+the two GDS files is ``make release-1.4.1-report``.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels to ``build/handoff/``, with a
-manifest, and then checks them. ``pec_tile`` is handed off beside the cluster
+``make handoff`` writes the views of both levels of release 1.4 to
+``build/handoff/``, with a manifest, and then checks them. ``make
+handoff-1.4.1`` writes release 1.4.1's to ``build/handoff_1_4_1/`` in the same
+way: the cluster's GDS, netlists with and without supplies (the used spare
+flip-flop among their cells), SPEF, constraints and Liberty models of both
+modes are release 1.4.1's own, the tile's views are release 1.4's, and the
+cluster's LEF has release 1.4's pins and obstructions (only the antenna
+figures of ``s_axil_rresp[1]``, whose net now also feeds the flag's cone,
+differ). In run S9 it passed every check with hold at fast +0.112 ns and
+crossing hold 0.251 and 0.345 ns, and ``make handoff-faults-1.4.1`` saw each
+check fail on its spoiled copy. ``pec_tile`` is handed off beside the cluster
 because the cluster's netlist instantiates it four times. Release 1.1 adds
 the shift-mode models and the netlists with supply ports to the views of
 release 1.0. The hand-off of run S8 passed every check and fault. Its SDC
@@ -779,16 +857,17 @@ supplies in which tile ``u_tile_se`` has no ``VDD``.
 Sign-off results
 ----------------
 
-=============================================== ================= ======================
-Figure                                          pec_tile, run S8  pec_cluster, run S8
-=============================================== ================= ======================
-Verdict                                         SIGNOFF PASS      SIGNOFF PASS
-Setup slack, slow corner                        +0.167 ns         +1.056 ns
-Hold slack, fast corner                         +0.117 ns         +0.110 ns
-Power, typical corner, filter workload          10.004 mW         73.60 mW
-Static IR drop, worst rail                      0.063%            0.153%
-DRC (the kit's extra rules too) and LVS         clean             clean
-=============================================== ================= ======================
+=============================================== ================= ====================== ======================
+Figure                                          pec_tile, run S8  pec_cluster, run S8    pec_cluster 1.4.1, S9
+=============================================== ================= ====================== ======================
+Verdict                                         SIGNOFF PASS      SIGNOFF PASS           SIGNOFF PASS
+Setup slack, slow corner                        +0.167 ns         +1.056 ns              +1.056 ns
+Hold slack, fast corner                         +0.117 ns         +0.110 ns              +0.110 ns
+Power, typical corner, filter workload          10.004 mW         73.60 mW               73.61 mW
+Static IR drop, worst rail                      0.063%            0.153%                 0.153%
+DRC (the kit's extra rules too) and LVS         clean             clean                  clean
+Cells added, removed, resized, moved            n/a               n/a                    0, 0, 0, 0
+=============================================== ================= ====================== ======================
 
 The stricter antenna deck (``make tile-antennas-strict`` and ``make
 cluster-antennas-strict``) found no marker on either level's GDS of run S7. It
@@ -802,11 +881,18 @@ The runs left these open:
 * Sign-off's whole runs check the kit's extra DRC rules at both levels since
   release 1.4 (2,416 s of the cluster's run). A ``--release`` run of a design
   of over 10,000 cells leaves them out, as sign-off does for every release.
-* The ECO stage does not use the spare flip-flops, and it chooses spares by
-  distance, not by timing. The spares are all of drive 1, so a long ECO wire
-  at the top is slow: the cluster's trial passed only once its shared term
-  was driven by a spare mux2 (release record). A stronger spare kind would
-  need a change of the base layers.
+* The ECO stage chooses spares by distance, not by timing. The spares are all
+  of drive 1, so a long ECO wire at the top is slow: the cluster's trial
+  passed only once its shared term was driven by a spare mux2 (release
+  record). A stronger spare kind would need a change of the base layers. In
+  release 1.4.1 the flag's last gate sits 287 um from its planned place, on
+  group 03, with about 10 ns of its 15 ns to spare.
+* Release 1.4.1 changes eleven masks, Metal1 to TopMetal1 and their vias,
+  because the router's incremental pass also moves a few wires of
+  neighbouring nets on every layer. Holding the upper layers would need the
+  touched nets routed with every other net held, which the stage does not do.
+* The case in which a set and a clear of ``resp_err`` meet cannot be reached
+  at the ports, so no test checks that the set wins.
 * Sign-off's DRC did not check density at either level.
 * Sign-off's DRC and LVS of the cluster take the tile and the kit's SRAMs as
   black boxes. The tile passed both in its own run.

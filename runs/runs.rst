@@ -438,3 +438,25 @@ the clock tree is not meaningful and is left out.
      - 0 (extra rules on)
      - 333,911 (unchanged)
      - `Release 1.4 <release_1_4.rst>`_
+   * - S9-base
+     - db4a0cf
+     - pec_tile, pec_cluster
+     - release 1.4 rebuilt by main's flow, both whole sign-offs with the kit's extra DRC rules, SIGNOFF PASS, record check against release 1.4 passes
+     - +0.167 / +1.056
+     - 0
+     - +0.117 / +0.110
+     - as S8 (same figures)
+     - 0 (extra rules on)
+     - 222,964 / 333,911 (as S8)
+     - `S9 <s9_release_1_4_1.rst>`_
+   * - S9-1.4.1
+     - db4a0cf
+     - pec_cluster
+     - release 1.4.1's ECO on S9-base's cluster (1 spare flip-flop, 14 spare gates), whole sign-off of its own configuration with --record, SIGNOFF PASS
+     - +1.056
+     - 0
+     - +0.110
+     - 36 nets rerouted (66 by sign-off's count)
+     - 0 (extra rules on)
+     - 333,911 (unchanged: 0 added, removed, resized, moved)
+     - `S9 <s9_release_1_4_1.rst>`_

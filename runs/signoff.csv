@@ -13,6 +13,20 @@ pec_cluster,setup_slack_ns,1.05634
 pec_cluster,synth_cells,12040
 pec_cluster,timed_endpoints,14980
 pec_cluster,wire_length_um,2.60289e+06
+pec_cluster_1_4_1,bench_cycles_per_pixel,5.565
+pec_cluster_1_4_1,cell_area_um2,333911
+pec_cluster_1_4_1,core_area_um2,4.04251e+06
+pec_cluster_1_4_1,die_area_um2,4.0804e+06
+pec_cluster_1_4_1,excepted_endpoints,8
+pec_cluster_1_4_1,exceptions,6
+pec_cluster_1_4_1,hold_slack_ns,0.110174
+pec_cluster_1_4_1,max_delays_ns,2
+pec_cluster_1_4_1,period_ns,7.518
+pec_cluster_1_4_1,power_mw,73.6058
+pec_cluster_1_4_1,setup_slack_ns,1.05634
+pec_cluster_1_4_1,synth_cells,12073
+pec_cluster_1_4_1,timed_endpoints,14986
+pec_cluster_1_4_1,wire_length_um,2.60614e+06
 pec_tile,bench_cycles_per_pixel,5.565
 pec_tile,cell_area_um2,222964
 pec_tile,core_area_um2,408129
