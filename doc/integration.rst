@@ -40,7 +40,7 @@ Release     Commit  Cluster outline            Notch          Tile die
 1.2         fdb5cf4 square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
 1.3         308a83e square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
 1.4         a08e6a3 square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
-1.4.1       main    square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
+1.4.1       075b0e0 square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
 =========== ======= ========================== ============== =================
 
 Where four clusters abut around the inter-cluster router, releases 1.2 and

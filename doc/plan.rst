@@ -385,8 +385,10 @@ A spare flip-flop's ``D``, ``SCD``, ``SCE`` and ``CLK`` are tied low and its
 and its output is open. On the tree, the tile's eight spare flip-flops and
 the leaves that they needed took 0.03 mW at the workload, which the tile's
 power budget does not have. An ECO that uses one joins its clock pin to the
-nearest leaf net of the register's clock and its reset pin to the domain's
-reset. The spare cells, tie cells and tie nets carry ``dont_touch``, so that
+nearest leaf net of the register's clock, its reset pin to the domain's
+reset and its scan enable to ``scan_en``, and puts it into a scan chain
+between two flip-flops of the same clock, because there is no spare lockup
+latch (release 1.4.1 did so in chain 18). The spare cells, tie cells and tie nets carry ``dont_touch``, so that
 no repair moves, sizes or removes them.
 
 In the tile, 16 groups stand on a 4 x 4 grid over the core, each moved to the

@@ -460,3 +460,25 @@ the clock tree is not meaningful and is left out.
      - 0 (extra rules on)
      - 333,911 (unchanged: 0 added, removed, resized, moved)
      - `S9 <s9_release_1_4_1.rst>`_
+   * - Release 1.4.1, tile
+     - 075b0e0
+     - pec_tile
+     - clean rebuild with the locked files beside it, whole sign-off and release sign-off, SIGNOFF PASS (release 1.4's tile)
+     - +0.167
+     - 0
+     - +0.117
+     - as S8 (same figures)
+     - 0 (extra rules on)
+     - 222,964
+     - `Release 1.4.1 <release_1_4_1.rst>`_
+   * - Release 1.4.1, cluster 1.4 and 1.4.1
+     - 075b0e0
+     - pec_cluster, pec_cluster_1_4_1
+     - clean rebuild, ECO, both whole sign-offs side by side with the kit's extra DRC rules, release sign-offs, SIGNOFF PASS
+     - +1.056 / +1.056
+     - 0
+     - +0.110 / +0.110
+     - as S9 (same figures, DEFs byte-identical)
+     - 0 (extra rules on in the whole runs)
+     - 333,911 (both)
+     - `Release 1.4.1 <release_1_4_1.rst>`_

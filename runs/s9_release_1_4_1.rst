@@ -221,6 +221,12 @@ release 1.4.1 ``eco_1_4_1/6_final.def``     ``e69c6248020988286f1fd5c7e64484d5bc
 release 1.4.1 ``eco_1_4_1/6_final.gds``     ``3542306e229f47aa59b79fc74a93742aafecb54a5975299917255eb16c18a079``
 =========================================== ================================================================
 
+The DEFs are the same byte for byte in every build of these sources. A GDS
+file carries the time it was written, so its checksum differs from build to
+build; ``gds_layers.py`` compares its content, cell by cell and layer by
+layer, and found no difference between this run's GDS files and those of
+release 1.4.1's release run.
+
 Hand-off
 --------
 
