@@ -7,11 +7,10 @@
 #   make cluster-place   cluster from synthesis through placement
 #   make early           sign-off's early checks on both levels
 #   make ci              what CI runs on every landing
-#   make signoff         both levels to GDS, release 1.4.1's ECO, the three sign-offs and the own checks
+#   make signoff         both levels to GDS, both sign-offs and the own checks
 #   make handoff         hand-off views of both levels in build/handoff, and their checks
 #   make handoff-faults  each hand-off check on a spoiled view, where it must fail
 #   make worst-paths     worst ten setup and hold paths of each level, mode and corner, after sign-off
-#   make release-1.4.1-worst-paths   the same on release 1.4.1's cluster, after its sign-off
 #   make hop-paths       worst hops between the southern tiles and their SRAMs or the router, after sign-off
 #   make crossings       signals between the cluster's floorplan regions, as the plan counts them
 #   make clock-tree-report   the tile's clock tree at slow and fast and its power at typical, after sign-off
@@ -21,10 +20,6 @@
 #   make spare-pictures      each level's spare cells drawn over its placed layout
 #   make eco-trial       the trial ECO of each level on the routed databases, with their sign-off runs
 #   make eco-fault       the ECO stage on a change that no spare within reach can take, where it must fail
-#   make release-1.4.1-layout   release 1.4.1's ECO (eco/pec_cluster_1_4_1.patch) on release 1.4's cluster
-#   make release-1.4.1-signoff  its whole sign-off run, on its own configuration
-#   make release-1.4.1-report   its spares, clock, slack, changed GDS layers and checksums, after sign-off
-#   make handoff-1.4.1   hand-off views of release 1.4.1 in build/handoff_1_4_1, and their checks
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
@@ -63,7 +58,7 @@ early-cluster: $(CLUSTER_RESULTS)/3_place.odb $(TILE_VIEWS)/pec_tile_typ.lib
 signoff-function:
 	signoff run signoff/pec_cluster.toml --only lock,design,bench,coverage,mutants
 
-ci: signoff-function release-1.4.1-function tile-place tile-equiv tile-check-floorplan cluster-place \
+ci: signoff-function tile-place tile-equiv tile-check-floorplan cluster-place \
 	cluster-check-floorplan check-placed early
 
 # Layout pictures for the documents: the cluster's floorplan and the routed tile
@@ -81,16 +76,6 @@ pictures: $(CLUSTER_PICTURE_DEF) $(TILE_PICTURE_DEF)
 		--png doc/images/pec_cluster.png --width 480 && \
 	  $(PICTURE_PYTHON) flow/common/picture.py --routing --def $(TILE_PICTURE_DEF) --lef $(TECH_LEF) $(SC_LEF) \
 		--png doc/images/pec_tile.png --width 400; } > build/pictures.log 2>&1 || { tail build/pictures.log; exit 1; }
-
-# Release 1.4.1's change in the south channel: the spares that it used and the nets that it routed again
-ECO_PICTURE_WINDOW := 860 0 1540 160
-
-.PHONY: release-1.4.1-picture
-release-1.4.1-picture: $(ECO_RELEASE_RESULTS)/6_final.def
-	@mkdir -p doc/images
-	$(PICTURE_PYTHON) flow/common/picture.py --eco $(ECO_RELEASE)/eco.txt --window $(ECO_PICTURE_WINDOW) \
-		--def $< --lef $(PICTURE_LEFS) --png doc/images/pec_cluster_1_4_1_eco.png --width 640 \
-		> build/pictures_1_4_1.log 2>&1 || { tail build/pictures_1_4_1.log; exit 1; }
 
 # Spare cells over each level's placed layout
 SPARE_PICTURES := build/reports/spares
@@ -118,21 +103,13 @@ worst_paths_run = $(call layout_script,flow/common/worst_paths.tcl,$(WORST_PATHS
 	LIBERTY='$(call worst_paths_liberty,$(1),$(3))' DATABASE=$(strip $(4)) SDC=$(abspath constraints/$(1)/$(2).sdc) \
 	COUNT=10 SPEF=$(strip $(5))/parasitics/$(SIGNOFF_CORNER_$(3)).spef REPORT=$(WORST_PATHS)/$(strip $(6))_$(2)_$(3).txt)
 
-.PHONY: worst-paths release-1.4.1-worst-paths
+.PHONY: worst-paths
 worst-paths:
 	@mkdir -p $(WORST_PATHS)
 	@$(foreach level,pec_tile pec_cluster,$(foreach mode,func shift,$(foreach corner,slow fast,\
 	  $(call worst_paths_run,$(level),$(mode),$(corner),$(call worst_paths_database,$(level)),\
 	    build/signoff/$(level),$(level)) &&))) true
 	@grep -H "largest" $(WORST_PATHS)/pec_tile_*_slow.txt $(WORST_PATHS)/pec_cluster_*_slow.txt
-
-# The same on release 1.4.1's cluster and its own sign-off run
-release-1.4.1-worst-paths:
-	@mkdir -p $(WORST_PATHS)
-	@$(foreach mode,func shift,$(foreach corner,slow fast,\
-	  $(call worst_paths_run,pec_cluster,$(mode),$(corner),$(ECO_RELEASE_RESULTS)/6_final.odb,\
-	    $(ECO_RELEASE_SIGNOFF),pec_cluster_1_4_1) &&)) true
-	@grep -H "largest" $(WORST_PATHS)/pec_cluster_1_4_1_*.txt
 
 # Signals between the cluster's floorplan regions, on the floorplan's netlist
 .PHONY: crossings
@@ -235,13 +212,13 @@ include flow/handoff/handoff.mk
 
 .PHONY: signoff
 
-# Every level of release 1.4 from its sources to GDS, release 1.4.1's ECO on that layout, the tile's whole
-# sign-off run, then the cluster's and release 1.4.1's side by side, since each spends most of its hour in
-# the single-threaded DRC, and the own checks
-signoff: tile-gds tile-views cluster-gds cluster-views release-1.4.1-layout
-	signoff run signoff/pec_tile.toml
-	$(MAKE) --no-print-directory -j2 cluster-whole-signoff release-1.4.1-signoff
-	$(MAKE) --no-print-directory release-1.4.1-report
+# Every level from its sources to GDS, the tile's whole sign-off run, whose report the cluster's reads, then
+# the cluster's, and the own checks
+SIGNOFF_THREADS ?= 8
+
+signoff: tile-gds tile-views cluster-gds cluster-views
+	signoff run signoff/pec_tile.toml -j $(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory cluster-whole-signoff
 	$(MAKE) --no-print-directory checks
 
 .PHONY: cluster-whole-signoff

@@ -11,7 +11,6 @@
 #   make check-channels      channels between the tiles on the final layout, by the cluster's floorplan check
 #   make check-spares        spare groups of both levels: share of the placed cells, reach, and free spares
 #   make check-faults        each check on a bad copy of its input, where it must fail
-#   make check-*-release     scan shift, chains, TopMetal2 and flat timing of release 1.4.1's cluster
 #
 # CHECK_STAGE picks the flow's database (6_final by default, 3_place while the layout is young).
 
@@ -43,15 +42,13 @@ CHECK_SRAM_MODELS := $(SRAM_KIT)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 	$(foreach macro,$(CLUSTER_SRAMS),$(SRAM_KIT)/verilog/$(macro).v)
 
 .PHONY: checks check-scan-shift check-scan-shift-tile check-scan-shift-cluster check-rf-gating check-chains \
-	check-scan-shift-release check-chains-release check-topmetal2-release check-flat-timing-release \
 	check-chains-tile check-chains-cluster check-topmetal2 check-flat-timing check-utilization check-channels \
 	check-spares check-faults check-scan-shift-fault check-rf-gating-fault check-chains-fault check-topmetal2-fault \
 	check-flat-timing-fault check-utilization-fault check-channels-fault check-spares-fault
 
 # Every check runs, and the target fails if any of them failed
 CHECKS := check-scan-shift-tile check-scan-shift-cluster check-rf-gating check-chains-tile check-chains-cluster \
-	check-topmetal2 check-flat-timing check-utilization check-channels check-spares \
-	check-scan-shift-release check-chains-release check-topmetal2-release check-flat-timing-release
+	check-topmetal2 check-flat-timing check-utilization check-channels check-spares
 # A miss listed in signoff/pending is reported as open and does not fail the target.
 checks:
 	@mkdir -p $(CHECK_BUILD); failed=""; open=""; for check in $(CHECKS); do \
@@ -75,16 +72,6 @@ $(CHECK_CLUSTER)/netlist.v: FORCE
 	@mkdir -p $(@D)
 	@$(call check_step,flow/common/write_netlist.tcl,$@.log,DATABASE=$(CLUSTER_RESULTS)/$(CHECK_STAGE).odb NETLIST=$@ REMOVE_PORTS=)
 
-# Release 1.4.1's cluster: the ECO's final layout on release 1.4's base layers, with its own sign-off run
-CHECK_RELEASE := $(CHECK_BUILD)/pec_cluster_1_4_1/$(CHECK_STAGE)
-CHECK_RELEASE_RESULTS = $(CLUSTER_WORK)/results/ihp-sg13g2/pec_cluster/eco_1_4_1
-CHECK_RELEASE_SIGNOFF := pec_cluster_1_4_1
-
-$(CHECK_RELEASE)/netlist.v: FORCE
-	@$(call require,$(CHECK_RELEASE_RESULTS)/$(CHECK_STAGE).odb,netlist)
-	@mkdir -p $(@D)
-	@$(call check_step,flow/common/write_netlist.tcl,$@.log,DATABASE=$(CHECK_RELEASE_RESULTS)/$(CHECK_STAGE).odb NETLIST=$@ REMOVE_PORTS=)
-
 # Scan chains, traced port to port
 # The cluster's chains 0 to 15 pass through the tiles and take their lengths from the tile's table.
 TILE_TRACE = NETLIST=$(1) TOP=pec_tile LEFS='$(CHECK_LEFS)' CHAINS=4 OWN='0 1 2 3'
@@ -107,13 +94,6 @@ check-chains-cluster: $(CHECK_CLUSTER)/netlist.v $(CHECK_TILE)/chains.txt
 	@$(call check_script,checks/chains.tcl,$(CHECK_CLUSTER)/check_chains.log,\
 		$(call CLUSTER_TRACE,$<) TABLE=$(CHECK_CLUSTER)/check_chains.txt TARGET=6)
 
-check-chains-release: $(CHECK_RELEASE)/netlist.v $(CHECK_TILE)/chains.txt
-	@$(call check_script,checks/chains.tcl,$(CHECK_RELEASE)/check_chains.log,\
-		$(call CLUSTER_TRACE,$<) TABLE=$(CHECK_RELEASE)/check_chains.txt TARGET=6)
-
-$(CHECK_RELEASE)/chains.txt: $(CHECK_RELEASE)/netlist.v $(CHECK_TILE)/chains.txt checks/chains.tcl
-	@$(call check_step,checks/chains.tcl,$@.log,$(call CLUSTER_TRACE,$<) TABLE=$@)
-
 # Cell models from the kit's Liberty; the clock gates and latches are modelled in checks/scan_cells.v
 $(CHECK_BUILD)/cells.v: $(SLOW_LIB)
 	@mkdir -p $(@D)
@@ -130,8 +110,8 @@ $(CHECK_TILE)/scan/Vscan_shift_tb: $(SCAN_SIM_SOURCES) $(CHECK_TILE)/netlist.v c
 	$(CHECK_VERILATE) $(CHECK_VERILATE_FLAGS) --top-module scan_shift_tb -Mdir $(@D) $^ > $(@D)/build.log 2>&1 \
 		|| { tail -20 $(@D)/build.log; exit 1; }
 
-$(CHECK_CLUSTER)/scan/Vscan_shift_tb $(CHECK_RELEASE)/scan/Vscan_shift_tb: %/scan/Vscan_shift_tb: $(SCAN_SIM_SOURCES) \
-		$(CHECK_SRAM_MODELS) $(CHECK_TILE)/netlist.v %/netlist.v checks/scan_shift_tb.sv
+$(CHECK_CLUSTER)/scan/Vscan_shift_tb: $(SCAN_SIM_SOURCES) $(CHECK_SRAM_MODELS) $(CHECK_TILE)/netlist.v \
+		$(CHECK_CLUSTER)/netlist.v checks/scan_shift_tb.sv
 	@mkdir -p $(@D)
 	$(CHECK_VERILATE) $(CHECK_VERILATE_FLAGS) -DCLUSTER --top-module scan_shift_tb -Mdir $(@D) $^ > $(@D)/build.log 2>&1 \
 		|| { tail -20 $(@D)/build.log; exit 1; }
@@ -150,9 +130,6 @@ check-scan-shift-cluster: $(CHECK_CLUSTER)/scan/Vscan_shift_tb $(CHECK_CLUSTER)/
 	  echo "scan shift: the cluster's own chains 16 to 21 are not all stitched yet"; fi
 	@$(call scan_shift,$<,$(CHECK_CLUSTER)/chains.txt,$(CHECK_CLUSTER)/scan/shift.log)
 
-check-scan-shift-release: $(CHECK_RELEASE)/scan/Vscan_shift_tb $(CHECK_RELEASE)/chains.txt
-	@$(call scan_shift,$<,$(CHECK_RELEASE)/chains.txt,$(CHECK_RELEASE)/scan/shift.log)
-
 # Register-file clock gating
 # How it was seen to fail: check-rf-gating-fault moves every register-file flip-flop onto clk (0 of 1,024).
 check-rf-gating: $(CHECK_TILE)/netlist.v
@@ -169,11 +146,6 @@ check-topmetal2:
 	@$(call require,$(CHECK_CLUSTER_GDS),topmetal2)
 	@$(call require,$(CHECK_CLUSTER_DEF),topmetal2)
 	@$(CHECK_PYTHON) checks/topmetal2.py --gds $(CHECK_CLUSTER_GDS) --def $(CHECK_CLUSTER_DEF)
-
-check-topmetal2-release:
-	@$(call require,$(CHECK_RELEASE_RESULTS)/6_final.gds,topmetal2)
-	@$(call require,$(CHECK_RELEASE_RESULTS)/6_final.def,topmetal2)
-	@$(CHECK_PYTHON) checks/topmetal2.py --gds $(CHECK_RELEASE_RESULTS)/6_final.gds --def $(CHECK_RELEASE_RESULTS)/6_final.def
 
 # Flat timing from sign-off's final netlists and parasitics
 # How it was seen to fail: check-flat-timing-fault gives it the flow's netlists with parasitics of one net,
@@ -193,7 +165,7 @@ flat_timing = $(call check_script,checks/flat_timing.tcl,$(CHECK_BUILD)/flat_tim
 	SDC=constraints/pec_cluster/$(1).sdc \
 	MODE=$(1) CORNER=$(2) REPORT=$(CHECK_BUILD)/flat_timing/$(1)_$(2).rpt)
 
-# $(call flat_timing_check,TOP) on the sign-off run of TOP, pec_cluster or a release's configuration
+# $(call flat_timing_check,TOP) on the sign-off run of the top TOP
 flat_timing_check = for level in pec_tile $(1); do \
 	  $(call require,$(SIGNOFF_OUT)/$$level/layout/final.v,flat timing) || exit 1; done; \
 	$(foreach corner,$(FLAT_CORNERS),$(foreach level,pec_tile $(1),\
@@ -207,11 +179,6 @@ flat_timing_check = for level in pec_tile $(1); do \
 check-flat-timing:
 	@mkdir -p $(CHECK_BUILD)/flat_timing
 	@$(call flat_timing_check,pec_cluster)
-
-check-flat-timing-release: CHECK_BUILD := $(CHECK_BUILD)/pec_cluster_1_4_1
-check-flat-timing-release:
-	@mkdir -p $(CHECK_BUILD)/flat_timing
-	@$(call flat_timing_check,$(CHECK_RELEASE_SIGNOFF))
 
 # Utilization and channels
 # Utilization is judged on the placed tile, as the specification defines it, and the routed figure is

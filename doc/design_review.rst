@@ -281,7 +281,7 @@ plan and the project.
        runs that configuration's lock, design and bench checks.
      - One ``make signoff`` that signs off both base levels and release
        1.4.1's configuration (run S9, release record of 1.4.1);
-       ``make ci`` with ``release-1.4.1-function``.
+       ``make ci`` with ``release-1.4.1-function`` (both at 075b0e0).
    * - E2
      - The chain pair nearest the south channel's spare flip-flop is two
        ``u_cfg_xfer`` registers on ``clk``; a ``cfg_clk`` register between

@@ -567,15 +567,15 @@ Metal1 and TopMetal1 change because the router, routing the touched nets
 again, also moves a few pieces of wire of their neighbours (27 and 11 shapes
 added). A chip team orders the eleven metal and via masks for release 1.4.1
 and keeps every base mask of release 1.4. The layer-by-layer comparison of
-the two GDS files is ``make release-1.4.1-report``.
+the two GDS files is ``make release-1.4.1-report`` at commit 075b0e0.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels of release 1.4 to
-``build/handoff/``, with a manifest, and then checks them. ``make
-handoff-1.4.1`` writes release 1.4.1's to ``build/handoff_1_4_1/`` in the same
-way: the cluster's GDS, netlists with and without supplies (the used spare
+At commit 075b0e0, ``make handoff`` writes the views of both levels of
+release 1.4 to ``build/handoff/``, with a manifest, and then checks them, and
+``make handoff-1.4.1`` writes release 1.4.1's to ``build/handoff_1_4_1/`` in
+the same way: the cluster's GDS, netlists with and without supplies (the used spare
 flip-flop among their cells), SPEF, constraints and Liberty models of both
 modes are release 1.4.1's own, the tile's views are release 1.4's, and the
 cluster's LEF has release 1.4's pins and obstructions (only the antenna

@@ -67,8 +67,10 @@ Pin         Net
 
 The chain is cut only between two flip-flops on leaves of the new register's own clock, so no chain
 changes clock more often than before, and none needs a lockup latch, of which no spare exists. The stage
-refuses a new register with no free spare flip-flop within its reach; ``make release-1.4.1-fault`` plans
-release 1.4.1 with a reach of 20 um, where the planner must stop with ``no free spare flip-flop``.
+refuses a new register with no free spare flip-flop within its reach: ``make eco-flop-fault`` (part of
+``make eco-fault``) plans a test patch that adds one register to the configuration slave
+(``tests/cases/faults/eco_new_register.patch``) first with the cluster's reach, which must succeed, and then
+with a reach of 20 um, where the planner must stop with ``no free spare flip-flop``.
 
 A gate may go onto a spare of another kind that does the same job with an input doubled or tied: a21oi or
 o21ai as nor2 or nand2, any of them or xor2 as an inverter, and mux2 as a buffer. The substitute counts 20 um further away, so
@@ -108,7 +110,7 @@ Both patches leave the behaviour that the testbench checks unchanged, so the tes
 Release 1.4.1
 -------------
 
-``pec_cluster_1_4_1.patch`` is a released change: release 1.4.1 is release 1.4's cluster with this patch
+``pec_cluster_1_4_1.patch`` (in commit 075b0e0) is a released change: release 1.4.1 is release 1.4's cluster with this patch
 carried into its routed layout on spares, with the tile, its layout and views unchanged. It adds CFGSTS
 bit 1, ``resp_err`` (interface specification, Address map), so that a host driver learns of a failed
 access without checking every response. The patch changes the RTL of ``pec_axil_slave``, the reference
@@ -121,14 +123,14 @@ and a clear never meet, since both happen in the response phase of one access. T
 the flag into bit 1. Its next state reads only the slave's own response, target and write-data registers,
 so its cone stays small. The change adds one register and changes the next state of ``s_axil_rdata[1]``.
 
-``make release-1.4.1-layout`` runs the stage, ``make release-1.4.1-signoff`` the whole sign-off run of
-``signoff/pec_cluster_1_4_1.toml`` (its ``[frozen]`` section keeps base layers, ports, pin shapes, pin
-order and outline against release 1.4's DEF, and its goals keep release 1.4's margins and power), and
-``make release-1.4.1-report`` collects the spares used, the slack at the changed registers, the new
-register's clock arrival at both corners on sign-off's parasitics, the GDS layers that differ from release
-1.4's GDS (``flow/eco/gds_layers.py``, cell by cell) and the checksums of both layouts. ``make signoff``
-runs all three, the cluster's own run beside release 1.4.1's, and ``make handoff-1.4.1`` writes its
-hand-off into ``build/handoff_1_4_1``.
+At commit 075b0e0, ``make release-1.4.1-layout`` runs the stage, ``make release-1.4.1-signoff`` the whole
+sign-off run of ``signoff/pec_cluster_1_4_1.toml`` (its ``[frozen]`` section keeps base layers, ports, pin
+shapes, pin order and outline against release 1.4's DEF, and its goals keep release 1.4's margins and
+power), ``make release-1.4.1-report`` collects the spares used, the slack at the changed registers, the new
+register's clock, the GDS layers that differ from release 1.4's and the checksums, and ``make
+handoff-1.4.1`` writes its hand-off. The patch has since been folded into ``rtl/``, ``tb/`` and the
+reference model (commit 528c883) for release 1.5, so it no longer applies and main has none of these
+rules; release 1.4.1 is rebuilt from its own commit.
 
 Running
 -------

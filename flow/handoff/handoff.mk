@@ -6,25 +6,11 @@
 #                         and the netlists with supplies
 #   make handoff-faults   each hand-off check on a bad copy of its input, where it must fail
 #
-# HANDOFF_RUN names the run in the manifest. HANDOFF_RELEASE=1.4.1 takes release 1.4.1's cluster, the ECO
-# on release 1.4's layout, into build/handoff_1_4_1 instead (make handoff-1.4.1 and handoff-faults-1.4.1).
+# HANDOFF_RUN names the run in the manifest, and HANDOFF_RELEASE the release.
 
-HANDOFF_RELEASE ?= 1.4
-ifeq ($(HANDOFF_RELEASE),1.4)
+HANDOFF_RELEASE ?= 1.5
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
-HANDOFF_CLUSTER_RESULTS = $(CLUSTER_RESULTS)
-HANDOFF_CLUSTER_VIEWS = $(CLUSTER_VIEWS)
-HANDOFF_CLUSTER_VIEWS_TARGET := cluster-views
-else ifeq ($(HANDOFF_RELEASE),1.4.1)
-HANDOFF := build/handoff_1_4_1
-HANDOFF_WORK := build/handoff_1_4_1_work
-HANDOFF_CLUSTER_RESULTS = $(ECO_RELEASE_RESULTS)
-HANDOFF_CLUSTER_VIEWS = $(ECO_RELEASE_VIEWS)
-HANDOFF_CLUSTER_VIEWS_TARGET := release-1.4.1-views
-else
-$(error HANDOFF_RELEASE is 1.4 or 1.4.1, not $(HANDOFF_RELEASE))
-endif
 HANDOFF_RUN ?= unnamed
 HANDOFF_LEVELS := pec_tile pec_cluster
 HANDOFF_MODES := func shift
@@ -45,19 +31,16 @@ timer_script = env $(3) $(TIMER) -no_init -no_splash -exit $(1) > $(2) 2>&1; sta
 sram_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m55C)
 handoff_liberty = $(call corner_liberty,$(2)) $(if $(filter pec_cluster,$(1)),\
 	$(foreach macro,$(CLUSTER_SRAMS),$(SRAM_VIEWS)/$(macro)_$(call sram_corner,$(2)).lib) $(HANDOFF)/pec_tile$(3)_$(2).lib)
-level_results = $(if $(filter pec_tile,$(1)),$(TILE_RESULTS),$(HANDOFF_CLUSTER_RESULTS))
-level_views = $(if $(filter pec_tile,$(1)),$(TILE_VIEWS),$(HANDOFF_CLUSTER_VIEWS))
+level_results = $(if $(filter pec_tile,$(1)),$(TILE_RESULTS),$(CLUSTER_RESULTS))
+level_views = $(if $(filter pec_tile,$(1)),$(TILE_VIEWS),$(CLUSTER_VIEWS))
 handoff_views = $(addprefix $(call level_views,$(1))/$(1),.gds .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
 
 .PHONY: handoff handoff-files handoff-checks handoff-check-sdc handoff-check-liberty handoff-check-lef \
-	handoff-check-supply handoff-faults handoff-1.4.1 handoff-faults-1.4.1
+	handoff-check-supply handoff-faults
 
-handoff: tile-views $(HANDOFF_CLUSTER_VIEWS_TARGET)
+handoff: tile-views cluster-views
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-files
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-checks
-
-handoff-1.4.1 handoff-faults-1.4.1:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(@:-1.4.1=) HANDOFF_RELEASE=1.4.1
 
 # Hand-off files
 # The netlists are written afresh from the routed databases, because the flow's own leave out the antenna

@@ -1,118 +1,0 @@
-# Release 1.4.1: the cluster top of release 1.4 with the sticky error flag of eco/pec_cluster_1_4_1.patch,
-# carried into its routed layout on spares: sign-off configuration
-include = "signoff/pec_cluster.limits.toml"
-design = "designs/pec_cluster_1_4_1.json"
-
-# The kit's extra DRC rules run on one core and took about 37 minutes on release 1.3's GDS, against a
-# time-out made for the standard deck, so every tool gets twenty times its time.
-patience = 20
-
-# cfg_clk is clk divided by two at the chip level and arrives edge-aligned, so paths between the two
-# domains are timed and need no synchronizer.
-related_clocks = [["clk", "cfg_clk"]]
-
-# The ECO's layout, and the patched RTL synthesised as the base is; the design file names the patched
-# RTL and testbench
-[files]
-synth = "build/eco/pec_cluster_1_4_1/synth/pec_cluster.v"
-def = "build/flow/pec_cluster/orfs/results/ihp-sg13g2/pec_cluster/eco_1_4_1/6_final.def"
-gds = "build/flow/pec_cluster/orfs/results/ihp-sg13g2/pec_cluster/eco_1_4_1/6_final.gds"
-
-# A metal-only change: every cell, fill included, stays where the release put it, with the same ports,
-# pin shapes, pin order and outline
-[frozen]
-start = "build/flow/pec_cluster/orfs/results/ihp-sg13g2/pec_cluster/base/6_final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-
-# Release 1.4's margins stay floors, its power may grow by 1% at most, and no cell may change
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.0
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.10
-
-[[goal]]
-figure = "power_mw"
-max = 74.336
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# Outline of release 1.2, frozen before its routing: a square of side 2,020 um with a 606 x 606 um notch at
-# the northeast. It tightens the limits' outline goal, which stays as the ceiling.
-[[goal]]
-figure = "die_area_um2"
-max = 4080400
-
-[[mode]]
-name = "func"
-sdc = ["constraints/pec_cluster/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pec_cluster/shift.sdc"]
-
-# SRAMs
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# The hardened tile, four copies
-[[macro]]
-name = "pec_tile"
-lef = "build/flow/pec_tile/views/pec_tile.lef"
-gds = "build/flow/pec_tile/views/pec_tile.gds"
-lib = { slow = "build/flow/pec_tile/views/pec_tile_slow.lib", typical = "build/flow/pec_tile/views/pec_tile_typ.lib", fast = "build/flow/pec_tile/views/pec_tile_fast.lib" }
-report = "build/signoff/pec_tile/report.json"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in and the chains stitched in the layout flow"
-
-# Scan lockup latches
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "a chain that passes from cfg_clk to clk flip-flops does so through a latch open while cfg_clk is low, so that skew between the trees can't break hold in shift"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
-reason = "addresses are byte addresses of 32-bit words, and the specification ignores bits 1:0"
-
-# Resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_rst_core.chain"]
-stages = 2
-reason = "the core reset is asserted and released through two stages of clk, whose second feeds both the top's third stage and the register inside each tile, so that every register of the domain leaves reset at the same edge"
-
-[[crossing]]
-scheme = "reset"
-from = ["cfg_rst_n"]
-to = ["u_rst_cfg.chain"]
-reason = "the configuration reset is asserted and released through a two-stage synchronizer of cfg_clk"
-
