@@ -5,7 +5,8 @@
 #   make eco-cluster-trial       the cluster's trial patch through the ECO stage and its sign-off
 #   make eco-tile-views-signoff  the cluster's base layout with the tile trial's views, judged at the cluster
 #   make eco-trial               all three
-#   make eco-fault               the tile stage with too short a reach, where it must refuse the change
+#   make eco-fault               the tile stage with too short a reach, and the planning of a new register with
+#                                too short a reach for a spare flip-flop, where each must refuse the change
 
 ECO_BUILD := build/eco
 ECO_SIGNOFF := build/signoff
@@ -219,7 +220,7 @@ eco-tile-trial: eco-tile-layout eco-tile-views eco-tile-signoff $(ECO_TILE)/slac
 # The stage with a reach shorter than the distance from any register to its nearest group
 ECO_FAULT := $(ECO_BUILD)/fault
 
-eco-fault: $(ECO_TILE)/plan.tcl release-1.4.1-fault
+eco-fault: $(ECO_TILE)/plan.tcl eco-flop-fault
 	@mkdir -p $(CHECK_BUILD)/faults $(ECO_FAULT)
 	@cp $(ECO_TILE)/plan.tcl $(ECO_FAULT)/plan.tcl
 	@$(call expect_failure,eco_reach,$(call eco_apply,$(TILE_RESULTS)/6_final.odb,$(ECO_FAULT),\
@@ -334,82 +335,16 @@ eco-cluster-signoff: eco-cluster-layout tile-views $(TILE_SIGNOFF_REPORT)
 eco-cluster-trial: eco-cluster-layout eco-cluster-signoff $(ECO_CLUSTER)/slack.txt
 	@cat $(ECO_CLUSTER_TIMES) $(ECO_CLUSTER)/slack.txt
 
-# Release 1.4.1: the configuration slave's sticky error flag (CFGSTS bit 1) on release 1.4's routed cluster,
-# with its own whole sign-off. The patch changes the RTL, the reference model and the testbench of a copy.
-ECO_RELEASE := $(ECO_BUILD)/pec_cluster_1_4_1
-ECO_RELEASE_PATCH := eco/pec_cluster_1_4_1.patch
-ECO_RELEASE_SIGNOFF := $(ECO_SIGNOFF)/pec_cluster_1_4_1
-$(eval $(call cluster_eco,$(ECO_RELEASE),$(ECO_RELEASE_PATCH),eco_1_4_1,$(ECO_CLUSTER_REACH)))
-ECO_RELEASE_RESULTS := $($(ECO_RELEASE)_RESULTS)
-ECO_RELEASE_TIMES := $($(ECO_RELEASE)_TIMES)
+# A change that adds a register: its planning with a reach for the new register shorter than the distance to
+# any spare flip-flop, which must fail. Its patch is a test input, never a release.
+ECO_NEW_REGISTER := $(ECO_BUILD)/pec_cluster_new_register
+$(eval $(call cluster_eco,$(ECO_NEW_REGISTER),tests/cases/faults/eco_new_register.patch,eco_new_register,\
+	$(ECO_CLUSTER_REACH)))
 
-.PHONY: release-1.4.1-copy release-1.4.1-layout release-1.4.1-signoff release-1.4.1-function release-1.4.1-fault \
-	release-1.4.1-views release-1.4.1-report
-
-release-1.4.1-copy: $(ECO_RELEASE)/files.f
-
-release-1.4.1-layout: $(ECO_RELEASE_RESULTS)/6_final.gds $(ECO_RELEASE)/proof/passed $(ECO_RELEASE)/slack.txt
-	@cat $(ECO_RELEASE_TIMES) $(ECO_RELEASE)/slack.txt
-
-# The whole run, which the base cluster's own run may share the machine with: each takes SIGNOFF_THREADS
-SIGNOFF_THREADS ?= 6
-
-release-1.4.1-signoff: release-1.4.1-layout tile-views $(TILE_SIGNOFF_REPORT)
-	@$(call eco_timed,$(ECO_RELEASE_TIMES),signoff,signoff run signoff/pec_cluster_1_4_1.toml \
-	  --out $(ECO_RELEASE_SIGNOFF) -j $(SIGNOFF_THREADS) > $(ECO_BUILD)/pec_cluster_1_4_1_signoff.log 2>&1; \
-	  grep -E "^(PASS|FAIL|OPEN|SIGNOFF)" $(ECO_BUILD)/pec_cluster_1_4_1_signoff.log; \
-	  grep -q "^SIGNOFF PASS" $(ECO_BUILD)/pec_cluster_1_4_1_signoff.log)
-
-# Views of release 1.4.1's cluster for its hand-off, as the base's are made
-ECO_RELEASE_VIEWS := $(ECO_RELEASE)/views
-
-$(ECO_RELEASE_VIEWS)/pec_cluster_%.lib: $(ECO_RELEASE_RESULTS)/6_final.def $(CLUSTER_VIEWS)/views.sdc \
-		flow/pec_cluster/views.tcl flow/common/parasitics.tcl
-	@mkdir -p $(@D)
-	$(call cluster_view,$(ECO_RELEASE_RESULTS),$(ECO_RELEASE_VIEWS),$*)
-
-release-1.4.1-views: $(ECO_RELEASE_VIEWS)/pec_cluster_slow.lib $(ECO_RELEASE_VIEWS)/pec_cluster_fast.lib
-	cp $(ECO_RELEASE_RESULTS)/6_final.gds $(ECO_RELEASE_VIEWS)/pec_cluster.gds
-	cp $(ECO_RELEASE_RESULTS)/6_final.v $(ECO_RELEASE_VIEWS)/pec_cluster.v
-	cp $(CLUSTER_SDC) $(ECO_RELEASE_VIEWS)/pec_cluster.sdc
-
-# Report of the ECO: the plan and its spares, the slack at the changed registers, the new register's clock at
-# both corners on sign-off's parasitics, the GDS layers that differ from release 1.4's, and the checksums
-ECO_RELEASE_REPORT := $(ECO_RELEASE)/report.txt
-ECO_KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
-ECO_PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
-
-# $(call flop_clock,CORNER,LIBERTY)
-flop_clock = $(call layout_script,flow/eco/flop_clock.tcl,$(ECO_RELEASE)/clock_$(1).log,\
-	LIBERTY='$(2)' DATABASE=$(ECO_RELEASE_RESULTS)/6_final.odb PLAN=$(ECO_RELEASE)/plan.tcl CLOCK=cfg_clk CORNER=$(1) \
-	SPEF=$(ECO_RELEASE_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(1)).spef SDC=$(abspath $(CLUSTER_SDC)) \
-	REPORT=$(ECO_RELEASE)/clock_$(1).txt)
-
-release-1.4.1-report: release-1.4.1-layout
-	@$(call require,$(ECO_RELEASE_SIGNOFF)/report.json,release 1.4.1 report)
-	@$(call flop_clock,slow,$(SLOW_LIB) $(CLUSTER_MACRO_LIBS))
-	@$(call flop_clock,fast,$(FAST_LIB) $(CLUSTER_MACRO_LIBS_FAST))
-	@$(ECO_PYTHON_KLAYOUT) flow/eco/gds_layers.py --base $(CLUSTER_RESULTS)/6_final.gds \
-		--changed $(ECO_RELEASE_RESULTS)/6_final.gds --map $(ECO_KLAYOUT_TECH)/sg13g2.map \
-		--properties $(ECO_KLAYOUT_TECH)/sg13g2.lyp --report $(ECO_RELEASE)/masks.txt > /dev/null
-	@{ echo "== plan"; grep -v -e '^witness' -e '^cut ' -e '^narrow ' $(ECO_RELEASE)/plan.txt; \
-	   echo "== spares"; grep -v '^net ' $(ECO_RELEASE)/eco.txt; \
-	   echo "== slack at the changed registers, flow's extraction"; cat $(ECO_RELEASE)/slack.txt; \
-	   echo "== clock of the new register, sign-off's parasitics"; cat $(ECO_RELEASE)/clock_slow.txt $(ECO_RELEASE)/clock_fast.txt; \
-	   echo "== GDS layers against release 1.4"; cat $(ECO_RELEASE)/masks.txt; \
-	   echo "== SHA-256"; sha256sum $(addprefix $(CLUSTER_RESULTS)/6_final.,def gds) $(addprefix $(ECO_RELEASE_RESULTS)/6_final.,def gds); \
-	   echo "== stage times, s"; cat $(ECO_RELEASE_TIMES); } > $(ECO_RELEASE_REPORT)
-	@cat $(ECO_RELEASE_REPORT)
-
-# What CI runs of it: the lock, the patched design and its testbench
-release-1.4.1-function: release-1.4.1-copy
-	signoff run signoff/pec_cluster_1_4_1.toml --only lock,design,bench --out $(ECO_SIGNOFF)/pec_cluster_1_4_1_function
-
-# The plan with a reach for the new register shorter than the distance to any spare flip-flop
-release-1.4.1-fault: $(ECO_RELEASE)/plan.tcl
+.PHONY: eco-flop-fault
+eco-flop-fault: $(ECO_NEW_REGISTER)/plan.tcl
 	@mkdir -p $(CHECK_BUILD)/faults $(ECO_FAULT)/flop
-	@cp $(ECO_RELEASE)/changes.txt $(ECO_RELEASE)/base.txt $(ECO_RELEASE)/new.txt $(ECO_RELEASE)/net_slack.txt \
-		$(ECO_FAULT)/flop
+	@cp $(addprefix $(ECO_NEW_REGISTER)/,changes.txt base.txt new.txt net_slack.txt) $(ECO_FAULT)/flop
 	@$(call expect_failure,eco_flop_reach,$(call eco_plan,$(ECO_FAULT)/flop,20),no free spare flip-flop)
 
 # The cluster's base layout with the tile trial's views, in a variant of its own: the DEF read with the
