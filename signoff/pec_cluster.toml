@@ -77,3 +77,31 @@ from = ["cfg_rst_n"]
 to = ["u_rst_cfg.chain"]
 reason = "the configuration reset is asserted and released through a two-stage synchronizer of cfg_clk"
 
+# Faults of the CFGSTS error flag
+[[fault]]
+patch = "tests/cases/faults/resp_err_no_cfg_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/resp_err_clear_ignores_data.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/resp_err_decerr_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/resp_err_set_by_okay.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/resp_err_core_reset_clears.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/resp_err_write_errors_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/resp_err_clear_needs_wstrb.patch"
+fails = "bench"
