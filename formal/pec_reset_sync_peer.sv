@@ -345,7 +345,7 @@ module pec_reset_sync_peer #(
   // registers of a copy that the outputs do not show
 `define CONFIG_REGISTERS(path) { \
     path.core_chain, path.u_rst_cfg.chain, path.u_rst_cfg.peer_in_reset, \
-    path.u_axil.state, path.u_axil.target, path.u_axil.write, \
+    path.u_axil.state, path.u_axil.target, path.u_axil.write, path.u_axil.resp_err, \
     path.u_axil.req, path.u_axil.req_we, path.u_axil.req_addr, path.u_axil.req_wdata, path.u_axil.req_wstrb, \
     path.u_cfg_xfer.state, path.u_cfg_xfer.ack, path.u_cfg_xfer.ack_rdata, path.u_cfg_xfer.high_select, \
     path.u_cfg_xfer.mem_pe, path.u_cfg_xfer.counter_clear, path.u_cfg_xfer.issue, \
