@@ -13,6 +13,8 @@
 #   make worst-paths     worst ten setup and hold paths of each level, mode and corner, after sign-off
 #   make hop-paths       worst hops between the southern tiles and their SRAMs or the router, after sign-off
 #   make crossings       signals between the cluster's floorplan regions, as the plan counts them
+#   make register-table  every register group of both levels at the workload: enable, load rate, power
+#   make power-breakdown each level's power by kind and unit from its last whole sign-off, against BEFORE if set
 #   make clock-tree-report   the tile's clock tree at slow and fast and its power at typical, after sign-off
 #   make scan-enable-report  the tile's scan_en tree in shift mode at slow, after sign-off and hand-off
 #   make clock-tree-picture  the tile's clock tree drawn over its layout, after clock-tree-report
@@ -39,6 +41,7 @@ include model/model.mk
 include checks/checks.mk
 include formal/formal.mk
 include tools/eco.mk
+include flow/power/power.mk
 
 .PHONY: help early early-tile early-cluster signoff-function ci
 
@@ -110,6 +113,23 @@ worst-paths:
 	  $(call worst_paths_run,$(level),$(mode),$(corner),$(call worst_paths_database,$(level)),\
 	    build/signoff/$(level),$(level)) &&))) true
 	@grep -H "largest" $(WORST_PATHS)/pec_tile_*_slow.txt $(WORST_PATHS)/pec_cluster_*_slow.txt
+
+# Power by kind of cell and by unit, from sign-off's per-instance power of the last whole run of each level
+# BEFORE_TILE and BEFORE_CLUSTER name the sign-off folders of an earlier release to compare with.
+POWER_REPORTS := build/reports/power
+BEFORE_TILE ?=
+BEFORE_CLUSTER ?=
+
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(POWER_REPORTS)
+	python3 flow/power/breakdown.py $(BEFORE_TILE) build/signoff/pec_tile --tsv $(POWER_REPORTS)/pec_tile.tsv \
+		> $(POWER_REPORTS)/pec_tile.txt || { cat $(POWER_REPORTS)/pec_tile.txt; exit 1; }
+	python3 flow/power/breakdown.py $(BEFORE_CLUSTER) build/signoff/pec_cluster \
+		$(if $(BEFORE_CLUSTER),--tile-report $(BEFORE_TILE)/report.json) --tile-report build/signoff/pec_tile/report.json \
+		--tsv $(POWER_REPORTS)/pec_cluster.tsv > $(POWER_REPORTS)/pec_cluster.txt \
+		|| { cat $(POWER_REPORTS)/pec_cluster.txt; exit 1; }
+	@cat $(POWER_REPORTS)/pec_tile.txt $(POWER_REPORTS)/pec_cluster.txt
 
 # Signals between the cluster's floorplan regions, on the floorplan's netlist
 .PHONY: crossings
