@@ -1,4 +1,4 @@
-// Clock gate of the register file, one kit cell
+// Clock gate, one kit cell
 module pec_clock_gate (
   input  logic clk,
   input  logic enable,

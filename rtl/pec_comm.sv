@@ -6,6 +6,7 @@
 module pec_comm (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // EX
   input  logic        send,
@@ -100,62 +101,113 @@ module pec_comm (
     end
   end
 
-  // transmit words
-  always_ff @(posedge clk or negedge rst_n) begin
+  // transmit words, each behind its own clock gate
+  logic [2:0] tx_clk;
+
+  for (genvar i = 0; i < 3; i++) begin : g_tx_gate
+    pec_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (send_on[i]),
+      .test_enable(scan_en),
+      .gated_clk  (tx_clk[i])
+    );
+  end
+
+  always_ff @(posedge tx_clk[LINK_H] or negedge rst_n) begin
     if (!rst_n) begin
       nbr_h_tx_data <= '0;
-    end else if (send_on[LINK_H]) begin
+    end else begin
       nbr_h_tx_data <= a;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge tx_clk[LINK_V] or negedge rst_n) begin
     if (!rst_n) begin
       nbr_v_tx_data <= '0;
-    end else if (send_on[LINK_V]) begin
+    end else begin
       nbr_v_tx_data <= a;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge tx_clk[LINK_R] or negedge rst_n) begin
     if (!rst_n) begin
       rtr_tx_kind <= '0;
       rtr_tx_data <= '0;
-    end else if (send_on[LINK_R]) begin
+    end else begin
       rtr_tx_kind <= imm[5:4];
       rtr_tx_data <= {imm[3:0], b, a};
     end
   end
 
-  // receive words
+  // receive words, gated at the tree's leaves
+  // Their enables come from the tile's inputs, which leave little time, so each gate stands in place of a
+  // leaf and sees the clock one cell ahead of its registers, not three. A leaf drives eight registers.
   logic [15:0] rx_h_data;
   logic [15:0] rx_v_data;
   logic [1:0]  rx_r_kind;
   logic [35:0] rx_r_data;
+  logic [1:0]  rx_h_clk;
+  logic [1:0]  rx_v_clk;
+  logic [4:0]  rx_r_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rx_h_data <= '0;
-    end else if (nbr_h_rx_valid) begin
-      rx_h_data <= nbr_h_rx_data;
+  for (genvar i = 0; i < 2; i++) begin : g_rx_hv
+    pec_clock_gate u_h_leaf_gate (
+      .clk        (clk),
+      .enable     (nbr_h_rx_valid),
+      .test_enable(scan_en),
+      .gated_clk  (rx_h_clk[i])
+    );
+
+    pec_clock_gate u_v_leaf_gate (
+      .clk        (clk),
+      .enable     (nbr_v_rx_valid),
+      .test_enable(scan_en),
+      .gated_clk  (rx_v_clk[i])
+    );
+
+    always_ff @(posedge rx_h_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        rx_h_data[8*i +: 8] <= '0;
+      end else begin
+        rx_h_data[8*i +: 8] <= nbr_h_rx_data[8*i +: 8];
+      end
+    end
+
+    always_ff @(posedge rx_v_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        rx_v_data[8*i +: 8] <= '0;
+      end else begin
+        rx_v_data[8*i +: 8] <= nbr_v_rx_data[8*i +: 8];
+      end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rx_v_data <= '0;
-    end else if (nbr_v_rx_valid) begin
-      rx_v_data <= nbr_v_rx_data;
+  for (genvar i = 0; i < 5; i++) begin : g_rx_r_gate
+    pec_clock_gate u_leaf_gate (
+      .clk        (clk),
+      .enable     (rtr_rx_valid),
+      .test_enable(scan_en),
+      .gated_clk  (rx_r_clk[i])
+    );
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_rx_r
+    always_ff @(posedge rx_r_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        rx_r_data[8*i +: 8] <= '0;
+      end else begin
+        rx_r_data[8*i +: 8] <= rtr_rx_data[8*i +: 8];
+      end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge rx_r_clk[4] or negedge rst_n) begin
     if (!rst_n) begin
       rx_r_kind <= '0;
-      rx_r_data <= '0;
-    end else if (rtr_rx_valid) begin
+      rx_r_data[35:32] <= '0;
+    end else begin
       rx_r_kind <= rtr_rx_kind;
-      rx_r_data <= rtr_rx_data;
+      rx_r_data[35:32] <= rtr_rx_data[35:32];
     end
   end
 

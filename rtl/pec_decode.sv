@@ -259,8 +259,10 @@ module pec_decode #(
 
   assign condition_zero = condition == '0;
   assign rd_halt = issue && is_halt;
-  assign rd_setlc = issue && is_setlc;
-  assign rd_loop = issue && is_loop && !count_zero;
+  // The loop counters' clock gates take these without the stall term, which a LOOP or SETLC word never
+  // raises, so that their enable stays out of the stall-detect path.
+  assign rd_setlc = rd_valid && !interlock && is_setlc;
+  assign rd_loop = rd_valid && !interlock && is_loop && !count_zero;
   assign rd_taken = issue && (is_jump || (is_loop && !count_zero) || (is_beqz && condition_zero)
                               || (is_bnez && !condition_zero));
 

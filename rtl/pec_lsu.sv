@@ -5,6 +5,7 @@
 module pec_lsu (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // host slots
   input  logic        mem_hold,
@@ -65,18 +66,36 @@ module pec_lsu (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // address and write data, each behind its own clock gate
+  logic address_clk;
+  logic data_clk;
+
+  pec_clock_gate u_address_gate (
+    .clk        (clk),
+    .enable     (load || store),
+    .test_enable(scan_en),
+    .gated_clk  (address_clk)
+  );
+
+  pec_clock_gate u_data_gate (
+    .clk        (clk),
+    .enable     (store),
+    .test_enable(scan_en),
+    .gated_clk  (data_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
     if (!rst_n) begin
       dmem_addr <= '0;
-    end else if (load || store) begin
+    end else begin
       dmem_addr <= {thread, word_offset};
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       dmem_wdata <= '0;
-    end else if (store) begin
+    end else begin
       dmem_wdata <= store_data;
     end
   end

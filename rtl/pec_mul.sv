@@ -5,6 +5,7 @@
 module pec_mul (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // EX
   input  logic        enable,
@@ -20,12 +21,21 @@ module pec_mul (
   logic [31:0] product_q;
   logic [3:0]  shift_q;
 
-  // product register
-  always_ff @(posedge clk or negedge rst_n) begin
+  // product register, behind a clock gate
+  logic product_clk;
+
+  pec_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (enable),
+    .test_enable(scan_en),
+    .gated_clk  (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_q <= '0;
       shift_q <= '0;
-    end else if (enable) begin
+    end else begin
       product_q <= $signed(a) * $signed(b);
       shift_q <= shift;
     end

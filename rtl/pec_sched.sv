@@ -7,6 +7,7 @@
 module pec_sched (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // thread control
   input  logic        ctl_valid,
@@ -179,7 +180,6 @@ module pec_sched (
       for (int t = 0; t < 8; t++) begin
         cause[t] <= '0;
         saved_pc[t] <= '0;
-        count[t] <= '0;
       end
     end else begin
       for (int t = 0; t < 8; t++) begin
@@ -199,14 +199,35 @@ module pec_sched (
         end else if (pick && picked == 3'(t)) begin
           waiting[t] <= 1'b0;
         end
+      end
+    end
+  end
 
-        if (command_setlc && command_thread == 3'(t)) begin
-          count[t] <= command_data;
-        end else if (cur_thread == 3'(t) && rd_setlc) begin
-          count[t] <= rd_count;
-        end else if (cur_thread == 3'(t) && rd_loop) begin
-          count[t] <= cur_count - 16'd1;
-        end
+  // loop counters, each behind its own clock gate
+  for (genvar t = 0; t < 8; t++) begin : g_count
+    logic own_setlc;
+    logic count_load;
+    logic count_clk;
+
+    assign own_setlc = command_setlc && command_thread == 3'(t);
+    assign count_load = own_setlc || (cur_thread == 3'(t) && (rd_setlc || rd_loop));
+
+    pec_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (count_load),
+      .test_enable(scan_en),
+      .gated_clk  (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count[t] <= '0;
+      end else if (own_setlc) begin
+        count[t] <= command_data;
+      end else if (rd_setlc) begin
+        count[t] <= rd_count;
+      end else begin
+        count[t] <= cur_count - 16'd1;
       end
     end
   end

@@ -109,6 +109,7 @@ module pec_tile #(
   pec_sched u_sched (
     .clk         (clk),
     .rst_n       (local_rst_n),
+    .scan_en     (scan_en),
     .ctl_valid   (ctl_valid),
     .ctl_op      (ctl_op),
     .ctl_thread  (ctl_thread),
@@ -290,6 +291,7 @@ module pec_tile #(
   pec_comm u_comm (
     .clk            (clk),
     .rst_n          (local_rst_n),
+    .scan_en        (scan_en),
     .send           (ex_send),
     .recv           (ex_recv),
     .link           (ex_imm[LINK_MSB:LINK_LSB]),
@@ -324,6 +326,7 @@ module pec_tile #(
   pec_lsu u_lsu (
     .clk          (clk),
     .rst_n        (local_rst_n),
+    .scan_en      (scan_en),
     .mem_hold     (mem_hold),
     .hold_issue   (hold_issue),
     .hold_fetch   (hold_fetch),
@@ -356,6 +359,7 @@ module pec_tile #(
   pec_mul u_mul (
     .clk        (clk),
     .rst_n      (local_rst_n),
+    .scan_en    (scan_en),
     .enable     (ex_mul),
     .a          (ex_a),
     .b          (ex_b),
