@@ -1,4 +1,5 @@
-# Formal proofs of the mutants that no legal input sequence can kill (formal/README.rst).
+# Formal proofs of the mutants that no legal input sequence can kill, and of the loop counters' clock-gate
+# enable (formal/README.rst).
 # Each mutant is written from its RTL file by formal/mutate.py into build/formal/NAME.
 #
 #   make formal          every proof, each under build/formal/NAME/TASK
@@ -23,19 +24,26 @@ endef
 $(FORMAL_BUILD)/comm_v_capture/pec_comm_mutant.sv: rtl/pec_comm.sv $(FORMAL_MUTATE)
 	python3 $(FORMAL_MUTATE) comm_v_capture $@
 
+$(FORMAL_BUILD)/comm_r_capture/pec_comm_mutant.sv: rtl/pec_comm.sv $(FORMAL_MUTATE)
+	python3 $(FORMAL_MUTATE) comm_r_capture $@
+
 $(FORMAL_BUILD)/reset_sync_peer/pec_reset_sync_mutant.sv: rtl/pec_reset_sync.sv $(FORMAL_MUTATE)
 	python3 $(FORMAL_MUTATE) reset_sync_peer $@
 
-FORMAL_MUTANTS := $(FORMAL_BUILD)/comm_v_capture/pec_comm_mutant.sv \
+FORMAL_MUTANTS := $(FORMAL_BUILD)/comm_v_capture/pec_comm_mutant.sv $(FORMAL_BUILD)/comm_r_capture/pec_comm_mutant.sv \
 	$(FORMAL_BUILD)/reset_sync_peer/pec_reset_sync_mutant.sv
 
 .PHONY: formal formal-fault
 
 formal: $(FORMAL_MUTANTS)
+	$(call formal_run,fetch_predecode,proof,PASS)
 	$(call formal_run,comm_v_capture,proof,PASS)
+	$(call formal_run,comm_r_capture,proof,PASS)
 	$(call formal_run,reset_sync_peer,lemma,PASS)
 	$(call formal_run,reset_sync_peer,proof,PASS)
 
 formal-fault: $(FORMAL_MUTANTS)
+	$(call formal_run,fetch_predecode,fault,FAIL)
 	$(call formal_run,comm_v_capture,fault,FAIL)
+	$(call formal_run,comm_r_capture,fault,FAIL)
 	$(call formal_run,reset_sync_peer,fault,FAIL)

@@ -7,12 +7,17 @@ import sys
 
 # Each mutant names its source, its module and the exact text it changes.
 MUTANTS = {
-    # tile mutant 103: the V receive word is taken in every cycle
+    # tile mutant 103 of release 1.4: the V receive word is taken in every cycle, here through its leaf gates
     "comm_v_capture": (
         "rtl/pec_comm.sv",
         "pec_comm",
-        [("end else if (nbr_v_rx_valid) begin\n      rx_v_data <= nbr_v_rx_data;",
-          "end else if (1'b1) begin\n      rx_v_data <= nbr_v_rx_data;")],
+        [(".enable     (nbr_v_rx_valid),", ".enable     (1'b1),")],
+    ),
+    # tile mutant 5 of release 1.5: the fourth R receive leaf gate is always open
+    "comm_r_capture": (
+        "rtl/pec_comm.sv",
+        "pec_comm",
+        [(".enable     (rtr_rx_valid),", ".enable     (rtr_rx_valid || i == 3),")],
     ),
     # cluster mutant 20: the core's view of the configuration reset is stuck at 0
     "reset_sync_peer": (

@@ -42,6 +42,7 @@ module pec_comm_v_capture (
   pec_comm u_neighbour (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .send            (neighbour_send),
     .recv            (1'b0),
     .link            (neighbour_link),
@@ -104,6 +105,7 @@ module pec_comm_v_capture (
   pec_comm u_original (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .send            (send),
     .recv            (recv),
     .link            (link),
@@ -138,6 +140,7 @@ module pec_comm_v_capture (
   pec_comm_mutant u_mutant (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .send            (send),
     .recv            (recv),
     .link            (link),
