@@ -168,9 +168,9 @@ clock_tree = $(call layout_script,flow/common/clock_tree_report.tcl,$(patsubst %
 	SPEF=$(TILE_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(1)).spef REPORT=$(strip $(3)) TREE=$(strip $(4)) \
 	OFFSET='$(CLOCK_OFFSET_$(1))')
 
-# The fetch predecode registers see the clock late by plan (design plan, Tile clock tree): 0.08 ns at slow.
+# The fetch predecode registers see the clock late by plan (design plan, Tile clock tree): 0.12 ns at slow.
 # At fast the same delay cells give 0.038 ns, as run S8 measured.
-CLOCK_OFFSET_slow := u_fetch/queue_pre* 0.080
+CLOCK_OFFSET_slow := u_fetch/queue_pre* 0.120
 CLOCK_OFFSET_fast := u_fetch/queue_pre* 0.038
 
 # The power session runs in OpenROAD, whose power figures sign-off reports (tools/README.rst).

@@ -3,7 +3,8 @@
 #
 #   make checks              every check below
 #   make check-scan-shift    scan shift simulation through every chain of the tile and the cluster
-#   make check-rf-gating     register-file flip-flops behind clock gates
+#   make check-rf-gating     register-file flip-flops behind clock gates, and the tile's gated share
+#   make check-gating-cluster  the cluster's gated share of its own flip-flops
 #   make check-chains        scan chain count and balance of the tile and the cluster
 #   make check-topmetal2     no TopMetal2 in the cluster, and the kit's TM2.bR
 #   make check-flat-timing   the cluster with its tiles, from sign-off's netlists and parasitics
@@ -41,13 +42,13 @@ CHECK_SRAM_MODELS := $(SRAM_KIT)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 	$(SRAM_KIT)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(foreach macro,$(CLUSTER_SRAMS),$(SRAM_KIT)/verilog/$(macro).v)
 
-.PHONY: checks check-scan-shift check-scan-shift-tile check-scan-shift-cluster check-rf-gating check-chains \
+.PHONY: checks check-scan-shift check-scan-shift-tile check-scan-shift-cluster check-rf-gating check-gating-cluster check-chains \
 	check-chains-tile check-chains-cluster check-topmetal2 check-flat-timing check-utilization check-channels \
 	check-spares check-faults check-scan-shift-fault check-rf-gating-fault check-chains-fault check-topmetal2-fault \
 	check-flat-timing-fault check-utilization-fault check-channels-fault check-spares-fault
 
 # Every check runs, and the target fails if any of them failed
-CHECKS := check-scan-shift-tile check-scan-shift-cluster check-rf-gating check-chains-tile check-chains-cluster \
+CHECKS := check-scan-shift-tile check-scan-shift-cluster check-rf-gating check-gating-cluster check-chains-tile check-chains-cluster \
 	check-topmetal2 check-flat-timing check-utilization check-channels check-spares
 # A miss listed in signoff/pending is reported as open and does not fail the target.
 checks:
@@ -135,6 +136,10 @@ check-scan-shift-cluster: $(CHECK_CLUSTER)/scan/Vscan_shift_tb $(CHECK_CLUSTER)/
 check-rf-gating: $(CHECK_TILE)/netlist.v
 	@$(call check_script,checks/rf_gating.tcl,$(CHECK_TILE)/rf_gating.log,\
 		NETLIST=$< LEFS='$(CHECK_LEFS)' REGISTERS=$$((8 * $(NUM_REGS) * 16)))
+
+check-gating-cluster: $(CHECK_CLUSTER)/netlist.v
+	@$(call check_script,checks/rf_gating.tcl,$(CHECK_CLUSTER)/gating.log,\
+		NETLIST=$< LEFS='$(CHECK_CLUSTER_LEFS)' TOP=pec_cluster)
 
 # TopMetal2
 # How it was seen to fail: check-topmetal2-fault adds two 10 x 100 um TopMetal2 straps 3 um apart to the

@@ -21,6 +21,11 @@ gds = "build/flow/pec_cluster/orfs/results/ihp-sg13g2/pec_cluster/base/6_final.g
 figure = "die_area_um2"
 max = 4080400
 
+# Power at the workload, 15% below release 1.4.1's 73.606 mW (design plan, Power recovery)
+[[goal]]
+figure = "power_mw"
+max = 62.57
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pec_cluster/func.sdc"]
@@ -105,3 +110,18 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/resp_err_clear_needs_wstrb.patch"
 fails = "bench"
+
+# Faults of the clock gates' enables
+[[fault]]
+patch = "tests/cases/faults/gate_count_misses_loop.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/gate_tx_wrong_link.patch"
+fails = "bench"
+
+# Loop counters of every thread, set by the host and by SETLC words
+[[extra_bench]]
+top = "pec_loop_counter_tb"
+files = ["tb/pec_isa_pkg.sv", "tb/pec_loop_counter_tb.sv"]
+plusargs = ["+test=host", "+test=program"]

@@ -7,11 +7,17 @@ synth = "build/flow/pec_tile/synth/regs8/pec_tile.v"
 def = "build/flow/pec_tile/orfs/results/ihp-sg13g2/pec_tile/base/6_final.def"
 gds = "build/flow/pec_tile/orfs/results/ihp-sg13g2/pec_tile/base/6_final.gds"
 
-# Outline of release 1.1, frozen before its closure runs: a die of 654.24 x 653.94 um, 169 rows of core.
-# It tightens the limits' outline goal, which keeps the outline frozen at RTL freeze.
+# Outline of release 1.5, frozen before its closure runs: a die of 642.72 x 642.60 um, 166 rows of core
+# (design plan, Sizes and margins). It tightens the limits' outline goal, which keeps the outline frozen at
+# RTL freeze.
 [[goal]]
 figure = "die_area_um2"
-max = 427834
+max = 413012
+
+# Power at the workload, 15% below release 1.4.1's 10.004 mW (design plan, Power recovery)
+[[goal]]
+figure = "power_mw"
+max = 8.50
 
 [[mode]]
 name = "func"
@@ -60,3 +66,23 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Loop counters of every thread, set by the host and by SETLC words
+[[extra_bench]]
+top = "pec_loop_counter_tb"
+files = [
+  "rtl/pec_reset_sync.sv",
+  "rtl/pec_sram_1p256x32.sv",
+  "rtl/pec_sram_1p256x16.sv",
+  "rtl/pec_sram_2p256x32.sv",
+  "rtl/pec_pe_mem.sv",
+  "rtl/pec_axil_slave.sv",
+  "rtl/pec_cfg_xfer.sv",
+  "rtl/pec_router.sv",
+  "rtl/pec_stream_in.sv",
+  "rtl/pec_stream_out.sv",
+  "rtl/pec_cluster.sv",
+  "tb/pec_isa_pkg.sv",
+  "tb/pec_loop_counter_tb.sv"
+]
+plusargs = ["+test=host", "+test=program"]

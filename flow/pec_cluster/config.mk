@@ -44,6 +44,9 @@ export SETUP_SLACK_MARGIN = 0.2
 # The outline hook cuts the notch and places every pin, partly on the notch's inner edges, which the pin
 # placer can't reach. Given as the footprint script, it also keeps the pin placer off them.
 export DIE_AREA = 0 0 2020 2020
+# Tile frames: release 1.2's tile die, in whose inner corners the smaller tiles of release 1.5 stand, so that
+# the channels, SRAMs, pins and straps stay where release 1.2 put them (macros.tcl, pins.tcl, pdn.tcl)
+export CLUSTER_TILE_FRAME = 654.24 653.94
 export CORE_AREA = 4.8 3.78 2015.04 2014.74
 export MAKE_TRACKS = $(CLUSTER_FLOW)/tracks.tcl
 export FOOTPRINT_TCL = $(CLUSTER_FLOW)/floorplan.tcl

@@ -43,27 +43,36 @@ proc place_at {inst x y orient} {
 }
 
 # Tiles
+# Each tile stands in the corner of its frame that faces the grid's centre, and the frames stand a channel
+# apart, so a tile smaller than its frame keeps the channels at their width and place.
 set west 15.0
 set south_channel 158.76
 set channel 30.0
+lassign $::env(CLUSTER_TILE_FRAME) frame_width frame_height
 set tile_sw [find_macro pec_tile *tile_sw]
 set tile_se [find_macro pec_tile *tile_se]
 set tile_nw [find_macro pec_tile *tile_nw]
 set tile_ne [find_macro pec_tile *tile_ne]
+set tile_width [micron [[$tile_sw getMaster] getWidth]]
+set tile_height [micron [[$tile_sw getMaster] getHeight]]
+if {$tile_width > $frame_width || $tile_height > $frame_height} {
+    utl::error FLW 917 [format "tile of %.2f x %.2f um is larger than its frame of %.2f x %.2f um" \
+        $tile_width $tile_height $frame_width $frame_height]
+}
 
 # Rounding down to the site grid narrows the channels, never widens them.
-place_at $tile_sw $west $south_channel R0
-set east_x [expr {[micron [[$tile_sw getBBox] xMax]] + $channel}]
-set north_y [expr {[micron [[$tile_sw getBBox] yMax]] + $channel}]
-place_at $tile_se $east_x [micron [[$tile_sw getBBox] yMin]] MY
-place_at $tile_nw [micron [[$tile_sw getBBox] xMin]] $north_y MX
+set east_x [expr {$west + $frame_width + $channel}]
+set north_y [expr {$south_channel + $frame_height + $channel}]
+place_at $tile_sw [expr {$east_x - $channel - $tile_width}] [expr {$north_y - $channel - $tile_height}] R0
+place_at $tile_se $east_x [expr {$north_y - $channel - $tile_height}] MY
+place_at $tile_nw [expr {$east_x - $channel - $tile_width}] $north_y MX
 place_at $tile_ne $east_x $north_y R180
 
 # The column between the NE tile and the notch carries the north arm's wires to the router at the notch's
 # inner corner. The south channel carries the southern tiles' memory and router wires east.
 set notch [expr {0.7 * $side}]
-set grid_east [micron [[$tile_ne getBBox] xMax]]
-set grid_north [micron [[$tile_ne getBBox] yMax]]
+set grid_east [expr {[micron [[$tile_ne getBBox] xMin]] + $frame_width}]
+set grid_north [expr {[micron [[$tile_ne getBBox] yMin]] + $frame_height}]
 set grid_south [micron [[$tile_sw getBBox] yMin]]
 set column [expr {$notch - $grid_east}]
 if {$column < 60.0} { utl::error FLW 912 [format "column of %.1f um east of the tiles, 60 needed; the outline is too small" $column] }
@@ -78,18 +87,20 @@ proc place_pair {owner tile y orient} {
     set data_width [micron [[$data getMaster] getWidth]]
     set gap $::pair_gap
     if {[string index $owner 1] eq "w"} {
-        set left [micron [[$tile getBBox] xMin]]
-        place_at $program $left $y $orient
+        place_at $program $::west $y $orient
+        set left [micron [[$program getBBox] xMin]]
         place_at $data [expr {$left + $program_width + $gap}] $y $orient
     } else {
-        set right [micron [[$tile getBBox] xMax]]
+        set right $::grid_east
         place_at $program [expr {$right - $program_width}] $y $orient
         place_at $data [expr {$right - $program_width - $gap - $data_width}] $y $orient
     }
     return [expr {$y + [micron [[$program getMaster] getHeight]]}]
 }
 
-# North arm: the NW and NE pairs over their tiles, pins down across the read registers' channel
+# North arm: the NW and NE pairs over their tiles' frames, pins down across the read registers' channel
+set ::west $west
+set ::grid_east $grid_east
 set ::pair_gap 10.0
 set edge_margin 15.0
 set read_channel 50.0

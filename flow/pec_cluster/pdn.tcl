@@ -17,7 +17,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # and the TopMetal1 tracks between the pairs carry the wires between the north arm and the rest over the
 # tiles. A pair over the channel between the western and eastern tiles, or over the column between the NE
 # tile and the notch, would stack vias down to every rail there and take the tracks that their vertical
-# wires need, so the first offset from 20 um that keeps every pair clear of both is taken.
+# wires need, so the first offset from 20 um that keeps every pair clear of both is taken. The column is
+# taken from the NE tile's frame.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -26,8 +27,8 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "pec_tile"} continue
     if {[string match *tile_sw [$inst getName]]} { set channel_west [expr {double([[$inst getBBox] xMax]) / $dbu}] }
     if {[string match *tile_se [$inst getName]]} { set channel_east [expr {double([[$inst getBBox] xMin]) / $dbu}] }
-    if {[string match *tile_ne [$inst getName]]} { set column_west [expr {double([[$inst getBBox] xMax]) / $dbu}] }
 }
+set column_west [expr {$channel_east + [lindex $::env(CLUSTER_TILE_FRAME) 0]}]
 set windows [list $channel_west $channel_east $column_west $notch_x]
 set pitch 151.2
 set pair 16.0

@@ -58,12 +58,11 @@ place_row $streams Metal3 y [expr {$side - 340.0}] 4.2 0.0 1.0
 # The clocks and resets stand in the middle of the row, below the centre of the grid, where the tiles' clock
 # pins meet, so that the trees reach the north arm and the east arm alike. The AXI4-Lite write channels and
 # the scan inputs are west of them, the read channels and the scan outputs east. The grid starts 15 um from
-# the west edge and its channel is 30 um wide (macros.tcl). The pins stand two tracks apart, so that their
-# wires fan out over most of the south channel.
+# the west edge, its tile frames are CLUSTER_TILE_FRAME wide and its channel is 30 um (macros.tcl). The pins
+# stand two tracks apart, so that their wires fan out over most of the south channel.
 set south [port_names $block {scan_in s_axil_aw* s_axil_w* s_axil_b* clk rst_n cfg_clk cfg_rst_n scan_en
     s_axil_ar* s_axil_r* scan_out}]
-set tile_width [expr {double([[[ord::get_db] findMaster pec_tile] getWidth]) / $dbu}]
-set grid_centre [expr {15.0 + $tile_width + 15.0}]
+set grid_centre [expr {15.0 + [lindex $::env(CLUSTER_TILE_FRAME) 0] + 15.0}]
 set pin_step 7.6
 set first_clock [lsearch -exact $south clk]
 place_row $south Metal2 x [expr {$grid_centre - $pin_step * ($first_clock + 2)}] $pin_step 0.0 1.0

@@ -15,16 +15,21 @@ set clock_net [[$block findBTerm clk] getNet]
 # Sinks
 # The fetch predecode registers take the word from the imem_rdata port through the predecoder and the queue's
 # multiplexer, the longest port path of the tile, while their outputs have over a nanosecond to spare. They
-# get their own leaves, behind a second delay buffer, and see the clock 0.08 ns after the other registers,
-# within the port check's 2% of the period.
-set predecode_skew 0.08
+# get their own leaves, behind a second delay buffer, and see the clock 0.12 ns after the other registers,
+# within the port check's 2% of the period. The port budgets count from a reference register whose late
+# arrival stood 0.06 ns above the mean at slow in release 1.4 and up to 0.13 ns with release 1.5's gates, so
+# the offset grew from 0.08 ns.
+set predecode_skew 0.12
 set gates {}
+set leaf_gates {}
 set registers {}
 set predecode {}
 foreach iterm [$clock_net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] && [string match *leaf_gate* [$inst getName]]} {
+        lappend leaf_gates $iterm
+    } elseif {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
         lappend gates $iterm
     } elseif {[string match u_fetch/queue_pre* [$inst getName]]} {
         lappend predecode $iterm
@@ -35,9 +40,10 @@ foreach iterm [$clock_net getITerms] {
 if {![llength $gates] || ![llength $registers]} { error "clock tree: no clock gates or no free registers on clk" }
 
 # Gated registers
-# A register's sixteen bits lie along the register file's bit columns, some 300 um apart. Each clock gate is
-# moved to the centre of its bits and drives a single inverter beside it, so that the weak gate sees a small
-# load. That inverter drives one more for each half of the register.
+# A register-file register's sixteen bits lie along the register file's bit columns, some 300 um apart, and
+# the other gates' registers sit together in their unit. Each clock gate is moved to the centre of its bits
+# and drives a single inverter beside it, so that the weak gate sees a small load. That inverter drives one
+# leaf for every eight registers, and at least two.
 set dbu [$block getDbUnitsPerMicron]
 set index 0
 foreach gate [lsort -command {apply {{a b} { string compare [[$a getInst] getName] [[$b getInst] getName] }}} $gates] {
@@ -48,7 +54,8 @@ foreach gate [lsort -command {apply {{a b} { string compare [[$a getInst] getNam
     set items [tree_pin_items $loads]
     lassign [tree_centre $items] x y
     [$gate getInst] setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
-    set halves [tree_level $items $inverters 8 2 1000 $effort clk_gate${index}_leaf]
+    set leaf_count [expr {max(2, ([llength $items] + 7) / 8)}]
+    set halves [tree_level $items $inverters 8 $leaf_count 1000 $effort clk_gate${index}_leaf]
     tree_level $halves $inverters 8 1 1000 $effort clk_gate${index}_output
     incr index
 }
@@ -67,6 +74,24 @@ proc even_level {items span prefix} {
 set leaves [even_level [tree_pin_items $registers] 250 clk_leaf]
 set pre_leaves [even_level $leaves 400 clk_pre]
 set delays [tree_level $pre_leaves $buffers 1 1 0 $effort clk_delay]
+
+# Gates at the leaves
+# A leaf gate hangs on a twig like the register file's gates, but drives one buffer for every eight of its
+# registers in place of their output inverter and two leaves, so that it sees the clock only a buffer and its
+# own delay ahead of them. Its registers are six cells from clk and are balanced to the same arrival. The
+# kit's gate is too weak to drive eight clock pins itself.
+set leaf_gate_index 0
+foreach gate $leaf_gates {
+    set loads {}
+    foreach iterm [[[[$gate getInst] findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set items [tree_pin_items $loads]
+    lassign [tree_centre $items] x y
+    [$gate getInst] setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    tree_level $items $buffers 8 [expr {([llength $items] + 7) / 8}] 1000 $effort clk_leaf_gate${leaf_gate_index}_leaf
+    incr leaf_gate_index
+}
 set late_leaves [even_level [tree_pin_items $predecode] 250 clk_late_leaf]
 set late_pre [even_level $late_leaves 400 clk_late_pre]
 set late_delay [tree_level $late_pre $buffers 1 1 0 $effort clk_late_delay]
@@ -77,7 +102,7 @@ lappend delays {*}[tree_level $late_delay $buffers 1 1 0 $effort clk_late_extra]
 # gates see a rising edge. Below a quarter of the largest size a step changes their delay by more than the
 # lower levels can make up for, so they get no smaller.
 set upper_cells [lrange $inverters 2 end]
-set twigs [tree_level [concat [tree_pin_items $gates] $delays] $upper_cells 8 1 1000 $effort clk_twig]
+set twigs [tree_level [concat [tree_pin_items [concat $gates $leaf_gates]] $delays] $upper_cells 8 1 1000 $effort clk_twig]
 set branches [tree_level $twigs $upper_cells 8 4 1000 $effort clk_branch]
 set trunk [tree_level $branches $upper_cells 8 1 2000 $effort clk_trunk]
 
@@ -94,10 +119,10 @@ global_connect
 
 # Tree cells by level
 set tree [tree_buffers $clock_net]
-foreach gate $gates { lappend tree {*}[tree_buffers [[[$gate getInst] findITerm GCLK] getNet]] }
+foreach gate [concat $gates $leaf_gates] { lappend tree {*}[tree_buffers [[[$gate getInst] findITerm GCLK] getNet]] }
 set by_level [dict create]
 foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $tree] {
-    set level [regsub {^clk_gate[0-9]+_} [regsub {_[0-9]+$} [$inst getName] {}] {clk_gate_}]
+    set level [regsub {^clk_(leaf_)?gate[0-9]+_} [regsub {_[0-9]+$} [$inst getName] {}] {clk_\1gate_}]
     dict lappend by_level $level $inst
     [tree_output_net $inst] setSigType CLOCK
 }
@@ -145,6 +170,9 @@ set spare 0.005
 foreach round {1 2 3} {
     tree_balance [dict get $by_level clk_gate_output] $inverters clk $target $scene $slew 2 tree_sinks $spare
     tree_balance [dict get $by_level clk_delay] $delay_cells clk $target $scene $slew 2 tree_sinks $spare
+    if {[dict exists $by_level clk_leaf_gate_leaf]} {
+        tree_balance [dict get $by_level clk_leaf_gate_leaf] $buffers clk $target $scene $slew 2 tree_sibling_sinks $spare
+    }
     tree_balance [dict get $by_level clk_pre] $inverters clk $target $scene $slew 2 tree_sinks $spare
     tree_balance [dict get $by_level clk_late_extra] $delay_cells clk $late $scene $slew 2 tree_sinks $spare
     tree_balance [dict get $by_level clk_late_delay] $delay_cells clk $late $scene $slew 2 tree_sinks $spare
@@ -154,9 +182,12 @@ foreach round {1 2 3} {
     tree_balance [dict get $by_level clk_late_leaf] $inverters clk $late $scene $slew 2 tree_sibling_sinks $spare
 }
 proc pins_of {iterms} { lmap iterm $iterms { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" } }
-puts [format "Clock tree: target %.3f ns, gated %.3f ns, free %.3f ns, predecode %.3f ns" $target \
+set leaf_gated_pins {}
+foreach gate $leaf_gates { lappend leaf_gated_pins {*}[tree_sinks [$gate getInst]] }
+puts [format "Clock tree: target %.3f ns, gated %.3f ns, free %.3f ns, predecode %.3f ns, gated at leaves %s ns" $target \
     [tree_arrival $gated_pins clk $scene] [tree_arrival [pins_of $registers] clk $scene] \
-    [tree_arrival [pins_of $predecode] clk $scene]]
+    [tree_arrival [pins_of $predecode] clk $scene] \
+    [expr {[llength $leaf_gated_pins] ? [format %.3f [tree_arrival $leaf_gated_pins clk $scene]] : "none"}]]
 
 # Keep the tree
 # Later repair must neither resize nor remove these cells.

@@ -22,8 +22,8 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export TILE_UTILIZATION = 52
 export TILE_REPAIR_GROWTH = 0.049
 export TILE_CORE_MARGIN = 6.0
-# Frozen outline of release 1.1: 169 rows, a die of 654.24 x 653.94 um
-export TILE_ROWS = 169
+# Frozen outline of release 1.5: 166 rows, a die of 642.72 x 642.60 um (design plan, Sizes and margins)
+export TILE_ROWS = 166
 export PRE_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl
 export MAKE_TRACKS = $(TILE_FLOW)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
