@@ -320,3 +320,67 @@ plan and the project.
      - Figures are recorded only in run S9 and committed; a moved figure in
        the release run is a failure to explain.
      - The release record of 1.4.1.
+
+Findings on the power recovery plan (release 1.5)
+-------------------------------------------------
+
+The plan for release 1.5, clock gates for registers that load rarely at both
+levels with release 1.4.1's flag folded into the RTL, was reviewed in the
+same way before it was written up as work, by one reviewer with the
+requirements, the plan and the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The tile's power target rested on registers that the plan's own
+       enable rule left free: the saved PCs load on ``rd_switch``, the loop
+       counters on an enable through ``issue``, and the fetch queue shifts
+       in most cycles, so the tile would land near 9.0 mW against its
+       target.
+     - high
+     - A table of every register group's enable source and load rate comes
+       first; an enable is exact and formed from earlier signals where the
+       specification shows them equal (LOOP and SETLC never stall, so the
+       loop counters need no stall term); the queue and saved PCs stay
+       free; the target is 15% below release 1.4.1 (tile 8.50 mW).
+     - ``make register-table`` (runs/tables, run S10); the loop counters'
+       enable proved in ``make formal`` (``fetch_predecode``); sign-off's
+       power item against the tile's goal.
+   * - F2
+     - The program SRAMs already read only on an issued fetch, the
+       write-back register already loads only on a write, and the
+       configuration transfer's performance counters count in every cycle,
+       so a cluster target that counted on them needed the top's other
+       logic cut by up to 65%.
+     - medium
+     - Those items are dropped, the counters stay free, and the cluster's
+       target is 62.57 mW, 15% below release 1.4.1.
+     - The top's rows of the register table; sign-off's power item against
+       the cluster's goal.
+   * - F3
+     - A gate sees the clock about 0.5 ns ahead of its registers, so an
+       enable that comes from a tile input loses that from the 1.275 ns of
+       the port budget, and register-fed enables lose more than the hold
+       logic they replace gave.
+     - medium
+     - Gates are admitted only where the enable path keeps the tile's
+       +0.10 ns; the receive words, enabled from tile inputs, get leaf gates
+       that see the clock a buffer and their own delay ahead.
+     - The enable paths in the S10 record; the tile's port budgets and
+       setup in sign-off.
+   * - F4
+     - The hold logic that the gates replace takes 3,300 to 6,200 um2 off
+       the tile, so its utilization leaves 52% +- 0.31 on the old outline,
+       and run S5's one-row shrink had already tightened the routing.
+     - medium
+     - The outline is derived again (166 rows, three fewer) and judged at
+       global route against run S5's 113% before it is frozen.
+     - The CI floorplan check (placed utilization); the global-route
+       figures in the S10 record.

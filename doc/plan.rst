@@ -248,14 +248,17 @@ The routed tile, drawn from its final DEF by ``make pictures``.
 Tile clock tree
 ~~~~~~~~~~~~~~~
 
-The tile's clock reaches 1,816 registers: the register file's 1,024 bits
-behind 64 clock gates, one for each 16-bit register, and 792 free registers.
-Liberty allows eight loads on a net, the clock pin stands at the tile's inner
-corner, and the register file fills the north and east of the core while the
-free registers sit mostly in the south and west. The tree is built from this
-plan by the tile's clock-tree hook ahead of the flow's tree step, which keeps
-it, so it comes out the same on every run and after a small change of outline:
-the levels do not depend on where the registers lie, only the groups and sizes
+The tile's clock reaches 1,816 registers. Since release 1.5, 1,352 of them
+sit behind 87 clock gates: the register file's 1,024 bits behind 64 gates,
+one for each 16-bit register, 258 more behind 14 gates of the same kind, and
+the 70 bits of the receive words behind 9 leaf gates (see `Clock gating
+(release 1.5)`_). The other 464 registers are free. Liberty allows eight
+loads on a net, the clock pin stands at the tile's inner corner, and the
+register file fills the north and east of the core while the free registers
+sit mostly in the south and west. The tree is built from this plan by the
+tile's clock-tree hook ahead of the flow's tree step, which keeps it, so it
+comes out the same on every run and after a small change of outline: the
+levels do not depend on where the registers lie, only the groups and sizes
 do.
 
 ========================= ======== ================================================
@@ -264,13 +267,17 @@ Level                     Cells    Drives
 Root                      1        the trunk, from just inside the core below the clk pin
 Trunk                     1        four branches, from the centre of the branches
 Branch                    4        the twigs of its quarter
-Twig                      16       up to eight clock gates or delay buffers
-Clock gate                64       one inverter beside it (gated registers only)
-Gate output               64       two leaves, one for each half of its register
-Delay buffer              19       one pre-leaf inverter (free registers only)
-Pre-leaf                  18       up to eight leaves
-Leaf                      244      up to eight registers (128 below gates)
+Twig                      16       up to eight clock gates, leaf gates or delay buffers
+Clock gate                78       one inverter beside it
+Gate output               78       one leaf for every eight registers, at least two
+Leaf gate                 9        one buffer for its eight registers
+Leaf-gate buffer          9        up to eight registers
+Delay buffer              13       one pre-leaf inverter (free registers only)
+Pre-leaf                  13       up to eight leaves
+Leaf                      232      up to eight registers (162 below gates)
 ========================= ======== ================================================
+
+Counts are those of run S10 (the predecode registers' own chain included).
 
 Every level above the gates is an inverter, since an inverter here is about
 twice as fast as a buffer of the same size. Four of them sit above the gates,
@@ -312,9 +319,12 @@ The fetch predecode registers (``u_fetch/queue_pre``) are the one exception.
 They take the returning word from the ``imem_rdata`` port through the
 predecoder and the queue's multiplexer, the tile's longest port path, while
 their outputs have over a nanosecond to spare. They hang from leaves of their
-own behind a second delay buffer and see the clock 0.08 ns after the other
+own behind a second delay buffer and see the clock 0.12 ns after the other
 registers, within the 2% of the period by which a port register may differ
-from the mean.
+from the mean. The port budgets count from a reference register near the
+mean whose late arrival at slow stood 0.06 ns above the mean in release 1.4
+and up to 0.13 ns above it with release 1.5's gates, so release 1.5 moved the
+offset from 0.08 to 0.12 ns.
 
 On the routed tile of run S7 the tree has 405 cells besides the 64 gates,
 and the registers see the clock at a mean of 0.873 ns at the slow corner
@@ -410,6 +420,60 @@ stage finds the nearest free spare of a kind from the database itself, with
 no list to keep. ``make check-spares`` reports the groups, their share of the
 placed cells, the largest distance from a cell to a group and the free spares.
 
+Clock gating (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 cuts power at the workload by gating the clock of registers that
+load in few cycles. ``make register-table`` lists every register group of
+both levels at the workload run, with its enable, where the enable comes
+from, its load rate and sign-off's power of its flip-flops; the table of
+release 1.4.1 is in ``runs/tables``, and it decided every choice below.
+
+A free flip-flop takes about 5.6 uW at the workload, almost all of it in its
+clock pin, and about 0.9 uW more in its share of a leaf (a free leaf takes
+6.9 uW and drives about seven registers). A gated flip-flop keeps the power
+of its data pins (0 to 1.5 uW, more where its D input follows a busy bus) and
+takes its clock power only in the cycles that load it. A gate costs about
+2.1 uW, since its own clock pin switches in every cycle, while its output
+inverter and leaves switch only when it opens (figures of run S10's tile).
+A group of n flip-flops with load rate r and data-pin power d therefore saves
+about n (6.5 (1 - r) - d) - 2.1 uW. That pays for almost any group with r
+below 0.6, so the rule is set by timing, routing and the number of gates
+instead: a group is gated when it is 8 bits or wider, loads in under 60% of
+the cycles, and its enable is exact and on time.
+
+Exact means that the register loads in the same cycles as before, because
+it has no hold logic left. On time means that the enable path keeps the
+tile's setup floor although the gate sees the clock ahead of its registers
+(three cells for a gate on a twig). An enable that goes through the same
+cycle's stall detection or thread selection is taken only where the
+specification shows it equal to one that does not, and an enable from a tile
+input gets a leaf gate, which sees the clock only a buffer and its own delay
+ahead. Every gate is a ``pec_clock_gate`` with its test enable on
+``scan_en``, so shift mode clocks every register.
+
+========================== ======== ======== ======================= ============================
+Tile group                 Bits     Load     Enable from             Gate
+========================== ======== ======== ======================= ============================
+Loop counters, a thread    16 x 8   0.037    RD word, no stall term  on a twig, one a thread
+Transmit words H, V, R     16+16+38 0.037    EX (``send_on``)        on a twig, one a link
+Data memory address, data  8, 16    0.000    EX (load, store)        on a twig, one each
+Product and shift          36       0.330    EX (``ex_mul``)         on a twig
+Receive words H, V, R      16+16+38 0.110    tile inputs (valid)     at the leaves, eight bits each
+Register file              1,024    0.009    W1 write hits           on a twig, one a register
+========================== ======== ======== ======================= ============================
+
+Free in the tile: the fetch queue (it shifts on most issues and its enable is
+thread selection), the EX registers (they load on ``issue``, 66%), the
+write-back and MW registers (59%), the saved PCs and stall causes (their
+enable is the stall itself), the thread-control command registers and the
+returned load word (they load in every cycle). The loop counters' enable
+drops the stall term of ``issue``, which a LOOP or SETLC word never raises
+because its predecoded needs are all zero (``make formal`` proves it), so
+the stall-detect-to-thread-select loop gains no load. In all, 1,352 of the
+tile's 1,816 flip-flops are behind 87 gates (74%), 328 of them in the new
+groups.
+
 Cluster
 ~~~~~~~
 
@@ -493,6 +557,36 @@ at 51.9%. Two rows of margin on each side give a die of 654.24 x 653.94 um,
 which is the frozen outline of release 1.1. The re-outlined tile placed at
 51.9% (run S5), and with its clock tree and hold repair it fills 54.0% of the
 core at global route.
+
+Release 1.5's clock gates take the hold logic out of 328 registers, so its
+netlist is smaller and the tile is sized again, this time from the measured
+placement, because the forecast of 4.9% repair growth no longer holds:
+
+=============================================== ==============
+Step                                            Area (um2)
+=============================================== ==============
+Cells at synthesis                              169,097
+Scan twins of 1,816 flip-flops                  +26,360
+Forecast repair, 4.9%                           +9,577
+Forecast placed cells                           205,034
+Placed cells as measured (run S10)              about 205,800
+Core at 52%, measured cells                     395,800
+=============================================== ==============
+
+A square core of 395,800 um2 is 629.1 um on a side, or 166.4 rows. The
+forecast asks for 167 rows, but the tile placed there at 51.6%, outside
+52% +- 0.31, while 166 rows (627.36 x 627.48 um) placed it at 52.3%, so the
+core takes 166 rows and the die is 642.72 x 642.60 um, three rows smaller
+than release 1.1's. The register file's read trees keep all their wires on
+the smaller core, so the outline was judged at global route before it was
+frozen: its tightest area reached 105 to 110% of what detailed routing can
+fill, against 113% in run S5, and the router left no violation.
+
+The cluster keeps release 1.2's outline, SRAMs, pins and grid. Each tile
+stands in the corner of its release 1.2 frame (654.24 x 653.94 um) that
+faces the grid's centre, so the channels between the tiles keep their
+places and widths and every other object is placed from the frames, as
+before; the tiles move 7.68 um inward in x and 7.56 um in y.
 
 Release 1.1 set the cluster's side S from the tile grid, a router column of
 about 100 um beside the notch and a south band of 250 um for the southern
