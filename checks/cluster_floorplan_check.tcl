@@ -329,7 +329,12 @@ proc clock_port {iterm} {
         set driver ""
         foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver $pin } }
         if {$driver eq ""} break
-        set inputs [lmap pin [[$driver getInst] getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+        set inst [$driver getInst]
+        if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+            continue
+        }
+        set inputs [lmap pin [$inst getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
         if {[llength $inputs] != 1} break
         set net [[lindex $inputs 0] getNet]
     }

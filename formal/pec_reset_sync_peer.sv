@@ -108,6 +108,7 @@ module pec_config_path #(
   pec_axil_slave u_axil (
     .cfg_clk        (cfg_clk),
     .cfg_rst_n      (cfg_domain_rst_n),
+    .scan_en        (1'b0),
     .core_in_reset  (core_in_reset),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
@@ -138,6 +139,7 @@ module pec_config_path #(
   pec_cfg_xfer u_cfg_xfer (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (1'b0),
     .cfg_in_reset  (cfg_in_reset),
     .req           (req),
     .req_we        (req_we),

@@ -9,6 +9,7 @@ module pec_axil_slave (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
   input  logic        core_in_reset,
+  input  logic        scan_en,
 
   // byte address bits 1:0 are ignored
   /* verilator lint_off UNUSEDSIGNAL */
@@ -69,6 +70,9 @@ module pec_axil_slave (
   logic        take_write;
   logic        take_read;
   logic        resp_err;
+  logic        response_load;
+  logic        response_clk;
+  logic        request_clk;
 
   // address map
   function automatic target_t decode(input logic [15:2] word);
@@ -100,6 +104,10 @@ module pec_axil_slave (
   assign take_write = s_axil_awvalid && s_axil_wvalid && !(aw_target == TARGET_CORE && core_in_reset);
   assign take_read  = s_axil_arvalid && !(ar_target == TARGET_CORE && core_in_reset);
 
+  assign response_load = (state == ST_ACCEPT && target != TARGET_CORE) ||
+                         (state == ST_START && core_in_reset) ||
+                         (state == ST_WAIT && (core_in_reset || ack));
+
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       state          <= ST_IDLE;
@@ -109,15 +117,8 @@ module pec_axil_slave (
       s_axil_wready  <= 1'b0;
       s_axil_arready <= 1'b0;
       s_axil_bvalid  <= 1'b0;
-      s_axil_bresp   <= RESP_OKAY;
       s_axil_rvalid  <= 1'b0;
-      s_axil_rresp   <= RESP_OKAY;
-      s_axil_rdata   <= 32'd0;
       req            <= 1'b0;
-      req_we         <= 1'b0;
-      req_addr       <= '0;
-      req_wdata      <= 32'd0;
-      req_wstrb      <= 4'd0;
     end else begin
       case (state)
 
@@ -142,19 +143,12 @@ module pec_axil_slave (
           s_axil_awready <= 1'b0;
           s_axil_wready  <= 1'b0;
           s_axil_arready <= 1'b0;
-          req_we         <= write;
-          req_addr       <= write ? s_axil_awaddr[15:2] : s_axil_araddr[15:2];
-          req_wdata      <= s_axil_wdata;
-          req_wstrb      <= s_axil_wstrb;
           if (target == TARGET_CORE) begin
             state <= ST_START;
           end else begin
             state         <= ST_RESPOND;
             s_axil_bvalid <= write;
-            s_axil_bresp  <= (target == TARGET_NONE) ? RESP_DECERR : RESP_OKAY;
             s_axil_rvalid <= !write;
-            s_axil_rresp  <= (target == TARGET_NONE) ? RESP_DECERR : RESP_OKAY;
-            s_axil_rdata  <= (target == TARGET_CFGSTS) ? {30'd0, resp_err, core_in_reset} : 32'd0;
           end
         end
 
@@ -163,10 +157,7 @@ module pec_axil_slave (
           if (core_in_reset) begin
             state         <= ST_RESPOND;
             s_axil_bvalid <= write;
-            s_axil_bresp  <= RESP_SLVERR;
             s_axil_rvalid <= !write;
-            s_axil_rresp  <= RESP_SLVERR;
-            s_axil_rdata  <= 32'd0;
           end else if (!ack) begin
             state <= ST_WAIT;
             req   <= 1'b1;
@@ -175,22 +166,11 @@ module pec_axil_slave (
 
         // core result, or SLVERR when the core enters reset first
         ST_WAIT: begin
-          if (core_in_reset) begin
+          if (core_in_reset || ack) begin
             state         <= ST_RESPOND;
             req           <= 1'b0;
             s_axil_bvalid <= write;
-            s_axil_bresp  <= RESP_SLVERR;
             s_axil_rvalid <= !write;
-            s_axil_rresp  <= RESP_SLVERR;
-            s_axil_rdata  <= 32'd0;
-          end else if (ack) begin
-            state         <= ST_RESPOND;
-            req           <= 1'b0;
-            s_axil_bvalid <= write;
-            s_axil_bresp  <= RESP_OKAY;
-            s_axil_rvalid <= !write;
-            s_axil_rresp  <= RESP_OKAY;
-            s_axil_rdata  <= ack_rdata;
           end
         end
 
@@ -210,6 +190,56 @@ module pec_axil_slave (
         end
 
       endcase
+    end
+  end
+
+  // request fields, loaded as the handshake completes
+  pec_clock_gate u_gate_request (
+    .clk        (cfg_clk),
+    .enable     (state == ST_ACCEPT),
+    .test_enable(scan_en),
+    .gated_clk  (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      req_we    <= 1'b0;
+      req_addr  <= '0;
+      req_wdata <= 32'd0;
+      req_wstrb <= 4'd0;
+    end else begin
+      req_we    <= write;
+      req_addr  <= write ? s_axil_awaddr[15:2] : s_axil_araddr[15:2];
+      req_wdata <= s_axil_wdata;
+      req_wstrb <= s_axil_wstrb;
+    end
+  end
+
+  // response codes and read data
+  pec_clock_gate u_gate_response (
+    .clk        (cfg_clk),
+    .enable     (response_load),
+    .test_enable(scan_en),
+    .gated_clk  (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      s_axil_bresp <= RESP_OKAY;
+      s_axil_rresp <= RESP_OKAY;
+      s_axil_rdata <= 32'd0;
+    end else if (state == ST_ACCEPT) begin
+      s_axil_bresp <= (target == TARGET_NONE) ? RESP_DECERR : RESP_OKAY;
+      s_axil_rresp <= (target == TARGET_NONE) ? RESP_DECERR : RESP_OKAY;
+      s_axil_rdata <= (target == TARGET_CFGSTS) ? {30'd0, resp_err, core_in_reset} : 32'd0;
+    end else if (core_in_reset) begin
+      s_axil_bresp <= RESP_SLVERR;
+      s_axil_rresp <= RESP_SLVERR;
+      s_axil_rdata <= 32'd0;
+    end else begin
+      s_axil_bresp <= RESP_OKAY;
+      s_axil_rresp <= RESP_OKAY;
+      s_axil_rdata <= ack_rdata;
     end
   end
 

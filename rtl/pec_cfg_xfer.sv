@@ -9,6 +9,7 @@
 module pec_cfg_xfer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             cfg_in_reset,
 
   // request from the configuration domain
@@ -18,7 +19,9 @@ module pec_cfg_xfer (
   input  logic [31:0]      req_wdata,
   input  logic [3:0]       req_wstrb,
   output logic             ack,
+  /* verilator lint_off MULTIDRIVEN */
   output logic [31:0]      ack_rdata,
+  /* verilator lint_on MULTIDRIVEN */
 
   // PE memory slots
   output logic [3:0]       mem_req,
@@ -73,10 +76,30 @@ module pec_cfg_xfer (
   logic [COUNTERS-1:0]          high_select;
   logic [15:0]                  read_high;
   logic [31:0]                  read_value;
+  logic                         take;
+  logic                         take_mem;
+  logic                         take_reg;
+  logic                         write_setting;
+  logic                         answer_low_load;
+  logic                         answer_high_load;
+  logic                         answer_low_clk;
+  logic                         answer_high_clk;
+  logic                         mem_clk;
+  logic                         width_clk;
+  logic                         height_clk;
+  logic                         ctl_clk;
 
   assign byte_addr = {req_addr, 2'b00};
   assign is_mem    = (byte_addr[15:13] == 3'b000);
   assign pe        = is_mem ? byte_addr[11:10] : byte_addr[5:4];
+
+  // load enables of the request and setting registers
+  assign take             = state == ST_IDLE && req && !cfg_in_reset;
+  assign take_mem         = take && is_mem;
+  assign take_reg         = take && !is_mem;
+  assign write_setting    = take_reg && req_we && byte_addr[15:8] == 8'h20;
+  assign answer_low_load  = take_reg || (state == ST_MEM && mem_done[mem_pe]);
+  assign answer_high_load = answer_low_load || state == ST_REG;
 
   // register read mux
   // A counter gives its lower half here and its upper half a cycle later,
@@ -119,25 +142,13 @@ module pec_cfg_xfer (
     if (!rst_n) begin
       state         <= ST_IDLE;
       ack           <= 1'b0;
-      ack_rdata     <= 32'd0;
       high_select   <= '0;
       mem_req       <= 4'd0;
-      mem_pe        <= 2'd0;
-      mem_dmem      <= 1'b0;
-      mem_we        <= 1'b0;
-      mem_addr      <= 8'd0;
-      mem_wdata     <= 32'd0;
-      mem_wstrb     <= 4'd0;
       cluster_id    <= 2'd0;
-      width         <= 9'd0;
-      height        <= 16'd0;
       stream_enable <= 1'b0;
       status_clear  <= 2'd0;
       counter_clear <= 1'b0;
       ctl_valid     <= 4'd0;
-      ctl_op        <= 2'd0;
-      ctl_thread    <= 3'd0;
-      ctl_data      <= 16'd0;
     end else begin
       mem_req       <= 4'd0;
       status_clear  <= 2'd0;
@@ -150,21 +161,12 @@ module pec_cfg_xfer (
             if (is_mem) begin
               state       <= ST_MEM;
               mem_req[pe] <= 1'b1;
-              mem_pe      <= pe;
-              mem_dmem    <= byte_addr[12];
-              mem_we      <= req_we;
-              mem_addr    <= byte_addr[9:2];
-              mem_wdata   <= req_wdata;
-              mem_wstrb   <= req_wstrb;
             end else begin
               state       <= ST_REG;
-              ack_rdata   <= req_we ? 32'd0 : read_value;
               high_select <= req_we ? '0 : read_counter;
               if (req_we && byte_addr[15:8] == 8'h20) begin
                 case (byte_addr[7:0])
                   8'h00:   cluster_id    <= req_wdata[1:0];
-                  8'h04:   width         <= req_wdata[8:0];
-                  8'h08:   height        <= req_wdata[15:0];
                   8'h0c:   stream_enable <= req_wdata[0];
                   8'h10:   status_clear  <= req_wdata[1:0];
                   8'h14:   counter_clear <= 1'b1;
@@ -173,25 +175,20 @@ module pec_cfg_xfer (
               end
               if (req_we && byte_addr[15:8] == 8'h21 && !byte_addr[2]) begin
                 ctl_valid[pe] <= 1'b1;
-                ctl_data      <= req_wdata[15:0];
-                ctl_thread    <= req_wdata[18:16];
-                ctl_op        <= req_wdata[21:20];
               end
             end
           end
         end
 
         ST_REG: begin
-          state            <= ST_ACK;
-          ack              <= 1'b1;
-          ack_rdata[31:16] <= read_high;
+          state <= ST_ACK;
+          ack   <= 1'b1;
         end
 
         ST_MEM: begin
           if (mem_done[mem_pe]) begin
-            state     <= ST_ACK;
-            ack       <= 1'b1;
-            ack_rdata <= mem_rdata[mem_pe];
+            state <= ST_ACK;
+            ack   <= 1'b1;
           end
         end
 
@@ -207,6 +204,120 @@ module pec_cfg_xfer (
         end
 
       endcase
+    end
+  end
+
+  // memory slot request
+  pec_clock_gate u_gate_mem (
+    .clk        (clk),
+    .enable     (take_mem),
+    .test_enable(scan_en),
+    .gated_clk  (mem_clk)
+  );
+
+  always_ff @(posedge mem_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_pe    <= 2'd0;
+      mem_dmem  <= 1'b0;
+      mem_we    <= 1'b0;
+      mem_addr  <= 8'd0;
+      mem_wdata <= 32'd0;
+      mem_wstrb <= 4'd0;
+    end else begin
+      mem_pe    <= pe;
+      mem_dmem  <= byte_addr[12];
+      mem_we    <= req_we;
+      mem_addr  <= byte_addr[9:2];
+      mem_wdata <= req_wdata;
+      mem_wstrb <= req_wstrb;
+    end
+  end
+
+  // answer data, lower and upper halves
+  pec_clock_gate u_gate_answer_low (
+    .clk        (clk),
+    .enable     (answer_low_load),
+    .test_enable(scan_en),
+    .gated_clk  (answer_low_clk)
+  );
+
+  always_ff @(posedge answer_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_rdata[15:0] <= 16'd0;
+    end else if (state == ST_MEM) begin
+      ack_rdata[15:0] <= mem_rdata[mem_pe][15:0];
+    end else begin
+      ack_rdata[15:0] <= req_we ? 16'd0 : read_value[15:0];
+    end
+  end
+
+  pec_clock_gate u_gate_answer_high (
+    .clk        (clk),
+    .enable     (answer_high_load),
+    .test_enable(scan_en),
+    .gated_clk  (answer_high_clk)
+  );
+
+  always_ff @(posedge answer_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_rdata[31:16] <= 16'd0;
+    end else if (state == ST_REG) begin
+      ack_rdata[31:16] <= read_high;
+    end else if (state == ST_MEM) begin
+      ack_rdata[31:16] <= mem_rdata[mem_pe][31:16];
+    end else begin
+      ack_rdata[31:16] <= req_we ? 16'd0 : read_value[31:16];
+    end
+  end
+
+  // settings
+  pec_clock_gate u_gate_width (
+    .clk        (clk),
+    .enable     (write_setting && byte_addr[7:0] == 8'h04),
+    .test_enable(scan_en),
+    .gated_clk  (width_clk)
+  );
+
+  always_ff @(posedge width_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      width <= 9'd0;
+    end else begin
+      width <= req_wdata[8:0];
+    end
+  end
+
+  pec_clock_gate u_gate_height (
+    .clk        (clk),
+    .enable     (write_setting && byte_addr[7:0] == 8'h08),
+    .test_enable(scan_en),
+    .gated_clk  (height_clk)
+  );
+
+  always_ff @(posedge height_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      height <= 16'd0;
+    end else begin
+      height <= req_wdata[15:0];
+    end
+  end
+
+  // thread control command
+  pec_clock_gate u_gate_ctl (
+    .clk        (clk),
+    .enable     (take_reg && req_we && byte_addr[15:8] == 8'h21 && !byte_addr[2]),
+    .test_enable(scan_en),
+    .gated_clk  (ctl_clk)
+  );
+
+  always_ff @(posedge ctl_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctl_op     <= 2'd0;
+      ctl_thread <= 3'd0;
+      ctl_data   <= 16'd0;
+    end else begin
+      ctl_data   <= req_wdata[15:0];
+      ctl_thread <= req_wdata[18:16];
+      ctl_op     <= req_wdata[21:20];
     end
   end
 

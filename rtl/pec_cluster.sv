@@ -100,6 +100,7 @@ module pec_cluster (
     .cfg_clk        (cfg_clk),
     .cfg_rst_n      (cfg_domain_rst_n),
     .core_in_reset  (core_in_reset),
+    .scan_en        (scan_en),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
@@ -152,6 +153,7 @@ module pec_cluster (
   pec_cfg_xfer u_cfg_xfer (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .cfg_in_reset  (cfg_in_reset),
     .req           (cfg_req),
     .req_we        (cfg_req_we),
@@ -213,6 +215,7 @@ module pec_cluster (
   pec_pe_mem u_mem_sw (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .imem_req    (imem_req[0]),
     .imem_addr   (imem_addr[0]),
     .imem_rdata  (imem_rdata[0]),
@@ -284,6 +287,7 @@ module pec_cluster (
   pec_pe_mem u_mem_se (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .imem_req    (imem_req[1]),
     .imem_addr   (imem_addr[1]),
     .imem_rdata  (imem_rdata[1]),
@@ -355,6 +359,7 @@ module pec_cluster (
   pec_pe_mem u_mem_nw (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .imem_req    (imem_req[2]),
     .imem_addr   (imem_addr[2]),
     .imem_rdata  (imem_rdata[2]),
@@ -426,6 +431,7 @@ module pec_cluster (
   pec_pe_mem u_mem_ne (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .imem_req    (imem_req[3]),
     .imem_addr   (imem_addr[3]),
     .imem_rdata  (imem_rdata[3]),
@@ -508,6 +514,7 @@ module pec_cluster (
   ) u_router (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .cluster_id     (cluster_id),
     .pe_tx_valid    (rtr_tx_valid),
     .pe_tx_kind     (rtr_tx_kind),
@@ -539,6 +546,7 @@ module pec_cluster (
   ) u_stream_in (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .enable        (stream_enable),
     .width         (width),
     .height        (height),
@@ -556,6 +564,7 @@ module pec_cluster (
   pec_stream_out u_stream_out (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .enable        (stream_enable),
     .words         (width[8:2]),
     .height        (height),

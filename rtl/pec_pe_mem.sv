@@ -7,6 +7,7 @@
 module pec_pe_mem (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // tile requests
   input  logic        imem_req,
@@ -41,6 +42,8 @@ module pec_pe_mem (
   logic        host_slot;
   logic        host_sampled;
   logic        host_returned;
+  logic        slot_clk;
+  logic        answer_clk;
 
   logic        imem_en;
   logic        imem_we;
@@ -56,14 +59,19 @@ module pec_pe_mem (
   logic        dmem_tile_read;
 
   // host access held for its slot
-  always_ff @(posedge clk) begin
-    if (host_req) begin
-      slot_dmem  <= host_dmem;
-      slot_we    <= host_we;
-      slot_addr  <= host_addr;
-      slot_wdata <= host_wdata;
-      slot_wmask <= {{8{host_wstrb[3]}}, {8{host_wstrb[2]}}, {8{host_wstrb[1]}}, {8{host_wstrb[0]}}};
-    end
+  pec_clock_gate u_gate_slot (
+    .clk        (clk),
+    .enable     (host_req),
+    .test_enable(scan_en),
+    .gated_clk  (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot_dmem  <= host_dmem;
+    slot_we    <= host_we;
+    slot_addr  <= host_addr;
+    slot_wdata <= host_wdata;
+    slot_wmask <= {{8{host_wstrb[3]}}, {8{host_wstrb[2]}}, {8{host_wstrb[1]}}, {8{host_wstrb[0]}}};
   end
 
   // slot announcement: mem_hold in cycle h, host on the pins in cycle h+3
@@ -139,10 +147,15 @@ module pec_pe_mem (
   end
 
   // host read data, held for the gather across the cluster
-  always_ff @(posedge clk) begin
-    if (host_returned) begin
-      host_rdata <= slot_dmem ? {16'd0, dmem_rdata} : imem_rdata;
-    end
+  pec_clock_gate u_gate_answer (
+    .clk        (clk),
+    .enable     (host_returned),
+    .test_enable(scan_en),
+    .gated_clk  (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    host_rdata <= slot_dmem ? {16'd0, dmem_rdata} : imem_rdata;
   end
 
   // The checks start once the reset has been low for four edges, because the

@@ -12,6 +12,7 @@ module pec_router #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [1:0]       cluster_id,
 
   // PE ports
@@ -20,7 +21,9 @@ module pec_router #(
   input  logic [3:0][35:0] pe_tx_data,
   output logic [3:0]       pe_tx_credit,
   output logic [3:0]       pe_rx_valid,
+  /* verilator lint_off MULTIDRIVEN */
   output logic [3:0][35:0] pe_rx_data,
+  /* verilator lint_on MULTIDRIVEN */
   input  logic [3:0]       pe_rx_credit,
 
   // input feeder
@@ -114,8 +117,10 @@ module pec_router #(
 
   // PE input registers
   logic [3:0]       src_valid;
+  /* verilator lint_off MULTIDRIVEN */
   logic [3:0][6:0]  src_sink;
   logic [3:0][35:0] src_data;
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0]       src_to_link;
   logic [3:0]       src_to_stream;
   logic [3:0]       src_drop;
@@ -135,12 +140,19 @@ module pec_router #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < 4; q++) begin
-      if (pe_tx_valid[q]) begin
-        src_sink[q] <= word_sink(pe_tx_kind[q], pe_tx_data[q][35:32], cluster_id);
-        src_data[q] <= pe_tx_data[q];
-      end
+  for (genvar q = 0; q < 4; q++) begin : g_source
+    logic source_clk;
+
+    pec_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (pe_tx_valid[q]),
+      .test_enable(scan_en),
+      .gated_clk  (source_clk)
+    );
+
+    always_ff @(posedge source_clk) begin
+      src_sink[q] <= word_sink(pe_tx_kind[q], pe_tx_data[q][35:32], cluster_id);
+      src_data[q] <= pe_tx_data[q];
     end
   end
 
@@ -153,7 +165,9 @@ module pec_router #(
   end
 
   // input feeder lanes, one per PE
+  /* verilator lint_off MULTIDRIVEN */
   logic [3:0][LANE_DEPTH-1:0][7:0] lane_pixel;
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0][LANE_BITS-1:0]       lane_count;
   logic [3:0]                      lane_taken;
 
@@ -169,17 +183,34 @@ module pec_router #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      for (int e = 0; e < LANE_DEPTH; e++) begin
-        if (lane_taken[p]) begin
-          if (e + 1 < LANE_DEPTH) begin
-            lane_pixel[p][e] <= lane_pixel[p][e + 1];
-          end
-          if (feed_valid && feed_pe == 2'(p) && int'(lane_count[p]) == e + 1) begin
-            lane_pixel[p][e] <= feed_pixel;
-          end
-        end else if (feed_valid && feed_pe == 2'(p) && int'(lane_count[p]) == e) begin
+  // An entry loads the arriving pixel when it lands there, else it shifts
+  // forward when the head is taken.
+  for (genvar p = 0; p < 4; p++) begin : g_lane
+    for (genvar e = 0; e < LANE_DEPTH; e++) begin : g_entry
+      logic fill;
+      logic load;
+      logic entry_clk;
+
+      assign fill = feed_valid && feed_pe == 2'(p) &&
+                    (lane_taken[p] ? int'(lane_count[p]) == e + 1 : int'(lane_count[p]) == e);
+
+      pec_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (load),
+        .test_enable(scan_en),
+        .gated_clk  (entry_clk)
+      );
+
+      if (e + 1 < LANE_DEPTH) begin : g_shift
+        assign load = lane_taken[p] || fill;
+
+        always_ff @(posedge entry_clk) begin
+          lane_pixel[p][e] <= fill ? feed_pixel : lane_pixel[p][e + 1];
+        end
+      end else begin : g_tail
+        assign load = fill;
+
+        always_ff @(posedge entry_clk) begin
           lane_pixel[p][e] <= feed_pixel;
         end
       end
@@ -197,12 +228,15 @@ module pec_router #(
   logic        link_push;
   logic        link_advance;
   logic        link_spare_next;
+  logic        link_spare_load;
+  logic        link_spare_clk;
   logic        link_drop;
   logic        link_taken;
 
   assign link_push       = link_in_valid && link_in_ready;
   assign link_advance    = !link_valid || link_taken;
   assign link_spare_next = link_advance ? (link_spare_valid && link_push) : (link_spare_valid || link_push);
+  assign link_spare_load = link_push && (link_spare_valid || !link_advance);
   assign link_in_sink    = flit_sink(link_in_data[35:32], cluster_id);
   assign link_drop       = link_valid && link_sink[4];
 
@@ -225,20 +259,32 @@ module pec_router #(
       link_data <= link_spare_valid ? link_spare_data : link_in_data;
       link_sink <= link_spare_valid ? link_spare_sink : link_in_sink;
     end
-    if (link_push && (link_spare_valid || !link_advance)) begin
-      link_spare_data <= link_in_data;
-      link_spare_sink <= link_in_sink;
-    end
+  end
+
+  // This enable takes link_in_valid through one AND, which leaves the port most
+  // of its budget.
+  pec_clock_gate u_gate_link_spare (
+    .clk        (clk),
+    .enable     (link_spare_load),
+    .test_enable(scan_en),
+    .gated_clk  (link_spare_clk)
+  );
+
+  always_ff @(posedge link_spare_clk) begin
+    link_spare_data <= link_in_data;
+    link_spare_sink <= link_in_sink;
   end
 
   // PE sinks: stage, then send on a credit
   logic [3:0]       stage_valid;
+  /* verilator lint_off MULTIDRIVEN */
   logic [3:0][35:0] stage_data;
+  logic [3:0][2:0]  pe_last;
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0]       rx_credit;
   logic [3:0]       rx_send;
   logic [3:0][5:0]  pe_request;
   logic [3:0][5:0]  pe_grant;
-  logic [3:0][2:0]  pe_last;
   logic [3:0][35:0] pe_word;
 
   always_comb begin
@@ -276,12 +322,10 @@ module pec_router #(
       stage_valid <= 4'd0;
       rx_credit   <= 4'b1111;
       pe_rx_valid <= 4'd0;
-      pe_last     <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         if (pe_grant[p] != 6'd0) begin
           stage_valid[p] <= 1'b1;
-          pe_last[p]     <= encode(pe_grant[p]);
         end else if (rx_send[p]) begin
           stage_valid[p] <= 1'b0;
         end
@@ -291,14 +335,38 @@ module pec_router #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (pe_grant[p] != 6'd0) begin
-        stage_data[p] <= pe_word[p];
+  for (genvar p = 0; p < 4; p++) begin : g_sink
+    logic stage_clk;
+    logic send_clk;
+
+    pec_clock_gate u_gate_stage (
+      .clk        (clk),
+      .enable     (pe_grant[p] != 6'd0),
+      .test_enable(scan_en),
+      .gated_clk  (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pe_last[p] <= '0;
+      end else begin
+        pe_last[p] <= encode(pe_grant[p]);
       end
-      if (rx_send[p]) begin
-        pe_rx_data[p] <= stage_data[p];
-      end
+    end
+
+    always_ff @(posedge stage_clk) begin
+      stage_data[p] <= pe_word[p];
+    end
+
+    pec_clock_gate u_gate_send (
+      .clk        (clk),
+      .enable     (rx_send[p]),
+      .test_enable(scan_en),
+      .gated_clk  (send_clk)
+    );
+
+    always_ff @(posedge send_clk) begin
+      pe_rx_data[p] <= stage_data[p];
     end
   end
 
@@ -306,6 +374,7 @@ module pec_router #(
   logic [5:0] stream_grant;
   logic [2:0] stream_source;
   logic [2:0] stream_last;
+  logic       stream_clk;
 
   assign stream_grant  = pick({2'b00, src_to_stream & result_ready}, stream_last);
   assign stream_source = encode(stream_grant);
@@ -313,20 +382,29 @@ module pec_router #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
-      stream_last  <= 3'd0;
     end else begin
       result_valid <= stream_grant != 6'd0;
-      if (stream_grant != 6'd0) begin
-        stream_last <= stream_source;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stream_grant != 6'd0) begin
-      result_pe    <= stream_source[1:0];
-      result_pixel <= src_data[stream_source[1:0]][7:0];
+  pec_clock_gate u_gate_stream (
+    .clk        (clk),
+    .enable     (stream_grant != 6'd0),
+    .test_enable(scan_en),
+    .gated_clk  (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_last <= 3'd0;
+    end else begin
+      stream_last <= stream_source;
     end
+  end
+
+  always_ff @(posedge stream_clk) begin
+    result_pe    <= stream_source[1:0];
+    result_pixel <= src_data[stream_source[1:0]][7:0];
   end
 
   // link output, two entries with the head at the port
@@ -337,6 +415,8 @@ module pec_router #(
   logic [35:0] out_spare_data;
   logic        out_push;
   logic        out_advance;
+  logic        out_spare_load;
+  logic        out_spare_clk;
   logic [35:0] out_word;
 
   assign out_grant   = out_spare_valid ? 6'd0 : pick({2'b00, src_to_link}, out_last);
@@ -344,6 +424,8 @@ module pec_router #(
   assign out_push    = out_grant != 6'd0;
   assign out_advance = !link_out_valid || link_out_ready;
   assign out_word    = src_data[out_source[1:0]];
+
+  assign out_spare_load = out_push && !out_advance;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -367,9 +449,18 @@ module pec_router #(
     if (out_advance) begin
       link_out_data <= out_spare_valid ? out_spare_data : out_word;
     end
-    if (out_push && !out_advance) begin
-      out_spare_data <= out_word;
-    end
+  end
+
+  // This enable takes link_out_ready through one gate.
+  pec_clock_gate u_gate_out_spare (
+    .clk        (clk),
+    .enable     (out_spare_load),
+    .test_enable(scan_en),
+    .gated_clk  (out_spare_clk)
+  );
+
+  always_ff @(posedge out_spare_clk) begin
+    out_spare_data <= out_word;
   end
 
   // source release and credits

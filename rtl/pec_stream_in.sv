@@ -11,6 +11,7 @@ module pec_stream_in #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic [8:0]  width,
   input  logic [15:0] height,
@@ -108,9 +109,13 @@ module pec_stream_in #(
   logic [15:0]             line;
   logic [1:0]              center_slot;
   logic [1:0]              ahead;
+  /* verilator lint_off MULTIDRIVEN */
   logic [3:0][10:0]        col;
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0][1:0]         row;
+  /* verilator lint_off MULTIDRIVEN */
   logic [3:0]              done;
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0]              passed;
 
   // writer
@@ -125,6 +130,9 @@ module pec_stream_in #(
   logic        may_write;
   logic        write_now;
   logic        line_written;
+  logic        write_line_load;
+  logic        write_line_clk;
+  logic        write_now_clk;
   logic        sbuf_write;
   logic [7:0]  sbuf_write_addr;
   logic [31:0] sbuf_write_data;
@@ -144,20 +152,18 @@ module pec_stream_in #(
   assign in_pop       = in_valid && (write_now || line_drop || !(frame_active || start_frame));
   assign line_written = in_valid && word_last && (write_now || (frame_active && line_drop));
 
+  assign write_line_load = !enable || line_written;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_active <= 1'b0;
       line_drop    <= 1'b0;
-      write_line   <= 16'd0;
       write_word   <= 7'd0;
-      write_slot   <= 2'd0;
       sbuf_write   <= 1'b0;
     end else if (!enable) begin
       frame_active <= 1'b0;
       line_drop    <= 1'b0;
-      write_line   <= 16'd0;
       write_word   <= 7'd0;
-      write_slot   <= 2'd0;
       sbuf_write   <= 1'b0;
     end else begin
       sbuf_write <= write_now;
@@ -167,12 +173,8 @@ module pec_stream_in #(
       if (line_written) begin
         line_drop  <= 1'b0;
         write_word <= 7'd0;
-        write_slot <= slot_next(write_slot);
         if (write_line == height - 16'd1) begin
-          write_line   <= 16'd0;
           frame_active <= 1'b0;
-        end else begin
-          write_line <= write_line + 16'd1;
         end
       end else if (write_now) begin
         write_word <= write_word + 7'd1;
@@ -183,11 +185,38 @@ module pec_stream_in #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_now) begin
-      sbuf_write_addr <= slot_base(write_slot) + {1'b0, write_word};
-      sbuf_write_data <= in_word[31:0];
+  // line and slot of the writer
+  pec_clock_gate u_gate_write_line (
+    .clk        (clk),
+    .enable     (write_line_load),
+    .test_enable(scan_en),
+    .gated_clk  (write_line_clk)
+  );
+
+  always_ff @(posedge write_line_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_line <= 16'd0;
+      write_slot <= 2'd0;
+    end else if (!enable) begin
+      write_line <= 16'd0;
+      write_slot <= 2'd0;
+    end else begin
+      write_slot <= slot_next(write_slot);
+      write_line <= (write_line == height - 16'd1) ? 16'd0 : write_line + 16'd1;
     end
+  end
+
+  // buffer write port
+  pec_clock_gate u_gate_write_now (
+    .clk        (clk),
+    .enable     (write_now),
+    .test_enable(scan_en),
+    .gated_clk  (write_now_clk)
+  );
+
+  always_ff @(posedge write_now_clk) begin
+    sbuf_write_addr <= slot_base(write_slot) + {1'b0, write_word};
+    sbuf_write_data <= in_word[31:0];
   end
 
   // reader: pick a PE with a free lane whose next pixel is present
@@ -200,6 +229,8 @@ module pec_stream_in #(
   logic [3:0][7:0]  base;
   logic [3:0][LANE_BITS-1:0] credit;
   logic             line_read;
+  logic             line_load;
+  logic             line_clk;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -238,43 +269,30 @@ module pec_stream_in #(
   assign pick  = {grant[3] || grant[2], grant[3] || grant[1]};
 
   assign line_read = done == 4'b1111;
+  assign line_load = !enable || line_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      line        <= 16'd0;
-      center_slot <= 2'd0;
-      ahead       <= 2'd0;
-      col         <= '0;
-      row         <= '0;
-      done        <= 4'd0;
-      last_grant  <= 2'd0;
-      credit      <= {4{LANE_BITS'(LANE_DEPTH)}};
+      ahead      <= 2'd0;
+      row        <= '0;
+      last_grant <= 2'd0;
+      credit     <= {4{LANE_BITS'(LANE_DEPTH)}};
     end else begin
       for (int p = 0; p < 4; p++) begin
         credit[p] <= credit[p] + LANE_BITS'(feed_credit[p]) - LANE_BITS'(grant[p]);
       end
       if (!enable) begin
-        line        <= 16'd0;
-        center_slot <= 2'd0;
-        ahead       <= 2'd0;
-        col         <= first_col;
-        row         <= '0;
-        done        <= 4'd0;
+        ahead <= 2'd0;
+        row   <= '0;
       end else begin
         ahead <= ahead + 2'(line_written) - 2'(line_read);
         if (line_read) begin
-          center_slot <= slot_next(center_slot);
-          line        <= (line == height - 16'd1) ? 16'd0 : line + 16'd1;
-          col         <= first_col;
-          row         <= '0;
-          done        <= 4'd0;
+          row <= '0;
         end else begin
           for (int p = 0; p < 4; p++) begin
             if (grant[p]) begin
               if (row[p] == 2'd2) begin
                 row[p] <= 2'd0;
-                col[p] <= col[p] + 11'd1;
-                done[p] <= col[p] == last_col[p];
               end else begin
                 row[p] <= row[p] + 2'd1;
               end
@@ -284,6 +302,55 @@ module pec_stream_in #(
         if (grant != 4'd0) begin
           last_grant <= pick;
         end
+      end
+    end
+  end
+
+  // line and center slot of the reader
+  pec_clock_gate u_gate_line (
+    .clk        (clk),
+    .enable     (line_load),
+    .test_enable(scan_en),
+    .gated_clk  (line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line        <= 16'd0;
+      center_slot <= 2'd0;
+    end else if (!enable) begin
+      line        <= 16'd0;
+      center_slot <= 2'd0;
+    end else begin
+      center_slot <= slot_next(center_slot);
+      line        <= (line == height - 16'd1) ? 16'd0 : line + 16'd1;
+    end
+  end
+
+  // column of each PE, which moves on after the third row
+  for (genvar p = 0; p < 4; p++) begin : g_column
+    logic column_load;
+    logic column_clk;
+
+    assign column_load = line_load || (grant[p] && row[p] == 2'd2);
+
+    pec_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (column_load),
+      .test_enable(scan_en),
+      .gated_clk  (column_clk)
+    );
+
+    always_ff @(posedge column_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        col[p]  <= '0;
+        done[p] <= 1'b0;
+      end else if (line_load) begin
+        col[p]  <= first_col[p];
+        done[p] <= 1'b0;
+      end else begin
+        col[p]  <= col[p] + 11'd1;
+        done[p] <= col[p] == last_col[p];
       end
     end
   end

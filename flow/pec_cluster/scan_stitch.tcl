@@ -9,7 +9,7 @@ set first_chain $::env(SCAN_FIRST_CHAIN)
 set band [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set scan_masters [dict values $scan_twins]
 
-# The clock port behind a clock pin, through buffers and inverters
+# The clock port behind a clock pin, through buffers, inverters and clock gates
 proc clock_source {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -17,7 +17,12 @@ proc clock_source {iterm} {
         set driver ""
         foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver $pin } }
         if {$driver eq ""} break
-        set inputs [lmap pin [[$driver getInst] getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+        set inst [$driver getInst]
+        if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+            continue
+        }
+        set inputs [lmap pin [$inst getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
         if {[llength $inputs] != 1} break
         set net [[lindex $inputs 0] getNet]
     }
