@@ -30,8 +30,15 @@ $(FORMAL_BUILD)/comm_r_capture/pec_comm_mutant.sv: rtl/pec_comm.sv $(FORMAL_MUTA
 $(FORMAL_BUILD)/reset_sync_peer/pec_reset_sync_mutant.sv: rtl/pec_reset_sync.sv $(FORMAL_MUTATE)
 	python3 $(FORMAL_MUTATE) reset_sync_peer $@
 
+$(FORMAL_BUILD)/router_lane_fill/pec_router_mutant.sv: rtl/pec_router.sv $(FORMAL_MUTATE)
+	python3 $(FORMAL_MUTATE) router_lane_fill $@
+
+$(FORMAL_BUILD)/router_lane_fill/pec_router_fault.sv: rtl/pec_router.sv $(FORMAL_MUTATE)
+	python3 $(FORMAL_MUTATE) router_lane_fill_fault $@
+
 FORMAL_MUTANTS := $(FORMAL_BUILD)/comm_v_capture/pec_comm_mutant.sv $(FORMAL_BUILD)/comm_r_capture/pec_comm_mutant.sv \
-	$(FORMAL_BUILD)/reset_sync_peer/pec_reset_sync_mutant.sv
+	$(FORMAL_BUILD)/reset_sync_peer/pec_reset_sync_mutant.sv \
+	$(FORMAL_BUILD)/router_lane_fill/pec_router_mutant.sv $(FORMAL_BUILD)/router_lane_fill/pec_router_fault.sv
 
 .PHONY: formal formal-fault
 
@@ -41,9 +48,11 @@ formal: $(FORMAL_MUTANTS)
 	$(call formal_run,comm_r_capture,proof,PASS)
 	$(call formal_run,reset_sync_peer,lemma,PASS)
 	$(call formal_run,reset_sync_peer,proof,PASS)
+	$(call formal_run,router_lane_fill,proof,PASS)
 
 formal-fault: $(FORMAL_MUTANTS)
 	$(call formal_run,fetch_predecode,fault,FAIL)
 	$(call formal_run,comm_v_capture,fault,FAIL)
 	$(call formal_run,comm_r_capture,fault,FAIL)
 	$(call formal_run,reset_sync_peer,fault,FAIL)
+	$(call formal_run,router_lane_fill,fault,FAIL)

@@ -5,6 +5,10 @@ import argparse
 import pathlib
 import sys
 
+# lane 1's tail entry of the router fills without feed_valid
+LANE_FILL = ("assign fill = feed_valid && feed_pe == 2'(p) &&",
+             "assign fill = (feed_valid || (p == 1 && e == 1)) && feed_pe == 2'(p) &&")
+
 # Each mutant names its source, its module and the exact text it changes.
 MUTANTS = {
     # tile mutant 103 of release 1.4: the V receive word is taken in every cycle, here through its leaf gates
@@ -27,6 +31,20 @@ MUTANTS = {
           "logic [STAGES-1:0] chain;\n  logic peer_in_reset_original;\n\n  assign peer_in_reset = 1'b0;\n"),
          ("peer_in_reset <= 1'b1;", "peer_in_reset_original <= 1'b1;"),
          ("peer_in_reset <= !peer_rst_n;", "peer_in_reset_original <= !peer_rst_n;")],
+    ),
+    # cluster mutant 6 of release 1.5: lane 1's tail entry fills in cycles without a feed
+    "router_lane_fill": (
+        "rtl/pec_router.sv",
+        "pec_router",
+        [LANE_FILL],
+    ),
+    # fault of router_lane_fill: also, lane 1's head takes the feeder's pixel when it shifts
+    "router_lane_fill_fault": (
+        "rtl/pec_router.sv",
+        "pec_router",
+        [LANE_FILL,
+         ("lane_pixel[p][e] <= fill ? feed_pixel : lane_pixel[p][e + 1];",
+          "lane_pixel[p][e] <= (fill || p == 1) ? feed_pixel : lane_pixel[p][e + 1];")],
     ),
 }
 
