@@ -29,8 +29,13 @@ tile and timing views are release 1.4's, and its cluster GDS, netlists,
 parasitics, constraints and Liberty models are its own (see `Release 1.4.1
 masks and spares`_). The figures of release 1.4.1 below are from run S9.
 
+Release 1.5, on main and not yet signed off, keeps the cluster's outline,
+notch, pins, SRAM places and power grid, and cuts power at the workload with
+clock gates (see `Clock gates (release 1.5)`_). Its tile is three rows
+smaller. Its figures below are from run S10 and are marked as such.
+
 A chip takes the release whose notch suits its inter-cluster router, and
-releases 1.2, 1.3, 1.4 and 1.4.1 share one outline:
+releases 1.2, 1.3, 1.4, 1.4.1 and 1.5 share one outline:
 
 =========== ======= ========================== ============== =================
 Release     Commit  Cluster outline            Notch          Tile die
@@ -41,6 +46,7 @@ Release     Commit  Cluster outline            Notch          Tile die
 1.3         308a83e square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
 1.4         a08e6a3 square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
 1.4.1       075b0e0 square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
+1.5         main    square of side 2,020 um    606 x 606 um   642.72 x 642.60 um
 =========== ======= ========================== ============== =================
 
 Where four clusters abut around the inter-cluster router, releases 1.2 and
@@ -408,6 +414,27 @@ Release 1.3 dropped 0.110% on VDD and 0.119% on VSS. The two levels together
 drop 0.22% on VDD and 0.15% on VSS. The drop in the chip's grid, and along
 our straps between the chip's vias, is not in these figures, because the
 analysis held the straps at the ideal voltage over their whole length.
+
+Clock gates (release 1.5)
+-------------------------
+
+Release 1.5 puts registers that load in few cycles behind clock gates: in
+each tile 1,352 of 1,816 flip-flops behind 87 gates (the register file's 64
+and 23 more), and at the top 1,611 of 2,693 behind 56 gates. Every gate is
+the kit's ``sg13g2_slgcp_1`` with its test enable on ``scan_en``, so in scan
+shift every gate is open and the chains and their lengths are those of
+release 1.4; in capture each gate follows its register's load enable, so a
+test pattern clocks a gated register only where the function would. No cycle
+of behaviour changes at the ports.
+
+On the layouts of run S10, sign-off measured 8.037 mW for the tile and
+56.03 mW for the cluster on the same workload at the typical corner (the
+tiles at 8.037 mW each), an average current of 46.7 mA at 1.20 V, against
+73.61 mW and 61.3 mA for release 1.4.1. The tile's die is 642.72 x
+642.60 um (166 rows); each tile stands in the inner corner of release 1.2's
+tile frame, so the channels between the tiles, the SRAMs and every pin stay
+where they were. These figures are not signed off; ``runs/s10_power_recovery.rst``
+lists what is still open.
 
 Programs and configuration
 --------------------------

@@ -482,3 +482,36 @@ the clock tree is not meaningful and is left out.
      - 0 (extra rules on in the whole runs)
      - 333,911 (both)
      - `Release 1.4.1 <release_1_4_1.rst>`_
+   * - S10-tile trials
+     - 0e367dd (worktree)
+     - pec_tile
+     - T1 to T6 routed on the flow's extraction: gates, receive leaf gates, 167 then 166 rows, predecode offset 0.12 ns
+     - -0.120 to +0.232
+     - 0 at T6
+     - +0.098 to +0.126
+     - tightest area 100 to 110%, router 0 violations
+     - not run
+     - as S10-tile at T6
+     - `S10 <s10_power_recovery.rst>`_
+   * - S10-tile
+     - 3e5c33a
+     - pec_tile
+     - whole sign-off without --record: 28 PASS, record FAIL (figures moved), power 8.037 mW
+     - +0.169
+     - 0
+     - +0.118
+     - router 0 violations
+     - 0 (extra rules on)
+     - 215,941
+     - `S10 <s10_power_recovery.rst>`_
+   * - S10-cluster
+     - 3e5c33a
+     - pec_cluster
+     - to GDS with the top's gates; power item 56.03 mW; whole sign-off started (see the record)
+     - +0.602 (flow)
+     - 0
+     - +0.117 (flow)
+     - tightest area 124%, 94 tracks on 88 edges
+     - see the record
+     - see the record
+     - `S10 <s10_power_recovery.rst>`_
