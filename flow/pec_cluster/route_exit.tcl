@@ -61,6 +61,28 @@ for {set round 1} {1} {incr round} {
 repair_antennas -ratio_margin 15
 detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_route_drc.rpt] -verbose 1
 
+# Nets routed again
+# Sign-off's routing check, which runs the router's checker over several grids of windows, found a Metal5
+# step of 10 nm in the via patches of net4358 over the SE tile (run S10) that the router's own check at the
+# end of this stage passed. Each net listed in CLUSTER_REROUTE_NETS loses its wires and is routed again in an
+# incremental session; net4358 came out clean that way. A listed net that no longer exists stops the flow,
+# since the list belongs to this netlist.
+set reroute {}
+foreach name $::env(CLUSTER_REROUTE_NETS) {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { utl::error FLW 954 "no net $name to route again (CLUSTER_REROUTE_NETS)" }
+    lappend reroute $net
+}
+if {[llength $reroute]} {
+    global_route -start_incremental
+    foreach net $reroute {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_route_drc.rpt] -verbose 1
+    puts "Routed again: [lmap net $reroute { $net getName }]"
+}
+
 # Names
 # A netlist reader refuses a cell that shares its name with a net, so the flow stops here on one.
 set net_names [dict create]
