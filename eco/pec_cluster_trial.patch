@@ -2,7 +2,7 @@ Trial ECO of the cluster: a TCTL write with operation 3, which does nothing, rai
 
 --- a/rtl/pec_cfg_xfer.sv
 +++ b/rtl/pec_cfg_xfer.sv
-@@ -171,8 +171,9 @@
+@@ -173,8 +173,9 @@
                    default: ;
                  endcase
                end
@@ -10,6 +10,6 @@ Trial ECO of the cluster: a TCTL write with operation 3, which does nothing, rai
                if (req_we && byte_addr[15:8] == 8'h21 && !byte_addr[2]) begin
 -                ctl_valid[pe] <= 1'b1;
 +                ctl_valid[pe] <= req_wdata[21:20] != 2'd3;
-                 ctl_data      <= req_wdata[15:0];
-                 ctl_thread    <= req_wdata[18:16];
-                 ctl_op        <= req_wdata[21:20];
+               end
+             end
+           end
