@@ -187,3 +187,9 @@ tile-antennas-strict: $(TILE_ANTENNA)/antenna.lyrdb
 # Cluster floorplan targets
 cluster-check-floorplan: $(CLUSTER_RESULTS)/3_place.odb
 	env DATABASE=$< CONFIG=$(CLUSTER_CONFIG) $(PNR) -no_init -exit checks/cluster_floorplan_check.tcl
+
+# Clock gates against release 1.4.1's RTL at the top, the tile a black box (gating_equiv in tools/tools.mk)
+gating-equiv-cluster: $(GATING_EQ)/base/rtl/files_tile.f $(CLUSTER_SYNTH)/pec_cluster.v
+	@$(call gating_equiv,pec_cluster,rtl/files_tile.f rtl/files_top.f,--blackbox pec_tile,\
+		$(SLOW_LIB) $(abspath $(CLUSTER_MACRO_LIBS)),$(abspath $(CLUSTER_SYNTH)/pec_cluster.v),clk cfg_clk,\
+		"control_rule: off")

@@ -240,9 +240,10 @@ tools-present:
 	  echo "found $$tool"; done
 
 # Clock gates against release 1.4.1's RTL
-# The reference is written from release 1.4.1's RTL and the candidate is this RTL's synthesis, compared register
-# by register with each clock gate taken as its registers' load enable. Sign-off's equiv proves the synthesis
-# equal to this RTL. The history must hold GATING_BASE.
+# The reference is written from release 1.4.1's RTL and the candidate is this RTL's synthesis, each clock gate
+# taken as its registers' load enable. Sign-off's equiv proves the synthesis equal to this RTL. The history
+# must hold GATING_BASE. A register-by-register job stops at once, since each new gate is a register without
+# a partner in the reference, so the proof is sequential, with registers free (run S10).
 GATING_BASE ?= 528c883
 GATING_EQ := build/gating_equiv
 
@@ -262,7 +263,8 @@ gating_equiv = rm -rf $(GATING_EQ)/$(1) && mkdir -p $(GATING_EQ)/$(1)/in && \
 	printf '%s\n' "input_paths:" "  - ['in/golden.v', 'in/golden.v.boxes']" "  - ['in/candidate.v', 'in/golden.v.boxes']" \
 	  "verilog_design1_top: $(1)" "verilog_design2_top: $(1)" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(4),'$(lib)'))]" \
-	  "registers: paired" "coarse_cells: true" "clock_gates: as_enables" "clock: [$(subst $(space),$(comma) ,$(6))]" \
+	  "registers: free" "mode: replace" "coarse_cells: true" "clock_gates: as_enables" \
+	  "clock: [$(subst $(space),$(comma) ,$(6))]" \
 	  "constants: {scan_en: 0}" $(7) "report_json: 'report.json'" "log_file: 'eqcheck.log'" \
 	  "threads: $(TOOL_THREADS)" "budget_wall_s: 1800" > $(GATING_EQ)/$(1)/job.yaml && \
 	folder=$$(realpath $(GATING_EQ)/$(1)) && cd $$folder && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
@@ -270,9 +272,4 @@ gating_equiv = rm -rf $(GATING_EQ)/$(1) && mkdir -p $(GATING_EQ)/$(1)/in && \
 
 gating-equiv-tile: $(GATING_EQ)/base/rtl/files_tile.f $(TILE_SYNTH)/pec_tile.v
 	@$(call gating_equiv,pec_tile,rtl/files_tile.f,-G NUM_REGS=$(NUM_REGS),$(SLOW_LIB),\
-		$(abspath $(TILE_SYNTH)/pec_tile.v),clk,)
-
-gating-equiv-cluster: $(GATING_EQ)/base/rtl/files_tile.f $(CLUSTER_SYNTH)/pec_cluster.v
-	@$(call gating_equiv,pec_cluster,rtl/files_tile.f rtl/files_top.f,--blackbox pec_tile,\
-		$(SLOW_LIB) $(abspath $(CLUSTER_MACRO_LIBS)),$(abspath $(CLUSTER_SYNTH)/pec_cluster.v),clk cfg_clk,\
-		"control_rule: off")
+		$(abspath $(TILE_SYNTH)/pec_tile.v),clk,"reset: {rst_n: 0}" "reset_cycles: 4")
