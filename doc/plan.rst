@@ -474,6 +474,28 @@ the stall-detect-to-thread-select loop gains no load. In all, 1,352 of the
 tile's 1,816 flip-flops are behind 87 gates (74%), 328 of them in the new
 groups.
 
+At the top, 56 gates put 1,611 of the 2,693 flip-flops behind exact enables:
+
+===================================== ========== ========= =========================== =====
+Top group                             Bits       Load      Enable from                 Gates
+===================================== ========== ========= =========================== =====
+Router PE input registers             43 x 4     0.037     tile's ``rtr_tx_valid``     4
+Router staging, receive               75 x 4     0.110     arbiter grants, ``rx_send`` 8
+Router feeder lanes                   8 x 8      0.04-0.18 lane count and take         8
+Router link and output spares, result 41, 36, 13 0-0.15    link handshake registers    3
+Output feeder queue and port          34 x 5     0.04      pop and fill                5
+Feeders' line, slot, column           9 to 40    0.04-0.22 feeder registers            12
+Configuration transfer data           9 to 48    0.01      writes, acknowledge         6
+Memory ports' host slot and data      106 x 4    0.002     ``host_req``, return        8
+AXI4-Lite request, response           51, 36     0.021     slave state (``cfg_clk``)   2
+===================================== ========== ========= =========================== =====
+
+The performance counters count in every cycle by specification, and the
+feeders' and memory ports' read registers, the link's data register and the
+input feeder's word (63%) load in most cycles, so they stay free. The input
+feeder's spare word stays free because its enable comes from
+``s_axis_tvalid``, the cluster's tightest port path.
+
 Cluster
 ~~~~~~~
 

@@ -183,28 +183,80 @@ and about 26 mW for the top; the top came out at 23.88 mW.
 Equivalence with release 1.4.1
 ------------------------------
 
-``make gating-equiv-tile`` compares the gated tile's synthesis with release
-1.4.1's RTL register by register, each gate taken as its registers' load
-enable. It ends INCONCLUSIVE: the 128 loop-counter bits differ as
-combinational functions of the paired registers (127 failing points, 28
-undecided), because their enable no longer reads the stall term, and equal
-only under the invariant that ``make formal`` proves (``fetch_predecode``);
-the tool found no run in which the designs part. Since it stops at that
-pairing, this run is not a proof of the tile's other registers either, which
-rest on sign-off's equivalence with the gated RTL and on the testbench. The
-top's gates were each checked against the old enables by a per-module
-Yosys equivalence run outside the project (not repeatable from it); ``make
-gating-equiv-cluster`` was started and its outcome is not part of this
-record. Sign-off's tile equivalence rests 25 of 5,576 compare points
-(``u_mul.product_q``) on 20,000 random cycles; the project's own
-``make tile-equiv`` was not run on this layout, so whether it covers them in
-full is not known from this run.
+``make gating-equiv`` compares each level's gated synthesis with a reference
+written from release 1.4.1's RTL (commit 528c883), each gate taken as its
+registers' load enable. A register-by-register job stops at once: every new
+gate is a register (its latch) with no partner in the reference, and at the
+tile the 128 loop-counter bits also differ as functions of the paired
+registers, since their enable no longer reads the stall term and is equal only
+under the invariant that ``make formal`` proves (``fetch_predecode``). The
+jobs therefore compare sequentially with registers free, in mode replace:
+
+============ ============================================================== ==========
+Level        Outcome                                                        Time
+============ ============================================================== ==========
+pec_cluster  EQUIVALENT, the checker accepted the certificate (tiles and    about 10 s
+             SRAMs as boxes, ``scan_en`` at 0)
+pec_tile     INCONCLUSIVE from its reset: no relation between the           1,800 s
+             registers found within the budget
+============ ============================================================== ==========
+
+At the tile the testbench stands alone for the claim that no cycle of
+behaviour changed (with sign-off's equivalence between the gated RTL and its
+layout, and ``make formal``'s proof of the loop counters' enable). The top's
+gates were also checked one module at a time against the old enables by a
+Yosys equivalence run outside the project. Sign-off's tile equivalence rests
+25 of 5,576 compare points (``u_mul.product_q``) on 20,000 random cycles; the
+project's own ``make tile-equiv`` was not run on this layout, so whether it
+covers them in full is not known from this run.
+
+Tile skew trials
+----------------
+
+The tile's skew at slow (0.142 ns with the predecode offset out, on
+sign-off's parasitics) comes from three groups: the R transmit word's 38
+registers arrive late (0.963 ns mean against 0.93), the receive words behind
+leaf gates early (0.83 to 0.87 ns on the flow's extraction), and the predecode
+registers reach about 0.10 ns of their planned 0.12 ns offset. Two trials on
+the flow's extraction did not help: judging each leaf of a wide gate by its own
+registers gave 0.134 ns, and splitting a wide gate's output inverter in two
+made one half 0.28 ns late (0.311 ns). Neither went into the flow. A balance
+on routed parasitics, or a second gate for the R transmit word, is the next
+step.
+
+Cluster routing
+---------------
+
+The first whole sign-off of the cluster failed one routing item:
+
+    fail rules/Metal_Spacing/Metal5: 1 in routing/violations.txt: net4358 at 883.715 374.115 um
+
+net4358, a repair buffer's net crossing the SE tile on TopMetal1, has via
+patches on Metal5 that leave a 10 nm step, which sign-off's checker reads as a
+spacing fault while the router's own check at the end of the route stage
+passed it. Routing the net again (its wires destroyed, an incremental global
+and detailed route) gives a route without the step, and sign-off's routing
+item passes (6 of 6). The route stage now does that for the nets listed in
+``CLUSTER_REROUTE_NETS`` (``flow/pec_cluster/route_exit.tcl``).
+
+Hand-off and trial ECOs
+-----------------------
+
+``make handoff HANDOFF_RUN=S10`` on the first routed cluster built every view
+and passed the constraints, abstract and supply checks (crossings' hold at fast
+0.236 and 0.321 ns on the hand-off views), but the Liberty check failed one
+figure: the hold arc of ``s_axil_awvalid`` at slow is 0.458 ns in the model
+and 0.424 ns on the routed cluster (tolerance 0.020 ns). The routed path ends
+at ``u_axil/target[0]``, a free register on ``cfg_clk``; the cause in the
+model was not found in this run. ``make eco-trial`` rebuilt the tile trial on
+the new base and its sign-off checks passed (15 items); the cluster trial
+needed its patch written again, because the configuration transfer's
+thread-control registers moved behind a gate.
 
 Open after this run
 -------------------
 
 - Tile skew at slow 0.142 ns with the predecode offset out, against 0.113 ns.
-- The cluster's whole sign-off on this layout (see below), the record run of
-  both levels, the hand-off, ``make eco-trial`` on the new base and the
-  release run.
+- The hand-off Liberty check's ``s_axil_awvalid`` hold arc (0.035 ns off).
 - ``make gating-equiv-tile`` inconclusive as described.
+- The release run.
