@@ -507,11 +507,33 @@ the clock tree is not meaningful and is left out.
    * - S10-cluster
      - 3e5c33a
      - pec_cluster
-     - to GDS with the top's gates; power item 56.03 mW; whole sign-off started (see the record)
+     - to GDS with the top's gates; whole sign-off: routing FAIL (one Metal5 step on net4358), the rest passed until stopped in DRC
      - +0.602 (flow)
      - 0
      - +0.117 (flow)
      - tightest area 124%, 94 tracks on 88 edges
-     - see the record
-     - see the record
+     - 1 routing fault
+     - 313,771
+     - `S10 <s10_power_recovery.rst>`_
+   * - S10-close tile
+     - 87ec02c
+     - pec_tile
+     - whole sign-off with --record, SIGNOFF PASS (28)
+     - +0.169
+     - 0
+     - +0.118
+     - router 0 violations
+     - 0 (extra rules on)
+     - 215,941
+     - `S10 <s10_power_recovery.rst>`_
+   * - S10-close cluster
+     - 87ec02c
+     - pec_cluster
+     - net4358 routed again; whole sign-off with --record, SIGNOFF PASS (31, nine faults), make checks passed
+     - +0.858
+     - 0
+     - +0.119
+     - router 0 violations
+     - 0 (extra rules on, 4,864 s)
+     - 313,771
      - `S10 <s10_power_recovery.rst>`_

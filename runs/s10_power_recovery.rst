@@ -4,12 +4,13 @@ S10: release 1.5, clock gates at both levels
 Release 1.5 puts the registers that load in few cycles behind clock gates, at
 both levels, to cut power at the workload (design plan, Clock gating). This
 run measured the registers first, gated them, sized the tile again and judged
-it at placement and global route, and then built both levels to GDS and ran
-the tile's whole sign-off and the cluster's power item on main's commits of
-this session. The cluster's whole sign-off was started on the same layout;
-its outcome is given below. Figures were not recorded (``--record`` was not
-given), so the record check fails on every moved figure, as it must until the
-closing run.
+it at placement and global route, built both levels to GDS, and closed with a
+whole sign-off of each level with ``--record`` (tile at commit 3e5c33a, the
+cluster at 87ec02c, after one net of its route was routed again): SIGNOFF
+PASS at both levels, 28 and 31 items, the kit's extra DRC rules on, the
+faults check with nine faults, and ``make checks`` passing with
+``signoff/pending`` empty. The figures are in ``runs/signoff.csv``. What this
+run leaves open is listed at its end.
 
 Measurement before the change
 -----------------------------
@@ -107,8 +108,9 @@ violation in any trial, so the 166-row outline was frozen (die 642.72 x
 Tile sign-off
 -------------
 
-The tile rebuilt on main (the same figures as T6) passes every check of its
-whole sign-off but the record (28 passed). From its report:
+The tile rebuilt on main (the same figures as T6) passed every check of its
+whole sign-off but the record (28 passed), and the closing run with
+``--record`` gave SIGNOFF PASS with the same figures. From its report:
 
     setup/func/slow_1p08V_125C  0.16854 ns, imem_rdata[6] to u_fetch/queue_pre[3][2]/D
     hold/func/fast_1p32V_m40C   0.11774 ns, nbr_h_rx_data[12] to u_comm/rx_h_data[12]/D
@@ -239,24 +241,69 @@ and detailed route) gives a route without the step, and sign-off's routing
 item passes (6 of 6). The route stage now does that for the nets listed in
 ``CLUSTER_REROUTE_NETS`` (``flow/pec_cluster/route_exit.tcl``).
 
-Hand-off and trial ECOs
+Hand-off Liberty figure
 -----------------------
 
-``make handoff HANDOFF_RUN=S10`` on the first routed cluster built every view
-and passed the constraints, abstract and supply checks (crossings' hold at fast
-0.236 and 0.321 ns on the hand-off views), but the Liberty check failed one
-figure: the hold arc of ``s_axil_awvalid`` at slow is 0.458 ns in the model
+The hand-off's Liberty check compares the cluster's slow model with the
+routed cluster: the hold arc of ``s_axil_awvalid`` is 0.458 ns in the model
 and 0.424 ns on the routed cluster (tolerance 0.020 ns). The routed path ends
 at ``u_axil/target[0]``, a free register on ``cfg_clk``; the cause in the
-model was not found in this run. ``make eco-trial`` rebuilt the tile trial on
-the new base and its sign-off checks passed (15 items); the cluster trial
-needed its patch written again, because the configuration transfer's
-thread-control registers moved behind a gate.
+model was not found in this run.
+
+Closing runs
+------------
+
+=================================== ================ ================ ==========================
+Figure                              Release 1.4.1    S10              Floor or target
+=================================== ================ ================ ==========================
+Tile setup at slow                  +0.167 ns        +0.169 ns        at least +0.10 ns
+Tile hold at fast                   +0.117 ns        +0.118 ns        at least +0.10 ns
+Cluster setup at slow               +1.056 ns        +0.858 ns        at least 0
+Cluster hold at fast                +0.110 ns        +0.119 ns        at least +0.10 ns
+Flat timing, setup / hold           +0.248 / +0.110  +0.341 / +0.119  at least 0
+Power at the workload, tile         10.004 mW        8.037 mW         at most 8.50 mW
+Power at the workload, cluster      73.606 mW        56.028 mW        at most 62.57 mW
+Static IR drop, tile / cluster      0.063 / 0.153%   0.051 / 0.078%   at most 1.5%
+Tile die                            427,834 um2      413,012 um2      frozen, 166 rows
+Tile utilization at placement       52.2%            52.3%            52% +- 0.31
+Channels between tiles              29.76, 26.46 um  29.76, 26.46 um  at most 30 um
+Register-file flops behind gates    100%             100%             at least 90%
+All flops behind gates, tile / top  56% / 0%         74.4% / 59.8%    reported
+Spares, tile / top                  1.06 / 1.05%     1.09 / 1.15%     at least 1%
+Tile skew at slow, offset out       0.103 ns         0.142 ns         at most 0.113 ns (missed)
+cfg_clk after clk at slow           0.069 ns         0.039 ns         0.03 ns (release 1.3, missed)
+Cluster DRC with extra rules        3,106 s          4,864 s          0 markers
+=================================== ================ ================ ==========================
+
+The tile's worst setup path runs from ``imem_rdata[6]`` into
+``u_fetch/queue_pre[3][2]``, the cluster's from ``u_cfg_xfer/height[3]`` into
+``u_stream_in/sbuf_read_addr[7]``, and the cluster's worst hold is the output
+feeder's write data into its stream buffer.
+
+Hand-off and trial ECOs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff HANDOFF_RUN=S10`` on the closing layouts built every view
+(GDS, LEF, Liberty of both modes at slow and fast, netlists with and without
+supply ports, SPEF, SDC) and passed the constraints check (crossings' hold
+at fast 0.236 and 0.321 ns), the abstract and the supply netlists, but its
+Liberty check fails one figure, the ``s_axil_awvalid`` hold arc described
+above. ``make eco-trial``: the tile trial and the cluster trial pass their
+sign-off checks (15 items each, the cluster's DRC with extra rules 4,292 s);
+the cluster's check on the tile trial's views had not finished when this
+record was written. ``make eco-fault`` passes: the tile stage refuses a reach
+of 20 um, and the planner places the test patch's new register on
+``spare_g01_sdfrbpq_1_0`` (158 um from its cone, a free ``cfg_clk`` leaf) at
+the cluster's reach and refuses it at 20 um. The test patch was written
+again against the gated slave.
 
 Open after this run
 -------------------
 
 - Tile skew at slow 0.142 ns with the predecode offset out, against 0.113 ns.
-- The hand-off Liberty check's ``s_axil_awvalid`` hold arc (0.035 ns off).
-- ``make gating-equiv-tile`` inconclusive as described.
-- The release run.
+- The hand-off Liberty check's ``s_axil_awvalid`` hold arc (0.035 ns off, the
+  model the more pessimistic).
+- ``make gating-equiv-tile`` inconclusive, as described.
+- The fast-corner predecode offset of ``make clock-tree-report`` is still run
+  S8's 0.038 ns.
+- The release run of release 1.5.
