@@ -29,7 +29,7 @@ tile and timing views are release 1.4's, and its cluster GDS, netlists,
 parasitics, constraints and Liberty models are its own (see `Release 1.4.1
 masks and spares`_). The figures of release 1.4.1 below are from run S9.
 
-Release 1.5, on main and not yet signed off, keeps the cluster's outline,
+Release 1.5, on main, signed off in run S10 and not yet released, keeps the cluster's outline,
 notch, pins, SRAM places and power grid, and cuts power at the workload with
 clock gates (see `Clock gates (release 1.5)`_). Its tile is three rows
 smaller. Its figures below are from run S10 and are marked as such.
@@ -433,8 +433,8 @@ tiles at 8.037 mW each), an average current of 46.7 mA at 1.20 V, against
 73.61 mW and 61.3 mA for release 1.4.1. The tile's die is 642.72 x
 642.60 um (166 rows); each tile stands in the inner corner of release 1.2's
 tile frame, so the channels between the tiles, the SRAMs and every pin stay
-where they were. These figures are not signed off; ``runs/s10_power_recovery.rst``
-lists what is still open.
+where they were. Both levels gave SIGNOFF PASS on these layouts (run S10);
+``runs/s10_power_recovery.rst`` lists what is still open before the release.
 
 Programs and configuration
 --------------------------
