@@ -29,9 +29,9 @@ tile and timing views are release 1.4's, and its cluster GDS, netlists,
 parasitics, constraints and Liberty models are its own (see `Release 1.4.1
 masks and spares`_). The figures of release 1.4.1 below are from run S9.
 
-Release 1.5, on main, signed off in run S10 and not yet released, keeps the cluster's outline,
-notch, pins, SRAM places and power grid, and cuts power at the workload with
-clock gates (see `Clock gates (release 1.5)`_). Its tile is three rows
+Release 1.5, on main, signed off in run S10 and not yet released, keeps the
+cluster's outline, notch, pins, SRAM places and power grid, and cuts power at
+the workload with clock gates (see `Clock gates (release 1.5)`_). Its tile is three rows
 smaller. Its figures below are from run S10 and are marked as such.
 
 A chip takes the release whose notch suits its inter-cluster router, and
