@@ -208,9 +208,12 @@ behaviour changed (with sign-off's equivalence between the gated RTL and its
 layout, and ``make formal``'s proof of the loop counters' enable). The top's
 gates were also checked one module at a time against the old enables by a
 Yosys equivalence run outside the project. Sign-off's tile equivalence rests
-25 of 5,576 compare points (``u_mul.product_q``) on 20,000 random cycles; the
-project's own ``make tile-equiv`` was not run on this layout, so whether it
-covers them in full is not known from this run.
+25 of 5,576 compare points (``u_mul.product_q``) on 20,000 random cycles. The
+project's own ``make tile-equiv`` (the placed tile's netlist against the RTL,
+6 s) ends EQUIVALENT with a certificate that the checker accepted, so it
+covers those points in full for the placed netlist; the routed netlist adds
+only the clock tree, hold and routed repair cells, which sign-off's equiv and
+rtl items compare.
 
 Tile skew trials
 ----------------
