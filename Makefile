@@ -169,9 +169,9 @@ clock_tree = $(call layout_script,flow/common/clock_tree_report.tcl,$(patsubst %
 	OFFSET='$(CLOCK_OFFSET_$(1))')
 
 # The fetch predecode registers see the clock late by plan (design plan, Tile clock tree): 0.12 ns at slow.
-# At fast the same delay cells give 0.038 ns, as run S8 measured.
+# At fast the same delay cells give 0.043 ns, as run S10 measured on sign-off's parasitics (0.112 ns at slow).
 CLOCK_OFFSET_slow := u_fetch/queue_pre* 0.120
-CLOCK_OFFSET_fast := u_fetch/queue_pre* 0.038
+CLOCK_OFFSET_fast := u_fetch/queue_pre* 0.043
 
 # The power session runs in OpenROAD, whose power figures sign-off reports (tools/README.rst).
 # $(call clock_power,SPEF,REPORT)

@@ -127,8 +127,9 @@ is missed: the register file's gates spread from 0.899 to 0.982 ns on
 sign-off's parasitics, the R transmit word's leaves, which span 268 um,
 reach 1.014 ns, and the receive words' leaf gates come out at 0.87 to
 0.91 ns. The tree is balanced on placement estimates only; a balance on
-routed parasitics, as the cluster does, is the next step. The fast-corner
-predecode offset in ``make clock-tree-report`` is still run S8's 0.038 ns.
+routed parasitics is the next step. On sign-off's parasitics the predecode
+registers stand 0.112 ns after the others at slow and 0.043 ns at fast, which
+``make clock-tree-report`` now takes out at fast (0.049 ns of skew there).
 
 Cluster
 -------
@@ -307,6 +308,4 @@ Open after this run
 - The hand-off Liberty check's ``s_axil_awvalid`` hold arc (0.035 ns off, the
   model the more pessimistic).
 - ``make gating-equiv-tile`` inconclusive, as described.
-- The fast-corner predecode offset of ``make clock-tree-report`` is still run
-  S8's 0.038 ns.
 - The release run of release 1.5.
