@@ -251,8 +251,12 @@ Hand-off Liberty figure
 The hand-off's Liberty check compares the cluster's slow model with the
 routed cluster: the hold arc of ``s_axil_awvalid`` is 0.458 ns in the model
 and 0.424 ns on the routed cluster (tolerance 0.020 ns). The routed path ends
-at ``u_axil/target[0]``, a free register on ``cfg_clk``; the cause in the
-model was not found in this run.
+at ``u_axil/target[0]``, a free register on ``cfg_clk``. The model's fall
+hold table for the pin rises from 0.442 ns at a 0 ns clock edge to about
+0.50 ns at the check's 0.1 ns, a dependence on the clock's transition about
+twice what the routed cluster shows, while every other AXI4-Lite input
+matches to 1 ps. Which endpoint the model's arc was taken from (possibly one
+behind the slave's new clock gates) was not found in this run.
 
 Closing runs
 ------------
