@@ -296,7 +296,8 @@ Hand-off and trial ECOs
 supply ports, SPEF, SDC) and passed the constraints check (crossings' hold
 at fast 0.236 and 0.321 ns), the abstract and the supply netlists, but its
 Liberty check fails one figure, the ``s_axil_awvalid`` hold arc described
-above. ``make eco-trial``: the tile trial and the cluster trial pass their
+above. ``make handoff-faults`` on these views: every hand-off check failed on
+its spoiled input, as it must (10 faults, 79 s). ``make eco-trial``: the tile trial and the cluster trial pass their
 sign-off checks (15 items each, the cluster's DRC with extra rules 4,292 s);
 the cluster's check on the tile trial's views had not finished when this
 record was written. ``make eco-fault`` passes: the tile stage refuses a reach
