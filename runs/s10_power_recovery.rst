@@ -306,6 +306,16 @@ of 20 um, and the planner places the test patch's new register on
 the cluster's reach and refuses it at 20 um. The test patch was written
 again against the gated slave.
 
+Release bars in this build folder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` on both levels, in this run's build folder and not
+from a clean clone, gave SIGNOFF PASS: the tile 29 items in about 6 minutes,
+the cluster 32 items with the nine faults and the record check (16 of 16
+figures within their bounds of the recorded ones) in about 21 minutes. This
+is not the release run, which starts from an empty build folder with the
+locked files beside it.
+
 Open after this run
 -------------------
 
