@@ -125,10 +125,10 @@ cluster_view = $(call layout_script,flow/pec_cluster/views.tcl,$(2)/views_$(3).l
 	DATABASE=$(1)/6_final.odb SDC=$(abspath $(CLUSTER_VIEWS)/views.sdc) RC=$(IHP_PLATFORM)/setRC.tcl \
 	RCX=$(EXTRACTION_RULES) CAPACITANCE_SCALE=$(call capacitance_scale,$(3)) CORNER=$(3) \
 	LIB_OUT=$(2)/pec_cluster_$(3).lib SPEF_OUT=$(2)/pec_cluster_$(3).spef \
-	LEF_OUT=$(if $(filter slow,$(3)),$(2)/pec_cluster.lef))
+	LEF_OUT=$(if $(filter slow,$(3)),$(2)/pec_cluster.lef) MODEL_SETTINGS=$(abspath $(MODEL_SETTINGS)))
 
 $(CLUSTER_VIEWS)/pec_cluster_%.lib: $(CLUSTER_RESULTS)/6_final.def $(CLUSTER_VIEWS)/views.sdc flow/pec_cluster/views.tcl \
-		flow/common/parasitics.tcl
+		flow/common/parasitics.tcl $(MODEL_SETTINGS)
 	$(call cluster_view,$(CLUSTER_RESULTS),$(CLUSTER_VIEWS),$*)
 
 cluster-views: $(CLUSTER_VIEWS)/pec_cluster_slow.lib $(CLUSTER_VIEWS)/pec_cluster_fast.lib

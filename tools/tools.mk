@@ -40,6 +40,8 @@ synthesize = mkdir -p $(4) && \
 # Its wire estimates forecast extraction (tools/estimates.tcl). The stages named on one call run in turn,
 # also under make -j, because each reads the database that the one before it wrote.
 WIRE_ESTIMATES := tools/estimates.tcl
+# Settings of the sessions that write the cluster's and the hand-off's timing models (tools/model_timing.tcl)
+MODEL_SETTINGS := tools/model_timing.tcl
 layout = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(1)) \
 	WORK_HOME=$(abspath $(2)) FLOW_VARIANT=base OPENROAD_EXE=$(shell command -v $(PNR)) \
 	LAYER_PARASITICS_FILE=$(abspath $(WIRE_ESTIMATES)) \
