@@ -60,7 +60,7 @@ handoff_shift_model = grep -v "^set_driving_cell" constraints/$(1)/shift.sdc > $
 	$(call layout_script,flow/handoff/shift_model.tcl,$(HANDOFF_WORK)/$(1)_shift_$(2).lib.log,\
 	LIBERTY='$(call handoff_liberty,$(1),$(2),_shift)' DATABASE=$(call level_results,$(1))/6_final.odb \
 	SPEF=$(HANDOFF)/$(1)_$(2).spef SDC=$(abspath $(HANDOFF_WORK)/$(1)_shift_views.sdc) \
-	LIBRARY=$(1)_shift_$(2) LIB_OUT=$(HANDOFF)/$(1)_shift_$(2).lib)
+	LIBRARY=$(1)_shift_$(2) LIB_OUT=$(HANDOFF)/$(1)_shift_$(2).lib MODEL_SETTINGS=$(abspath $(MODEL_SETTINGS)))
 
 handoff-files:
 	@$(foreach level,$(HANDOFF_LEVELS),$(foreach view,$(call handoff_views,$(level)) $(call level_results,$(level))/6_final.odb,\

@@ -13,4 +13,7 @@ unset_case_analysis [get_ports scan_en]
 
 # The timing model includes the clock's source latency, which belongs to the chip.
 set_clock_latency -source 0 [all_clocks]
+# The model times the inputs of each gate as sign-off's timer and the chip's do, one at a time, with the
+# settings that MODEL_SETTINGS gives for this session.
+source $::env(MODEL_SETTINGS)
 write_timing_model -library_name $::env(LIBRARY) $::env(LIB_OUT)

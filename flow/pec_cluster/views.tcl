@@ -12,6 +12,9 @@ read_extracted_parasitics $::env(RCX) $::env(SPEF_OUT) $::env(CAPACITANCE_SCALE)
 
 # The timing model includes the clock's source latency, which belongs to the chip.
 set_clock_latency -source 0 [all_clocks]
+# The model times the inputs of each gate as sign-off's timer and the chip's do, one at a time, with the
+# settings that MODEL_SETTINGS gives for this session.
+source $::env(MODEL_SETTINGS)
 write_timing_model -library_name "pec_cluster_$::env(CORNER)" $::env(LIB_OUT)
 
 # The L-shaped outline less the supply pins, as rectangles: the x edges of the pins cut the outline into
