@@ -537,3 +537,25 @@ the clock tree is not meaningful and is left out.
      - 0 (extra rules on, 4,864 s)
      - 313,771
      - `S10 <s10_power_recovery.rst>`_
+   * - S11-trees
+     - 1d44b3e (scratch)
+     - pec_tile
+     - tree step trials on run S10's placement (skew at placement 0.096 to 0.136 ns against S10's 0.145); none kept
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - not run
+     - 205,740 (placed)
+     - `S11 <s11_handoff_model.rst>`_
+   * - S11-handoff
+     - 05074ff
+     - pec_cluster
+     - hand-off on run S10's layouts, models with gate inputs one at a time: every check and fault passed
+     - +0.858 (S10)
+     - 0
+     - +0.111 (hand-off SDC)
+     - n/a
+     - n/a
+     - 313,771
+     - `S11 <s11_handoff_model.rst>`_
