@@ -559,3 +559,25 @@ the clock tree is not meaningful and is left out.
      - n/a
      - 313,771
      - `S11 <s11_handoff_model.rst>`_
+   * - Release 1.5, tile
+     - 05074ff
+     - pec_tile
+     - clean rebuild, whole and release sign-off, SIGNOFF PASS (29), record check passed
+     - +0.169
+     - 0
+     - +0.118
+     - as S10 (identical DEF)
+     - 0 (extra rules on)
+     - 215,941
+     - `Release 1.5 <release_1_5.rst>`_
+   * - Release 1.5, cluster
+     - 05074ff
+     - pec_cluster
+     - clean rebuild, whole and release sign-off, SIGNOFF PASS (32, nine faults), record check passed; hand-off and its faults passed
+     - +0.858
+     - 0
+     - +0.119
+     - as S10 (identical DEF)
+     - 0 (extra rules on, 3,785 s)
+     - 313,771
+     - `Release 1.5 <release_1_5.rst>`_
