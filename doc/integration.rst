@@ -29,10 +29,11 @@ tile and timing views are release 1.4's, and its cluster GDS, netlists,
 parasitics, constraints and Liberty models are its own (see `Release 1.4.1
 masks and spares`_). The figures of release 1.4.1 below are from run S9.
 
-Release 1.5, on main, signed off in run S10 and not yet released, keeps the
-cluster's outline, notch, pins, SRAM places and power grid, and cuts power at
-the workload with clock gates (see `Clock gates (release 1.5)`_). Its tile is three rows
-smaller. Its figures below are from run S10 and are marked as such.
+Release 1.5 (commit 05074ff), signed off in run S10 and in its release run,
+keeps the cluster's outline, notch, pins, SRAM places and power grid, and cuts
+power at the workload with clock gates (see `Clock gates (release 1.5)`_). Its
+tile is three rows smaller. Its figures below are from run S10, and for its
+hand-off from run S11, and are marked as such.
 
 A chip takes the release whose notch suits its inter-cluster router, and
 releases 1.2, 1.3, 1.4, 1.4.1 and 1.5 share one outline:
@@ -46,7 +47,7 @@ Release     Commit  Cluster outline            Notch          Tile die
 1.3         308a83e square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
 1.4         a08e6a3 square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
 1.4.1       075b0e0 square of side 2,020 um    606 x 606 um   654.24 x 653.94 um
-1.5         main    square of side 2,020 um    606 x 606 um   642.72 x 642.60 um
+1.5         05074ff square of side 2,020 um    606 x 606 um   642.72 x 642.60 um
 =========== ======= ========================== ============== =================
 
 Where four clusters abut around the inter-cluster router, releases 1.2 and
@@ -433,8 +434,13 @@ tiles at 8.037 mW each), an average current of 46.7 mA at 1.20 V, against
 73.61 mW and 61.3 mA for release 1.4.1. The tile's die is 642.72 x
 642.60 um (166 rows); each tile stands in the inner corner of release 1.2's
 tile frame, so the channels between the tiles, the SRAMs and every pin stay
-where they were. Both levels gave SIGNOFF PASS on these layouts (run S10);
-``runs/s10_power_recovery.rst`` lists what is still open before the release.
+where they were. Both levels gave SIGNOFF PASS on these layouts (run S10),
+and release 1.5's release run repeated every recorded figure
+(``runs/release_1_5.rst``). Release 1.5's hand-off (run S11 on the same
+layouts, repeated by the release run) passed every check: hold at fast
++0.111 ns at the cluster and +0.131 ns at the tile in the SDC check, crossing
+hold 0.236 and 0.321 ns, and the Liberty models within 0.002 ns of the routed
+cluster.
 
 Programs and configuration
 --------------------------
@@ -598,6 +604,13 @@ the two GDS files is ``make release-1.4.1-report`` at commit 075b0e0.
 
 Hand-off views
 --------------
+
+At commit 05074ff, ``make handoff`` writes release 1.5's views of both levels
+to ``build/handoff/`` with a manifest and checks them; in run S11 and in the
+release run every check passed (see `Clock gates (release 1.5)`_ for the
+figures), and ``make handoff-faults`` saw each check fail on its spoiled copy.
+The rest of this section describes the earlier releases' hand-offs, which are
+built at their own commits.
 
 At commit 075b0e0, ``make handoff`` writes the views of both levels of
 release 1.4 to ``build/handoff/``, with a manifest, and then checks them, and
@@ -770,6 +783,15 @@ derate, so the chip must time them with the same derates as the hand-off SDC.
 ``scan_en`` has no arc, because case analysis holds it in functional mode, and
 the two resets have a setup arc only, since their paths are bounded and have
 no hold check.
+
+From release 1.5 the sessions that write the cluster's models, functional
+and shift, and the tile's shift models time a gate's inputs one at a time, as
+OpenSTA does. Where two inputs of a gate follow one signal, a timer that lets
+them switch together finds the gate faster; written that way, release 1.5's
+model held the hold arc of ``s_axil_awvalid`` at slow 0.035 ns above the
+routed cluster's figure (``runs/s11_handoff_model.rst``). The tile's
+functional models, which the cluster's sign-off reads, are written by the
+layout tool's default, which lets such inputs switch together.
 
 The shift models are written from the same layout with the shift constraints,
 in which both clocks have a 40 ns period. Each corner is written in a session

@@ -9,6 +9,7 @@ LVS step's Magic crashes without one. The newest release comes first.
 =========  ========  =========  ==========================================================
 Release    Commit    Run        Change
 =========  ========  =========  ==========================================================
+1.5        05074ff   S10, S11   clock gates at both levels, tile three rows smaller
 1.4.1      075b0e0   S9         CFGSTS sticky error flag, metal-only ECO on release 1.4
 1.4        a08e6a3   S8         spare cells, ECO stage, tile clock tree balanced again
 1.3        308a83e   S7         tile clock and ``scan_en`` trees built by plan
@@ -19,6 +20,28 @@ Release    Commit    Run        Change
 
 Release notes
 -------------
+
+Release 1.5 is commit 05074ff. It is the full-layer release for power at the
+workload: release 1.4.1's CFGSTS flag folded into ``rtl/``, ``tb/`` and the
+reference model (commit 528c883), clock gates at both levels for the
+registers that load rarely (the plan's Clock gating section; 87 gates in each
+tile, 56 at the top, every one the kit's gate with its test enable on
+``scan_en``), the tile's tree plan extended to those gates, and the tile
+three rows smaller (166 rows, 642.72 x 642.60 um), each tile standing in
+release 1.2's frame so that the cluster's outline, SRAMs, pins and grid stay
+release 1.2's. Its closing runs are run S10 (commit 87ec02c,
+``runs/s10_power_recovery.rst``), whose figures were recorded with
+``--record``; run S11 (``runs/s11_handoff_model.rst``) has the sessions that
+write the hand-off timing models take a gate's inputs one at a time, as
+sign-off's timer does, which no sign-off figure depends on. Its release run
+(``runs/release_1_5.rst``) cloned 05074ff into an empty folder with the
+locked files beside it and ran ``make signoff``, ``signoff run --release`` on
+both levels, ``make checks``, ``make handoff``, ``make handoff-faults`` and
+``make eco-fault``. Every step passed and no recorded figure moved, so
+release 1.5 is signed off, with its tile skew floor missed (below). To
+rebuild it, clone the repository into an empty folder (``build/`` empty),
+``git checkout 05074ff`` and run ``make signoff``; ``make handoff`` there
+gives its hand-off.
 
 Release 1.4.1 is commit 075b0e0, run S9's design. It is release 1.4 with one
 functional change carried into its routed cluster in metal alone: CFGSTS bit 1,
@@ -195,6 +218,88 @@ against run S7):
      - 10.00 / 73.60 mW
      - yes
 
+Release 1.5's own targets (run S10, and run S11 for the hand-off, against
+release 1.4.1):
+
+.. list-table:: Release 1.5 targets
+   :header-rows: 1
+
+   * - Target
+     - Release 1.4.1
+     - Release 1.5
+     - Met
+   * - Power at the workload, typical corner, tile / cluster
+     - 10.004 / 73.606 mW
+     - 8.037 / 56.028 mW
+     - yes (at most 8.50 / 62.57)
+   * - Register table and power by kind and unit, before and after
+     - none
+     - ``make register-table``, ``make power-breakdown``; run S10 record
+     - yes
+   * - Exact enables; locked testbench passes; cycles per pixel
+     - 5.565
+     - 5.565
+     - yes
+   * - Equivalence with release 1.4.1, registers free (``make gating-equiv``)
+     - none
+     - cluster EQUIVALENT; tile INCONCLUSIVE (register by register refused
+       by the tool: each gate is a register without a partner)
+     - cluster yes; tile no, the testbench stands alone there
+   * - Tile outline derived again and frozen as a goal
+     - 169 rows, 427,834 um2
+     - 166 rows, 413,012 um2; tightest routing area 105 to 110% (S5: 113%)
+     - yes
+   * - Tile utilization at placement
+     - 52.2%
+     - 52.3%
+     - yes (52% +- 0.31)
+   * - Tile setup at slow / cluster setup at slow
+     - +0.167 / +1.056 ns
+     - +0.169 / +0.858 ns
+     - yes (at least +0.10 / 0)
+   * - Hold at fast on sign-off, tile / cluster; in the hand-off SDC check
+     - +0.117 / +0.110 ns; +0.133 / +0.112 ns
+     - +0.118 / +0.119 ns; +0.131 / +0.111 ns
+     - yes (at least +0.10; +0.08)
+   * - Flat timing at both corners and in both modes
+     - setup +0.248, hold +0.110 ns
+     - setup +0.341, hold +0.119 ns
+     - yes
+   * - Crossings' hold at fast on the hand-off views, each way
+     - 0.251 / 0.345 ns
+     - 0.236 / 0.321 ns
+     - yes (at least 0.20)
+   * - Tile skew at slow, predecode offset out; cell levels
+     - 0.103 ns; 7 to 8
+     - 0.142 ns; 6 to 8
+     - no (at most 0.113 ns); levels yes
+   * - Flip-flops behind gates: register file; all, tile / top
+     - 100%; 56% / 0%
+     - 100%; 74.4% / 59.8%
+     - yes
+   * - Spares, tile / top
+     - 1.06 / 1.05%
+     - 1.09 / 1.15%
+     - yes (at least 1%)
+   * - Trial ECOs on release 1.5's base (``make eco-trial``)
+     - pass
+     - tile and cluster trials pass their checks (run S10); the cluster's
+       checks on the tile trial's views pass, 11 groups
+       (``runs/release_1_5.rst``)
+     - yes
+   * - Flag faults and gating faults as sign-off faults
+     - none (scratch copy)
+     - seven flag faults, two gating faults, each failing the bench
+     - yes
+   * - The kit's extra DRC rules in both whole runs
+     - both
+     - both
+     - yes
+   * - Hand-off rebuilt with its checks and faults
+     - pass
+     - pass (run S11: Liberty largest difference 0.002 ns)
+     - yes
+
 Release 1.4.1's own targets (run S9 against release 1.4):
 
 .. list-table:: Release 1.4.1 targets
@@ -274,7 +379,13 @@ release 1.4's RTL in ``rtl/``, its outlines and its base layers; its one RTL
 change is the patch in ``eco/``, whose reason its commit and the ECO notes
 give. Main then took that change into ``rtl/``, ``tb/`` and the reference model
 exactly as the patch gives it (commit 528c883, with its reason), as the base
-of release 1.5.
+of release 1.5. Release 1.5's RTL changes (the clock gates) carry their reason
+in their commits (power at the workload, chosen by release 1.4.1's register
+table); its
+tile outline is 166 rows (642.72 x 642.60 um, die area 413,012 um2), derived
+again by the plan's method and frozen as a goal in ``signoff/pec_tile.toml``
+before the closing runs, and its cluster keeps release 1.2's outline with the
+tiles in release 1.2's frames.
 
 ========================== ========================== ========================== ========================== ========================== ==========================
 Item                       Release 1.0                Release 1.1                Release 1.2                Release 1.3                Release 1.4
