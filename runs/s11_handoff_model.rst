@@ -112,6 +112,17 @@ finer step at the branches (more branches with fewer twigs each, or the
 branch cells placed along their nets), a delay for the leaf gates shorter
 than a buffer, and leaves sized together below the wide gates.
 
+Tile gating proof with a longer budget
+--------------------------------------
+
+``make gating-equiv-tile`` (registers free, from reset) had ended undecided in
+run S10 when its search for a relation between the registers used up its
+share of the 1,800 s budget at 1,287 s. The same job was run again by hand
+on the same inputs with a budget of 7,200 s: it ended undecided in the same
+way, the search's share used up at 4,509 s with no relation found. The rule
+keeps its 1,800 s budget, and for the gated tile the testbench stands alone
+against release 1.4.1's RTL.
+
 Trial ECO on the cluster with the tile trial's views
 ----------------------------------------------------
 
