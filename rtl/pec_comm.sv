@@ -2,7 +2,8 @@
 // transmit flag and drives the word for one cycle; the returning credit
 // empties the flag. An arriving word fills the receive register; a RECV in EX
 // reads it and, unless it keeps the word, empties it and returns a credit.
-// RD and the scheduler see each register as it will be after the word in EX.
+// RD sees each register as it will be after the word in EX, and the
+// scheduler sees the registered flags.
 module pec_comm (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,9 +18,11 @@ module pec_comm (
   input  logic [15:0] b,
   output logic [15:0] recv_value,
 
-  // look-ahead state for RD and the scheduler
+  // look-ahead state for RD, registered flags for the scheduler
   output logic [2:0]  tx_busy,
   output logic [2:0]  rx_ready,
+  output logic [2:0]  tx_full,
+  output logic [2:0]  rx_full,
 
   // H link
   output logic [15:0] nbr_h_tx_data,
@@ -61,8 +64,6 @@ module pec_comm (
   assign take_on = (recv && !keep) ? link_onehot : 3'b000;
 
   // flags
-  logic [2:0] tx_full;
-  logic [2:0] rx_full;
   logic [2:0] tx_credit_in;
   logic [2:0] rx_valid_in;
 

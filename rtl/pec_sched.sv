@@ -3,7 +3,8 @@
 // cycle of the stall it picks the next ready thread in round-robin order after
 // the current one and loads its PC into TS, so the new thread's first word
 // reaches RD four cycles later. A waiting thread is ready in every cycle in
-// which its register is in the state it needs.
+// which the registered flag of its register is in the state it needs. The word
+// in EX is not looked at, and a replay may stall again.
 module pec_sched (
   input  logic        clk,
   input  logic        rst_n,
@@ -29,8 +30,8 @@ module pec_sched (
   output logic        count_zero,
 
   // wake conditions
-  input  logic [2:0]  tx_busy,
-  input  logic [2:0]  rx_ready,
+  input  logic [2:0]  tx_full,
+  input  logic [2:0]  rx_full,
   input  logic        hold_issue,
 
   // TS
@@ -98,8 +99,8 @@ module pec_sched (
   logic [7:0] wake;
   logic [7:0] candidate;
 
-  assign free_to_send = {!hold_issue, ~tx_busy};
-  assign free_to_receive = {!hold_issue, rx_ready};
+  assign free_to_send = {!hold_issue, ~tx_full};
+  assign free_to_receive = {!hold_issue, rx_full};
 
   always_comb begin
     for (int t = 0; t < 8; t++) begin

@@ -219,6 +219,27 @@ module pec_stream_in #(
     sbuf_write_data <= in_word[31:0];
   end
 
+  // frames open to the reader
+  // A frame opens when the writer takes its first word and closes when the reader finishes its last line.
+  // The reader sends nothing while none is open, so the words of line -1, which need no pixel, wait for
+  // their frame and a clear of STREAM between frames leaves no word of the next frame in the lanes. The
+  // writer can run up to two frames ahead at HEIGHT = 1.
+  logic [1:0] frames_open;
+  logic       frame_opened;
+  logic       frame_closed;
+
+  assign frame_opened = start_frame && write_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frames_open <= 2'd0;
+    end else if (!enable) begin
+      frames_open <= 2'd0;
+    end else begin
+      frames_open <= frames_open + 2'(frame_opened) - 2'(frame_closed);
+    end
+  end
+
   // reader: pick a PE with a free lane whose next pixel is present
   logic [3:0]       zero;
   logic [3:0]       present;
@@ -241,7 +262,7 @@ module pec_stream_in #(
       end else begin
         present[p] = ahead != 2'd0;
       end
-      eligible[p] = enable && !done[p] && (zero[p] || present[p]) && credit[p] != '0;
+      eligible[p] = enable && frames_open != 2'd0 && !done[p] && (zero[p] || present[p]) && credit[p] != '0;
       case (row[p])
         2'd0:    base[p] = slot_base(slot_prev(center_slot));
         2'd1:    base[p] = slot_base(center_slot);
@@ -269,6 +290,7 @@ module pec_stream_in #(
   assign pick  = {grant[3] || grant[2], grant[3] || grant[1]};
 
   assign line_read = done == 4'b1111;
+  assign frame_closed = line_read && line == height - 16'd1;
   assign line_load = !enable || line_read;
 
   always_ff @(posedge clk or negedge rst_n) begin

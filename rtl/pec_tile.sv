@@ -105,6 +105,8 @@ module pec_tile #(
   logic [15:0] rd_count;
   logic [2:0] tx_busy;
   logic [2:0] rx_ready;
+  logic [2:0] tx_full;
+  logic [2:0] rx_full;
 
   pec_sched u_sched (
     .clk         (clk),
@@ -125,8 +127,8 @@ module pec_tile #(
     .rd_pc       (rd_pc),
     .cur_thread  (cur_thread),
     .count_zero  (count_zero),
-    .tx_busy     (tx_busy),
-    .rx_ready    (rx_ready),
+    .tx_full     (tx_full),
+    .rx_full     (rx_full),
     .hold_issue  (hold_issue),
     .run         (run),
     .fetch_thread(fetch_thread),
@@ -301,6 +303,8 @@ module pec_tile #(
     .recv_value     (recv_value),
     .tx_busy        (tx_busy),
     .rx_ready       (rx_ready),
+    .tx_full        (tx_full),
+    .rx_full        (rx_full),
     .nbr_h_tx_data  (nbr_h_tx_data),
     .nbr_h_tx_valid (nbr_h_tx_valid),
     .nbr_h_rx_credit(nbr_h_rx_credit),
