@@ -144,25 +144,30 @@ within a thread. The following costs are part of the specification, because
 the throughput figures rest on them; ``issue slots`` are cycles in which the
 PE issues nothing.
 
-====================================================== ==============
-Case                                                   Lost slots
-====================================================== ==============
-ALU, LI or RECV result used by the next word           0
-MUL, MULA, MULI or MACI result used by the next word   1
-the same, used by the word after next                  0
-LD result used by the next word                        4
-LD result used 5 words later (load-to-use of 5)        0
-taken JMP, BEQZ, BNEZ or LOOP                          3
-BEQZ or BNEZ on a register that the word just before   1 (2 after a
-writes                                                 multiply)
-thread switch after a stall                            4 (the stalled
-                                                       word and 3)
-fetch skipped for the host's SRAM slot (see PE         1, also on top
-memories)                                              of a switch
-====================================================== ==============
+============================================================ ==========================
+Case                                                         Lost slots
+============================================================ ==========================
+ALU, LI or RECV result used by the next word                 0
+MUL, MULA, MULI or MACI result used by the next word         1
+the same, used by the word after next                        0
+LD result used by the next word                              4
+LD result used 5 words later (load-to-use of 5)              0
+taken JMP, BEQZ, BNEZ or LOOP                                3
+BEQZ or BNEZ on a register that the word just before writes  1 (2 after a multiply)
+the same, on one that a multiply two words before writes     1
+thread switch after a stall                                  4 (the stalled word and 3)
+HALT                                                         3 (the next thread is
+                                                             selected in the HALT's
+                                                             cycle and its word issues
+                                                             four cycles later)
+fetch skipped for the host's SRAM slot (see PE memories)     1, also on top of a switch
+============================================================ ==========================
 
-A word whose source or destination register has a load pending waits in
-place; load results are written in issue order.
+A word waits in place while a load is pending to a register with the same
+number as its source or destination, whichever thread of the PE issued the
+load. Right after a STOP of the running thread, for example, the next
+thread's first word can wait one cycle for the stopped thread's load. Load
+results are written in issue order.
 
 Thread scheduling
 ~~~~~~~~~~~~~~~~~
@@ -177,24 +182,24 @@ A word stalls when:
 * it is an LD or ST in a cycle that the host owns on the PE's SRAMs
   (see `PE memories`_).
 
-The state of a communication register is judged as it will be after the word
-ahead of the stalling word: a SEND right behind another SEND on the same link
-finds the register full, and a RECV right behind a consuming RECV on the same
-link finds it empty. A stalled thread becomes waiting on that register (or on
-the SRAM) and the scheduler selects, in the same cycle, the next thread in
-round-robin order after the stalled one that is ready. A thread is ready if it
-is running, or if it is waiting and its register is in the state it needs in
-that cycle (transmit empty, receive full, no host slot), judged by the
-registered flags alone. Readiness is a level, so a credit or word that
-arrives in the stall cycle itself is never lost. The stalled thread is not a
-candidate in its own stall cycle; from the next cycle on it is ready by the
-same rule, since a replay started in the stall cycle would reach RD before
-its register could change. Round-robin order starts after the thread selected
-last. A ready waiting thread does not preempt the running thread: it runs at
-the next stall, halt or stop, or when the PE is idle. The selected thread
-continues from its saved PC; a waiting thread replays the word that stalled,
-which is judged again and may stall again. If no thread is ready the PE
-issues nothing until one is. It then selects a thread in the first cycle in
+For the stall, the state of a communication register is judged as it will be
+after the word ahead of the stalling word: a SEND right behind another SEND on
+the same link finds the register full, and a RECV right behind a consuming
+RECV on the same link finds it empty. A stalled thread becomes waiting on that
+register (or on the SRAM) and the scheduler selects, in the same cycle, the
+next thread in round-robin order after the stalled one that is ready. A thread
+is ready if it is running, or if it is waiting and its register is in the
+state it needs in that cycle (transmit empty, receive full, no host slot),
+judged by the registered flags alone. Readiness is a level, so a credit or
+word that arrives in the stall cycle itself is never lost. The stalled thread
+is not a candidate in its own stall cycle; from the next cycle on it is ready
+by the same rule, since a replay started in the stall cycle would reach RD
+before its register could change. Round-robin order starts after the thread
+selected last. A ready waiting thread does not preempt the running thread: it
+runs at the next stall, halt or stop, or when the PE is idle. The selected
+thread continues from its saved PC; a waiting thread replays the word that
+stalled, which is judged again and may stall again. If no thread is ready the
+PE issues nothing until one is. It then selects a thread in the first cycle in
 which one is ready, and that thread's word issues four cycles later, as after
 a switch.
 
@@ -538,7 +543,8 @@ Port                    Dir   Meaning
 ``ctl_data[15:0]``      in    TCTL data
 ``sts_running[7:0]``    out   threads running or waiting
 ``sts_waiting[7:0]``    out   threads waiting
-``sts_issue``           out   1 in the cycle after the PE issued a word
+``sts_issue``           out   1 in the cycle after the PE issued a word,
+                              HALT and NOP included
 ``scan_en``             in    scan shift enable and clock-gate test enable
 ``scan_in[3:0]``        in    scan chain inputs
 ``scan_out[3:0]``       out   scan chain outputs
@@ -552,7 +558,17 @@ is 1 in cycle h, the SRAMs sample the host's access at edge h+4, and
 ``imem_req`` and ``dmem_req`` are 0 in cycle h+3. ``imem_rvalid`` and
 ``dmem_rvalid`` are 0 in cycle h+5.
 
-A thread-control command in cycle k takes effect from cycle k+2.
+A thread-control command in cycle k is registered at edge k+1 and acts on the
+scheduler in cycle k+1. A START or STOP of the running thread takes the place
+of that thread's own stall, halt or taken branch in k+1, and its word there
+still issues if it can. A thread named by a START or STOP is not selected in
+k+1. ``sts_running`` and ``sts_waiting`` show the command from k+2. A START of
+the running thread fetches its new PC from k+2, so its first word issues in
+k+5. After a STOP of the running thread, the thread selected in k+1 also
+issues its first word in k+5.
+
+A SETLC command in cycle k sets LC at edge k+2. A LOOP or SETLC word of that
+thread that issues in k+1 loses its own write of LC.
 
 
 Streamed 3x3 filter

@@ -83,9 +83,11 @@ enabled by a write hit from either port, with ``scan_en`` as test enable, so
 every register-file flop is gated against the target of at least 90%.
 
 W0 takes ALU, multiplier, LI and received results; W1 takes load returns
-only, one per cycle in issue order. A scoreboard bit per register marks a
-pending load, and a word whose source or destination has one waits, so W0 and
-W1 never write one register in the same cycle.
+only, one per cycle in issue order. Each load in flight carries its
+destination's register number, and RD holds a word that reads or writes a
+register of that number, whichever thread issued the load (the rule is in the
+interface specification, Timing of a thread's words), so W0 and W1 never
+write one register in the same cycle.
 
 Memory timing
 ~~~~~~~~~~~~~

@@ -48,13 +48,13 @@ cycles.
 
 RD judges a register by the state it will have after the word in EX. A SEND
 passes if ``tx_full`` is 0 and the word in EX is not a SEND on the same link.
-A RECV, with or without keep, passes if ``rx_full`` is 1 and the word in EX
-is not a consuming RECV on the same link. Otherwise the word stalls. The
-thread is marked waiting on that register, the stalled word and the
-thread's younger words in F1 to F3 are flushed, and TS selects another
-ready thread in the same cycle. A waiting thread is ready in every cycle in
-which its register is in the state it needs. When selected, it refetches
-the stalled word, which RD judges again.
+A RECV, with or without keep, passes if ``rx_full`` is 1 and the word in EX is
+not a consuming RECV on the same link. Otherwise the word stalls. The thread
+is marked waiting on that register, the stalled word and the thread's younger
+words in F1 to F3 are flushed, and TS selects another ready thread in the same
+cycle. A waiting thread is ready in every cycle in which the registered flag
+of its register is in the state it needs. When selected, it refetches the
+stalled word, which RD judges again.
 
 Models
 ------
