@@ -362,7 +362,9 @@ Configuration: AXI4-Lite
 ------------------------
 
 The slave takes one access at a time. When a write (both AW and W valid) and a
-read are offered in the same cycle, the write goes first. Addresses are byte
+read are offered in the same cycle, the write goes first, unless it is to a
+core address while the core domain is in reset. In that case a read of CFGSTS
+or of an unmapped address is taken first. Addresses are byte
 addresses of 32-bit words; bits 1:0 are ignored. ``wstrb`` selects bytes in
 SRAM writes; register writes ignore it and write the whole register.
 
@@ -392,16 +394,17 @@ Address         Name    Access   Contents
                                  write's AW and W handshake completes at edge
                                  w and a read's AR handshake at edge r, the
                                  read returns r - w - 2
-0x2020 + 4p     ISSUEDp R        32-bit count of words PE p issued. A read as
-                                 for CYCLES returns the words issued in cycles
-                                 w+2 to r-1, the cycles that CYCLES counts
+0x2020 + 4p     ISSUEDp R        32-bit count of words PE p issued, HALT and
+                                 NOP included. A read as for CYCLES returns
+                                 the words issued in cycles w+2 to r-1, the
+                                 cycles that CYCLES counts
 0x2100 + 0x10p  TCTLp   W        thread control of PE p: bits 15:0 data,
                                  bits 18:16 thread, bits 21:20 operation
-0x2104 + 0x10p  TSTSp   R        bits 7:0 running threads, bits 15:8 waiting
-                                 threads of PE p
+0x2104 + 0x10p  TSTSp   R        bits 7:0 threads running or waiting, bits
+                                 15:8 waiting threads of PE p
 0x3000          CFGSTS  R, W1C   bit 0: the core domain is in reset; bit 1
-                                 resp_err (sticky; writing 1 clears; release
-                                 1.4.1 only, see below)
+                                 resp_err (sticky; writing 1 clears, see
+                                 below)
 =============== ======= ======== ==============================================
 
 Reads of TCTLp return 0. All registers but CFGSTS live in the core domain and
@@ -419,13 +422,14 @@ leaves it as it is, and bit 0 and bits 31:2 ignore writes. Such a write is
 answered OKAY, whatever ``wstrb`` holds. ``cfg_rst_n`` clears the bit and
 ``rst_n`` leaves it alone. An error response and a CFGSTS write never end in
 the same cycle, because the slave takes one access at a time; were they to
-meet, the set would win. Release 1.4.1 has the bit. Release 1.4 and earlier
-read bit 1 as 0 and ignore writes to CFGSTS.
+meet, the set would win.
 
 TCTL operations: 0 START (the thread's PC is set to data[4:0] and it runs; a
 running or waiting thread restarts there), 1 STOP (the thread stops; words of
 it that have not executed are discarded), 2 SETLC (LC = data), 3 nothing.
-Register values are kept across STOP and START.
+Register values are kept across STOP and START. A TSTS read accepted after a
+TCTL write's response shows that command's effect. The cycle in which a
+command acts on the PE is given under `Tile ports`_.
 
 PE memories
 ~~~~~~~~~~~
@@ -461,11 +465,20 @@ the rest at columns pS to pS+S-1. A word that arrives at the output feeder
 with tuser framing out of step is not possible by construction; the order of
 words between PEs is free.
 
-Words that hold only padding do not wait for the frame: once STREAM.enable is
-set, and again after each frame, the input feeder may send a PE the words of
-line -1 before the frame's first pixel arrives. Clearing STREAM.enable stops
-the feeders but does not recall words already sent, which a PE then receives
-first.
+The input feeder sends no word of a frame, the padding words of line -1
+included, until it has taken that frame's first word (the one with
+``tuser``) from ``s_axis``. After a frame's last line has been sent, nothing
+of the next frame goes out until its first word is taken. With STREAM.enable
+set and no frame in progress, the input feeder takes and drops every word
+until one with ``tuser``.
+
+Write WIDTH and HEIGHT only while STREAM.enable is 0. Between frames, that is
+after every word of one frame has been sent and before the first word of the
+next is taken, a host may clear STREAM.enable, change WIDTH and HEIGHT and set
+it again. No word of the next frame is then in the router's lanes or in a
+PE's receive register, so the next frame is correct. Clearing STREAM.enable
+within a frame stops the feeders but does not recall words already sent,
+which a PE then receives first.
 
 The two ports of each stream buffer never address one word in the same
 cycle: the input feeder writes a line's word only after every reader has
@@ -525,7 +538,10 @@ The tile's ports not listed under `Tile link ports`_:
 Port                    Dir   Meaning
 ======================= ===== =================================================
 ``clk``, ``rst_n``      in    clock, and the core reset already synchronized
-                              by the top (asserted and released at clock edges)
+                              by the top (asserted and released at clock
+                              edges). The tile registers it once more, so it
+                              enters and leaves reset one edge after ``rst_n``
+                              changes
 ``imem_req``            out   fetch in this slot
 ``imem_addr[7:0]``      out   program word address (thread*32 + PC)
 ``imem_rdata[31:0]``    in    fetched word
@@ -581,7 +597,10 @@ where the sum saturates after each term in the order that the program below
 adds them, and pixels outside the image are zero. The reference model follows
 the same order, so results are bit-exact.
 
-Each PE runs the same program on thread 0, with ``N = (S+2) * HEIGHT - 1``.
+Each PE runs the same program on thread 0, with ``N = (S+2) * HEIGHT - 1``. N
+must fit the 16 bits of SETLC, so the program as given needs (S+2) * HEIGHT of
+at most 65,536, which is HEIGHT of at most 753 at WIDTH = 340.
+
 Register allocation: r0 holds the pixel just received, r1, r2 and r3 the
 partial sums of output columns x-1, x and x+1 while column x arrives. It uses
 four registers, so it runs at every ``NUM_REGS`` from 6 to 8.
