@@ -2,6 +2,8 @@
 # Environment: FAULT, IN, OUT, and PIN for liberty_arc. FAULT is one of
 #   sdc_port        a constraint on a port that the cluster does not have
 #   sdc_source      the sign-off helper sourced again
+#   sdc_hold        0.2 ns more hold uncertainty on clk
+#   sdc_crossing    0.3 ns of hold uncertainty between clk and cfg_clk, each way
 #   liberty_arc     0.1 ns more on every entry of PIN's setup arc, rising and falling
 #   lef_pin         link_in_valid moved onto the west edge
 #   lef_topmetal2   a TopMetal2 obstruction
@@ -29,6 +31,13 @@ switch $::env(FAULT) {
     }
     sdc_source {
         set lines [linsert $lines 2 "source /opt/signoff/sdc.tcl"]
+    }
+    sdc_hold {
+        lappend lines "set_clock_uncertainty -hold 0.250 \[get_clocks clk\]"
+    }
+    sdc_crossing {
+        lappend lines "set_clock_uncertainty -hold 0.300 -from \[get_clocks clk\] -to \[get_clocks cfg_clk\]"
+        lappend lines "set_clock_uncertainty -hold 0.300 -from \[get_clocks cfg_clk\] -to \[get_clocks clk\]"
     }
     liberty_arc {
         set at [find $lines [string map {[ \\[ ] \\]} "pin\\(\"$::env(PIN)\"\\)"]]

@@ -1,5 +1,5 @@
 # A hand-off SDC in a fresh timing session with the hand-off views
-# Environment: LIBERTY, NETLIST, TOP, SPEF, SDC
+# Environment: LIBERTY, NETLIST, TOP, SPEF, SDC, and HOLD_FLOOR and CROSSING_HOLD_FLOOR where they are judged
 set failures 0
 
 proc step {label script} {
@@ -82,17 +82,51 @@ set report [step "timing" {
 }]
 puts [string trim $report]
 
-# Crossings between the two clocks, register to register, reported for the integration notes
+# Hold floors, given at the fast corner
+# HOLD_FLOOR holds the worst hold slack of the view, and CROSSING_HOLD_FLOOR each direction's worst hold
+# between clk and cfg_clk, on which the chip's skew budget between the two clock pins rests.
+if {[info exists ::env(HOLD_FLOOR)]} {
+    set paths [find_timing_paths -path_delay min -sort_by_slack]
+    if {![llength $paths]} {
+        incr failures
+        puts "FAIL hold floor: no hold path found"
+    } else {
+        set slack [get_property [lindex $paths 0] slack]
+        if {$slack < $::env(HOLD_FLOOR)} {
+            incr failures
+            puts [format "FAIL worst hold slack %.3f ns is below the floor of %.3f ns" $slack $::env(HOLD_FLOOR)]
+        } else {
+            puts [format "worst hold slack %.3f ns, floor %.3f ns" $slack $::env(HOLD_FLOOR)]
+        }
+    }
+}
+
+# Crossings between the two clocks, register to register
+set crossing_floor [expr {[info exists ::env(CROSSING_HOLD_FLOOR)] ? $::env(CROSSING_HOLD_FLOOR) : ""}]
 if {[llength [get_clocks -quiet cfg_clk]] && [llength [get_clocks -quiet clk]]} {
     foreach {from to} {clk cfg_clk cfg_clk clk} {
         foreach side {max min} {
+            set check [expr {$side eq "max" ? "setup" : "hold"}]
             set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side]
-            if {[llength $paths]} {
-                puts [format "crossing %s to %s %s slack %.3f" $from $to [expr {$side eq "max" ? "setup" : "hold"}] \
-                    [get_property [lindex $paths 0] slack]]
+            if {![llength $paths]} {
+                if {$side eq "min" && $crossing_floor ne ""} {
+                    incr failures
+                    puts "FAIL crossing $from to $to: no hold path found"
+                }
+                continue
+            }
+            set slack [get_property [lindex $paths 0] slack]
+            puts [format "crossing %s to %s %s slack %.3f" $from $to $check $slack]
+            if {$side eq "min" && $crossing_floor ne "" && $slack < $crossing_floor} {
+                incr failures
+                puts [format "FAIL crossing %s to %s hold slack %.3f ns is below the floor of %.3f ns" \
+                    $from $to $slack $crossing_floor]
             }
         }
     }
+} elseif {$crossing_floor ne ""} {
+    incr failures
+    puts "FAIL crossing floor given, but the view lacks clk or cfg_clk"
 }
 
 if {$failures} {

@@ -19,6 +19,11 @@ HANDOFF_CORNERS := slow fast
 # Largest difference between the cluster's Liberty models and the routed cluster, in ns
 HANDOFF_TOLERANCE := 0.020
 
+# Hold floors of the constraints check at the fast corner, in ns: the worst hold of every view, and each
+# direction's worst hold between clk and cfg_clk at the cluster
+HANDOFF_HOLD_FLOOR := 0.08
+HANDOFF_CROSSING_HOLD_FLOOR := 0.20
+
 # OpenROAD's static timer reads the hand-off as a chip team will: netlist, Liberty and SPEF, no database.
 TIMER := sta
 
@@ -81,7 +86,9 @@ handoff-files:
 
 # Hand-off checks
 # How they were seen to fail: handoff-faults gives the constraints check a copy of the cluster's functional
-# SDC with a constraint on a port that does not exist, and one that sources the sign-off helper; the Liberty
+# SDC with a constraint on a port that does not exist, and one that sources the sign-off helper, and copies of
+# the fast functional SDC with 0.2 ns more hold uncertainty on clk (worst hold under its floor) and with 0.3 ns
+# of hold uncertainty between the clocks (crossings under theirs); the Liberty
 # check a copy of the slow model with 0.1 ns more on the setup arc of link_in_valid, and a copy of the slow
 # shift model with as much more on that of scan_in[5]; the abstract check copies of the LEF with
 # link_in_valid on the west edge, a TopMetal2 obstruction, an obstruction in the notch, and no OVERLAP
@@ -93,8 +100,11 @@ handoff-checks:
 	if [ -n "$$failed" ]; then echo "hand-off checks failed:$$failed"; exit 1; fi; echo "hand-off checks: all passed"
 
 # $(call handoff_sdc_check,LEVEL,SDC,CORNER,LOG)
+handoff_floors = $(if $(filter fast,$(2)),HOLD_FLOOR=$(HANDOFF_HOLD_FLOOR) \
+	$(if $(filter pec_cluster,$(1)),CROSSING_HOLD_FLOOR=$(HANDOFF_CROSSING_HOLD_FLOOR)))
 handoff_sdc_check = $(call timer_script,checks/handoff_sdc.tcl,$(4),\
-	LIBERTY='$(call handoff_liberty,$(1),$(3))' NETLIST=$(HANDOFF)/$(1).v TOP=$(1) SPEF=$(HANDOFF)/$(1)_$(3).spef SDC=$(strip $(2)))
+	LIBERTY='$(call handoff_liberty,$(1),$(3))' NETLIST=$(HANDOFF)/$(1).v TOP=$(1) SPEF=$(HANDOFF)/$(1)_$(3).spef SDC=$(strip $(2)) \
+	$(call handoff_floors,$(1),$(strip $(3))))
 
 handoff-check-sdc:
 	@$(call require,$(HANDOFF)/MANIFEST,hand-off constraints)
@@ -149,6 +159,12 @@ handoff-faults:
 	  $(HANDOFF_FAULTS)/sdc_port.log),port .link_in_spare. not found)
 	@$(call expect_failure,handoff_sdc_source,$(call handoff_sdc_check,pec_cluster,$(HANDOFF_FAULTS)/sdc_source.sdc,slow,\
 	  $(HANDOFF_FAULTS)/sdc_source.log),source. has no place)
+	@$(foreach fault,sdc_hold sdc_crossing,$(call handoff_fault,$(fault),$(HANDOFF)/pec_cluster_func_fast.sdc,\
+	  $(HANDOFF_FAULTS)/$(fault).sdc) &&) true
+	@$(call expect_failure,handoff_sdc_hold,$(call handoff_sdc_check,pec_cluster,$(HANDOFF_FAULTS)/sdc_hold.sdc,fast,\
+	  $(HANDOFF_FAULTS)/sdc_hold.log),worst hold slack .* is below the floor)
+	@$(call expect_failure,handoff_sdc_crossing,$(call handoff_sdc_check,pec_cluster,$(HANDOFF_FAULTS)/sdc_crossing.sdc,fast,\
+	  $(HANDOFF_FAULTS)/sdc_crossing.log),crossing clk to cfg_clk hold slack .* is below the floor)
 	@$(call handoff_fault,liberty_arc,$(HANDOFF)/pec_cluster_slow.lib,$(HANDOFF_FAULTS)/pec_cluster_slow.lib,PIN=link_in_valid)
 	@$(call expect_failure,handoff_liberty_arc,$(call handoff_liberty_check,func,slow,$(HANDOFF_FAULTS)/pec_cluster_slow.lib,\
 	  $(HANDOFF_FAULTS)/liberty_func_slow.txt),link_in_valid  *clk  *setup .*FAIL)
