@@ -127,7 +127,7 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_BUILD)/stamps/cts.md5
 tile-cts: $(TILE_RESULTS)/4_cts.odb
 
 # Tile global route, with repair on its wires and antenna repair
-TILE_GRT_INPUTS := $(TILE_RESULTS)/4_cts.odb $(TILE_CONFIG) flow/pec_tile/fastroute.tcl
+TILE_GRT_INPUTS := $(TILE_RESULTS)/4_cts.odb $(TILE_CONFIG) flow/pec_tile/fastroute.tcl flow/pec_tile/antennas.tcl
 $(eval $(call content_signature,$(TILE_BUILD)/stamps/grt.md5,$(TILE_GRT_INPUTS),$(TOOL_THREADS)))
 
 $(TILE_RESULTS)/5_1_grt.odb: $(TILE_BUILD)/stamps/grt.md5
