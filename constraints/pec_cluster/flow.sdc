@@ -17,7 +17,8 @@ set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 # leave skew between the pins, which comes straight off the hold slack of every path between the two
 # domains. The layout pads those paths by 0.1 ns on top of the 50 ps of hold uncertainty. With the
 # repair's own margin of 0.1 ns (0.115 ns on the routed wires) every crossing then keeps at least
-# 0.2 ns of hold at the fast corner on the hand-off views, which is the skew that the chip may leave.
+# 0.2 ns of hold at the fast corner on the hand-off views, the floor of the hand-off's constraints check.
+# The integration notes give the chip's skew budget from the measured figure.
 # Sign-off times them with the pins aligned. Hold is repaired only behind the clock tree, and the
 # placement is left as it was without this.
 if {[info exists ::clock_tree_built]} {

@@ -109,13 +109,16 @@ export FASTROUTE_TCL = $(CLUSTER_FLOW)/fastroute.tcl
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_FLOW)/antennas.tcl
 export CLUSTER_DIODE_CELL = sg13g2_antennanp
+# A diode farther than this from every other pin of its net is left behind by a repair
+export CLUSTER_DIODE_REACH = 20
 
 # Detailed routing
 # Fill goes in ahead of the router, so the flow's own fill step after it has nothing to add.
 export PRE_DETAIL_ROUTE_TCL = $(CLUSTER_FLOW)/route_entry.tcl
 export POST_DETAIL_ROUTE_TCL = $(CLUSTER_FLOW)/route_exit.tcl
 # Nets routed again at the end of the route stage, whose first routes sign-off's routing check failed
-export CLUSTER_REROUTE_NETS = net4358
+# (none in this netlist)
+export CLUSTER_REROUTE_NETS =
 export ROUTE_SETUP_FLOOR = -0.2
 export CLUSTER_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export FILL_CELLS =

@@ -30,6 +30,37 @@ proc read_routed_parasitics {} {
     }
 }
 
+# Diodes left behind
+# A repair that splits a net can leave a diode, placed beside the gate that it protected, on the driver's
+# side, far from every pin of its new net, where it only lengthens and loads the wire. Such a diode, more
+# than CLUSTER_DIODE_REACH from every other pin of its net, is taken out inside the incremental session, so
+# that the net is routed again without it. The antenna repair after the rounds adds what the new routes need.
+proc remove_stranded_diodes {} {
+    set block [ord::get_db_block]
+    set reach [ord::microns_to_dbu $::env(CLUSTER_DIODE_REACH)]
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
+        set net "NULL"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { set net [$iterm getNet] }
+        }
+        if {$net eq "NULL"} continue
+        lassign [$inst getLocation] x y
+        set nearest ""
+        foreach box [concat [lmap iterm [$net getITerms] { expr {[$iterm getInst] eq $inst ? [continue] : [$iterm getBBox]} }] \
+                [lmap bterm [$net getBTerms] { $bterm getBBox }]] {
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+            if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+        }
+        if {$nearest ne "" && $nearest > $reach} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    puts "Diodes taken out, more than $::env(CLUSTER_DIODE_REACH) um from every pin of their nets: $removed"
+}
+
 for {set round 1} {1} {incr round} {
     read_routed_parasitics
     set setup [sta::worst_slack -max]
@@ -46,6 +77,7 @@ for {set round 1} {1} {incr round} {
     repair_timing -setup -setup_margin $::env(CLUSTER_ROUTED_SETUP_MARGIN) -skip_last_gasp -verbose
     repair_timing -hold -hold_margin $::env(CLUSTER_ROUTED_HOLD_MARGIN) -verbose
     repair_design
+    remove_stranded_diodes
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_route_drc.rpt] -verbose 1
@@ -62,11 +94,11 @@ repair_antennas -ratio_margin 15
 detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_route_drc.rpt] -verbose 1
 
 # Nets routed again
-# Sign-off's routing check, which runs the router's checker over several grids of windows, found a Metal5
-# step of 10 nm in the via patches of net4358 over the SE tile (run S10) that the router's own check at the
-# end of this stage passed. Each net listed in CLUSTER_REROUTE_NETS loses its wires and is routed again in an
-# incremental session; net4358 came out clean that way. A listed net that no longer exists stops the flow,
-# since the list belongs to this netlist.
+# Sign-off's routing check, which runs the router's checker over several grids of windows, can find a
+# Metal5 step of 10 nm in the via patches of a net that the router's own check at the end of this stage
+# passes. Each net listed in CLUSTER_REROUTE_NETS loses its wires and is routed again in an incremental
+# session, which gives a route without the step. A listed net that no longer exists stops the flow, since
+# the list belongs to one netlist.
 set reroute {}
 foreach name $::env(CLUSTER_REROUTE_NETS) {
     set net [[ord::get_db_block] findNet $name]

@@ -86,6 +86,10 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal4
 export FASTROUTE_TCL = $(TILE_FLOW)/fastroute.tcl
 
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/antennas.tcl
+export TILE_DIODE_CELL = sg13g2_antennanp
+
 # Fill
 # Decap cells break the kit's Metal1 spacing rule (M1.b), so only plain fill cells go into the rows.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
