@@ -11,29 +11,25 @@ around the inter-cluster router, which sits in the notch of each cluster's
 outline.
 
 The ports, registers and protocols are given in the interface specification
-and are not repeated here. These notes describe release 1.4 on the layouts of
-run S8 (commit 8e1ec16), which release 1.4 (commit a08e6a3) rebuilds with
-the same sign-off figures. Release 1.4 keeps release 1.3's RTL, ports, tile
-outline and pins, and the cluster's outline, SRAM placement, power grid and
-pins. What changed is that both levels carry spare cells for metal-only
-changes (see `Spares and metal-only changes`_), the tile's reset tree is built
-by plan, and the tile's clock tree is balanced again, with a skew at the slow
-corner of 0.103 ns with its planned predecode offset taken out. The layout,
-sign-off and hand-off figures below are from run S8 where they say so, and
-from run S7 where a section has not been measured again.
+and are not repeated here. These notes describe the layout of run S12 (commit
+8cada9e), which is not yet released. Release 1.5 (commit 05074ff) stays the
+current release until a release run is made. Run S12 is release 1.5's design
+with two mends of its RTL, in the input feeder and the thread scheduler (see
+`Programs and configuration`_), and with antenna diodes at the tile's inputs
+(see `Antennas`_). Its cluster outline, notch, pins, SRAM places and power
+grid, and its tile die, are release 1.5's. Figures are from run S12 unless
+they name another run. The tile's whole sign-off run gave SIGNOFF PASS, the
+cluster's layout checks passed on the same layouts, and the README gives the
+verdict of the cluster's whole run.
 
-Release 1.4.1 is release 1.4 with one functional change carried into its
-routed cluster in metal alone: CFGSTS bit 1, a sticky error flag for the host
-driver (see `Configuration errors`_). Its base layers, ports, pins, outline,
-tile and timing views are release 1.4's, and its cluster GDS, netlists,
-parasitics, constraints and Liberty models are its own (see `Release 1.4.1
-masks and spares`_). The figures of release 1.4.1 below are from run S9.
-
-Release 1.5 (commit 05074ff), signed off in run S10 and in its release run,
-keeps the cluster's outline, notch, pins, SRAM places and power grid, and cuts
-power at the workload with clock gates (see `Clock gates (release 1.5)`_). Its
-tile is three rows smaller. Its figures below are from run S10, and for its
-hand-off from run S11, and are marked as such.
+Release 1.5, signed off in run S10 and in its release run, cuts power at the
+workload with clock gates (see `Clock gates`_), and its tile is three rows
+smaller than release 1.4's. Release 1.4 (run S8) gave both levels spare cells
+for metal-only changes (see `Spares and metal-only changes`_). Release 1.4.1
+is release 1.4 with one functional change, CFGSTS bit 1 (see `Configuration
+errors`_), carried into its routed cluster in metal alone (see `Release 1.4.1
+masks and spares`_), and its figures are from run S9. `Hand-off views`_ gives
+the commit and the make target that build each release's views.
 
 A chip takes the release whose notch suits its inter-cluster router, and
 releases 1.2, 1.3, 1.4, 1.4.1 and 1.5 share one outline:
@@ -50,12 +46,12 @@ Release     Commit  Cluster outline            Notch          Tile die
 1.5         05074ff square of side 2,020 um    606 x 606 um   642.72 x 642.60 um
 =========== ======= ========================== ============== =================
 
-Where four clusters abut around the inter-cluster router, releases 1.2 and
-1.3 leave it a square of 1,212 um a side (2 x 606 um), against 1,278 um with
-release 1.1. Release 1.2's figures are in ``runs/s6_smaller_outline.rst`` and
-its own notes (``git show fdb5cf4:doc/integration.rst``), and release 1.1's
-in ``runs/s5_tile_outline.rst`` and its notes
-(``git show add4caf:doc/integration.rst``). Release 1.0's signal pins
+Where four clusters abut around the inter-cluster router, releases 1.2 to
+1.5 leave it a square of 1,212 um a side (2 x 606 um), against 1,278 um with
+release 1.1. Release 1.2's figures are in the run record "S6: the cluster on
+the smaller outline of release 1.2" and in its own integration notes at
+commit fdb5cf4, and release 1.1's in the run record "S5: the tile re-outlined
+to 169 rows" and in its notes at commit add4caf. Release 1.0's signal pins
 are as in release 1.1, but its supply straps are placed differently (its own
 LEF gives them), and its hand-off has neither the shift-mode models nor the
 netlists with supplies.
@@ -135,13 +131,22 @@ are in the LEF.
    * - Across the outline
      - ``VDD``, ``VSS`` straps (see `Power`_)
      - TopMetal1
-     - x = 13.1 to 1,929.5
+     - x = 6.3 to 1,929.5
 
 The router link is on the notch's two inner edges, so the inter-cluster router
 reaches it without crossing the cluster. The pixel streams enter and leave on
 the west edge beside the stream buffers. The clocks, resets, scan ports and
 the AXI4-Lite slave are on the south edge below the centre of the tile grid,
 with the clock pins in the middle of that group.
+
+Antennas
+--------
+
+Every input of the tile except ``clk`` has an antenna diode
+(``sg13g2_antennanp``) beside it inside the tile, 155 in each tile, and
+``pec_tile.lef`` gives each such pin ``ANTENNADIFFAREA 2.0154`` (um2). The
+cluster adds diodes only beside the top-level gates that tile outputs drive.
+Sign-off's antenna check found no net that breaks a rule at either level.
 
 Clocks
 ------
@@ -155,41 +160,39 @@ condition of the timing.
 
 The cluster's own trees carry each clock from its pin to the registers. The
 hand-off constraints count the port budgets from the mean arrival at the
-cluster's registers, measured on the hand-off parasitics (see `Port
-timing`_). Sign-off extracts its own parasitics, and its means differ from
-the hand-off's by up to 0.035 ns. The last column gives how far the farthest
-register on a port path lies from the mean, as sign-off measured it.
+cluster's registers, measured on the hand-off parasitics (see `Port timing`_).
+Sign-off extracts its own parasitics, and its means differ from the hand-off's
+by up to 0.030 ns. The last column gives how far the farthest register on a
+port path lies from the mean, as sign-off measured it on run S12's layouts.
 
 ====== =========== ================ ============== ========================
 Corner Clock       Mean, hand-off   Mean, sign-off Port registers, farthest
-                   SDC (ns)         S8 (ns)        from the mean (ns)
+                   SDC (ns)         (ns)           from the mean (ns)
 ====== =========== ================ ============== ========================
-slow   ``clk``     1.523            1.500          0.088
-slow   ``cfg_clk`` 1.570            1.569          0.016
-fast   ``clk``     0.588            0.623          0.042
-fast   ``cfg_clk`` 0.633            0.649          0.020
+slow   ``clk``     1.500            1.481          0.093
+slow   ``cfg_clk`` 1.505            1.504          0.042
+fast   ``clk``     0.585            0.615          0.027
+fast   ``cfg_clk`` 0.609            0.619          0.034
 ====== =========== ================ ============== ========================
 
-Both sets of means put ``cfg_clk`` after ``clk``: by 0.047 and 0.069 ns at
-the slow corner, and by 0.045 and 0.026 ns at the fast one.
+By sign-off's means the ``cfg_clk`` registers see the clock 0.023 ns after the
+``clk`` registers at the slow corner and 0.004 ns after them at the fast one,
+within release 1.3's target of 0.03 ns at both corners.
 
 The chip's clock tree must do two things:
 
-* Bring ``clk`` and ``cfg_clk`` to the cluster's pins edge-aligned. Inside,
-  the ``cfg_clk`` registers then see the clock 0.069 ns after the ``clk``
-  registers at the slow corner and 0.026 ns after them at the fast one, by
-  sign-off's means. Sign-off timed the crossings with the pins aligned, with
-  225 ps of setup and 50 ps of hold uncertainty. Timed register to register
-  on the hand-off views with the functional hand-off SDC (``make
-  handoff-check-sdc`` prints them), the worst crossing has 0.250 ns of hold
-  slack at the fast corner from ``clk`` to ``cfg_clk`` and 0.345 ns from
-  ``cfg_clk`` to ``clk`` (0.804 and 0.859 ns at the slow corner), with setup
-  slack above 1.8 ns (run S8). Any skew or jitter between the two pins beyond those
-  uncertainties comes out of these hold slacks. The layout allows for such
-  skew. Once the tree is built, its constraints add 0.10 ns of hold
-  uncertainty to every path between the two clocks, on top of the 50 ps, and
-  hold repair keeps its own margin beyond that. With 0.250 ns left at the
-  fast corner, the skew between the two pins must stay under about 0.22 ns.
+* Bring ``clk`` and ``cfg_clk`` to the cluster's pins edge-aligned. Sign-off
+  times the crossings with the pins aligned, with 225 ps of setup and 50 ps of
+  hold uncertainty. Timed register to register on the hand-off views with the
+  functional hand-off SDC (``make handoff-check-sdc`` prints them), the
+  crossings have 0.245 ns of hold slack at the fast corner from ``clk`` to
+  ``cfg_clk`` and 0.327 ns from ``cfg_clk`` to ``clk`` (0.743 and 0.800 ns at
+  the slow corner), and at least 1.919 ns of setup slack (run S12). The skew
+  that the chip leaves between the two pins, beyond those uncertainties, comes
+  off these hold slacks, so it must stay under the smaller, 0.245 ns. The
+  hand-off's constraints check fails if a later layout leaves less than
+  0.20 ns of hold on either crossing, or less than +0.08 ns of hold anywhere,
+  at the fast corner.
 * Reach the cluster's ``clk`` pin early by the cluster's insertion delay, so
   that the cluster's registers and the chip's registers at the other end of
   each interface see the same edge together. The budgets below assume this.
@@ -254,17 +257,20 @@ configuration access that the core had already taken completes in the core.
 Configuration errors
 --------------------
 
-From release 1.4.1, CFGSTS (0x3000) bit 1, ``resp_err``, is set whenever the
-slave ends an access with SLVERR or DECERR, read or write, whatever the
-address, and also while the core domain is in reset. It stays set until the
-host writes CFGSTS with bit 1 set, or until ``cfg_rst_n``; a core reset
-leaves it alone. A driver can therefore run a batch of accesses, read CFGSTS
-once, and clear the flag by writing 0x2 (write 1 to clear; bit 0 and the
-other bits ignore writes, and the write is answered OKAY). A driver that must
-run on release 1.4 as well sees bit 1 read as 0 there, so it must not take a
-clear bit 1 as proof that every access succeeded unless it knows the release.
-With the core domain in reset, CFGSTS is the only mapped address that is
-served, and an unmapped address is still answered DECERR and sets the flag.
+CFGSTS (0x3000) bit 1, ``resp_err``, is a sticky error flag for the host
+driver. The slave sets it whenever it ends an access with SLVERR or DECERR,
+read or write, whatever the address, whether or not the core domain is in
+reset. The flag stays set until the host writes CFGSTS with bit 1 set, or
+until ``cfg_rst_n``. A core reset leaves it alone. A driver can therefore run
+a batch of accesses, read CFGSTS once, and clear the flag by writing 0x2
+(write 1 to clear). Bit 0 and the other bits ignore writes, and the write is
+answered OKAY. With the core domain in reset, CFGSTS is the only mapped
+address that is served, and an unmapped address is still answered DECERR and
+sets the flag.
+
+Release 1.4 reads bit 1 as 0, so a driver that must also run on release 1.4
+must not take a clear bit 1 as proof that every access succeeded unless it
+knows the release.
 
 Port timing
 -----------
@@ -318,23 +324,22 @@ The hand-off SDC files state each budget as a plain number. Each is the
 budget plus the mean arrival of its clock at that corner, marked
 ``-network_latency_included``. An input delay grows by the mean arrival and an
 output delay shrinks by it. The router link's 3.0 ns, for example, becomes
-``-max 4.384`` at the inputs and ``-max 1.616`` at the outputs with the slow
-corner's 1.384 ns. The minimum delays become the mean arrival at the inputs
-and its negative at the outputs. The functional files of the layouts handed
-off hold:
+``-max 4.500`` at the inputs and ``-max 1.500`` at the outputs with the slow
+corner's 1.500 ns. The minimum delays become the mean arrival at the inputs
+and its negative at the outputs. The functional files of run S12 hold:
 
 =========== =========================== ===========================
 Ports       Slow: input, output (ns)    Fast: input, output (ns)
 =========== =========================== ===========================
-Router link 4.384, 1.616                3.527, 2.473
-AXI4-Stream 5.184, 2.416                4.327, 3.273
-AXI4-Lite   8.178, 5.422                7.372, 6.228
-Scan        5.143, 2.375                4.286, 3.232
+Router link 4.500, 1.500                3.585, 2.415
+AXI4-Stream 5.300, 2.300                4.385, 3.215
+AXI4-Lite   8.305, 5.295                7.409, 6.191
+Scan        5.259, 2.259                4.344, 3.174
 =========== =========================== ===========================
 
-In the shift files every ``clk`` port has 17.384 and 14.616 ns at the slow
-corner and 16.527 and 15.473 ns at the fast one, and every ``cfg_clk`` port
-17.378 and 14.622 ns, and 16.572 and 15.428 ns. The figures follow each new
+In the shift files every ``clk`` port has 17.500 and 14.500 ns at the slow
+corner and 16.585 and 15.415 ns at the fast one, and every ``cfg_clk`` port
+17.505 and 14.495 ns, and 16.609 and 15.391 ns. The figures follow each new
 layout, and each file's header gives its own mean arrivals.
 
 Sign-off counts the budgets differently. It takes the clock pin of one
@@ -364,16 +369,17 @@ VDD    13     111.12 + 151.2 k, k = 0 to 12 from 3.6 to 2,015.0 west of the
 ====== ====== ============================= ====================================
 
 The pin list also holds shorter straps that the grid lays where rows would
-otherwise miss the pairs: over the channel between the western and eastern
-tiles, VDD at x = 676.62 um and VSS at x = 690.30 um (left edges), from
-y = 146.8 to 1,505.1 um, each in two pieces; west of the stream buffers, VDD
-at x = 13.14 um and VSS at x = 26.82 um, from y = 1,659.2 to 2,015.4 um, each
-in two pieces; in the column beside the notch, above the grid, VDD at
-x = 1,376.58 um and VSS at x = 1,390.26 um, from y = 1,485.3 to 1,671.4 um,
-each in two pieces; and a VDD piece at x = 1,408.50 um from y = 1,405.5 to
-1,421.5 um by the notch's inner corner. The LEF has the exact shapes. The
-straps join the cells' Metal1 rails directly, and land on the tiles' Metal5
-supply pins and on Metal5 straps over every SRAM.
+otherwise miss the pairs. Over the channel between the western and eastern
+tiles, VDD is at x = 676.62 um and VSS at x = 690.30 um (left edges), and in
+the west margin beside the western tiles VDD is at x = 6.30 um and VSS at
+x = 19.98 um. These four run from y = 158.1 to 1,493.7 um, each in two
+pieces. West of the stream buffers, VDD is at x = 13.14 um and VSS at
+x = 26.82 um, from y = 1,659.2 to 2,015.4 um, each in two pieces. In the
+column beside the notch, above the grid, VDD is at x = 1,376.58 um and VSS at
+x = 1,390.26 um, from y = 1,530.3 to 1,671.4 um. A VDD piece at x = 1,408.50 um
+runs from y = 1,405.5 to 1,421.5 um by the notch's inner corner. The LEF has
+the exact shapes. The straps join the cells' Metal1 rails directly, and land
+on the tiles' Metal5 supply pins and on Metal5 straps over every SRAM.
 
 The chip's grid joins the straps from TopMetal2. Its straps run east-west,
 cross ours and land on them with TopVia2, which the TopMetal1 obstruction
@@ -383,10 +389,10 @@ uses. The kit's TM2.bR rule (5 um between TopMetal2 lines where one is wider
 than 5 um and they run side by side for over 50 um) applies to the chip's own
 TopMetal2, its straps and rings included. No shape of ours takes part in it.
 
-Sign-off measured 73.60 mW for the cluster on the streamed 3x3 filter at
+Sign-off measured 56.76 mW for the cluster on the streamed 3x3 filter at
 WIDTH = 340 (the testbench's ``test=workload``, 71.4 us of activity) at the
-typical corner, 1.20 V and 25 C (run S8). That is an average current of
-61.3 mA at 1.20 V. The figure includes the four tiles at the 10.004 mW of the
+typical corner, 1.20 V and 25 C (run S12). That is an average current of
+47.3 mA at 1.20 V. The figure includes the four tiles at the 8.158 mW of the
 tile's own run each, and the SRAMs by the kit's typical models. The activity
 comes from a simulation without cell delays, so glitch power is left out. No
 power figure was made at the slow or fast corner.
@@ -395,52 +401,43 @@ The specification's static IR-drop limit of 3% per rail is shared, 1.5% in
 the tile and 1.5% at the cluster's top level, because the drops of the two
 levels add. Sign-off analysed each level at the typical corner with the power
 above, and held that level's own pin shapes at the ideal supply. These are the
-cluster's 20 VDD and 19 VSS shapes on TopMetal1, and the tile's 33 VDD and 33
-VSS shapes on Metal5.
+cluster's 21 VDD and 20 VSS shapes on TopMetal1, and the tile's 30 VDD and 33
+VSS shapes on Metal5. Run S12 gave:
 
 =========== ====== ================== =======
 Level       Rail   Drop               Limit
 =========== ====== ================== =======
-pec_tile    VDD    0.063% (0.760 mV)  1.5%
-pec_tile    VSS    0.049% (0.591 mV)  1.5%
-pec_cluster VDD    0.153% (1.84 mV)   1.5%
-pec_cluster VSS    0.103% (1.23 mV)   1.5%
+pec_tile    VDD    0.057% (0.689 mV)  1.5%
+pec_tile    VSS    0.044% (0.533 mV)  1.5%
+pec_cluster VDD    0.099% (1.19 mV)   1.5%
+pec_cluster VSS    0.073% (0.872 mV)  1.5%
 =========== ====== ================== =======
 
-Both levels' figures are from run S8. The cluster's TopMetal1 straps stand
-twice as far apart as release 1.1's (0.053% and 0.044% there). Its worst
-points are at the clock buffer ``clkbuf_4_6_0_clk`` on VDD, about
-(1,758, 211) um, and in the router on VSS, about (1,367, 919) um.
-Release 1.3 dropped 0.110% on VDD and 0.119% on VSS. The two levels together
-drop 0.22% on VDD and 0.15% on VSS. The drop in the chip's grid, and along
-our straps between the chip's vias, is not in these figures, because the
-analysis held the straps at the ideal voltage over their whole length.
+The cluster's worst points are at the clock buffers ``clkbuf_leaf_139_clk``
+on VDD, about (1,761, 265) um, and ``clkbuf_1_0__f_clk`` on VSS, about
+(1,060, 821) um. The two levels together drop 0.16% on VDD and 0.12% on VSS.
+The drop in the chip's grid, and along our straps between the chip's vias, is
+not in these figures, because the analysis held the straps at the ideal
+voltage over their whole length.
 
-Clock gates (release 1.5)
--------------------------
+Clock gates
+-----------
 
-Release 1.5 puts registers that load in few cycles behind clock gates: in
-each tile 1,352 of 1,816 flip-flops behind 87 gates (the register file's 64
-and 23 more), and at the top 1,611 of 2,693 behind 56 gates. Every gate is
-the kit's ``sg13g2_slgcp_1`` with its test enable on ``scan_en``, so in scan
-shift every gate is open and the chains and their lengths are those of
-release 1.4; in capture each gate follows its register's load enable, so a
-test pattern clocks a gated register only where the function would. No cycle
-of behaviour changes at the ports.
+Registers that load in few cycles stand behind clock gates: in each tile
+1,352 of 1,816 flip-flops behind 87 gates (the register file's 64 and 23
+more), and at the top 1,611 of 2,695 behind 56 gates, as counted in run S12's
+hand-off netlists. Every gate is the kit's ``sg13g2_slgcp_1`` with its test
+enable on ``scan_en``, so in scan shift every gate is open. In capture each
+gate follows its register's load enable, so a test pattern clocks a gated
+register only where the function would. No cycle of behaviour changes at the
+ports. Release 1.4.1, which has no gates, drew 73.61 mW on the same workload
+(run S9). In run S12 sign-off's clock group takes 1.45 mW in each tile and
+4.03 mW at the top.
 
-On the layouts of run S10, sign-off measured 8.037 mW for the tile and
-56.03 mW for the cluster on the same workload at the typical corner (the
-tiles at 8.037 mW each), an average current of 46.7 mA at 1.20 V, against
-73.61 mW and 61.3 mA for release 1.4.1. The tile's die is 642.72 x
-642.60 um (166 rows); each tile stands in the inner corner of release 1.2's
-tile frame, so the channels between the tiles, the SRAMs and every pin stay
-where they were. Both levels gave SIGNOFF PASS on these layouts (run S10),
-and release 1.5's release run repeated every recorded figure
-(``runs/release_1_5.rst``). Release 1.5's hand-off (run S11 on the same
-layouts, repeated by the release run) passed every check: hold at fast
-+0.111 ns at the cluster and +0.131 ns at the tile in the SDC check, crossing
-hold 0.236 and 0.321 ns, and the Liberty models within 0.002 ns of the routed
-cluster.
+In the tile the gates stand in the clock tree, which reaches every register
+through 6 to 8 cells. ``make clock-tree-report`` gives the tile a mean
+insertion delay of 0.897 ns at the slow corner and 0.411 ns at the fast one,
+with a skew of 0.196 ns and 0.078 ns (run S12, see `Open items`_).
 
 Programs and configuration
 --------------------------
@@ -462,6 +459,19 @@ A configuration access takes a slot of a PE's SRAMs and so never disturbs a
 running program. A host write to a program word that a thread will fetch takes
 effect only for fetches in later slots.
 
+Between frames, a host may clear STREAM.enable, change WIDTH and HEIGHT while
+it is 0 and set it again, and the next frame is correct (interface
+specification, section Stream feeders). In release 1.5 and earlier the frame
+after such a clear comes out wrong and only ``rst_n`` recovers. A driver that
+must also run on those releases must not clear STREAM.enable between frames,
+or must apply ``rst_n`` after clearing it, which also clears CLUSTER, WIDTH
+and HEIGHT.
+
+A waiting thread is selected by the registered full/empty flag of the
+register that it waits on, as the interface specification states. Against
+release 1.5 this changes when some threads issue, and nothing else that
+software sees. The filter workload runs at 5.565 cycles per pixel, as before.
+
 Scan
 ----
 
@@ -469,20 +479,19 @@ The cluster has 22 scan chains behind ``scan_en``, ``scan_in[21:0]`` and
 ``scan_out[21:0]``. Chains 4i to 4i+3 run through tile i (0 SW, 1 SE, 2 NW,
 3 NE), and chains 16 to 21 through the top level. Every flip-flop is on a
 chain except the seven of the reset synchronizers at the top and the local
-reset register in each tile. The lengths below are those of the layouts
-handed off, from the flow's scan reports.
+reset register in each tile. The lengths below are those of run S12's
+hand-off netlists.
 
 =============== ========== ============ ===============================================
 Chains          Level      Flip-flops   Clocks
 =============== ========== ============ ===============================================
 4i, 4i+1, 4i+2  tile i     454          ``clk``
 4i+3            tile i     453          ``clk``
-16, 17          top        448          ``cfg_clk`` (35 and 36), then ``clk``, with one
-                                        lockup latch between them
-18              top        448          ``cfg_clk`` (10), then ``clk``, with one latch
-19, 20          top        447          ``cfg_clk`` (10 and 8), then ``clk``, with one
-                                        latch
-21              top        447          ``clk``
+16              top        448          ``cfg_clk`` (35), then ``clk``, with one lockup
+                                        latch between them
+17              top        448          ``cfg_clk`` (14), then ``clk``, with one latch
+18              top        448          ``cfg_clk`` (51), then ``clk``, with one latch
+19, 20, 21      top        448          ``clk``
 =============== ========== ============ ===============================================
 
 The chains are balanced within 0.2% at each level, against the specification's
@@ -523,34 +532,33 @@ pec_cluster 18      the same gates and a sdfrbpq_1 in every group; 4 in the sout
 Spare cells are named ``spare_gNN_KIND_I`` (``spare_g05_nor2_1_0``), tie cells
 ``spare_gNN_tielo_I`` and ``spare_gNN_tiehi_I``, and every input of a spare is
 on one of its group's tie nets until a change uses it. The spare flip-flops
-have ``CLK``, ``D``, ``SCD`` and ``SCE`` tied low and ``RESET_B`` tied high:
-they are off the clock tree and off the scan chains. In the tile no cell is
-more than 115 um from a group; at the top the cells in the channels between
-the tiles are the farthest, up to about 830 um. Each level's netlist in the
-hand-off holds its spares. They have no function, and sign-off's equivalence
-checks against the RTL pass with them in place.
+have ``CLK``, ``D``, ``SCD`` and ``SCE`` tied low and ``RESET_B`` tied high,
+so they are off the clock tree and off the scan chains. Each level's netlist
+in the hand-off holds its spares. They have no function, and sign-off's
+equivalence checks against the RTL pass with them in place.
 
-A metal-only change is made by the ECO stage (``eco/README.rst``), which
-starts from the level's routed database of the release, rebuilt from its
-commit. The change is written as a patch to the RTL in ``eco/``, which make
-applies to a copy. The stage synthesizes the patched RTL, finds the
-registers whose next state changed by an equivalence proof, takes their
-fan-in cones back to nets that the database already has, and puts each gate
-of the cones on the nearest free spare that can do its job, within 200 um in
-the tile and 450 um at the top. A net is tapped only if it keeps 0.6 ns of
-setup slack after the tap's delay, estimated from its driver's drive
-resistance and the wire, and a register output that can't is tapped once
-through an inverter pair at its driver. A register whose new next state is
-the old one with a term more keeps its old cone, and two gates beside it add
-the term, which is built once and driven by a spare mux2 as a buffer. Only the touched nets are routed again, and the
-stage refuses the change if a cell was added, removed, resized or moved, or if
-no spare of a needed kind is in reach. The result is a flow variant of its
-own (``eco_trial`` for the trials), with its own views, and sign-off judges it
-with a configuration whose ``[frozen]`` table holds the base layers, ports,
-pins and outline to the release's DEF.
+A metal-only change is made by the ECO stage (described in the document
+Metal-only ECOs), which starts from the level's routed database of the
+release, rebuilt from its commit. The change is written as a patch to the RTL
+in ``eco/``, which make applies to a copy. The stage synthesizes the patched
+RTL, finds the registers whose next state changed by an equivalence proof,
+takes their fan-in cones back to nets that the database already has, and
+puts each gate of the cones on the nearest free spare that can do its job,
+within 200 um in the tile and 450 um at the top. A net is tapped only if it
+keeps 0.6 ns of setup slack after the tap's delay, estimated from its
+driver's drive resistance and the wire, and a register output that can't is
+tapped once through an inverter pair at its driver. A register whose new next
+state is the old one with a term more keeps its old cone, and two gates beside
+it add the term, which is built once and driven by a spare mux2 as a buffer.
+Only the touched nets are routed again, and the stage refuses the change if a
+cell was added, removed, resized or moved, or if no spare of a needed kind is
+in reach. The result is a flow variant of its own (``eco_trial`` for the
+trials), with its own views, and sign-off judges it with a configuration
+whose ``[frozen]`` table holds the base layers, ports, pins and outline to the
+release's DEF.
 
 A chip team that takes a change at the tile must take the tile's new GDS,
-netlist and timing views together; the tile's LEF and pins are unchanged, so
+netlist and timing views together. The tile's LEF and pins are unchanged, so
 the cluster's own layout stands and only its GDS is merged again. A change
 that adds a register puts it on the free spare flip-flop nearest its cone,
 with its clock pin on the nearest leaf of its neighbours' clock tree, its
@@ -605,30 +613,28 @@ the two GDS files is ``make release-1.4.1-report`` at commit 075b0e0.
 Hand-off views
 --------------
 
-At commit 05074ff, ``make handoff`` writes release 1.5's views of both levels
-to ``build/handoff/`` with a manifest and checks them; in run S11 and in the
-release run every check passed (see `Clock gates (release 1.5)`_ for the
-figures), and ``make handoff-faults`` saw each check fail on its spoiled copy.
-The rest of this section describes the earlier releases' hand-offs, which are
-built at their own commits.
+``make handoff`` writes the views of both levels to ``build/handoff/`` with a
+manifest, and then checks them. ``pec_tile`` is handed off beside the cluster
+because the cluster's netlist instantiates it four times. Run S12's hand-off
+(``make handoff HANDOFF_RUN=S12`` at commit 8cada9e) passed every check, and
+``make handoff-faults`` saw each check fail on its spoiled copy.
 
-At commit 075b0e0, ``make handoff`` writes the views of both levels of
-release 1.4 to ``build/handoff/``, with a manifest, and then checks them, and
-``make handoff-1.4.1`` writes release 1.4.1's to ``build/handoff_1_4_1/`` in
-the same way: the cluster's GDS, netlists with and without supplies (the used spare
-flip-flop among their cells), SPEF, constraints and Liberty models of both
-modes are release 1.4.1's own, the tile's views are release 1.4's, and the
-cluster's LEF has release 1.4's pins and obstructions (only the antenna
-figures of ``s_axil_rresp[1]``, whose net now also feeds the flag's cone,
-differ). In run S9 it passed every check with hold at fast +0.112 ns and
-crossing hold 0.251 and 0.345 ns, and ``make handoff-faults-1.4.1`` saw each
-check fail on its spoiled copy. ``pec_tile`` is handed off beside the cluster
-because the cluster's netlist instantiates it four times. Release 1.1 adds
-the shift-mode models and the netlists with supply ports to the views of
-release 1.0. The hand-off of run S8 passed every check and fault. Its SDC
-check's slacks below are from run S8; the Liberty models' tables and the
-abstract's figures further down are from the hand-off of run S7 and were not
-read again on run S8's views.
+Each release's views are built at its own commit. At commit 05074ff, ``make
+handoff`` gives release 1.5's, which passed every check in run S11 and in the
+release run, with hold at fast +0.111 ns at the cluster and +0.131 ns at the
+tile, crossing hold 0.236 and 0.321 ns, and Liberty models within 0.002 ns of
+the routed cluster. At commit 075b0e0, ``make handoff`` gives release 1.4's
+views, and ``make handoff-1.4.1`` writes release 1.4.1's to
+``build/handoff_1_4_1/`` in the same way. There the cluster's GDS, netlists
+with and without supplies (the used spare flip-flop among their cells), SPEF,
+constraints and Liberty models of both modes are release 1.4.1's own, the
+tile's views are release 1.4's, and the cluster's LEF has release 1.4's pins
+and obstructions (only the antenna figures of ``s_axil_rresp[1]``, whose net
+now also feeds the flag's cone, differ). In run S9 it passed every check with
+hold at fast +0.112 ns and crossing hold 0.251 and 0.345 ns, and ``make
+handoff-faults-1.4.1`` saw each check fail on its spoiled copy. Release 1.1
+adds the shift-mode models and the netlists with supply ports to the views of
+release 1.0.
 
 ============================================== ========================================
 File                                           Contents
@@ -703,11 +709,11 @@ SRAMs               ``VDD!``, ``VDDARRAY!``, ``VSS!`` ``VDD``, ``VDD``, ``VSS``
 tiles               ``VDD``, ``VSS``                  ``VDD``, ``VSS``
 =================== ================================= ===========================
 
-They keep every instance of the layout, fill cells included, so that they
-list the layout cell for cell: 295,701 instances in the cluster, of which
-274,736 are fill cells, and 33,653 in the tile, of which 19,717 are fill. The
-kit's fill cells hold no device. Apart from the fill cells and the supply
-pins, each is the same netlist as its timing netlist.
+They keep every instance of the layout, fill cells included, so that they list
+the layout cell for cell. Run S12's have 315,072 instances in the cluster, of
+which 297,681 are fill cells, and 31,882 in the tile, of which 18,738 are
+fill. The kit's fill cells hold no device. Apart from the fill cells and the
+supply pins, each is the same netlist as its timing netlist.
 
 Note that both netlists of a level define the same module, so each kind must
 be used in its pair: ``pec_cluster_pg.v`` with ``pec_tile_pg.v``, whose
@@ -728,27 +734,22 @@ The check reads each netlist with supplies and requires:
   netlist, with only cells that have no signal pin beside them
 
 The tile's instances in the cluster are thereby held to the tile's LEF, and
-``pec_tile_pg.v`` to the same LEF, so the two files meet. On run S7's layouts
-the cluster's netlist has 591,412 supply pins connected and the tile's 67,306.
+``pec_tile_pg.v`` to the same LEF, so the two files meet.
 
 Constraints
 ~~~~~~~~~~~
 
 The project's constraints count every port budget from the mean clock arrival
-at the block's own registers, which only the routed layout fixes, and source a
-helper of our sign-off installation to find it. The hand-off SDC files are
-written from those constraints and the routed database, one for each mode and
-corner, with the helper's result turned into numbers (see `Port timing`_).
-They source nothing and use only plain SDC commands, so any timer reads them.
-The tile's files are resolved the same way, on its mean arrival of 0.846 ns at
-the slow corner and 0.351 ns at the fast one. These include the delay of the
-``sg13g2_buf_8`` that drives its clock pin in the constraints. The tile's
-Liberty models are written without that driver, on a mean insertion delay of
-0.795 and 0.333 ns. Their ``min_clock_tree_path`` and ``max_clock_tree_path``
-tables on ``clk`` give, at a 0.1 ns input slew, the earliest and latest
-register at 0.681 and 0.953 ns at the slow corner and at 0.295 and 0.401 ns
-at the fast one. The spread is wider than in release 1.2, partly because the
-predecode registers see the clock 0.08 ns late (see `Open items`_).
+at the block's own registers, which only the routed layout fixes, and call
+``at_mean_arrival`` from our sign-off installation to find it. The hand-off
+SDC files are written from those constraints and the routed database, one for
+each mode and corner, with that command's result turned into numbers (see
+`Port timing`_). They source nothing and use only plain SDC commands, so any
+timer reads them. The tile's files are resolved the same way, on its mean
+arrival of 0.853 ns at the slow corner and 0.361 ns at the fast one (run S12).
+These include the delay of the ``sg13g2_buf_8`` that drives its clock pin in
+the constraints. The tile's Liberty models are written without that driver, on
+a mean insertion delay of 0.801 and 0.342 ns.
 
 Both clocks are created at their ports with a stated waveform that rises at
 time 0. ``cfg_clk`` has twice the period of ``clk``, which is how the files
@@ -758,19 +759,19 @@ every other exception keep the comment that gives their reason.
 The check reads each file in a fresh OpenSTA session with the hand-off
 netlist, the kit's cells, the SRAMs' Liberty, the tile's model and the SPEF,
 and fails on any warning or error, on an endpoint that ``check_setup`` finds
-unconstrained, on any ``source`` or other Tcl, and on an exception without a
-comment above it. The spare flip-flops' tied-off clock pins are the one kind
-of unclocked pin that it takes, and it counts them. On the views of run S8 it
-found these worst slacks:
+unconstrained, on any ``source`` or other Tcl, on an exception without a
+comment above it, and on the hold floors given in `Clocks`_. The spare
+flip-flops' tied-off clock pins are the one kind of unclocked pin that it
+takes, and it counts them. On run S12's views it found these worst slacks:
 
 =========== ====== ============= ============ ============= ============
 Level       Corner Setup, func   Hold, func   Setup, shift  Hold, shift
                    (ns)          (ns)         (ns)          (ns)
 =========== ====== ============= ============ ============= ============
-pec_tile    slow   +0.171        +0.385       +0.204        +0.385
-pec_tile    fast   +0.840        +0.133       +0.840        +0.133
-pec_cluster slow   +1.072        +0.296       +1.552        +0.296
-pec_cluster fast   +1.834        +0.112       +1.834        +0.112
+pec_tile    slow   +0.163        +0.406       +0.163        +0.406
+pec_tile    fast   +0.827        +0.131       +0.827        +0.131
+pec_cluster slow   +0.655        +0.306       +1.290        +0.306
+pec_cluster fast   +1.737        +0.113       +1.737        +0.113
 =========== ====== ============= ============ ============= ============
 
 Liberty models
@@ -784,14 +785,11 @@ derate, so the chip must time them with the same derates as the hand-off SDC.
 the two resets have a setup arc only, since their paths are bounded and have
 no hold check.
 
-From release 1.5 the sessions that write the cluster's models, functional
-and shift, and the tile's shift models time a gate's inputs one at a time, as
-OpenSTA does. Where two inputs of a gate follow one signal, a timer that lets
-them switch together finds the gate faster; written that way, release 1.5's
-model held the hold arc of ``s_axil_awvalid`` at slow 0.035 ns above the
-routed cluster's figure (``runs/s11_handoff_model.rst``). The tile's
-functional models, which the cluster's sign-off reads, are written by the
-layout tool's default, which lets such inputs switch together.
+The sessions that write the cluster's models, functional and shift, and the
+tile's shift models time a gate's inputs one at a time, as OpenSTA does. The
+tile's functional models, which the cluster's sign-off reads, are written by
+the layout tool's default, which lets two inputs of a gate that follow one
+signal switch together.
 
 The shift models are written from the same layout with the shift constraints,
 in which both clocks have a 40 ns period. Each corner is written in a session
@@ -817,23 +815,17 @@ hand-off's ``pec_cluster_shift_CORNER.sdc`` holds it at 1.
 
 The cluster's shift models are timed through the tile's shift models
 (``pec_tile_shift_CORNER.lib``), which are written the same way from the
-tile's layout. The tile's functional model has no ``scan_en`` arc, so the
-paths from ``scan_en`` into the four tiles would otherwise end untimed at the
-tiles' pins. In release 1.2 ``scan_en`` needed about 6 ns of setup inside
-each tile at the slow corner, and through the tile's functional model the
-cluster's setup from ``scan_en`` to ``clk`` would have come out at 0.711 ns
-instead of 6.755 ns (run S5). Release 1.3 builds the tile's ``scan_en`` tree
-from the plan, and the tile's shift model requires 0.954 ns of setup at the slow
-corner for a rising ``scan_en`` at a 0.1 ns slew on both pins. The cluster's
-model of run S7 holds, at a 0.1 ns input slew:
+tile's layout, because the tile's functional model has no ``scan_en`` arc and
+the paths from ``scan_en`` into the four tiles would otherwise end untimed at
+the tiles' pins. At a 0.1 ns input slew the cluster's models of run S12 hold:
 
 ====== =========== ========== =========
 Corner Clock       Setup (ns) Hold (ns)
 ====== =========== ========== =========
-slow   ``clk``     2.731      0.426
-slow   ``cfg_clk`` 0.795      0.339
-fast   ``clk``     1.092      0.158
-fast   ``cfg_clk`` 0.297      0.159
+slow   ``clk``     2.989      0.605
+slow   ``cfg_clk`` 0.822      0.677
+fast   ``clk``     1.222      0.230
+fast   ``cfg_clk`` 0.323      0.271
 ====== =========== ========== =========
 
 The check times the routed cluster from its netlist and SPEF at each corner,
@@ -848,12 +840,12 @@ starts on ``cfg_clk``). The shift models are compared at both ends of all 22
 chains, which covers each tile's group of four and the top's six, and on
 ``scan_en`` against each clock. In shift ``scan_en`` is left free in both
 sessions, and the layout session reads the tile's shift model. The largest
-differences on run S7's layouts were:
+differences on run S12's views were:
 
 ====== ================ ============
 Corner Functional (ns)  Shift (ns)
 ====== ================ ============
-slow   0.008            0.003
+slow   0.002            0.003
 fast   0.002            0.002
 ====== ================ ============
 
@@ -865,23 +857,7 @@ hold margin at a port by itself.
 
 The check reads the tiles by their models, as the cluster's models were
 written, so it holds the cluster's own modelling and not the tile's. The
-tile's models are not compared with the tile's layout. To see what that leaves
-out, we timed the models of run S5 once against the cluster with the tiles'
-netlists and parasitics in place of their model, in both modes, on all 22 scan
-inputs and outputs and on ``scan_en``. The scan inputs, ``scan_en`` and the
-top's scan outputs stayed within 1 ps. The tiles' scan outputs came out as
-follows, the model's figure less the layout's:
-
-====== ========================== ==========================
-Corner Late clock to output (ps)  Early clock to output (ps)
-====== ========================== ==========================
-slow   -1.2 to 5.5                -2.5 to 1.3
-fast   -0.5 to 1.9                -0.9 to 0.5
-====== ========================== ==========================
-
-The functional and shift models give the same figures. The largest early
-figure lets the chip assume 1.3 ps more hold margin at that pin than the
-layout has, far under the tolerance.
+tile's models are not compared with the tile's layout (see `Open items`_).
 
 Abstract
 ~~~~~~~~
@@ -896,75 +872,75 @@ pin shape is on TopMetal1.
 
 ``make handoff-faults`` runs each check on copies spoiled at run time, and
 passes only if every check fails: an SDC with a constraint on a port that does
-not exist, an SDC that sources the helper, a slow functional model with 0.1 ns
-more on the setup arc of ``link_in_valid``, a slow shift model with 0.1 ns
-more on that of ``scan_in[5]``, LEF files with a link pin on the west edge, a
-TopMetal2 shape, an obstruction in the notch and no OVERLAP polygon, a tile
-netlist with supplies that lacks its ``VSS`` port, and a cluster netlist with
-supplies in which tile ``u_tile_se`` has no ``VDD``.
+not exist, an SDC that sources the sign-off installation's script, a fast
+functional SDC with 0.2 ns more hold uncertainty on ``clk`` and one with
+0.3 ns of hold uncertainty between the two clocks, a slow functional model
+with 0.1 ns more on the setup arc of ``link_in_valid``, a slow shift model
+with 0.1 ns more on that of ``scan_in[5]``, LEF files with a link pin on the
+west edge, a TopMetal2 shape, an obstruction in the notch and no OVERLAP
+polygon, a tile netlist with supplies that lacks its ``VSS`` port, and a
+cluster netlist with supplies in which tile ``u_tile_se`` has no ``VDD``.
 
 Sign-off results
 ----------------
 
-=============================================== ================= ====================== ======================
-Figure                                          pec_tile, run S8  pec_cluster, run S8    pec_cluster 1.4.1, S9
-=============================================== ================= ====================== ======================
-Verdict                                         SIGNOFF PASS      SIGNOFF PASS           SIGNOFF PASS
-Setup slack, slow corner                        +0.167 ns         +1.056 ns              +1.056 ns
-Hold slack, fast corner                         +0.117 ns         +0.110 ns              +0.110 ns
-Power, typical corner, filter workload          10.004 mW         73.60 mW               73.61 mW
-Static IR drop, worst rail                      0.063%            0.153%                 0.153%
-DRC (the kit's extra rules too) and LVS         clean             clean                  clean
-Cells added, removed, resized, moved            n/a               n/a                    0, 0, 0, 0
-=============================================== ================= ====================== ======================
+=============================================== ================= ======================
+Figure                                          pec_tile, run S12 pec_cluster, run S12
+=============================================== ================= ======================
+Verdict                                         SIGNOFF PASS      see README
+Setup slack, slow corner                        +0.112 ns         +0.725 ns
+Hold slack, fast corner                         +0.119 ns         +0.111 ns
+Power, typical corner, filter workload          8.158 mW          56.76 mW
+Static IR drop, worst rail                      0.057%            0.099%
+DRC and LVS                                     clean             see README
+=============================================== ================= ======================
 
-The stricter antenna deck (``make tile-antennas-strict`` and ``make
-cluster-antennas-strict``) found no marker on either level's GDS of run S7. It
-was not run on run S8's.
+The cluster's figures are from sign-off's layout checks (antenna, routing,
+slack, electrical, clocks, power, IR drop, placement, structure and grid),
+which passed on these layouts. Its verdict, DRC and LVS come from its whole
+run, which the README reports. The stricter antenna deck (``make
+tile-antennas-strict`` and ``make cluster-antennas-strict``) found no marker
+on either level's GDS of run S7, and its result was not read again on run
+S12's GDS.
 
 Open items
 ----------
 
-The runs left these open:
+These are open on run S12's layouts:
 
-* Sign-off's whole runs check the kit's extra DRC rules at both levels since
-  release 1.4 (2,416 s of the cluster's run). A ``--release`` run of a design
-  of over 10,000 cells leaves them out, as sign-off does for every release.
-* The ECO stage chooses spares by distance, not by timing. The spares are all
-  of drive 1, so a long ECO wire at the top is slow: the cluster's trial
-  passed only once its shared term was driven by a spare mux2 (release
-  record). A stronger spare kind would need a change of the base layers. In
-  release 1.4.1 the flag's last gate sits 287 um from its planned place, on
-  group 03, with about 10 ns of its 15 ns to spare.
-* Release 1.4.1 changes eleven masks, Metal1 to TopMetal1 and their vias,
-  because the router's incremental pass also moves a few wires of
-  neighbouring nets on every layer. Holding the upper layers would need the
-  touched nets routed with every other net held, which the stage does not do.
-* The case in which a set and a clear of ``resp_err`` meet cannot be reached
-  at the ports, so no test checks that the set wins.
-* Sign-off's DRC did not check density at either level.
+* The tile's clock skew at the slow corner is 0.196 ns, above release 1.4's
+  floor of 0.113 ns. Taking out the planned predecode offset makes no
+  difference, because the worst pair does not involve the predecode
+  registers.
+* Sign-off's whole runs check the kit's extra DRC rules at both levels. A
+  ``--release`` run of a design of over 10,000 cells leaves them out, as
+  sign-off does for every release.
+* Sign-off's DRC does not check density.
 * Sign-off's DRC and LVS of the cluster take the tile and the kit's SRAMs as
   black boxes. The tile passed both in its own run.
+* The ECO stage chooses spares by distance, not by timing. The spares are all
+  of drive 1, so a long ECO wire at the top is slow, and a stronger spare kind
+  would need a change of the base layers. The router's incremental pass also
+  moves a few wires of neighbouring nets on every layer, which is why release
+  1.4.1 changes eleven masks. Holding the upper layers would need the touched
+  nets routed with every other net held, which the stage does not do.
+* The case in which a set and a clear of ``resp_err`` meet cannot be reached
+  at the ports, so no test checks that the set wins.
 * The hand-off check does not compare the tile's Liberty models with the
   tile's layout. Timed once against the flat layout of run S5, the cluster's
-  models came within 6 ps at every scan pin (see `Liberty models`_). That
-  comparison has not been repeated on run S7.
+  models came within 6 ps at every scan pin. That comparison has not been
+  repeated on a later layout.
 * The netlists with supplies have been checked against the abstracts, the
   LEF and the timing netlists, but not run through an LVS or a simulation.
 * The hand-off budgets count from the mean clock arrival, while sign-off
   counts from a reference register with derated latency (see `Port timing`_).
   The two differ by about 0.07 ns at the slow corner and 0.03 ns at the fast
   one, and the mean arrivals on the hand-off parasitics differ from
-  sign-off's by up to 0.042 ns.
+  sign-off's by up to 0.030 ns.
 * The worst-paths report (``build/reports/worst_paths/``) picks its own
-  reference register for the tile's port budgets, not the one sign-off
-  uses. On an earlier layout of this release it read an output port
-  0.07 ns below sign-off (``nbr_h_tx_data[12]``, output setup +0.108 ns
-  against +0.176 ns). On run S8's layouts the worst tile setup path at the
-  slow corner is +0.167 ns in both, from ``imem_rdata[29]`` into the
-  predecode register ``u_fetch/queue_pre[3][4]``, while the report puts the
-  output port ``nbr_h_tx_data[3]`` first at +0.164 ns, against sign-off's
-  +0.228 ns. Sign-off's figures are the ones held to the limits.
+  reference register for the tile's port budgets, not the one sign-off uses,
+  so its port figures differ from sign-off's. Sign-off's figures are the ones
+  held to the limits.
 * The SRAM timing rests on the kit's Liberty models as given, at
   ``slow_1p08V_125C`` and ``fast_1p32V_m55C``. The kit's fast SRAM model is at
   -55 C while the cells' fast corner is at -40 C. The cluster's power counts
@@ -972,17 +948,6 @@ The runs left these open:
 * The IR-drop figures are static, at the typical corner, with ideal supplies
   at each level's pins.
 * The shift simulation through every chain and the flat timing across both
-  levels (``make checks``) ran on the layouts of run S8 and passed: flat setup
-  slack +0.248 ns at slow and hold slack +0.110 ns at fast in ``func``. The
-  flat session has no parasitics for 856 of its 75,102 drivers, none of
-  them with a load: the spare cells' open outputs (152 in each tile and 180
-  at the top), the 64 unread ``A_DOUT`` outputs of the two stream buffers'
-  SRAMs and the four unread ``s_axil`` address bits [1:0].
-* ``cfg_clk`` reaches its registers 0.069 ns after ``clk`` at the slow corner
-  by sign-off's means, and 0.026 ns after it at the fast one. Release 1.3's
-  target was 0.03 ns at both, and the slow corner still misses it. The balance aims at
-  the flow's estimates, and sign-off's extraction moves the two trees apart
-  by a different amount at each corner (design plan, section Clock
-  insertion).
-* The tile's hold slack at the fast corner is +0.117 ns, against +0.122 ns in
-  release 1.3, on a register-file path from thread 5 to thread 6.
+  levels (``make checks``) passed on the layouts of run S8, with flat setup
+  slack +0.248 ns at slow and hold slack +0.110 ns at fast in ``func``. Their
+  results were not read again on run S12's layouts.
