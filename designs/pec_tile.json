@@ -63,7 +63,8 @@
       "+test=min_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=tall"
+      "+test=tall",
+      "+test=stream_restart"
     ]
   },
   "spec": "doc/interface.rst",
