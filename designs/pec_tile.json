@@ -64,7 +64,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=tall",
-      "+test=stream_restart"
+      "+test=stream_restart",
+      "+test=wake_registered"
     ]
   },
   "spec": "doc/interface.rst",
