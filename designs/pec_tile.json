@@ -63,9 +63,7 @@
       "+test=min_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=tall",
-      "+test=stream_restart",
-      "+test=wake_registered"
+      "+test=tall"
     ]
   },
   "spec": "doc/interface.rst",
