@@ -476,7 +476,7 @@ the stall-detect-to-thread-select loop gains no load. In all, 1,352 of the
 tile's 1,816 flip-flops are behind 87 gates (74%), 328 of them in the new
 groups.
 
-At the top, 56 gates put 1,611 of the 2,693 flip-flops behind exact enables:
+At the top, 56 gates put 1,611 of the 2,695 flip-flops behind exact enables:
 
 ===================================== ========== ========= =========================== =====
 Top group                             Bits       Load      Enable from                 Gates
