@@ -8,7 +8,7 @@
 #
 # HANDOFF_RUN names the run in the manifest, and HANDOFF_RELEASE the release.
 
-HANDOFF_RELEASE ?= 1.5
+HANDOFF_RELEASE ?= unreleased
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
 HANDOFF_RUN ?= unnamed
