@@ -581,3 +581,80 @@ the clock tree is not meaningful and is left out.
      - 0 (extra rules on, 3,785 s)
      - 313,771
      - `Release 1.5 <release_1_5.rst>`_
+   * - S12-cluster A
+     - f21c44c
+     - pec_cluster
+     - route stage stopped: the reroute list named net4358, which the new netlist lacks
+     - n/a
+     - n/a
+     - n/a
+     - router 0 violations before the stop
+     - not run
+     - n/a
+     - `S12 <s12_repairs.rst>`_
+   * - S12-cluster B
+     - f21c44c, reroute list empty
+     - pec_cluster
+     - GDS; sign-off's layout groups: antenna FAIL (5 nets into tile inputs, 208 to 218 against 200), the rest PASS
+     - +0.626 (flow's extraction)
+     - 0
+     - +0.119
+     - router 0 violations
+     - not run
+     - n/a
+     - `S12 <s12_repairs.rst>`_
+   * - S12-cluster trials
+     - worktree of f21c44c
+     - pec_cluster
+     - B's five nets routed again (two still fail); gate areas on the pins' layer (eight nets unrepairable, routed rounds +0.163 then +0.089 ns, 308 shorts)
+     - +0.089 at best
+     - n/a
+     - n/a
+     - 2,195 routing faults in the last round
+     - not run
+     - n/a
+     - `S12 <s12_repairs.rst>`_
+   * - S12-cluster C
+     - tile diodes, before the stranded-diode step
+     - pec_cluster
+     - GDS; routed rounds diverged at scan_out[3] (a diode left 470 um away)
+     - -1.124 (flow's extraction)
+     - n/a
+     - +0.117
+     - router 0 violations
+     - not run
+     - n/a
+     - `S12 <s12_repairs.rst>`_
+   * - S12-tile
+     - e5e298f (layout 8cada9e)
+     - pec_tile
+     - whole sign-off with --record: SIGNOFF PASS (28), 155 input diodes, power 8.158 mW
+     - +0.112
+     - 0
+     - +0.119
+     - router 0 violations
+     - 0 (extra rules on)
+     - 215,676
+     - `S12 <s12_repairs.rst>`_
+   * - S12-cluster
+     - 46ee8e2 (layout 8cada9e)
+     - pec_cluster
+     - whole sign-off with --record: SIGNOFF PASS (31, nine faults), power 56.76 mW; make checks passed (flat +0.459 / +0.111)
+     - +0.725
+     - 0
+     - +0.111
+     - router 0 violations
+     - 0 (extra rules on, 4,825 s)
+     - 312,469
+     - `S12 <s12_repairs.rst>`_
+   * - S12-handoff
+     - 46ee8e2 (layout 8cada9e)
+     - both
+     - hand-off with the hold floors judged: every check passed (hold 0.131 / 0.113 ns, crossings 0.245 / 0.327 ns); handoff-faults: every check failed on its spoiled view
+     - +0.725 (S12)
+     - 0
+     - +0.113 (hand-off SDC)
+     - n/a
+     - n/a
+     - 312,469
+     - `S12 <s12_repairs.rst>`_
