@@ -18,9 +18,8 @@ with two mends of its RTL, in the input feeder and the thread scheduler (see
 `Programs and configuration`_), and with antenna diodes at the tile's inputs
 (see `Antennas`_). Its cluster outline, notch, pins, SRAM places and power
 grid, and its tile die, are release 1.5's. Figures are from run S12 unless
-they name another run. The tile's whole sign-off run gave SIGNOFF PASS, the
-cluster's layout checks passed on the same layouts, and the README gives the
-verdict of the cluster's whole run.
+they name another run. Both levels gave SIGNOFF PASS on these layouts in whole
+runs with the kit's extra DRC rules (run S12).
 
 Release 1.5, signed off in run S10 and in its release run, cuts power at the
 workload with clock gates (see `Clock gates`_), and its tile is three rows
@@ -887,21 +886,16 @@ Sign-off results
 =============================================== ================= ======================
 Figure                                          pec_tile, run S12 pec_cluster, run S12
 =============================================== ================= ======================
-Verdict                                         SIGNOFF PASS      see README
+Verdict                                         SIGNOFF PASS      SIGNOFF PASS
 Setup slack, slow corner                        +0.112 ns         +0.725 ns
 Hold slack, fast corner                         +0.119 ns         +0.111 ns
 Power, typical corner, filter workload          8.158 mW          56.76 mW
 Static IR drop, worst rail                      0.057%            0.099%
-DRC and LVS                                     clean             see README
+DRC (the kit's extra rules too) and LVS         clean             clean
 =============================================== ================= ======================
 
-The cluster's figures are from sign-off's layout checks (antenna, routing,
-slack, electrical, clocks, power, IR drop, placement, structure and grid),
-which passed on these layouts. Its verdict, DRC and LVS come from its whole
-run, which the README reports. The stricter antenna deck (``make
-tile-antennas-strict`` and ``make cluster-antennas-strict``) found no marker
-on either level's GDS of run S7, and its result was not read again on run
-S12's GDS.
+The stricter antenna deck (``make tile-antennas-strict`` and ``make
+cluster-antennas-strict``) found no marker on either level's GDS of run S12.
 
 Open items
 ----------
@@ -948,6 +942,7 @@ These are open on run S12's layouts:
 * The IR-drop figures are static, at the typical corner, with ideal supplies
   at each level's pins.
 * The shift simulation through every chain and the flat timing across both
-  levels (``make checks``) passed on the layouts of run S8, with flat setup
-  slack +0.248 ns at slow and hold slack +0.110 ns at fast in ``func``. Their
-  results were not read again on run S12's layouts.
+  levels (``make checks``) passed on run S12's layouts, with flat setup slack
+  +0.459 ns at slow and hold slack +0.111 ns at fast in ``func`` (+1.239 and
+  +0.111 ns in ``shift``). The flat session has no parasitics for 856 of its
+  drivers, none of them with a load.
